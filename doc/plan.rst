@@ -1,0 +1,249 @@
+LZHC match selector: plan
+=========================
+
+The LZHC match selector compresses 4 KiB logical blocks to the LZ4 block format for a storage array controller. It is built in ASAP7 at 850 MHz as a top level, ``lzhc_top``, that holds four identical hardened partitions, ``lzhc_part`` (instances ``u_part0`` to ``u_part3``). Each partition parses one block at a time with a hash-chain search. The top stages the input, hands whole blocks to the partitions in turn, formats their sequences into 16-byte beats and sends the blocks out in arrival order. What is seen at the ports and registers is in the interface note.
+
+Compression rules
+-----------------
+
+These rules are written once here. The reference model and the RTL are both built from them, and must agree byte for byte. The compressed bytes depend only on the block and the search depth, never on stalls, arbitration or backpressure.
+
+A partition only ever parses full blocks of *N* = 4,096 bytes. The byte at position *p* is *b*\ [*p*], for *p* = 0 to *N* - 1.
+
+Hash
+~~~~
+
+The hash follows the hash-head scheme of "An Optimized VLSI Based High Performance Architecture for Lossless Data Compression" (section 2, the LZRW1 hash table), widened from three bytes to four. For *p* ≤ *N* - 4:
+
+- key *k*\ (*p*) = (*b*\ [*p*] << 12) xor (*b*\ [*p*\ +1] << 8) xor (*b*\ [*p*\ +2] << 4) xor *b*\ [*p*\ +3], a 20-bit value
+- hash *h*\ (*p*) = ((*k*\ (*p*) × 40543) >> 4) and 0x3FF, a 10-bit head index
+
+Head and chain tables
+~~~~~~~~~~~~~~~~~~~~~
+
+The head table has 1,024 entries of 14 bits: ``valid`` (bit 13), ``has_pred`` (bit 12) and ``pos`` (bits 11:0). All entries are cleared (``valid`` = 0) before each block.
+
+The chain table has one 16-bit link for each position: ``dist`` (bits 11:0) and ``has_pred`` (bit 12). Bits 15:13 are zero.
+
+Positions 0 to *N* - 4 are inserted in increasing order. Inserting *p* reads entry *e* = head[*h*\ (*p*)], then:
+
+- link[*p*] = {``dist`` = *p* - *e*.\ ``pos``, ``has_pred`` = *e*.\ ``has_pred``} if *e*.\ ``valid``, else 0
+- head[*h*\ (*p*)] = {``valid`` = 1, ``has_pred`` = *e*.\ ``valid``, ``pos`` = *p*}
+
+The links of positions *N* - 3 to *N* - 1 are zero. So ``dist`` = 0 ends a chain, and the ``has_pred`` bit of a link says whether the position that it points to has a link of its own, which saves the read of a link that would only end the chain.
+
+Search
+~~~~~~
+
+The search at position *p* gives the best match *M*\ (*p*) = (*L*, *O*). It is *none* (*L* = 0) for *p* > *N* - 12, because LZ4 starts no match within the last 12 bytes. Otherwise, with depth *D* (1 to 8, set by the ``DEPTH`` register):
+
+1. Read link[*p*]. If its ``dist`` is 0 there is no candidate. Otherwise the first candidate is *c*\ :sub:`1` = *p* - ``dist``.
+2. Candidate *c*\ :sub:`i` with *i* < *D* whose link (the one just read that points to it) has ``has_pred`` set leads to the next: read link[*c*\ :sub:`i`], and *c*\ :sub:`i+1` = *c*\ :sub:`i` - ``dist``. The walk stops after *D* candidates, or at a candidate whose ``has_pred`` is clear.
+3. The length of candidate *c* is the largest *n* with *b*\ [*c* + *j*] = *b*\ [*p* + *j*] for every *j* < *n*, and *n* ≤ *N* - 5 - *p*. Only forward bytes are compared. The last five bytes of the block are never covered by a match.
+4. A candidate counts if its length is at least 4. *M*\ (*p*) is the longest one, and of equal lengths the first in walk order (the nearest). The offset is *O* = *p* - *c*, 1 to 4,095.
+
+A candidate is only an earlier position with the same hash, so it may match fewer than four bytes.
+
+Parse and overlap resolver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parse keeps the current position *p* and the anchor *a*, where the pending literals begin. Both start at 0. While *p* ≤ *N* - 12:
+
+1. Take *A* = *M*\ (*p*). If it is *none*, *p* is a literal: *p* = *p* + 1, and go on.
+2. Otherwise take *B* = *M*\ (*p* + 1) and *C* = *M*\ (*p* + 2). Each option ends at its start plus its length: *A* at *p* + *L*\ :sub:`A`, *B* at *p* + 1 + *L*\ :sub:`B`, *C* at *p* + 2 + *L*\ :sub:`C`. Let *E* be the furthest end of *A* and of *B* and *C* where they are not *none*.
+3. Every split below covers exactly the bytes *p* to *E* - 1. Its cost counts the literal bytes that it adds plus, for each match, *s*\ (*L*) = 3 + *x*\ (*L*), the token, the offset and the match length's extra bytes, where *x*\ (*L*) = 0 for *L* < 19 and 1 + (*L* - 19) div 255 otherwise.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - split
+        - when
+        - emits
+        - cost
+      * - 1, *A*
+        - *A* ends at *E*
+        - match (*L*\ :sub:`A`, *O*\ :sub:`A`) at *p*
+        - *s*\ (*L*\ :sub:`A`)
+      * - 2, *A* then tail
+        - *A* ends before *E*, *T* = *E* - *p* - *L*\ :sub:`A` ≥ 4, and *p* + *L*\ :sub:`A` ≤ *N* - 12
+        - match (*L*\ :sub:`A`, *O*\ :sub:`A`) at *p*, then match (*T*, *O*\ :sub:`Y`) at *p* + *L*\ :sub:`A` with no literals between
+        - *s*\ (*L*\ :sub:`A`) + *s*\ (*T*)
+      * - 3, literal then *B*
+        - *B* ends at *E*
+        - literal *p*, match (*L*\ :sub:`B`, *O*\ :sub:`B`) at *p* + 1
+        - 1 + *s*\ (*L*\ :sub:`B`)
+      * - 4, two literals then *C*
+        - *C* ends at *E*
+        - literals *p* and *p* + 1, match (*L*\ :sub:`C`, *O*\ :sub:`C`) at *p* + 2
+        - 2 + *s*\ (*L*\ :sub:`C`)
+
+   *Y* is *B* if *B* ends at *E*, else *C*. The tail of split 2 is *Y* shortened from its front: it starts where *A* ends and keeps *Y*'s offset, which is valid because *A* is at least four bytes long and so ends at or after *Y*'s start.
+4. The split of lowest cost is taken. Of equal costs, the one earlier in the table wins.
+5. The split's sequences are emitted, each with the literals from *a* up to its match. Then *p* = *a* = *E*.
+
+When *p* passes *N* - 12, the bytes from *a* to *N* - 1 are the last literals. They are at least five bytes, as LZ4 requires.
+
+LZ4 encoding
+~~~~~~~~~~~~
+
+Each sequence is written as the LZ4 block format gives it: a token with the literal length (high nibble) and the match length less four (low nibble), each saturated at 15; the literal length's extra bytes (255 each, then the remainder) if it reached 15; the literal bytes; the offset in two bytes, low byte first; and the match length's extra bytes if it reached 15. The block ends with a last sequence of literals only: its token's low nibble is 0, and no offset follows. A block of all literals is one such sequence.
+
+Raw rule
+~~~~~~~~
+
+A block whose LZ4 form would reach 4,096 bytes is sent raw. The formatter decides it sequence by sequence: a block turns raw as soon as its byte count plus the bytes of its next sequence (the end marker's last literals included) would reach 4,096. Since the count only grows, this is the same as the whole LZ4 form reaching 4,096 bytes. A short block is always raw.
+
+Partition
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - window
+     - ``lzhc_window``
+     - two 256x64 banks, even and odd 8-byte words, written by the load and read as pairs
+   * - insert
+     - ``lzhc_insert``
+     - clears the head table, hashes one position a cycle, reads and writes the head table, writes chain words of four links
+   * - chain walker
+     - ``lzhc_walker``
+     - ``CONTEXTS`` search contexts, each following its chain at one candidate every four cycles
+   * - window compare
+     - ``lzhc_compare``
+     - one compare for each context, 9 to 16 bytes a pair read, extended for long matches
+   * - match keeper
+     - ``lzhc_keeper``
+     - best and runner-up match of each context's search
+   * - overlap resolver
+     - ``lzhc_resolver``
+     - hands out search positions, makes the accept-or-rewind decision, emits sequences
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - window
+     - ``fakeram_256x64``
+     - 2
+     - byte *p* is in word *w* = *p* >> 3, bank *w* and 1, address *w* >> 1, byte lane *p* and 7. Load beat *j* writes address *j* of both banks.
+   * - chain links
+     - ``fakeram_256x64``
+     - 4
+     - link[*p*] is in bank *p*\ [3:2], address *p*\ [11:4], lane *p*\ [1:0] (bits 16 *lane* + 15 to 16 *lane*). One word holds the links of four positions in a row.
+   * - heads
+     - ``fakeregfile_128x64``
+     - 2
+     - entry *h* is in file *h*\ [9], address *h*\ [8:2], lane *h*\ [1:0] (bits 16 *lane* + 13 to 16 *lane*), written with the bit mask
+
+Every macro sits behind a wrapper (``lzhc_sram_256x64``, ``lzhc_rf_128x64``). Every SRAM output is registered before it reaches logic, because at SS the access time is budgeted at about 305 ps (1.4 times the typical view).
+
+Block sequence
+~~~~~~~~~~~~~~
+
+1. The partition takes a start while idle and latches the block number and the depth.
+2. The insert clears the head table, 128 words in each file in parallel. The 256 load beats arrive meanwhile and are written to the window. A counter of loaded words stalls any window read at or beyond it, so that no search or insert sees the previous block's bytes.
+3. The insert hashes positions 0 to *N* - 4, one a cycle, with a pair read of the window every eight positions. It writes each chain word once its four links are known. A write to the head entry that the next position reads is forwarded.
+4. The resolver hands out search positions and resolves them in order (below). It emits sequences, then the end marker with the last literals.
+
+Chain walk
+~~~~~~~~~~
+
+The chain banks are single-port. Their accesses are time-slotted on a four-cycle wheel: slot *k* belongs to context *k* (0 to ``CONTEXTS`` - 1) and slot 3 to the insert's chain-word write. With two contexts slot 2 is unused. A context's recurrence is: the bank takes the address (cycle 1), the SRAM output register takes the link (cycle 2), the candidate is the position less ``dist`` (cycle 3), and the bank and address are registered for the next read (cycle 4). So a context issues a read on every pass of its slot, and no arbitration can stretch the loop.
+
+A search at *p* waits until the chain word holding *p* has been written. Its first link comes from a cached copy of the last chain word read for a first link, so one read serves four positions in a row. Otherwise the first link costs a read in the context's slot.
+
+Window compare
+~~~~~~~~~~~~~~
+
+The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle, by fixed priority: the insert, then the compares in context order.
+
+- When a context starts a search at *p*, two pair reads load *b*\ [*p*] to *b*\ [*p* + 15] into its registers.
+- Each candidate *c* takes a pair read at *c* and 7, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit.
+- If every byte compared so far matched and the limit is not reached, the match extends. Each extension step reads the pair at the candidate's next 8-byte boundary and the pair holding the position's next byte, and compares 9 to 16 bytes.
+- Candidates wait in a short queue of each context, so compares run beside the walk and may lag it.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+The resolver keeps four result slots for positions *p* to *p* + 3. A free context takes the lowest position in that range that has no search yet. A search is done when its chain has ended and all its candidates are compared. The decision at *p* waits for *M*\ (*p*), and if that is a match, for *M*\ (*p* + 1) and *M*\ (*p* + 2). When *p* moves forward, results and searches below the new *p* are dropped, and their contexts are freed. So during a literal run each context works on the next position, and after a match the contexts restart together at its end.
+
+An abandon for the block in progress stops every search. The resolver emits the end marker with zero literals, and the partition goes idle.
+
+The throughput figure is ``block_cycles_max``: the most core cycles that the partition spends on one block of the workload, from the start to the end marker, with the sequence output always ready.
+
+Top
+---
+
+Data flows from west to east along a strip at the south of the top, below the four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - reset logic
+     - ``lzhc_reset``
+     - pin registers, pending state, stretched internal resets
+   * - dispatcher
+     - ``lzhc_dispatch``
+     - numbers the blocks, frames them by ``in_last``, writes staging, counts short and cut blocks
+   * - staging
+     - ``lzhc_staging``
+     - one 256x256 for each partition, two 4 KiB slots, arbitrated between input, load, literals and raw drain
+   * - sequence FIFO
+     - ``lzhc_seq_fifo``
+     - eight sequences for each partition
+   * - sequence formatter
+     - ``lzhc_formatter``
+     - packs tokens, length bytes, literals and offsets into 16-byte beats, decides raw
+   * - output buffer
+     - ``lzhc_outbuf``
+     - two 256x128, 32 pages of 16 beats, page lists and the page-grant rule
+   * - drain
+     - ``lzhc_drain``
+     - sends blocks in order, from the output buffer or raw from staging
+   * - register port
+     - ``lzhc_regs``, ``lzhc_reg_bridge``
+     - the register file in the core domain and the handshake across to ``clk_reg``
+
+Dispatch and staging
+~~~~~~~~~~~~~~~~~~~~
+
+Block *n* goes to partition *n* mod 4, and its slot in that partition's staging alternates. This fixed rotation keeps the output in order by construction. Slot *s* holds addresses 128 *s* to 128 *s* + 127, and word *j* holds input beats 2 *j* (bits 127:0) and 2 *j* + 1 (bits 255:128). At most 16 blocks are in flight from their first beat in to their last beat out. ``in_ready`` is low while the target slot is in use or 16 blocks are in flight.
+
+A slot is freed once its block is formatted, or once it has been sent raw. The partition starts a block once it is idle and the block is complete in staging, and it is then sent the block's 256 beats.
+
+Formatter
+~~~~~~~~~
+
+The formatter serves the four sequence FIFOs, always the oldest block that can make progress first. It keeps the state of each block (literal pointer, literals left, partial beat, byte count), so it can leave a block that is refused a page at any beat and serve another. It reads literal bytes from the block's staging slot.
+
+Before writing a sequence it checks the raw rule. A block that turns raw has its pages released, its partition is sent an abandon naming the block, and its sequences are dropped up to and including its end marker. Short blocks go raw without a partition.
+
+Output buffer and page grants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output buffer (512 beats) is kept as 32 pages of 16 beats, with a list of pages for each block in flight. For each block that is still being formatted and is not raw, with *w* bytes written and *r* input bytes not yet covered by its sequences:
+
+- its bound is *B* = min(*r* + ⌈*r* / 255⌉ + 16, 4,095 - *w*), the most that it can still write
+- it still needs *need* = ⌈(*w* + *B*) / 256⌉ - *taken* pages, where *taken* counts every page that it has been granted
+
+A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A testbench assertion checks the rule at every grant.
+
+Drain
+~~~~~
+
+The drain sends blocks strictly in block order. A raw block goes from its staging slot. A compressed block goes from its pages, and a page is freed when its last beat is sent. The drain starts the oldest block as soon as *w* + *r* + ⌈*r* / 255⌉ + 16 < 4,096, because it can then no longer turn raw, so a compressible block streams out while it is still being formatted. The first beat carries ``out_first`` and the last ``out_last``, ``out_bytes`` and ``out_raw``.
