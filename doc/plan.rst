@@ -247,3 +247,62 @@ Drain
 ~~~~~
 
 The drain sends blocks strictly in block order. A raw block goes from its staging slot. A compressed block goes from its pages, and a page is freed when its last beat is sent. The drain starts the oldest block as soon as *w* + *r* + ⌈*r* / 255⌉ + 16 < 4,096, because it can then no longer turn raw, so a compressible block streams out while it is still being formatted. The first beat carries ``out_first`` and the last ``out_last``, ``out_bytes`` and ``out_raw``.
+
+Resets
+------
+
+Each reset pin is taken into a register at the pin by ``lzhc_reset``. The internal resets are synchronous everywhere, and they are stretched to a minimum of 48 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
+
+- The core reset first becomes pending. The streams stop at once (``in_ready`` and ``out_valid`` low), and a notice crosses to ``clk_reg`` through a two-flop synchronizer, where it stops ``reg_ack``. The internal core reset starts 48 cycles later, which is more than four ``clk_reg`` periods (56 ns against 40 ns), so the register side always knows of the reset before any core register is cleared. This closes case S3 of the design review.
+- The internal core reset reaches every core flop at both levels through the same number of register stages. The top registers it once near each partition pin, and the partition registers it once at its port, so the top feeds its own flops through two matching stages. The top and the partitions therefore leave reset on the same edge, and no partition can write a sequence into a FIFO that the top has just cleared.
+- The register reset clears the bridge's register side only. The core side sees the request fall and drops its acknowledge in the normal way.
+
+The handshake of the register bridge keeps the address, data and write bit stable from the request until the acknowledge has fallen, so only the request, the acknowledge and the reset notice cross through synchronizers.
+
+Clocks and timing
+-----------------
+
+There is one clock tree for each level, with the top's root at the centre of the south edge. The top balances its own registers and its six macros to the partitions' pin-to-register latency, so that the skew across the whole design stays within 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+   * - setup and hold uncertainty
+     - 35 ps and 8 ps, both modes
+     - the specification's targets
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the macros
+     - the macros have only a typical view
+   * - SRAM access and setup at SS
+     - about 305 ps and 70 ps
+     - 1.4 times the typical view, as the kit's own cells scale from TT to SS (design review R12)
+   * - insertion delay, frozen design
+     - at most 565 ps to every flop and macro
+     - 30 ps below the 595 ps target, kept for the kit update's 10% wire capacitance
+   * - setup slack at SS, frozen design
+     - at least 25 ps
+     - the same reason
+   * - top streams
+     - 530 ps (``in_*``) and 470 ps (``out_*``) in and out, min 0
+     - the specification, with the neighbours' 595 ps adjustment below
+   * - register port
+     - 4.0 ns in and out on ``clk_reg``
+     - the specification
+   * - ``rst_core_n``, ``rst_reg_n``
+     - 530 ps on ``clk_core``, 4.0 ns on ``clk_reg``
+     - each reset is data of its own clock and comes from the same neighbours as the stream or the register port
+   * - partition ports
+     - 706 ps in and out (60% of the period), min 0
+     - both sides register the port next to the pin, so the partition keeps 470 ps for a short wire and its port register, and the top keeps the rest for its flop, the wire across the channel and the skew between levels
+
+Budgets count from the mean clock arrival at the port registers. The neighbours' port registers are clocked at 595 ps, so where ours arrive earlier the SDC adds the difference to the maximum input delays and subtracts it from the minimum output delays of both streams (design review R11). The crossings between ``clk_core`` and ``clk_reg`` are bounded by a maximum delay of one ``clk_core`` period, with the hold check removed, because only synchronized bits and held data cross.
+
+Scan mode (``shift``) runs both clocks at 10 ns with ``scan_en`` held at 1. The scan flops give only an inverted output, so chains may invert. No chain mixes the two clocks or ends on a synchronizer's first stage.
+
+IR drop
+-------
+
+The 2.5% static limit is shared between the levels, because their drops add. The partition allows 1.0% from its M6 pins inward, and the top 1.5% from the bumps to the partition pins and to its own cells. SRAM power follows the specification: 1.5 mW for each 256x64 or 128x64, and 3 mW for each 256x256 or 256x128. Each partition instance is loaded at the top with the power of its own sign-off run (design review S2).
