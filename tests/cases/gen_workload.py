@@ -8,6 +8,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
+import lzhc_cycles as cycles  # noqa: E402
 import lzhc_model as model  # noqa: E402
 
 SEED = 0x4C5A4843
@@ -220,7 +221,7 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_set(name, blocks, depth, cycle_estimates=None):
+def write_set(name, blocks, depth, results, cycle_estimates=None):
     in_lines, idx_lines, seq_lines, out_lines = [], [], [], []
     meta = ["set {}: {} blocks, search depth {}".format(name, len(blocks), depth), ""]
     header = "{:>5}  {:<7} {:>6} {:>6} {:>4} {:>5}".format(
@@ -232,7 +233,7 @@ def write_set(name, blocks, depth, cycle_estimates=None):
     total_out = 0
 
     for index, (kind, block) in enumerate(blocks):
-        result = model.BlockResult(block, depth)
+        result = results[index]
         in_first, seq_first, out_first = len(in_lines), len(seq_lines), len(out_lines)
 
         for beat in range(model.BLOCK_BEATS):
@@ -270,7 +271,11 @@ def write_set(name, blocks, depth, cycle_estimates=None):
 
 def main():
     for name, blocks, depth in make_sets():
-        meta = write_set(name, blocks, depth)
+        results = [model.BlockResult(block, depth) for kind, block in blocks]
+        estimates, schedules, top = cycles.estimate_set(results)
+        meta = write_set(name, blocks, depth, results, estimates)
+        meta += [""] + cycles.summary_lines(estimates, schedules, top)
+        meta += ["", cycles.SIMPLIFICATIONS]
         with open(os.path.join(HERE, name + "_meta.txt"), "w") as handle:
             handle.write("\n".join(meta) + "\n")
 
