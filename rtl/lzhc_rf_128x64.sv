@@ -1,0 +1,26 @@
+// One-read one-write 128x64 register file wrapper around the kit macro.
+module lzhc_rf_128x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  // Both ports run on the core clock.
+  fakeregfile_128x64 u_rf (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+endmodule
