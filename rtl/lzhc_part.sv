@@ -1,0 +1,294 @@
+// LZHC partition: parses one 4 KiB block into LZ4 sequences with a hash-chain search.
+module lzhc_part #(
+  parameter int CONTEXTS = 2
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic [3:0]   cfg_depth,
+  input  logic         start_valid,
+  output logic         start_ready,
+  input  logic [3:0]   start_block,
+  input  logic         load_valid,
+  input  logic [127:0] load_data,
+  input  logic         abandon_valid,
+  input  logic [3:0]   abandon_block,
+  output logic         seq_valid,
+  input  logic         seq_ready,
+  output logic [12:0]  seq_lit_len,
+  output logic [11:0]  seq_match_len,
+  output logic [11:0]  seq_offset,
+  output logic         seq_end,
+  output logic         busy,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
+);
+
+  // Chains are stitched in the layout.
+  assign scan_out = 4'd0;
+
+  // RESET REGISTER
+  logic rst_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
+
+  // INPUT PORT REGISTERS
+  logic         start_fire;
+  logic [3:0]   start_block_port;
+  logic [3:0]   depth_port;
+  logic         load_valid_port;
+  logic [127:0] load_data_port;
+  logic         abandon_port;
+  logic [3:0]   abandon_block_port;
+
+  // A start is taken in the cycle where start_valid meets start_ready at the pins.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      start_fire <= 1'b0;
+      load_valid_port <= 1'b0;
+      abandon_port <= 1'b0;
+    end else begin
+      start_fire <= start_valid && start_ready;
+      load_valid_port <= load_valid;
+      abandon_port <= abandon_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    start_block_port <= start_block;
+    depth_port <= cfg_depth;
+    load_data_port <= load_data;
+    abandon_block_port <= abandon_block;
+  end
+
+  // BLOCK CONTROL
+  logic       idle;
+  logic       ended;
+  logic [3:0] block_number;
+  logic [3:0] depth;
+  logic [8:0] loaded_beats;
+  logic       end_sent;
+  logic       abandon_hit;
+
+  assign end_sent = seq_valid && seq_ready && seq_end;
+  assign abandon_hit = abandon_port && !idle && !ended && abandon_block_port == block_number;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+      ended <= 1'b0;
+    end else if (start_fire) begin
+      idle <= 1'b0;
+      ended <= 1'b0;
+    end else begin
+      if (end_sent) begin
+        ended <= 1'b1;
+      end
+      if ((ended || end_sent) && loaded_beats[8]) begin
+        idle <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start_fire) begin
+      block_number <= start_block_port;
+      depth <= depth_port > 4'd8 ? 4'd8 : depth_port;
+    end
+  end
+
+  // OUTPUT PORT REGISTERS
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      start_ready <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      start_ready <= idle && !start_fire && !(start_valid && start_ready);
+      busy <= !idle;
+    end
+  end
+
+  // WINDOW
+  localparam int PORTS = CONTEXTS + 1;
+
+  logic [PORTS-1:0]       win_req_valid;
+  logic [PORTS-1:0][8:0]  win_req_word;
+  logic [PORTS-1:0][7:0]  win_req_tag;
+  logic [PORTS-1:0]       win_grant;
+  logic [PORTS-1:0]       win_pair_valid;
+  logic [7:0]             win_pair_tag;
+  logic                   win_pair_odd;
+  logic [127:0]           win_pair_raw;
+
+  lzhc_window #(
+    .PORTS (PORTS)
+  ) u_window (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .block_start  (start_fire),
+    .load_valid   (load_valid_port && !idle),
+    .load_data    (load_data_port),
+    .loaded_beats (loaded_beats),
+    .req_valid    (win_req_valid),
+    .req_word     (win_req_word),
+    .req_tag      (win_req_tag),
+    .grant        (win_grant),
+    .pair_valid   (win_pair_valid),
+    .pair_tag     (win_pair_tag),
+    .pair_odd     (win_pair_odd),
+    .pair_raw     (win_pair_raw)
+  );
+
+  // INSERT
+  logic        word_valid;
+  logic [9:0]  word_index;
+  logic [63:0] word_data;
+  logic        word_taken;
+
+  assign win_req_tag[0] = 8'd0;
+
+  lzhc_insert u_insert (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .block_start    (start_fire),
+    .stop           (abandon_hit || end_sent),
+    .win_req_valid  (win_req_valid[0]),
+    .win_req_word   (win_req_word[0]),
+    .win_grant      (win_grant[0]),
+    .win_pair_valid (win_pair_valid[0]),
+    .win_pair_odd   (win_pair_odd),
+    .win_pair_raw   (win_pair_raw),
+    .word_valid     (word_valid),
+    .word_index     (word_index),
+    .word_data      (word_data),
+    .word_taken     (word_taken)
+  );
+
+  // CHAIN WALKER
+  logic [CONTEXTS-1:0]       search_start;
+  logic [CONTEXTS-1:0][11:0] search_position;
+  logic [CONTEXTS-1:0]       search_stop;
+  logic [CONTEXTS-1:0]       cand_valid;
+  logic [CONTEXTS-1:0][11:0] cand_position;
+  logic [CONTEXTS-1:0]       walk_done;
+
+  lzhc_walker #(
+    .CONTEXTS (CONTEXTS)
+  ) u_walker (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .block_start     (start_fire),
+    .depth           (depth),
+    .word_valid      (word_valid),
+    .word_index      (word_index),
+    .word_data       (word_data),
+    .word_taken      (word_taken),
+    .search_start    (search_start),
+    .search_position (search_position),
+    .search_stop     (search_stop),
+    .cand_valid      (cand_valid),
+    .cand_position   (cand_position),
+    .walk_done       (walk_done)
+  );
+
+  // COMPARES AND KEEPERS
+  logic [CONTEXTS-1:0]       result_valid;
+  logic [CONTEXTS-1:0][11:0] result_length;
+  logic [CONTEXTS-1:0][11:0] result_offset;
+  logic [CONTEXTS-1:0]       search_done;
+  logic [CONTEXTS-1:0][11:0] best_length;
+  logic [CONTEXTS-1:0][11:0] best_offset;
+
+  for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
+    lzhc_compare u_compare (
+      .clk             (clk_core),
+      .rst_n           (rst_n),
+      .search_start    (search_start[k]),
+      .search_position (search_position[k]),
+      .search_stop     (search_stop[k]),
+      .cand_valid      (cand_valid[k]),
+      .cand_position   (cand_position[k]),
+      .walk_done       (walk_done[k]),
+      .win_req_valid   (win_req_valid[k+1]),
+      .win_req_word    (win_req_word[k+1]),
+      .win_req_tag     (win_req_tag[k+1]),
+      .win_grant       (win_grant[k+1]),
+      .win_pair_valid  (win_pair_valid[k+1]),
+      .win_pair_tag    (win_pair_tag),
+      .win_pair_odd    (win_pair_odd),
+      .win_pair_raw    (win_pair_raw),
+      .result_valid    (result_valid[k]),
+      .result_length   (result_length[k]),
+      .result_offset   (result_offset[k]),
+      .search_done     (search_done[k])
+    );
+
+    lzhc_keeper u_keeper (
+      .clk         (clk_core),
+      .rst_n       (rst_n),
+      .clear       (search_start[k]),
+      .cand_valid  (result_valid[k]),
+      .cand_length (result_length[k]),
+      .cand_offset (result_offset[k]),
+      .best_length (best_length[k]),
+      .best_offset (best_offset[k])
+    );
+  end
+
+  // RESOLVER
+  logic        seq_available;
+  logic [12:0] seq_head_lit_len;
+  logic [11:0] seq_head_match_len;
+  logic [11:0] seq_head_offset;
+  logic        seq_head_end;
+  logic        seq_pop;
+
+  lzhc_resolver #(
+    .CONTEXTS (CONTEXTS)
+  ) u_resolver (
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .block_start        (start_fire),
+    .abandon            (abandon_hit),
+    .search_start       (search_start),
+    .search_position    (search_position),
+    .search_stop        (search_stop),
+    .search_done        (search_done),
+    .best_length        (best_length),
+    .best_offset        (best_offset),
+    .seq_available      (seq_available),
+    .seq_head_lit_len   (seq_head_lit_len),
+    .seq_head_match_len (seq_head_match_len),
+    .seq_head_offset    (seq_head_offset),
+    .seq_head_end       (seq_head_end),
+    .seq_pop            (seq_pop)
+  );
+
+  // SEQUENCE PORT REGISTER
+  // seq_ready is the one input that reaches logic before a register: it holds
+  // the port register, because a sequence moves in the cycle where seq_valid
+  // and seq_ready are both high at the pins.
+  assign seq_pop = seq_available && (!seq_valid || seq_ready);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      seq_valid <= 1'b0;
+    end else if (seq_pop) begin
+      seq_valid <= 1'b1;
+    end else if (seq_ready) begin
+      seq_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (seq_pop) begin
+      seq_lit_len <= seq_head_lit_len;
+      seq_match_len <= seq_head_match_len;
+      seq_offset <= seq_head_offset;
+      seq_end <= seq_head_end;
+    end
+  end
+
+endmodule
