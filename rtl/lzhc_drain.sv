@@ -1,0 +1,339 @@
+// Drain: sends the blocks in order, compressed from the output buffer or raw from staging.
+module lzhc_drain (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                hold,
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [127:0]        out_data,
+  output logic                out_first,
+  output logic                out_last,
+  output logic [4:0]          out_bytes,
+  output logic                out_raw,
+  input  logic [4:0]          in_number,
+  output logic [4:0]          out_number,
+  input  logic                close_valid,
+  input  logic [3:0]          close_block,
+  input  logic                close_short,
+  input  logic [8:0]          close_beats,
+  input  logic                raw_valid,
+  input  logic [3:0]          raw_block,
+  input  logic                finish_valid,
+  input  logic [3:0]          finish_block,
+  input  logic [8:0]          finish_beats,
+  input  logic [4:0]          finish_last_bytes,
+  input  logic [3:0]          active,
+  input  logic [3:0][3:0]     active_block,
+  input  logic [3:0]          settled,
+  input  logic [3:0][8:0]     written_beats,
+  output logic                stage_read,
+  output logic [1:0]          stage_read_part,
+  output logic [7:0]          stage_read_addr,
+  input  logic                stage_grant,
+  input  logic                stage_data_valid,
+  input  logic [255:0]        stage_data,
+  output logic                buffer_read,
+  output logic [4:0]          buffer_read_page,
+  output logic [3:0]          buffer_read_index,
+  input  logic                buffer_grant,
+  input  logic                buffer_data_valid,
+  input  logic [127:0]        buffer_data,
+  output logic [4:0]          lookup_page,
+  input  logic [4:0]          lookup_next,
+  output logic [3:0]          lookup_block,
+  input  logic [4:0]          lookup_head,
+  output logic                page_free,
+  output logic [4:0]          page_free_page,
+  output logic [3:0]          page_free_block,
+  output logic                slot_free,
+  output logic [3:0]          slot_free_block,
+  output logic                beat_out,
+  output logic [4:0]          beat_out_bytes,
+  output logic                block_out,
+  output logic                block_out_raw,
+  output logic                output_open
+);
+
+  // BLOCK TABLE
+  logic [15:0]      short_block;
+  logic [15:0][8:0] short_beats;
+  logic [15:0]      raw_block_flag;
+  logic [15:0]      finished;
+  logic [15:0][8:0] total_beats;
+  logic [15:0][4:0] last_bytes;
+  logic             retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_block <= '0;
+      raw_block_flag <= '0;
+      finished <= '0;
+    end else begin
+      if (close_valid && close_short) begin
+        short_block[close_block] <= 1'b1;
+        raw_block_flag[close_block] <= 1'b1;
+      end
+      if (raw_valid)
+        raw_block_flag[raw_block] <= 1'b1;
+      if (finish_valid)
+        finished[finish_block] <= 1'b1;
+      if (retire) begin
+        short_block[out_number[3:0]] <= 1'b0;
+        raw_block_flag[out_number[3:0]] <= 1'b0;
+        finished[out_number[3:0]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid)
+      short_beats[close_block] <= close_beats;
+    if (finish_valid) begin
+      total_beats[finish_block] <= finish_beats;
+      last_bytes[finish_block] <= finish_last_bytes;
+    end
+  end
+
+  // OUTPUT FIFO
+  localparam int Depth = 6;
+
+  logic [135:0] fifo [Depth];
+  logic [2:0]   fifo_head;
+  logic [2:0]   fifo_tail;
+  logic [2:0]   fifo_count;
+  logic [2:0]   pending;         // beats requested and not yet in the FIFO
+  logic         push;
+  logic [135:0] push_entry;
+  logic         pop;
+  logic         taken;
+  logic [2:0]   request_beats;
+  logic         issue;
+
+  assign taken = out_valid && out_ready;
+  assign pop = fifo_count != 3'd0 && (!out_valid || out_ready) && !hold;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      fifo[fifo_tail] <= push_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+      pending <= '0;
+    end else begin
+      if (push)
+        fifo_tail <= fifo_tail == 3'(Depth - 1) ? 3'd0 : fifo_tail + 3'd1;
+      if (pop)
+        fifo_head <= fifo_head == 3'(Depth - 1) ? 3'd0 : fifo_head + 3'd1;
+      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+      pending <= pending + (issue ? request_beats : 3'd0) - 3'(push);
+    end
+  end
+
+  // OUTPUT PINS
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold)
+      out_valid <= 1'b0;
+    else if (pop)
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      {out_first, out_last, out_raw, out_bytes, out_data} <= fifo[fifo_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_out <= 1'b0;
+      block_out <= 1'b0;
+      output_open <= 1'b0;
+    end else begin
+      beat_out <= taken;
+      block_out <= taken && out_last;
+      if (taken)
+        output_open <= !out_last;
+    end
+    beat_out_bytes <= out_bytes;
+    block_out_raw <= out_raw;
+  end
+
+  // BLOCK SEQUENCING
+  typedef enum logic [1:0] {
+    Wait,
+    Raw,
+    Compressed,
+    Settle
+  } mode_t;
+
+  mode_t      mode;
+  logic [3:0] block;
+  logic [1:0] part;
+  logic [8:0] beat;            // next beat to request
+  logic [8:0] beats;           // beats of a raw block
+  logic [4:0] page;
+  logic       raw_go;
+  logic       compressed_go;
+  logic [8:0] available;
+  logic       last_beat;
+  logic       room;
+  logic [4:0] read_page;
+  logic       new_page;
+  logic       raw_gap;
+  logic       tail_free;
+  logic [4:0] tail_free_page;
+
+  assign block = out_number[3:0];
+  assign part = block[1:0];
+  assign raw_go = in_number != out_number && raw_block_flag[block];
+  assign compressed_go = in_number != out_number && !raw_block_flag[block]
+                         && (finished[block] || (active[part] && active_block[part] == block && settled[part]));
+  assign lookup_block = block;
+  assign lookup_page = page;
+
+  // The newest beat of a block still being formatted may be its last, so it waits for the finish.
+  always_comb begin
+    if (finished[block])
+      available = total_beats[block];
+    else if (written_beats[part] != 9'd0)
+      available = written_beats[part] - 9'd1;
+    else
+      available = 9'd0;
+  end
+
+  assign request_beats = (mode == Raw && beat + 9'd1 < beats) ? 3'd2 : 3'd1;
+  assign room = 4'(fifo_count) + 4'(pending) + 4'(request_beats) <= 4'(Depth);
+  assign new_page = beat[3:0] == 4'd0 && beat != 9'd0;
+  assign read_page = beat == 9'd0 ? lookup_head : (new_page ? lookup_next : page);
+  assign last_beat = mode == Raw ? (beat + 9'd2 >= beats) : (finished[block] && beat + 9'd1 == total_beats[block]);
+
+  // Raw words are read every other cycle, so the high half of one goes out before the next arrives.
+  assign stage_read = mode == Raw && room && !raw_gap;
+  assign stage_read_part = part;
+  assign stage_read_addr = {block[2], beat[7:1]};
+  assign buffer_read = mode == Compressed && room && beat < available;
+  assign buffer_read_page = read_page;
+  assign buffer_read_index = beat[3:0];
+  assign issue = (stage_read && stage_grant) || (buffer_read && buffer_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= Wait;
+      out_number <= '0;
+      beat <= '0;
+      page_free <= 1'b0;
+      slot_free <= 1'b0;
+      raw_gap <= 1'b0;
+      tail_free <= 1'b0;
+    end else begin
+      page_free <= 1'b0;
+      slot_free <= 1'b0;
+      raw_gap <= stage_read && stage_grant;
+      case (mode)
+        Wait: begin
+          beat <= '0;
+          if (raw_go) begin
+            mode <= Raw;
+            beats <= short_block[block] ? short_beats[block] : 9'd256;
+          end else if (compressed_go)
+            mode <= Compressed;
+        end
+
+        Raw: begin
+          if (stage_read && stage_grant) begin
+            beat <= beat + 9'd2;
+            if (last_beat) begin
+              slot_free <= 1'b1;
+              slot_free_block <= block;
+              mode <= Settle;
+            end
+          end
+        end
+
+        Compressed: begin
+          if (buffer_read && buffer_grant) begin
+            beat <= beat + 9'd1;
+            page <= read_page;
+            // A page goes back once the drain has moved past it, so its link is still there when needed.
+            if (new_page) begin
+              page_free <= 1'b1;
+              page_free_page <= page;
+              page_free_block <= block;
+              tail_free <= last_beat;
+              tail_free_page <= read_page;
+            end else if (last_beat) begin
+              page_free <= 1'b1;
+              page_free_page <= read_page;
+              page_free_block <= block;
+            end
+            if (last_beat)
+              mode <= Settle;
+          end
+        end
+
+        default: begin
+          if (tail_free) begin
+            tail_free <= 1'b0;
+            page_free <= 1'b1;
+            page_free_page <= tail_free_page;
+            page_free_block <= block;
+          end else if (pending == 3'd0) begin
+            mode <= Wait;
+            out_number <= out_number + 5'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign retire = mode == Settle && !tail_free && pending == 3'd0;
+
+  // READ DATA
+  logic [8:0]   raw_beat;          // beat of the raw word arriving
+  logic         high_pending;
+  logic [127:0] high_half;
+  logic         high_last;
+  logic [8:0]   data_beat;         // beat of the compressed data arriving
+  logic         data_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mode == Wait) begin
+      raw_beat <= '0;
+      data_beat <= '0;
+      high_pending <= 1'b0;
+    end else begin
+      if (stage_data_valid) begin
+        raw_beat <= raw_beat + 9'd2;
+        high_pending <= raw_beat + 9'd1 < beats;
+        high_half <= stage_data[255:128];
+        high_last <= raw_beat + 9'd2 == beats;
+      end else
+        high_pending <= 1'b0;
+      if (buffer_data_valid)
+        data_beat <= data_beat + 9'd1;
+    end
+  end
+
+  assign data_last = finished[block] && data_beat + 9'd1 == total_beats[block];
+
+  always_comb begin
+    push = 1'b0;
+    push_entry = '0;
+    if (high_pending) begin
+      push = 1'b1;
+      push_entry = {1'b0, high_last, 1'b1, 5'd16, high_half};
+    end else if (stage_data_valid) begin
+      push = 1'b1;
+      push_entry = {raw_beat == 9'd0, raw_beat + 9'd1 == beats, 1'b1, 5'd16, stage_data[127:0]};
+    end else if (buffer_data_valid) begin
+      push = 1'b1;
+      push_entry = {data_beat == 9'd0, data_last, 1'b0, data_last ? last_bytes[block] : 5'd16, buffer_data};
+    end
+  end
+
+endmodule
