@@ -21,16 +21,18 @@ The hash follows the hash-head scheme of "An Optimized VLSI Based High Performan
 Head and chain tables
 ~~~~~~~~~~~~~~~~~~~~~
 
-The head table has 1,024 entries of 14 bits: ``valid`` (bit 13), ``has_pred`` (bit 12) and ``pos`` (bits 11:0). All entries are cleared (``valid`` = 0) before each block.
+The head table has 1,024 entries of 16 bits: ``check`` (bits 15:14), ``valid`` (bit 13), ``has_pred`` (bit 12) and ``pos`` (bits 11:0). All entries are cleared (``valid`` = 0) before each block.
 
-The chain table has one 16-bit link for each position: ``dist`` (bits 11:0) and ``has_pred`` (bit 12). Bits 15:13 are zero.
+The chain table has one 16-bit link for each position: ``dist`` (bits 11:0), ``has_pred`` (bit 12) and ``check`` (bits 14:13). Bit 15 is zero.
+
+The check bits of a position are *c*\ (*p*) = ((*k*\ (*p*) × 40543) >> 14) and 3, the two bits of the same product just above the hash.
 
 Positions 0 to *N* - 4 are inserted in increasing order. Inserting *p* reads entry *e* = head[*h*\ (*p*)], then:
 
-- link[*p*] = {``dist`` = *p* - *e*.\ ``pos``, ``has_pred`` = *e*.\ ``has_pred``} if *e*.\ ``valid``, else 0
-- head[*h*\ (*p*)] = {``valid`` = 1, ``has_pred`` = *e*.\ ``valid``, ``pos`` = *p*}
+- link[*p*] = {``dist`` = *p* - *e*.\ ``pos``, ``has_pred`` = *e*.\ ``has_pred``, ``check`` = *e*.\ ``check``} if *e*.\ ``valid``, else 0
+- head[*h*\ (*p*)] = {``valid`` = 1, ``has_pred`` = *e*.\ ``valid``, ``check`` = *c*\ (*p*), ``pos`` = *p*}
 
-The links of positions *N* - 3 to *N* - 1 are zero. So ``dist`` = 0 ends a chain, and the ``has_pred`` bit of a link says whether the position that it points to has a link of its own, which saves the read of a link that would only end the chain.
+The links of positions *N* - 3 to *N* - 1 are zero. So ``dist`` = 0 ends a chain, the ``has_pred`` bit of a link says whether the position that it points to has a link of its own, which saves the read of a link that would only end the chain, and the ``check`` bits of a link are those of the position that it points to.
 
 Search
 ~~~~~~
@@ -42,7 +44,7 @@ The search at position *p* gives the best match *M*\ (*p*) = (*L*, *O*). It is *
 3. The length of candidate *c* is the largest *n* with *b*\ [*c* + *j*] = *b*\ [*p* + *j*] for every *j* < *n*, and *n* ≤ *N* - 5 - *p*. Only forward bytes are compared. The last five bytes of the block are never covered by a match.
 4. A candidate counts if its length is at least 4. *M*\ (*p*) is the longest one, and of equal lengths the first in walk order (the nearest). The offset is *O* = *p* - *c*, 1 to 4,095.
 
-A candidate is only an earlier position with the same hash, so it may match fewer than four bytes.
+A candidate is only an earlier position with the same hash, so it may match fewer than four bytes. A candidate whose check bits differ from those of *p* has a different key, so it matches fewer than four bytes and does not count. The partition skips its compare. This saves window reads and changes no result.
 
 Parse and overlap resolver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,24 +162,26 @@ Block sequence
 Chain walk
 ~~~~~~~~~~
 
-The chain banks are single-port. Their accesses are time-slotted on a four-cycle wheel: slot *k* belongs to context *k* (0 to ``CONTEXTS`` - 1) and slot 3 to the insert's chain-word write. With two contexts slot 2 is unused. A context's recurrence is: the bank takes the address (cycle 1), the SRAM output register takes the link (cycle 2), the candidate is the position less ``dist`` (cycle 3), and the bank and address are registered for the next read (cycle 4). So a context issues a read on every pass of its slot, and no arbitration can stretch the loop.
+The chain banks are single-port. A context's recurrence takes two cycles: the bank takes the address and reads (cycle 1), then the SRAM output register holds the link, and the walker subtracts ``dist`` and selects the bank, whose address pins take the result at the next edge (cycle 2). This stays inside the four-cycle bound of the specification with the output register included, and the walker sits between the chain banks, so the wire from the macro is short.
 
-A search at *p* waits until the chain word holding *p* has been written. Its first link comes from a cached copy of the last chain word read for a first link, so one read serves four positions in a row. Otherwise the first link costs a read in the context's slot.
+The contexts take turns. Context *k* may issue a read only in cycles where the cycle count modulo max(2, ``CONTEXTS``) equals *k*, so two contexts never read in the same cycle and no arbitration can stretch a context's loop. With two contexts the walk makes one read a cycle, twice the rate of a four-cycle loop. The insert writes a chain word in any cycle in which no context reads the same bank. It keeps two words in a buffer, so it never stalls a context.
+
+A search at *p* waits until the chain word holding *p* has been written. Its first link comes from a cached copy of the last chain word read for a first link, so one read serves four positions in a row. Otherwise the first link costs a read in the context's turn.
 
 Window compare
 ~~~~~~~~~~~~~~
 
-The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle, by fixed priority: the insert, then the compares in context order.
+The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle. The insert goes first, then the context with the lowest search position, because the decision waits on the oldest search.
 
-- When a context starts a search at *p*, two pair reads load *b*\ [*p*] to *b*\ [*p* + 15] into its registers.
-- Each candidate *c* takes a pair read at *c* and 7, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit.
+- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. It shifts the buffer by 16 bytes with one pair read when *p* + 3 + 16 would pass its end, and reloads it with two pair reads after *p* jumps. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
+- Each candidate *c* whose check bits equal the position's takes a pair read at the word holding *c*, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit. A candidate whose check bits differ is dropped without a read.
 - If every byte compared so far matched and the limit is not reached, the match extends. Each extension step reads the pair at the candidate's next 8-byte boundary and the pair holding the position's next byte, and compares 9 to 16 bytes.
 - Candidates wait in a short queue of each context, so compares run beside the walk and may lag it.
 
 Search schedule
 ~~~~~~~~~~~~~~~
 
-The resolver keeps four result slots for positions *p* to *p* + 3. A free context takes the lowest position in that range that has no search yet. A search is done when its chain has ended and all its candidates are compared. The decision at *p* waits for *M*\ (*p*), and if that is a match, for *M*\ (*p* + 1) and *M*\ (*p* + 2). When *p* moves forward, results and searches below the new *p* are dropped, and their contexts are freed. So during a literal run each context works on the next position, and after a match the contexts restart together at its end.
+The resolver keeps four result slots for positions *p* to *p* + 3. A free context takes the lowest position in that range that has no search yet. A search is done when its chain has ended and all its candidates are compared. The decision at *p* waits for *M*\ (*p*), and if that is a match, for *M*\ (*p* + 1) and *M*\ (*p* + 2). Positions beyond *N* - 12 need no search. When *p* moves forward, results and searches below the new *p* are dropped, and their contexts are freed. So during a literal run each context works on the next position, and after a match the contexts restart together at its end.
 
 An abandon for the block in progress stops every search. The resolver emits the end marker with zero literals, and the partition goes idle.
 
