@@ -1,0 +1,90 @@
+set constraints [file dirname [file normalize [info script]]]
+
+# CLOCKS
+set core_period 1176
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CLOCK CROSSINGS
+# Only synchronized bits and the bridge's held address, data and write bit cross. One core period bounds their skew, so a held word settles before its synchronized request qualifies it.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The same bound for the request, address and data going the other way.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Unrelated clocks have no hold relation. The maximum delays above keep the bound.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The same for the other direction.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# SCAN ENABLE
+if {![info exists ::scan_en_free]} {
+    # Functional mode holds scan_en low. The flow sets scan_en_free, so that the enable's tree and the shift paths are repaired too.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+if {![info exists ::no_port_drivers]} {
+    source $constraints/lzhc_drive.sdc
+}
+set_load 10 [all_outputs]
+
+# VARIATION
+set typical_macros {fakeram7_256x256 fakeram_256x128}
+source $constraints/lzhc_derate.sdc
+
+# NEIGHBOUR CLOCK
+# The neighbours' port registers sit at 595 ps at SS, and at 0.75 and 0.60 of that at TT and FF, where the kit's clock buffers are that much faster.
+# Where our port registers arrive earlier, the streams and rst_core_n lose the difference. With several corners loaded, the latest mean (the slow corner's) counts.
+source /opt/signoff/sdc.tcl
+set role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : "slow"}]
+set neighbour_arrival [expr {595.0 * [dict get {slow 1.0 typical 0.75 fast 0.60} $role]}]
+if {[catch {mean_clock_arrival clk_core} core_arrival]} {
+    set core_arrival [tcl::mathfunc::max {*}[lmap corner [sta::corners] {mean_clock_arrival clk_core [$corner name]}]]
+}
+set neighbour_shift [expr {max(0.0, $neighbour_arrival - $core_arrival)}]
+
+# INPUT STREAM
+set core [at_mean_arrival clk_core]
+set stream_in [get_ports {in_valid in_data[*] in_last}]
+set_input_delay {*}$core -max [expr {530 + $neighbour_shift}] $stream_in
+set_input_delay {*}$core -min 0 $stream_in
+set_output_delay {*}$core -max 530 [get_ports in_ready]
+set_output_delay {*}$core -min [expr {-$neighbour_shift}] [get_ports in_ready]
+
+# OUTPUT STREAM
+set stream_out [get_ports {out_valid out_data[*] out_first out_last out_bytes[*] out_raw}]
+set_output_delay {*}$core -max 470 $stream_out
+set_output_delay {*}$core -min [expr {-$neighbour_shift}] $stream_out
+set_input_delay {*}$core -max [expr {470 + $neighbour_shift}] [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+
+# CORE RESET
+set_input_delay {*}$core -max [expr {530 + $neighbour_shift}] [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# REGISTER PORT
+set register [at_mean_arrival clk_reg]
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register -max 4000 $register_in
+set_input_delay {*}$register -min 0 $register_in
+set_output_delay {*}$register -max 4000 $register_out
+set_output_delay {*}$register -min 0 $register_out
+
+# SCAN
+# The chains carry no data in functional mode, so they get half a period of their clock. Chain 20 holds the clk_reg registers.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend core_scan_in [get_ports scan_in[$chain]]
+    lappend core_scan_out [get_ports scan_out[$chain]]
+}
+set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 5000 [get_ports scan_in[20]]
+set_input_delay {*}$register -min 0 [get_ports scan_in[20]]
+set_output_delay {*}$register -max 5000 [get_ports scan_out[20]]
+set_output_delay {*}$register -min 0 [get_ports scan_out[20]]
