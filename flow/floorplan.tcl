@@ -1,0 +1,169 @@
+source flow/kit.tcl
+source flow/$::env(DESIGN).tcl
+set out build/$DESIGN
+
+read_views slow
+if {[info exists ::env(NETLIST)]} {
+  set NETLIST $::env(NETLIST)
+}
+read_verilog $NETLIST
+link_design $DESIGN
+read_sdc $SDC_FILE
+set_dont_use $DONT_USE_CELLS
+set block [ord::get_db_block]
+
+# Macro instances of one master whose names match, in name order
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc master_size {master} {
+  set m [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$m getWidth]] [ord::dbu_to_microns [$m getHeight]]]
+}
+
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# TOP OUTLINE
+# The height holds a partition, the staging RAMs and a band of rows between
+# them for the partitions' port registers, and the width is twice that. What
+# the partitions and channels leave across is split between the west and east
+# margins.
+if {$DESIGN eq "lzhc_top"} {
+  lassign [master_size lzhc_part] part_width part_height
+  lassign [master_size fakeram7_256x256] staging_width staging_height
+  set height [expr {$part_height + $staging_height + $STRIP_BAND + 4 * $MACRO_HALO}]
+  set die_height [expr {ceil($height / 0.54) * 0.54}]
+  set DIE_AREA [list 0 0 [expr {2 * $die_height}] $die_height]
+  set CORE_AREA $DIE_AREA
+  set margin [expr {(2 * $die_height - 4 * $part_width - 3 * $PARTITION_CHANNEL) / 2}]
+  if {$margin < $ROW_MIN_WIDTH + $MACRO_HALO} {
+    error "side margins of $margin um hold no rows"
+  }
+}
+
+# OUTLINE
+initialize_floorplan -die_area $DIE_AREA -core_area $CORE_AREA -site $SITE
+source $platform_dir/openRoad/make_tracks.tcl
+lassign $CORE_AREA core_xl core_yl core_xh core_yh
+set halo $MACRO_HALO
+
+# PARTITION MACROS
+# Two columns of three 256x64 banks hug the west and east edges, pin edges
+# facing the logic between them. The window banks take the south row, next to
+# the load pins and the compares, and the chain banks sit above them, either
+# side of the walker. The head files stand back to back at the north edge,
+# each facing the rows between it and a column, where the insert sits.
+if {$DESIGN eq "lzhc_part"} {
+  set windows [macros_of fakeram_256x64 $WINDOW_BANKS]
+  set chains {}
+  foreach inst [macros_of fakeram_256x64 *] {
+    if {[lsearch $windows $inst] < 0} {
+      lappend chains $inst
+    }
+  }
+  set heads [macros_of fakeregfile_128x64 $HEAD_FILES]
+  if {[llength $windows] != 2 || [llength $chains] != 4 || [llength $heads] != 2} {
+    error "expected 2 window banks, 4 chain banks and 2 head files"
+  }
+
+  lassign [master_size fakeram_256x64] bank_width bank_height
+  set west [list [lindex $chains 0] [lindex $chains 1] [lindex $windows 0]]
+  set east [list [lindex $chains 2] [lindex $chains 3] [lindex $windows 1]]
+  set y [expr {$core_yh - $bank_height}]
+  foreach west_bank $west east_bank $east {
+    place_at $west_bank $core_xl $y MY
+    place_at $east_bank [expr {$core_xh - $bank_width}] $y R0
+    set y [expr {$y - $bank_height - 2 * $halo}]
+  }
+
+  lassign [master_size fakeregfile_128x64] head_width head_height
+  set center [expr {($core_xl + $core_xh) / 2}]
+  set y [expr {$core_yh - $head_height}]
+  place_at [lindex $heads 0] [expr {$center - $halo - $head_width}] $y R0
+  place_at [lindex $heads 1] [expr {$center + $halo}] $y MY
+}
+
+# TOP MACROS
+# Partitions stand in a row along the north edge. Each staging RAM sits in the
+# strip under the east end of its partition with its pins facing west into
+# that segment's logic. The last one moves west to make room for the output
+# buffer halves, which face each other across the formatter and drain.
+if {$DESIGN eq "lzhc_top"} {
+  set parts [macros_of lzhc_part *]
+  set staging [macros_of fakeram7_256x256 *]
+  set outbuf [macros_of fakeram_256x128 *]
+  if {[llength $parts] != 4 || [llength $staging] != 4 || [llength $outbuf] != 2} {
+    error "expected 4 partitions, 4 staging RAMs and 2 output buffer RAMs"
+  }
+
+  set x [expr {$core_xl + $margin}]
+  set part_y [expr {$core_yh - $part_height}]
+  foreach part $parts {
+    place_at $part $x $part_y R0
+    set x [expr {$x + $part_width + $PARTITION_CHANNEL}]
+  }
+
+  lassign [master_size fakeram_256x128] outbuf_width outbuf_height
+  set outbuf_east_x [expr {$core_xh - $OUTPUT_BAND - $halo - $outbuf_width}]
+  set outbuf_west_x [expr {$outbuf_east_x - $OUTBUF_GAP - 2 * $halo - $outbuf_width}]
+  place_at [lindex $outbuf 0] $outbuf_west_x $core_yl MY
+  place_at [lindex $outbuf 1] $outbuf_east_x $core_yl R0
+
+  foreach ram $staging part $parts {
+    set x [expr {[ord::dbu_to_microns [[$part getBBox] xMax]] - $staging_width}]
+    if {$ram eq [lindex $staging end]} {
+      set x [expr {$outbuf_west_x - 2 * $halo - $staging_width}]
+    }
+    place_at $ram $x $core_yl R0
+  }
+}
+
+# ROWS AND TAPS
+# Rows are cut around every macro, and a piece narrower than the minimum is
+# dropped, because it would hold cells out of reach of a tap.
+tapcell -distance 25 -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width $ROW_MIN_WIDTH
+
+# PINS
+set pin_args [list -hor_layers $PIN_LAYER_HOR -ver_layers $PIN_LAYER_VER -min_distance 2 -min_distance_in_tracks]
+if {$DESIGN eq "lzhc_part"} {
+  foreach edge {top left right} {
+    lappend pin_args -exclude $edge:*
+  }
+}
+if {$DESIGN eq "lzhc_top"} {
+  set center [expr {($core_xl + $core_xh) / 2}]
+  set strip_top [expr {$part_y - $halo}]
+  place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list $center 0]
+  set south_from [expr {$center - $SOUTH_PIN_SPAN / 2}]
+  set south_to [expr {$center + $SOUTH_PIN_SPAN / 2}]
+  set regions [dict create \
+    left left:0-$strip_top \
+    right right:0-[expr {$core_yh - $halo}] \
+    bottom bottom:$south_from-$south_to]
+  foreach group $PIN_GROUPS {
+    lassign $group pattern edge
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ne "clk_core"} {
+        lappend names [$bterm getName]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
+  }
+}
+place_pins {*}$pin_args
+
+write_db $out/1_floorplan.odb
+write_def $out/1_floorplan.def
+report_design_area

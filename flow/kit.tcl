@@ -1,0 +1,71 @@
+# KIT VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# The corner's letters in the kit's Liberty names
+set corner_tag [dict create slow SS fast FF]
+
+proc cell_libs {corner} {
+  global lib_dir corner_tag
+  set tag [dict get $corner_tag $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  }
+  return $files
+}
+
+# Reads the technology, the cells, the SRAMs and the level's own blocks at one corner.
+# The SRAM Liberty is typical only, so both corners read the same file.
+proc read_views {corner} {
+  global tech_lef cell_lefs platform_dir lib_dir SRAM_MASTERS BLOCK_VIEWS
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $SRAM_MASTERS {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach {lef lib} [block_views $corner] {
+    read_lef $lef
+  }
+  foreach lib [cell_libs $corner] {
+    read_liberty $lib
+  }
+  foreach master $SRAM_MASTERS {
+    read_liberty $lib_dir/$master.lib
+  }
+  foreach {lef lib} [block_views $corner] {
+    read_liberty $lib
+  }
+}
+
+proc block_views {corner} {
+  global BLOCKS
+  set views {}
+  foreach block $BLOCKS {
+    lappend views build/$block/abstract/$block.lef build/$block/abstract/${block}_$corner.lib
+  }
+  return $views
+}
+
+# Fractional drives, the flop without a scan twin, sequential cells off LVT,
+# and what the kit update bans
+set DONT_USE_CELLS {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+  AOI333* OAI333*
+}
+set TAP_CELL TAPCELL_ASAP7_75t_R
+set SITE asap7sc7p5t

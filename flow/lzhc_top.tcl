@@ -1,0 +1,43 @@
+# DESIGN
+set DESIGN lzhc_top
+set NETLIST build/lzhc_top/synth/lzhc_top.v
+set SDC_FILE constraints/lzhc_top_func.sdc
+set SRAM_MASTERS {fakeram7_256x256 fakeram_256x128}
+set BLOCKS {lzhc_part}
+
+# FLOORPLAN
+set PARTITION_CHANNEL 12.0
+set STRIP_BAND 14.0        ;# rows between the staging RAMs and the partitions
+set MACRO_HALO 2.0
+set ROW_MIN_WIDTH 14.0
+set OUTBUF_GAP 20.0        ;# formatter and drain between the output buffer halves
+set OUTPUT_BAND 16.0       ;# output port registers east of the output buffer
+set PIN_LAYER_VER M5
+set PIN_LAYER_HOR M4
+set PIN_GROUPS {
+  {in_*  left}
+  {out_* right}
+  {reg_* bottom}
+  {scan_* bottom}
+  {rst_* bottom}
+  {clk_* bottom}
+}
+set SOUTH_PIN_SPAN 120.0   ;# centred on the south edge
+
+# POWER GRID
+set PDN_TOP_LAYER M9
+set M5_STRAP {0.12 0.072 4.32}
+set M6_STRAP {0.288 0.096 4.32}
+set M7_STRAP {0.544 0.2 10.8}
+set M8_STRAP {1.6 0.4 21.6}
+set BUMP_PITCH 50.0
+set M9_STRAP_WIDTH 1.6
+
+# PLACEMENT
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set PLACE_DENSITY 0.45
+
+# SCAN
+set SCAN_CHAINS {clk_core {16 17 18 19} clk_reg {20}}
+set PARTITION_CHAINS 4

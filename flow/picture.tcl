@@ -1,0 +1,26 @@
+source flow/kit.tcl
+source flow/$::env(DESIGN).tcl
+set out build/$DESIGN
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach master $SRAM_MASTERS {
+  read_lef $platform_dir/lef/$master.lef
+}
+foreach block $BLOCKS {
+  read_lef build/$block/abstract/$block.lef
+}
+read_def $out/$stage.def
+
+# Cells, macros and pins only, so that the floorplan reads
+set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref Tracks/Non\ Pref}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 640.0}]
+save_image -resolution $resolution {*}$options $out/$stage.png
