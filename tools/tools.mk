@@ -1,6 +1,8 @@
 # SYNTHESIS
 # $(SYNTH) DESIGN OUT FILELIST [CONTEXTS]
 SYNTH := gatesyn tools/synth.tcl
+# Cells, area and slack of a run, from its log
+SYNTH_SUMMARY := grep -E 'FLOW-04[0-2]'
 
 # PLACE AND ROUTE
 # $(PNR) SCRIPT, with DESIGN (and STAGE or CORNER) in the environment
