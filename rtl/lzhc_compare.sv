@@ -95,6 +95,12 @@ module lzhc_compare (
     end
   end
 
+  // A new candidate goes straight to the request register when nothing else
+  // is waiting.
+  logic bypass;
+
+  assign bypass = cand_valid && home_requested && !half_pending && !ready_found;
+
   always_comb begin
     next_valid = 1'b1;
     next_kind = HOME;
@@ -112,6 +118,10 @@ module lzhc_compare (
     end else if (ready_found) begin
       next_kind = POSITION;
       next_word = 9'((position + entry_length[ready_entry]) >> 3);
+    end else if (bypass) begin
+      next_kind = CANDIDATE;
+      next_entry = entry_next;
+      next_word = cand_position[11:3];
     end else begin
       next_valid = 1'b0;
     end
@@ -119,10 +129,13 @@ module lzhc_compare (
 
   assign request_load = active && !restart && !done_state && (!win_req_valid || win_grant);
 
+  // The home pair is requested in the cycle of the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_req_valid <= 1'b0;
-    end else if (restart || done_state) begin
+    end else if (search_start) begin
+      win_req_valid <= 1'b1;
+    end else if (search_stop || done_state) begin
       win_req_valid <= 1'b0;
     end else if (request_load) begin
       win_req_valid <= next_valid;
@@ -130,7 +143,10 @@ module lzhc_compare (
   end
 
   always_ff @(posedge clk) begin
-    if (request_load && next_valid) begin
+    if (search_start) begin
+      win_req_word <= search_position[11:3];
+      win_req_tag <= {generation + 2'd1, HOME, 3'd0, 1'b0};
+    end else if (request_load && next_valid) begin
       win_req_word <= next_word;
       win_req_tag <= {generation, next_kind, next_entry, 1'b0};
     end
@@ -141,7 +157,7 @@ module lzhc_compare (
       home_requested <= 1'b0;
       half_pending <= 1'b0;
     end else if (restart) begin
-      home_requested <= 1'b0;
+      home_requested <= search_start;
       half_pending <= 1'b0;
     end else if (request_load && next_valid) begin
       home_requested <= 1'b1;
@@ -299,6 +315,8 @@ module lzhc_compare (
   end
 
   // SEARCH DONE
+  // Done rises with the keeper's last update, so the best match is final
+  // when the resolver sees it.
   logic entries_open;
 
   always_comb begin
@@ -318,7 +336,7 @@ module lzhc_compare (
     end else if (restart) begin
       search_done <= 1'b0;
     end else begin
-      search_done <= active && walk_done && !cand_valid && !entries_open && !count_valid && !result_valid;
+      search_done <= active && walk_done && !cand_valid && !entries_open && !count_valid;
     end
   end
 

@@ -65,7 +65,7 @@ module lzhc_part #(
 
   // BLOCK CONTROL
   logic       idle;
-  logic       ended;
+  logic       free_next;
   logic [3:0] block_number;
   logic [3:0] depth;
   logic [8:0] loaded_beats;
@@ -73,22 +73,15 @@ module lzhc_part #(
   logic       abandon_hit;
 
   assign end_sent = seq_valid && seq_ready && seq_end;
-  assign abandon_hit = abandon_port && !idle && !ended && abandon_block_port == block_number;
+  assign abandon_hit = abandon_port && !idle && abandon_block_port == block_number;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       idle <= 1'b1;
-      ended <= 1'b0;
     end else if (start_fire) begin
       idle <= 1'b0;
-      ended <= 1'b0;
-    end else begin
-      if (end_sent) begin
-        ended <= 1'b1;
-      end
-      if ((ended || end_sent) && loaded_beats[8]) begin
-        idle <= 1'b1;
-      end
+    end else if (end_sent) begin
+      idle <= 1'b1;
     end
   end
 
@@ -100,13 +93,17 @@ module lzhc_part #(
   end
 
   // OUTPUT PORT REGISTERS
+  // The status ports follow a start or an end marker at the pins in the next
+  // cycle.
+  assign free_next = (idle || end_sent) && !start_fire && !(start_valid && start_ready);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       start_ready <= 1'b0;
       busy <= 1'b0;
     end else begin
-      start_ready <= idle && !start_fire && !(start_valid && start_ready);
-      busy <= !idle;
+      start_ready <= free_next;
+      busy <= !free_next;
     end
   end
 
@@ -252,6 +249,7 @@ module lzhc_part #(
     .rst_n              (rst_n),
     .block_start        (start_fire),
     .abandon            (abandon_hit),
+    .load_done          (loaded_beats[8]),
     .search_start       (search_start),
     .search_position    (search_position),
     .search_stop        (search_stop),

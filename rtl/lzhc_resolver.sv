@@ -6,6 +6,7 @@ module lzhc_resolver #(
   input  logic                      rst_n,
   input  logic                      block_start,
   input  logic                      abandon,
+  input  logic                      load_done,
   output logic [CONTEXTS-1:0]       search_start,
   output logic [CONTEXTS-1:0][11:0] search_position,
   output logic [CONTEXTS-1:0]       search_stop,
@@ -58,16 +59,48 @@ module lzhc_resolver #(
     end
   end
 
+  // RESULT CAPTURE
+  // Each context reports done in the cycle after its start, from the search
+  // before, so a result is only taken once the start has passed.
+  logic [CONTEXTS-1:0]      context_busy;
+  logic [CONTEXTS-1:0][1:0] context_slot;
+  logic [CONTEXTS-1:0]      capture;
+  logic [3:0]               fill;
+  logic [3:0][11:0]         fill_length;
+  logic [3:0][11:0]         fill_offset;
+  logic                     literal_now;
+
+  always_comb begin
+    fill = '0;
+    fill_length = '0;
+    fill_offset = '0;
+    literal_now = 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      capture[k] = context_busy[k] && !search_start[k] && search_done[k];
+      if (capture[k]) begin
+        fill[context_slot[k]] = 1'b1;
+        fill_length[context_slot[k]] = best_length[k];
+        fill_offset[context_slot[k]] = best_offset[k];
+        if (context_slot[k] == 2'd0 && best_length[k] == 12'd0) begin
+          literal_now = 1'b1;
+        end
+      end
+    end
+  end
+
   // DECISION
+  // The end marker waits for the last load beat, so that a block abandoned
+  // early still ends after its load. A position without a match moves on in
+  // the cycle its result arrives.
   logic [3:0]  credit;
   logic        take_literal;
   logic        take_match;
   logic        take_end;
   logic [12:0] match_end;
 
-  assign take_literal = active && !abandoned && !slot_beyond[0] && slot_done[0] && !slot_match[0];
+  assign take_literal = active && !abandoned && !slot_beyond[0] && ((slot_done[0] && !slot_match[0]) || literal_now);
   assign take_match = active && !abandoned && !slot_beyond[0] && slot_done[0] && slot_match[0] && slot_ready[1] && slot_ready[2] && credit >= 4'd2;
-  assign take_end = active && (abandoned || slot_beyond[0]) && credit >= 4'd1;
+  assign take_end = active && load_done && (abandoned || slot_beyond[0]) && credit >= 4'd1;
 
   always_comb begin
     match_end = slot_end[0];
@@ -108,48 +141,43 @@ module lzhc_resolver #(
   end
 
   // CONTEXT ASSIGNMENT
-  // A free context takes the lowest slot that has no search yet. Nothing is
-  // handed out in a cycle that moves the position.
-  logic [CONTEXTS-1:0]      context_busy;
-  logic [CONTEXTS-1:0][1:0] context_slot;
-  logic                     assign_valid;
-  logic [1:0]               assign_context;
-  logic [1:0]               assign_slot;
-  logic                     slot_free;
-  logic                     context_free;
-  logic                     moving;
+  // Every free context takes the lowest slot that has no search yet, seen as
+  // the slots will stand after a literal step in the same cycle.
+  logic [3:0]               view_assigned;
+  logic [3:0]               view_closed;
+  logic [12:0]              view_base;
   logic                     stop_all;
+  logic                     assign_allowed;
+  logic [CONTEXTS-1:0]      assign_valid;
+  logic [CONTEXTS-1:0][1:0] assign_slot;
+  logic [3:0]               assign_taken;
 
-  assign moving = take_literal || take_match || take_end;
   assign stop_all = take_match || take_end || (abandon && active);
+  assign assign_allowed = active && !abandoned && !take_match && !take_end;
 
   always_comb begin
-    slot_free = 1'b0;
-    assign_slot = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (!slot_assigned[i] && !slot_ready[i]) begin
-        slot_free = 1'b1;
-        assign_slot = 2'(i);
-      end
+    if (take_literal) begin
+      view_base = position + 13'd1;
+      view_assigned = {1'b0, slot_assigned[3:1]};
+      view_closed = {position > LAST_START - 13'd4, slot_done[3:1] | fill[3:1] | slot_beyond[3:1]};
+    end else begin
+      view_base = position;
+      view_assigned = slot_assigned;
+      view_closed = slot_done | fill | slot_beyond;
     end
-    context_free = 1'b0;
-    assign_context = 2'd0;
-    for (int k = CONTEXTS - 1; k >= 0; k--) begin
-      if (!context_busy[k]) begin
-        context_free = 1'b1;
-        assign_context = 2'(k);
-      end
-    end
-    assign_valid = active && !abandoned && !moving && slot_free && context_free;
-  end
-
-  // Each context reports done in the cycle after its start, from the search
-  // before, so a result is only taken once the start has passed.
-  logic [CONTEXTS-1:0] capture;
-
-  always_comb begin
+    assign_taken = view_assigned | view_closed;
     for (int k = 0; k < CONTEXTS; k++) begin
-      capture[k] = context_busy[k] && !search_start[k] && search_done[k];
+      assign_valid[k] = 1'b0;
+      assign_slot[k] = 2'd0;
+      for (int i = 3; i >= 0; i--) begin
+        if (!assign_taken[i]) begin
+          assign_valid[k] = assign_allowed && (!context_busy[k] || capture[k]);
+          assign_slot[k] = 2'(i);
+        end
+      end
+      if (assign_valid[k]) begin
+        assign_taken[assign_slot[k]] = 1'b1;
+      end
     end
   end
 
@@ -160,11 +188,11 @@ module lzhc_resolver #(
       search_stop <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        search_start[k] <= assign_valid && assign_context == 2'(k);
+        search_start[k] <= assign_valid[k];
         search_stop[k] <= (stop_all || block_start) && context_busy[k];
         if (block_start || stop_all) begin
           context_busy[k] <= 1'b0;
-        end else if (assign_valid && assign_context == 2'(k)) begin
+        end else if (assign_valid[k]) begin
           context_busy[k] <= 1'b1;
         end else if (capture[k]) begin
           context_busy[k] <= 1'b0;
@@ -175,9 +203,9 @@ module lzhc_resolver #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (assign_valid && assign_context == 2'(k)) begin
-        context_slot[k] <= assign_slot;
-        search_position[k] <= 12'(position + 13'(assign_slot));
+      if (assign_valid[k]) begin
+        context_slot[k] <= assign_slot[k];
+        search_position[k] <= 12'(view_base + 13'(assign_slot[k]));
       end else if (take_literal) begin
         context_slot[k] <= context_slot[k] - 2'd1;
       end
@@ -185,19 +213,13 @@ module lzhc_resolver #(
   end
 
   // SLOT UPDATE
-  logic [3:0]       fill;
-  logic [3:0][11:0] fill_length;
-  logic [3:0][11:0] fill_offset;
+  logic [3:0] assign_mask;
 
   always_comb begin
-    fill = '0;
-    fill_length = '0;
-    fill_offset = '0;
+    assign_mask = '0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (capture[k]) begin
-        fill[context_slot[k]] = 1'b1;
-        fill_length[context_slot[k]] = best_length[k];
-        fill_offset[context_slot[k]] = best_offset[k];
+      if (assign_valid[k]) begin
+        assign_mask[assign_slot[k]] = 1'b1;
       end
     end
   end
@@ -210,17 +232,11 @@ module lzhc_resolver #(
       slot_assigned <= '0;
       slot_done <= '0;
     end else if (take_literal) begin
-      slot_assigned <= {1'b0, slot_assigned[3:1]};
+      slot_assigned <= {1'b0, slot_assigned[3:1]} | assign_mask;
       slot_done <= {1'b0, slot_done[3:1] | fill[3:1]};
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (fill[i]) begin
-          slot_done[i] <= 1'b1;
-        end
-        if (assign_valid && assign_slot == 2'(i)) begin
-          slot_assigned[i] <= 1'b1;
-        end
-      end
+      slot_assigned <= slot_assigned | assign_mask;
+      slot_done <= slot_done | fill;
     end
   end
 

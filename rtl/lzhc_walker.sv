@@ -55,10 +55,16 @@ module lzhc_walker #(
   logic [9:0]  cache_index;
   logic [63:0] cache_data;
 
+  // A context looks for its first link in the cycle of its start.
+  logic [CONTEXTS-1:0][11:0] first_home;
+  logic [CONTEXTS-1:0]       first_wanted;
+
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      word_ready[k] = {1'b0, home[k][11:2]} < words_written;
-      cache_hit[k] = cache_valid && cache_index == home[k][11:2];
+      first_home[k] = search_start[k] ? search_position[k] : home[k];
+      first_wanted[k] = search_start[k] || (state[k] == FIRST && !search_stop[k]);
+      word_ready[k] = {1'b0, first_home[k][11:2]} < words_written;
+      cache_hit[k] = cache_valid && cache_index == first_home[k][11:2];
     end
   end
 
@@ -80,12 +86,12 @@ module lzhc_walker #(
     issue_position = '0;
     issue_first = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (slot_next == 2'(k) && !search_start[k] && !search_stop[k]) begin
-        if (state[k] == FIRST && word_ready[k] && !cache_hit[k]) begin
+      if (slot_next == 2'(k)) begin
+        if (first_wanted[k] && word_ready[k] && !cache_hit[k]) begin
           issue_valid = 1'b1;
-          issue_position = home[k];
+          issue_position = first_home[k];
           issue_first = 1'b1;
-        end else if (state[k] == WALK) begin
+        end else if (state[k] == WALK && !search_start[k] && !search_stop[k]) begin
           issue_valid = 1'b1;
           issue_position = current[k];
         end
@@ -234,10 +240,10 @@ module lzhc_walker #(
       if (state[k] == READ && return_valid && return_context == 2'(k)) begin
         step[k] = 1'b1;
         step_first[k] = return_first;
-      end else if (state[k] == FIRST && word_ready[k] && cache_hit[k]) begin
+      end else if (first_wanted[k] && word_ready[k] && cache_hit[k]) begin
         step[k] = 1'b1;
         step_first[k] = 1'b1;
-        step_link[k] = cache_data[{home[k][1:0], 4'd0} +: 16];
+        step_link[k] = cache_data[{first_home[k][1:0], 4'd0} +: 16];
       end
     end
   end
@@ -249,16 +255,14 @@ module lzhc_walker #(
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
         cand_valid[k] <= 1'b0;
-        if (search_start[k]) begin
-          state[k] <= FIRST;
-        end else if (search_stop[k] || block_start) begin
+        if (search_stop[k] || block_start) begin
           state[k] <= IDLE;
         end else if (step[k]) begin
           if (step_first[k] && step_link[k][11:0] == 12'd0) begin
             state[k] <= DONE;
           end else begin
             cand_valid[k] <= 1'b1;
-            if (step_link[k][12] && count[k] + 4'd1 < depth) begin
+            if (step_link[k][12] && (search_start[k] ? 4'd0 : count[k]) + 4'd1 < depth) begin
               state[k] <= WALK;
             end else begin
               state[k] <= DONE;
@@ -266,6 +270,8 @@ module lzhc_walker #(
           end
         end else if (slot_next == 2'(k) && issue_valid) begin
           state[k] <= READ;
+        end else if (search_start[k]) begin
+          state[k] <= FIRST;
         end
       end
     end
@@ -275,11 +281,13 @@ module lzhc_walker #(
     for (int k = 0; k < CONTEXTS; k++) begin
       if (search_start[k]) begin
         home[k] <= search_position[k];
+      end
+      if (step[k]) begin
+        current[k] <= (step_first[k] ? first_home[k] : current[k]) - step_link[k][11:0];
+        cand_position[k] <= (step_first[k] ? first_home[k] : current[k]) - step_link[k][11:0];
+        count[k] <= search_start[k] ? 4'd1 : count[k] + 4'd1;
+      end else if (search_start[k]) begin
         count[k] <= 4'd0;
-      end else if (step[k]) begin
-        current[k] <= (step_first[k] ? home[k] : current[k]) - step_link[k][11:0];
-        cand_position[k] <= (step_first[k] ? home[k] : current[k]) - step_link[k][11:0];
-        count[k] <= count[k] + 4'd1;
       end
     end
   end
