@@ -148,14 +148,14 @@ proc trace_chain {chain} {
     }
     if {[llength $next] == 0} {
       if {!$reached} {
-        return [list 0 $flops $clocks 0 "broken after [llength $flops] flops"]
+        return [list 0 $flops [lsort -unique $clocks] 0 "broken after [llength $flops] flops"]
       }
       set last [lindex $flops end]
       set ends_first [expr {$last ne "" && [first_stage $last]}]
       return [list 1 $flops [lsort -unique $clocks] $ends_first ""]
     }
     if {[llength $next] > 1} {
-      return [list 0 $flops $clocks 0 "forks after [llength $flops] flops"]
+      return [list 0 $flops [lsort -unique $clocks] 0 "forks after [llength $flops] flops"]
     }
     lassign [lindex $next 0] inst pin
     if {[[$inst getMaster] isBlock]} {
@@ -166,13 +166,13 @@ proc trace_chain {chain} {
       return [list 1 {} {} 0 "[$inst getName]/$pin"]
     }
     if {[lsearch $flops $inst] >= 0} {
-      return [list 0 $flops $clocks 0 "loops"]
+      return [list 0 $flops [lsort -unique $clocks] 0 "loops"]
     }
     lappend flops $inst
     lappend clocks [clock_of $inst]
     set net [[$inst findITerm QN] getNet]
   }
-  return [list 0 $flops $clocks 0 "open after [llength $flops] flops"]
+  return [list 0 $flops [lsort -unique $clocks] 0 "open after [llength $flops] flops"]
 }
 
 # OUTLINE
@@ -251,7 +251,8 @@ judge [expr {$rows_in_halo == 0}] "no row inside a macro halo ($rows_in_halo fou
 
 # MACRO PLACEMENT AND ORIENTATION
 # An SRAM's pins are on its west edge in R0 and its east edge in MY. The
-# 14 um in front of that edge must be inside the core and free of macros.
+# 14 um in front of that edge must be inside the core, free of macros, and
+# mostly rows.
 foreach macro $macros {
   set name [$macro getName]
   set master [[$macro getMaster] getName]
@@ -275,6 +276,19 @@ foreach macro $macros {
     if {$other ne $macro && [overlaps $front [box_of [$other getBBox]]]} {
       set clear 0
     }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    lassign [box_of [$row getBBox]] rxl ryl rxh ryh
+    set dx [expr {min($rxh, [lindex $front 2]) - max($rxl, [lindex $front 0])}]
+    set dy [expr {min($ryh, [lindex $front 3]) - max($ryl, [lindex $front 1])}]
+    if {$dx > 0 && $dy > 0} {
+      set row_area [expr {$row_area + $dx * $dy}]
+    }
+  }
+  lassign $front fxl fyl fxh fyh
+  if {$row_area < 0.5 * ($fxh - $fxl) * ($fyh - $fyl)} {
+    set clear 0
   }
   judge $clear "$name ($master) faces $ROW_MIN_WIDTH um of logic with its pins"
 }
