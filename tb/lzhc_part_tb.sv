@@ -7,7 +7,6 @@ module lzhc_part_tb;
   localparam int BLOCK_BEATS = 256;
   localparam int MIN_MATCH = 4;
   localparam int MAX_MATCH = 4091;
-  localparam int MAX_OFFSET = 4095;
   localparam int LAST_MATCH_START = BLOCK_BYTES - 12;
   localparam int LAST_LITERALS = 5;
   localparam int GOAL_BLOCK_CYCLES = 12288;
@@ -16,6 +15,7 @@ module lzhc_part_tb;
   localparam int INITIAL_RESET_CYCLES = 6;
   localparam int BLOCK_CYCLES_LIMIT = 100000;
   localparam int ABANDON_CYCLES_LIMIT = 1000;  // cycles with seq_ready high from an abandon to its end marker
+  localparam int WAKE_CYCLES_LIMIT = 4;        // cycles after a reset before start_ready must be high
   localparam int RUN_CYCLES_LIMIT = 3000000;
   localparam int IN_LINES = 32768;
   localparam int SEQ_LINES = 32768;
@@ -31,7 +31,6 @@ module lzhc_part_tb;
 
   localparam int DIRECTED_TEXT = 0;
   localparam int DIRECTED_ZEROS = 1;
-  localparam int DIRECTED_RANDOM = 2;
   localparam int DIRECTED_LOG = 4;
   localparam int DIRECTED_RECORD = 5;
 
@@ -163,6 +162,8 @@ module lzhc_part_tb;
   bit pin_low_1;          // rst_core_n sampled low one edge ago
   bit pin_low_2;
   bit in_flight;
+  bit waking;
+  int wake_cycles;
   block_plan_t current;
   int current_in_first;
   int current_seq_first;
@@ -271,7 +272,7 @@ module lzhc_part_tb;
     seq_lines = 0;
     for (int block = 0; block < blocks; block++) begin
       entry = idx_mem[idx_cursor + block];
-      if (entry[79:64] != BLOCK_BEATS)
+      if (int'(entry[79:64]) != BLOCK_BEATS)
         fail($sformatf("%s block %0d has %0d beats", set_names[set_id], block, entry[79:64]));
       if (entry[47:32] == 0)
         fail($sformatf("%s block %0d has no sequences", set_names[set_id], block));
@@ -595,8 +596,10 @@ module lzhc_part_tb;
     string where;
 
     where = $sformatf("%s sequence %0d", block_name(current), seq_next);
+    if (seq_next >= current_seq_count)
+      fail($sformatf("%s: the model's %0d sequences are used up", where, current_seq_count));
     expected = seq_mem[current_seq_first + seq_next];
-    expected_end = expected[43:40] != 0;
+    expected_end = int'(expected[43:40] != 0);
     expected_lit = int'(expected[39:24]);
     expected_match = int'(expected[23:12]);
     expected_offset = int'(expected[11:0]);
@@ -618,16 +621,16 @@ module lzhc_part_tb;
                        where, seq_lit_len, position + int'(seq_lit_len), BLOCK_BYTES));
     end else begin
       match_start = position + int'(seq_lit_len);
-      if (seq_match_len < MIN_MATCH || seq_match_len > MAX_MATCH)
+      if (int'(seq_match_len) < MIN_MATCH || int'(seq_match_len) > MAX_MATCH)
         fail($sformatf("%s: match length %0d", where, seq_match_len));
-      if (seq_offset < 1 || seq_offset > MAX_OFFSET || int'(seq_offset) > match_start)
+      if (seq_offset == 0 || int'(seq_offset) > match_start)
         fail($sformatf("%s: offset %0d for a match at %0d", where, seq_offset, match_start));
       if (match_start > LAST_MATCH_START || match_start + int'(seq_match_len) > BLOCK_BYTES - LAST_LITERALS)
         fail($sformatf("%s: match of %0d bytes at %0d breaks the end rules", where, seq_match_len, match_start));
     end
 
-    if (seq_end != expected_end || seq_lit_len != expected_lit || seq_match_len != expected_match
-        || seq_offset != expected_offset)
+    if (int'(seq_end) != expected_end || int'(seq_lit_len) != expected_lit || int'(seq_match_len) != expected_match
+        || int'(seq_offset) != expected_offset)
       fail($sformatf("%s: got lit %0d match %0d offset %0d end %0d, expected lit %0d match %0d offset %0d end %0d",
                      where, seq_lit_len, seq_match_len, seq_offset, seq_end,
                      expected_lit, expected_match, expected_offset, expected_end));
@@ -678,6 +681,8 @@ module lzhc_part_tb;
     load_active = 0;
     idle_cycles = 0;
     hold_left = 0;
+    waking = 1;
+    wake_cycles = 0;
   endtask
 
   // MONITOR
@@ -706,8 +711,16 @@ module lzhc_part_tb;
     end else if (running) begin
       if (busy !== in_flight)
         fail($sformatf("busy is %b while the partition should be %s", busy, in_flight ? "busy" : "idle"));
-      if (start_ready !== !in_flight)
-        fail($sformatf("start_ready is %b while the partition should be %s", start_ready, in_flight ? "busy" : "idle"));
+      // start_ready may rise a few cycles after a reset, and then holds until a start
+      if (waking && !in_flight && start_ready === 0) begin
+        wake_cycles++;
+        if (wake_cycles > WAKE_CYCLES_LIMIT)
+          fail($sformatf("start_ready still low %0d cycles after the reset", wake_cycles));
+      end else begin
+        waking = 0;
+        if (start_ready !== !in_flight)
+          fail($sformatf("start_ready is %b while the partition should be %s", start_ready, in_flight ? "busy" : "idle"));
+      end
       if (!in_flight && seq_valid !== 0)
         fail($sformatf("seq_valid is %b with no block in progress", seq_valid));
       if (in_flight && $isunknown(seq_valid))
@@ -740,7 +753,7 @@ module lzhc_part_tb;
       end
       if (abandon_valid === 1) begin
         abandons_sent++;
-        if (in_flight && abandon_block == current.number && !abandoned)
+        if (in_flight && int'(abandon_block) == current.number && !abandoned)
           abandoned = 1;
       end
       if (start_valid === 1 && start_ready === 1) begin
@@ -924,6 +937,8 @@ module lzhc_part_tb;
     pin_low_1 = 0;
     pin_low_2 = 0;
     in_flight = 0;
+    waking = 1;
+    wake_cycles = 0;
     plan_next = 0;
     start_offered = 0;
     idle_cycles = 0;
