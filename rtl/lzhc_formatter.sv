@@ -366,7 +366,7 @@ module lzhc_formatter (
       queue_pop[part] = 1'b1;
   end
 
-  assign page_request = phase == Start && eligible && begun[part] && !dropping[part] && !turn_raw && !have_credit;
+  assign page_request = phase == Start && eligible && begun[part] && !begin_valid && !dropping[part] && !turn_raw && !have_credit;
   assign page_part = part;
 
   // LITERAL WORD
