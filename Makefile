@@ -1,0 +1,129 @@
+BUILD := build
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+include flow/stages.mk
+
+# SOURCES
+# The synthesis file list of a level is the RTL part of its design file, or all of rtl/ until that file exists.
+rtl_of = $(or $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(1) 2>/dev/null),$(sort $(wildcard rtl/*.sv)))
+RTL_lzhc_part := $(call rtl_of,designs/lzhc_part.json)
+RTL_lzhc_top := $(call rtl_of,design.json)
+MACROS_lzhc_part := fakeram_256x64 fakeregfile_128x64
+MACROS_lzhc_top := fakeram7_256x256 fakeram_256x128
+SDC_COMMON := constraints/lzhc_drive.sdc constraints/lzhc_derate.sdc
+
+# CONTENT STAMPS
+# A stamp file changes only when the content of its inputs changes, so a stage reruns on an edit and not on a touch.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+# The netlist is replaced only if its bytes change, so the layout stages behind it keep their timestamps otherwise.
+define synthesis
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$(RTL_$(1)) constraints/$(1)_func.sdc $(SDC_COMMON) tools/synth.tcl,CONTEXTS=$(2))
+
+$(BUILD)/$(1)/synth/done: $(BUILD)/$(1)/synth/inputs.sha
+	rm -rf $(BUILD)/$(1)/synth/run && mkdir -p $(BUILD)/$(1)/synth/run
+	printf '%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/synth/run/files.f
+	$(SYNTH) $(1) $(BUILD)/$(1)/synth/run $(BUILD)/$(1)/synth/run/files.f $(2) > $(BUILD)/$(1)/synth/run/synth.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/synth/run/synth.log; false)
+	cmp -s $(BUILD)/$(1)/synth/run/$(1).v $(BUILD)/$(1)/synth/$(1).v || cp $(BUILD)/$(1)/synth/run/$(1).v $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/synth/hints && cp -r $(BUILD)/$(1)/synth/run/hints $(BUILD)/$(1)/synth/hints
+	cp $(BUILD)/$(1)/synth/run/{cells,paths,results}.rpt $(BUILD)/$(1)/synth/
+	$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth/run/synth.log
+	touch $$@
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/done ;
+endef
+$(eval $(call synthesis,lzhc_part,$(CONTEXTS)))
+$(eval $(call synthesis,lzhc_top))
+
+synth: $(BUILD)/lzhc_part/synth/lzhc_part.v $(BUILD)/lzhc_top/synth/lzhc_top.v
+.PHONY: synth
+
+# CONTEXTS TRIAL
+define contexts_trial
+$(BUILD)/lzhc_part/contexts/$(1)/inputs.sha: FORCE
+	$$(call stamp,$$(RTL_lzhc_part) constraints/lzhc_part_func.sdc $(SDC_COMMON) tools/synth.tcl,CONTEXTS=$(1))
+
+$(BUILD)/lzhc_part/contexts/$(1)/results.rpt: $(BUILD)/lzhc_part/contexts/$(1)/inputs.sha
+	printf '%s\n' $$(RTL_lzhc_part) > $(BUILD)/lzhc_part/contexts/$(1)/files.f
+	$(SYNTH) lzhc_part $(BUILD)/lzhc_part/contexts/$(1) $(BUILD)/lzhc_part/contexts/$(1)/files.f $(1) \
+	  > $(BUILD)/lzhc_part/contexts/$(1)/synth.log 2>&1 || (tail -30 $(BUILD)/lzhc_part/contexts/$(1)/synth.log; false)
+endef
+$(foreach count,1 2 3,$(eval $(call contexts_trial,$(count))))
+
+contexts-sweep: $(foreach count,1 2 3,$(BUILD)/lzhc_part/contexts/$(count)/results.rpt)
+	@printf '%-9s %8s %10s %10s %12s\n' CONTEXTS cells registers area_um2 "slack_ps"
+	@for count in 1 2 3; do \
+	  awk -v n=$$count '/^cells /{c=$$2} /^registers /{r=$$2} /^area /{a=$$2} /^worst slack /{s=$$3} \
+	    END {printf "%-9s %8s %10s %10s %12s\n", n, c, r, a, s}' $(BUILD)/lzhc_part/contexts/$$count/results.rpt; \
+	done
+.PHONY: contexts-sweep
+
+# LAYOUT
+place: place-lzhc_part place-lzhc_top
+.PHONY: place
+
+# MODEL
+model:
+	python3 -m pytest -q model
+.PHONY: model
+
+# SIGN-OFF
+signoff:
+	signoff run signoff/lzhc_part.toml
+	signoff run signoff/lzhc_top.toml
+.PHONY: signoff
+
+# CONTINUOUS INTEGRATION
+# Each step runs on its own, and every failure is counted before the run fails.
+CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-part early-top targets-part
+
+ci-model: model
+
+ci-bench-part:
+	signoff run signoff/lzhc_part.toml --only lock,design,bench --out $(BUILD)/ci/bench_part
+
+ci-bench-top:
+	signoff run signoff/lzhc_top.toml --only lock,design,bench --out $(BUILD)/ci/bench_top
+
+ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
+	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt
+
+# Macro placement and supplies of the placed partition, by the sign-off checks on its placed DEF
+ci-layout-part: $(BUILD)/lzhc_part/4_place.odb
+	signoff run signoff/lzhc_part.toml --only macros,grid -D layout=$(BUILD)/lzhc_part/4_place --out $(BUILD)/ci/layout_part
+
+$(BUILD)/lzhc_part/4_place.v: $(BUILD)/lzhc_part/4_place.odb
+	$(call placed_netlist,lzhc_part,4_place)
+
+ci-equiv-part: $(BUILD)/lzhc_part/4_place.v
+	$(call equivalence,lzhc_part,$(BUILD)/lzhc_part/4_place.v,$(RTL_lzhc_part),$(MACROS_lzhc_part))
+
+ci-early-part: $(BUILD)/lzhc_part/4_place.odb
+	signoff run signoff/lzhc_part.toml --early $(BUILD)/lzhc_part/4_place.def --out $(BUILD)/ci/early_part
+
+ci-early-top: $(BUILD)/lzhc_top/synth/lzhc_top.v
+	signoff run signoff/lzhc_top.toml --early $(BUILD)/lzhc_top/synth/lzhc_top.v --out $(BUILD)/ci/early_top
+
+ci-targets-part: $(BUILD)/lzhc_part/reports/targets.rpt
+
+test:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+.PHONY: test $(addprefix ci-,$(CI_STEPS))
