@@ -41,3 +41,6 @@ comma := ,
 
 # SIMULATION
 SIM := poppy sim
+
+# Four-state runs of a netlist on the kit's cell models, with specify blocks off
+SIM_NETLIST := poppy sim -nospecify --threads 3
