@@ -1,47 +1,44 @@
 """Cycle estimate of one LZHC partition, and of the top that rotates blocks over four of them."""
 
 from bisect import bisect_left
-from collections import deque
+from collections import Counter, deque
 
 import lzhc_model as model
 
 N = model.N
 LAST_WORD = N // 8 - 1
-WHEEL = 4
-INSERT_SLOT = 3
 HEAD_CLEAR_CYCLES = 128
+INSERT_START = HEAD_CLEAR_CYCLES + 2
 LOAD_BEATS = 256
+CHAIN_BANKS = 4
+WRITE_BUFFER_WORDS = 2
+LINK_LATENCY = 2
+READ_LATENCY = 2
 CANDIDATE_QUEUE = 4
 RESULT_SLOTS = 4
+BUFFER_BYTES = 32
+PAIR_BYTES = 16
 
-
-# STATIC TIMING OF THE LOAD AND THE INSERT
 
 def loaded_words(cycle):
     """Window words readable in this cycle: beat j is written in cycle j."""
     return min(2 * cycle, N // 8)
 
 
-def insert_read_cycle(group):
-    """The insert reads the pair for positions 8 group to 8 group + 7 in this cycle."""
-    return HEAD_CLEAR_CYCLES + 8 * group
-
-
-def chain_ready_cycle(p):
-    """First cycle in which the chain word holding p can be read.
-
-    Position q is hashed in cycle 130 + q and its link is known one cycle later.
-    The word of positions 4k to 4k + 3 is written in the next slot 3 of the wheel.
-    """
-    word = p >> 2
-    known = HEAD_CLEAR_CYCLES + 2 + 4 * word + 3 + 1
-    while known % WHEEL != INSERT_SLOT:
-        known += 1
-    return known + 1
-
-
 def pair_top(word):
     return min(word + 1, LAST_WORD)
+
+
+def chain_bank(p):
+    return (p >> 2) % CHAIN_BANKS
+
+
+def chain_word(p):
+    return p >> 2
+
+
+def bytes_needed(q):
+    return q, min(q + PAIR_BYTES, N)
 
 
 # SEARCH PLANS
@@ -53,10 +50,12 @@ class SearchPlan:
         block = parser.block
         links = parser.links
         self.position = p
-        self.first_dist = links[p][0]
-        self.candidates = model.walk(links, p, parser.depth)
-        self.load_tops = [pair_top(p >> 3), pair_top((p >> 3) + 2)]
-        self.compares = [self._compare_steps(block, c, p) for c in self.candidates]
+        self.first_dist = links[p].dist
+        walked = model.compared_candidates(block, links, p, parser.depth)
+        self.candidates = [candidate for candidate, compared in walked]
+        self.read_banks = [chain_bank(p)] + [chain_bank(c) for c in self.candidates[:-1]]
+        self.compares = [self._compare_steps(block, candidate, p) if compared else None
+                         for candidate, compared in walked]
 
     @staticmethod
     def _compare_steps(block, candidate, p):
@@ -80,9 +79,8 @@ class Context:
     def clear(self):
         self.position = None
         self.plan = None
-        self.loads_left = 0
-        self.loaded_at = None
-        self.first_link_at = None
+        self.started = False
+        self.first_known_at = None
         self.walk_index = 0
         self.next_read_at = None
         self.queue = deque()
@@ -95,6 +93,58 @@ class Context:
         return self.position is not None
 
 
+# POSITION BUFFER
+
+class PositionBuffer:
+    """The resolver's 32 bytes of the window, in two halves of one pair read each."""
+
+    def __init__(self):
+        self.base = 0
+        self.ready = {}
+        self.pending = deque()
+
+    def reload(self, p):
+        self.base = p & ~7
+        self.ready = {}
+        self.pending = deque(a for a in (self.base, self.base + PAIR_BYTES) if a < N)
+
+    def holds(self, q, cycle):
+        first, end = bytes_needed(q)
+        if first < self.base or end > self.base + BUFFER_BYTES:
+            return False
+        for half in (self.base, self.base + PAIR_BYTES):
+            if half < end and first < half + PAIR_BYTES:
+                if half not in self.ready or self.ready[half] > cycle:
+                    return False
+        return True
+
+    def request(self, p, started):
+        """Address of the pair read that the buffer wants, or None.
+
+        A shift drops the lower half, so it waits until every position in it
+        that still needs a search has copied its bytes.
+        """
+        if self.pending:
+            return self.pending[0]
+        if p > model.LAST_MATCH_START or self.base + BUFFER_BYTES >= N:
+            return None
+        last = min(p + 3, model.LAST_MATCH_START)
+        if bytes_needed(last)[1] <= self.base + BUFFER_BYTES:
+            return None
+        for q in range(p, min(last + 1, self.base + PAIR_BYTES)):
+            if q not in started:
+                return None
+        return self.base + BUFFER_BYTES
+
+    def grant(self, address, cycle):
+        if self.pending:
+            self.pending.popleft()
+        else:
+            del self.ready[self.base]
+            self.base += PAIR_BYTES
+        self.ready[address] = cycle + READ_LATENCY
+
+
 # PARTITION
 
 class PartitionSchedule:
@@ -104,11 +154,14 @@ class PartitionSchedule:
         assert 1 <= contexts <= 3
         self.parser = parser
         self.contexts = [Context(k) for k in range(contexts)]
+        self.turns = max(2, contexts)
         self.plans = {}
         self.stats = dict(
             searches=0, dropped=0, chain_reads=0, first_link_reads=0, cache_hits=0,
-            insert_reads=0, load_reads=0, compare_reads=0, extension_reads=0,
-            read_denied=0, stalled_loaded=0, decision_wait=0, candidates=0)
+            candidates=0, skipped=0, insert_reads=0, buffer_reads=0, compare_reads=0,
+            extension_reads=0, read_denied=0, stalled_loaded=0, insert_stalls=0,
+            write_waits=0, decision_wait=0)
+        self.waits = Counter()
         self.emit_cycles = []
         self.cycles = self._run()
 
@@ -119,71 +172,73 @@ class PartitionSchedule:
 
     # CONTEXT STEPS
 
-    def _start(self, context, p, cycle):
+    def _start(self, context, p):
         context.clear()
         context.position = p
         context.plan = self.plan(p)
-        context.loads_left = 2
         self.stats["searches"] += 1
 
     def _walk(self, context, cycle):
-        """Chain reads and the first-link cache, in the context's own wheel slot."""
+        """Chain reads in the context's own turn, and the first-link cache. Returns the bank read."""
         plan = context.plan
-        if context.first_link_at is None:
-            if cycle < chain_ready_cycle(context.position):
-                return
-            if self.cache_word == context.position >> 2 and self.cache_valid_at <= cycle:
+        my_turn = cycle % self.turns == context.number
+        if context.first_known_at is None:
+            if self.word_ready.get(chain_word(context.position), cycle + 1) > cycle:
+                return None
+            bank = None
+            if self.cache_word == chain_word(context.position) and self.cache_valid_at <= cycle:
                 self.stats["cache_hits"] += 1
-                context.first_link_at = cycle + 1
-            elif cycle % WHEEL == context.number:
+            elif my_turn:
                 self.stats["chain_reads"] += 1
                 self.stats["first_link_reads"] += 1
-                self.cache_word = context.position >> 2
+                self.cache_word = chain_word(context.position)
                 self.cache_valid_at = cycle + 1
-                context.first_link_at = cycle + 1
+                bank = plan.read_banks[0]
             else:
-                return
+                return None
+            context.first_known_at = cycle + LINK_LATENCY
             if plan.first_dist:
-                context.queue.append([0, cycle + 3, 0])
+                context.queue.append([0, cycle + LINK_LATENCY, 0])
                 context.walk_index = 1
-                context.next_read_at = cycle + 4
-            return
+                context.next_read_at = cycle + LINK_LATENCY
+            return bank
 
         if context.walk_index == 0 or context.walk_index >= len(plan.candidates):
-            return
-        if cycle < context.next_read_at or cycle % WHEEL != context.number:
-            return
+            return None
+        if cycle < context.next_read_at or not my_turn:
+            return None
         if len(context.queue) + (context.compare is not None) >= CANDIDATE_QUEUE:
-            return
+            return None
         self.stats["chain_reads"] += 1
-        context.queue.append([context.walk_index, cycle + 3, 0])
+        bank = plan.read_banks[context.walk_index]
+        context.queue.append([context.walk_index, cycle + LINK_LATENCY, 0])
         context.walk_index += 1
-        context.next_read_at = cycle + 4
+        context.next_read_at = cycle + LINK_LATENCY
+        return bank
+
+    def _drop_skipped(self, context, cycle):
+        """A known candidate whose check bits differ leaves the queue without a read."""
+        for entry in list(context.queue):
+            if entry[1] <= cycle and context.plan.compares[entry[0]] is None:
+                context.queue.remove(entry)
+                context.last_result_at = max(context.last_result_at, entry[1])
+                self.stats["skipped"] += 1
 
     def _window_request(self, context, cycle):
         """Top word of the pair read that the context wants in this cycle, or None."""
-        if context.loads_left:
-            return context.plan.load_tops[2 - context.loads_left]
-        if context.loaded_at is None or cycle < context.loaded_at or cycle < context.compare_ready_at:
+        if not context.started or cycle < context.compare_ready_at:
             return None
         if context.compare is None:
             if not context.queue or context.queue[0][1] > cycle:
                 return None
             context.compare = context.queue.popleft()
             self.stats["candidates"] += 1
-        index, ready, done = context.compare
+        index, known, done = context.compare
         steps = context.plan.compares[index]
         flat = [top for step in steps for top in step]
         return flat[done]
 
     def _window_grant(self, context, cycle):
-        if context.loads_left:
-            context.loads_left -= 1
-            self.stats["load_reads"] += 1
-            if not context.loads_left:
-                context.loaded_at = cycle + 1
-            return
-
         compare = context.compare
         steps = context.plan.compares[compare[0]]
         compare[2] += 1
@@ -202,22 +257,70 @@ class PartitionSchedule:
             if compare[2] == total:
                 context.compare = None
                 context.compare_ready_at = cycle + 1
-                context.last_result_at = max(context.last_result_at, cycle + 2)
+                context.last_result_at = max(context.last_result_at, cycle + READ_LATENCY)
             else:
-                context.compare_ready_at = cycle + 2
+                context.compare_ready_at = cycle + READ_LATENCY
 
     def _done_at(self, context):
         """Cycle at which the search result is known, or None while it runs."""
         plan = context.plan
-        if context.first_link_at is None:
+        if context.first_known_at is None:
             return None
         if not plan.first_dist:
-            return context.first_link_at + 1
+            return context.first_known_at
         if context.walk_index < len(plan.candidates) or context.queue or context.compare:
             return None
-        if context.loads_left or context.loaded_at is None:
-            return None
         return context.last_result_at
+
+    def _wait_reason(self, q, cycle, denied):
+        """What the decision waits on at position q."""
+        context = next((c for c in self.contexts if c.position == q), None)
+        if context is None:
+            return "no free context"
+        if not context.started:
+            return "position bytes"
+        if context.first_known_at is None:
+            if self.word_ready.get(chain_word(q), cycle + 1) > cycle:
+                return "insert"
+            return "first link"
+        if context.compare is not None or any(e[1] <= cycle for e in context.queue):
+            if cycle < context.compare_ready_at:
+                return "compare latency"
+            return "window port denied" if context in denied else "compare reads"
+        if context.walk_index < len(context.plan.candidates) or context.queue:
+            return "chain walk"
+        return "compare latency"
+
+    # INSERT
+
+    def _insert_step(self, cycle, banks_read):
+        """The insert's chain word write and hash. Returns True if it wants a window read."""
+        if self.write_buffer:
+            word, writable = self.write_buffer[0]
+            if writable <= cycle:
+                if word % CHAIN_BANKS in banks_read:
+                    self.stats["write_waits"] += 1
+                else:
+                    self.write_buffer.popleft()
+                    self.word_ready[word] = cycle + 1
+
+        wants_read = False
+        group = self.insert_group
+        if cycle >= HEAD_CLEAR_CYCLES and group <= model.LAST_INSERT // 8:
+            if self.insert_next - max(0, INSERT_START - cycle) + 2 >= 8 * group:
+                wants_read = True
+                self.insert_group += 1
+
+        q = self.insert_next
+        if cycle >= INSERT_START and q <= model.LAST_INSERT:
+            completes = q % 4 == 3 or q == model.LAST_INSERT
+            if completes and len(self.write_buffer) >= WRITE_BUFFER_WORDS:
+                self.stats["insert_stalls"] += 1
+            else:
+                if completes:
+                    self.write_buffer.append((chain_word(q), cycle + 1))
+                self.insert_next += 1
+        return wants_read
 
     # MAIN LOOP
 
@@ -228,10 +331,18 @@ class PartitionSchedule:
         cycle = 0
         self.cache_word = None
         self.cache_valid_at = 0
+        self.word_ready = {}
+        self.write_buffer = deque()
+        self.insert_next = 0
+        self.insert_group = 0
+        buffer = PositionBuffer()
+        buffer.reload(0)
         last_decision = -1
         match_starts = self._match_starts()
 
         while True:
+            waiting_for = None
+
             # Resolver decision, one a cycle
             if not decisions:
                 if cycle > last_decision:
@@ -242,8 +353,9 @@ class PartitionSchedule:
                 position, next_p = decisions[0]
                 assert position == p
                 needed = [p] if self.parser.match(p).length == 0 else [p, p + 1, p + 2]
-                if all(q > model.LAST_MATCH_START or (q in results and results[q] <= cycle)
-                       for q in needed):
+                waiting = [q for q in needed
+                           if q <= model.LAST_MATCH_START and (q not in results or results[q] > cycle)]
+                if not waiting:
                     decisions.popleft()
                     last_decision = cycle
                     for _ in range(bisect_left(match_starts, next_p) - bisect_left(match_starts, p)):
@@ -251,6 +363,8 @@ class PartitionSchedule:
                         if self.emit_cycles:
                             emit_at = max(emit_at, self.emit_cycles[-1] + 1)
                         self.emit_cycles.append(emit_at)
+                    if next_p > p + 1 and next_p <= model.LAST_MATCH_START:
+                        buffer.reload(next_p)
                     p = next_p
                     for q in [q for q in results if q < p]:
                         del results[q]
@@ -260,6 +374,7 @@ class PartitionSchedule:
                             context.clear()
                 else:
                     self.stats["decision_wait"] += 1
+                    waiting_for = waiting[0]
 
             # Free contexts take the lowest unsearched position of the four slots
             taken = {c.position for c in self.contexts if c.busy} | set(results)
@@ -268,25 +383,47 @@ class PartitionSchedule:
                     continue
                 for q in range(p, min(p + RESULT_SLOTS, model.LAST_MATCH_START + 1)):
                     if q not in taken:
-                        self._start(context, q, cycle)
+                        self._start(context, q)
                         taken.add(q)
                         break
 
-            # Chain walk on the wheel
+            # Searches start on their bytes
+            for context in self.contexts:
+                if context.busy and not context.started and buffer.holds(context.position, cycle):
+                    context.started = True
+
+            # Chain reads, then the insert
+            banks_read = set()
+            for context in self.contexts:
+                if context.busy and context.started:
+                    bank = self._walk(context, cycle)
+                    if bank is not None:
+                        banks_read.add(bank)
+            insert_wants_read = self._insert_step(cycle, banks_read)
+
             for context in self.contexts:
                 if context.busy:
-                    self._walk(context, cycle)
+                    self._drop_skipped(context, cycle)
 
-            # One window pair read: the insert, then the contexts in order
-            insert_group = (cycle - HEAD_CLEAR_CYCLES) // 8
-            insert_busy = (cycle >= HEAD_CLEAR_CYCLES and (cycle - HEAD_CLEAR_CYCLES) % 8 == 0
-                           and insert_group <= model.LAST_INSERT // 8)
-            if insert_busy:
+            # One window pair read
+            granted = insert_wants_read
+            if insert_wants_read:
                 self.stats["insert_reads"] += 1
-            granted = insert_busy
-            for context in self.contexts:
-                if not context.busy:
-                    continue
+
+            started = {c.position for c in self.contexts if c.busy and c.started} | set(results)
+            address = buffer.request(p, started)
+            if address is not None:
+                if pair_top(address >> 3) >= loaded_words(cycle):
+                    self.stats["stalled_loaded"] += 1
+                elif granted:
+                    self.stats["read_denied"] += 1
+                else:
+                    buffer.grant(address, cycle)
+                    self.stats["buffer_reads"] += 1
+                    granted = True
+
+            denied = set()
+            for context in sorted((c for c in self.contexts if c.busy), key=lambda c: c.position):
                 top = self._window_request(context, cycle)
                 if top is None:
                     continue
@@ -295,13 +432,17 @@ class PartitionSchedule:
                     continue
                 if granted:
                     self.stats["read_denied"] += 1
+                    denied.add(context)
                     continue
                 self._window_grant(context, cycle)
                 granted = True
 
+            if waiting_for is not None:
+                self.waits[self._wait_reason(waiting_for, cycle, denied)] += 1
+
             # Finished searches post their results
             for context in self.contexts:
-                if context.busy:
+                if context.busy and context.started:
                     done = self._done_at(context)
                     if done is not None and done <= cycle + 1:
                         results[context.position] = done
@@ -543,10 +684,19 @@ TARGET_CYCLES = 12288
 SIMPLIFICATIONS = """\
 The cycle figures are estimates from model/lzhc_cycles.py, not from the RTL.
 Partition: load beat j is written in cycle j from the start, the head clear takes
-cycles 0 to 127, and the insert hashes position q in cycle 130 + q with its pair
-read every eight positions. Chain reads follow the four-cycle wheel and a pair
-read returns its data two cycles later. Candidate queues hold four entries, and
-a context issues the next candidate's read while the last compare settles. The
+cycles 0 to 127, and the insert hashes one position a cycle from cycle 130, with
+its pair read two cycles before the first of each eight positions. A chain word
+goes to a two-word buffer one cycle after its last link is hashed and is written
+in a cycle in which no context reads its bank; the insert stalls while the
+buffer is full. Context k issues chain reads in cycles k modulo max(2, CONTEXTS),
+and a link read in cycle t gives its candidate at t + 2. A first-link cache hit
+takes the same two cycles without a read. A pair read returns its data two
+cycles later. The position buffer is loaded by two pair reads after every match
+and at the start of the block, and shifts by 16 bytes once every position in
+its lower half that still needs a search has copied its bytes. A search starts
+when its bytes are in the buffer and its chain word is written. Candidate queues
+hold four entries counting candidates whose link read is in flight, and a
+context issues the next candidate's read while the last compare settles. The
 sequence output is always ready and the end marker is counted as one cycle.
 Top: one input beat a cycle from cycle 0, four partitions in rotation with two
 staging slots each, at most 16 blocks in flight, a formatter that writes up to
@@ -563,7 +713,7 @@ def estimate_set(results):
     for contexts in CONTEXT_CHOICES:
         schedules[contexts] = [PartitionSchedule(r.parser, contexts) for r in results]
         cycles[contexts] = [s.cycles for s in schedules[contexts]]
-    top = {contexts: TopSchedule(results, schedules[contexts]) for contexts in (2, 3)}
+    top = {contexts: TopSchedule(results, schedules[contexts]) for contexts in CONTEXT_CHOICES}
     return cycles, schedules, top
 
 
@@ -580,13 +730,22 @@ def summary_lines(cycles, schedules, top):
 
     lines.append("")
     lines.append("Totals over the set for each CONTEXTS:")
-    keys = ["searches", "dropped", "candidates", "chain_reads", "first_link_reads", "cache_hits",
-            "insert_reads", "load_reads", "compare_reads", "extension_reads", "read_denied",
-            "decision_wait"]
+    keys = ["searches", "dropped", "candidates", "skipped", "chain_reads", "first_link_reads",
+            "cache_hits", "insert_reads", "buffer_reads", "compare_reads", "extension_reads",
+            "read_denied", "insert_stalls", "write_waits", "decision_wait"]
     lines.append("{:<18}".format("") + "".join("{:>10}".format(c) for c in CONTEXT_CHOICES))
     for key in keys:
         totals = [sum(s.stats[key] for s in schedules[c]) for c in CONTEXT_CHOICES]
         lines.append("{:<18}".format(key) + "".join("{:>10}".format(t) for t in totals))
+
+    lines.append("")
+    lines.append("Decision waits in the slowest block for each CONTEXTS, by what the oldest search waits on:")
+    worst = {c: max(schedules[c], key=lambda s: s.cycles) for c in CONTEXT_CHOICES}
+    reasons = sorted(set().union(*(worst[c].waits for c in CONTEXT_CHOICES)))
+    lines.append("{:<18}".format("") + "".join("{:>10}".format(c) for c in CONTEXT_CHOICES))
+    for reason in reasons:
+        lines.append("{:<18}".format(reason) + "".join("{:>10}".format(worst[c].waits[reason])
+                                                       for c in CONTEXT_CHOICES))
     return lines
 
 

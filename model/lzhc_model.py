@@ -17,9 +17,11 @@ DEFAULT_DEPTH = 8
 
 Sequence = namedtuple("Sequence", "literal_length match_length offset end")
 Match = namedtuple("Match", "length offset")
+Link = namedtuple("Link", "dist has_pred check")
 Beat = namedtuple("Beat", "first last raw count data")
 
 NO_MATCH = Match(0, 0)
+NO_LINK = Link(0, 0, 0)
 
 
 # HASH
@@ -32,46 +34,64 @@ def hash_index(key):
     return ((key * HASH_MULTIPLIER) >> 4) & 0x3FF
 
 
+def check_bits(key):
+    return ((key * HASH_MULTIPLIER) >> 14) & 3
+
+
 # HEAD AND CHAIN TABLES
 
 def build_links(block):
-    """Return the chain table as a list of (dist, has_pred), one entry per position."""
+    """Return the chain table as a list of Link, one entry per position."""
     head = [None] * HEAD_ENTRIES
-    links = [(0, 0)] * N
+    links = [NO_LINK] * N
 
     for p in range(LAST_INSERT + 1):
-        h = hash_index(hash_key(block, p))
+        key = hash_key(block, p)
+        h = hash_index(key)
         entry = head[h]
         if entry is None:
-            head[h] = (0, p)
+            head[h] = (0, check_bits(key), p)
         else:
-            entry_has_pred, entry_pos = entry
-            links[p] = (p - entry_pos, entry_has_pred)
-            head[h] = (1, p)
+            entry_has_pred, entry_check, entry_pos = entry
+            links[p] = Link(p - entry_pos, entry_has_pred, entry_check)
+            head[h] = (1, check_bits(key), p)
 
     return links
 
 
 def link_word(links, p):
     """Packed 16-bit link as stored in the chain banks."""
-    dist, has_pred = links[p]
-    return (has_pred << 12) | dist
+    link = links[p]
+    return (link.check << 13) | (link.has_pred << 12) | link.dist
 
 
 # SEARCH
 
 def walk(links, p, depth):
     """Candidates of the search at p in walk order, nearest first."""
-    dist, has_pred = links[p]
-    if dist == 0:
+    return [candidate for candidate, check in walk_checks(links, p, depth)]
+
+
+def walk_checks(links, p, depth):
+    """Candidates with the check bits of the link that points to each."""
+    link = links[p]
+    if link.dist == 0:
         return []
 
-    candidates = [p - dist]
-    while len(candidates) < depth and has_pred:
-        dist, has_pred = links[candidates[-1]]
-        assert dist != 0, "has_pred set on a link whose target ends the chain"
-        candidates.append(candidates[-1] - dist)
+    candidates = [(p - link.dist, link.check)]
+    while len(candidates) < depth and link.has_pred:
+        candidate = candidates[-1][0]
+        link = links[candidate]
+        assert link.dist != 0, "has_pred set on a link whose target ends the chain"
+        candidates.append((candidate - link.dist, link.check))
     return candidates
+
+
+def compared_candidates(block, links, p, depth):
+    """Candidates in walk order, each with whether its check bits let it be compared."""
+    check = check_bits(hash_key(block, p))
+    return [(candidate, candidate_check == check)
+            for candidate, candidate_check in walk_checks(links, p, depth)]
 
 
 def match_length(block, candidate, p):
@@ -86,12 +106,15 @@ def match_length(block, candidate, p):
     return n
 
 
-def search(block, links, p, depth):
+def search(block, links, p, depth, skip_checks=False):
+    """Best match at p. With skip_checks the candidates that the partition skips are left out."""
     if p > LAST_MATCH_START:
         return NO_MATCH
 
     best = NO_MATCH
-    for candidate in walk(links, p, depth):
+    for candidate, compared in compared_candidates(block, links, p, depth):
+        if skip_checks and not compared:
+            continue
         length = match_length(block, candidate, p)
         if length >= MIN_MATCH and length > best.length:
             best = Match(length, p - candidate)

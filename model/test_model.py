@@ -25,16 +25,43 @@ def block_id(entry):
 
 # HASH
 
-@pytest.mark.parametrize("key_bytes, key, index", [
-    (b"\x00\x00\x00\x00", 0x00000, 0),
-    (b"\x00\x00\x00\x01", 0x00001, 485),
-    (b"\x01\x00\x00\x00", 0x01000, 768),
-    (b"abcd", 0x67454, 50),
-    (b"\xff\xff\xff\xff", 0xF000F, 121),
+@pytest.mark.parametrize("key_bytes, key, index, check", [
+    (b"\x00\x00\x00\x00", 0x00000, 0, 0),
+    (b"\x00\x00\x00\x01", 0x00001, 485, 2),
+    (b"\x01\x00\x00\x00", 0x01000, 768, 3),
+    (b"abcd", 0x67454, 50, 0),
+    (b"\xff\xff\xff\xff", 0xF000F, 121, 1),
 ])
-def test_hash(key_bytes, key, index):
+def test_hash(key_bytes, key, index, check):
     assert model.hash_key(key_bytes, 0) == key
     assert model.hash_index(key) == index
+    assert model.check_bits(key) == check
+
+
+# CHECK BITS
+
+@pytest.mark.parametrize("entry", ALL_BLOCKS, ids=block_id)
+def test_link_check_is_the_target_check(entry):
+    name, index, block, depth = entry
+    links = model.build_links(block)
+    for p, link in enumerate(links):
+        assert 0 <= model.link_word(links, p) < 1 << 15
+        if link.dist:
+            target = p - link.dist
+            assert link.check == model.check_bits(model.hash_key(block, target))
+        else:
+            assert link == model.NO_LINK
+
+
+@pytest.mark.parametrize("entry", ALL_BLOCKS, ids=block_id)
+def test_check_skip_changes_no_result(entry):
+    name, index, block, depth = entry
+    links = model.build_links(block)
+    for p in range(model.LAST_MATCH_START + 1):
+        for candidate, compared in model.compared_candidates(block, links, p, depth):
+            if not compared:
+                assert model.match_length(block, candidate, p) < model.MIN_MATCH, (p, candidate)
+        assert model.search(block, links, p, depth, True) == model.search(block, links, p, depth)
 
 
 # INDEPENDENT DECODE
@@ -100,8 +127,9 @@ def test_has_pred_saves_the_last_read():
     block[100:104] = block[10:14] = block[500:504] = b"wxyz"
     links = model.build_links(bytes(block))
     assert model.walk(links, 500, 8) == [100, 10]
-    assert links[500] == (400, 1)
-    assert links[100] == (90, 0)
+    check = model.check_bits(model.hash_key(b"wxyz", 0))
+    assert links[500] == model.Link(400, 1, check)
+    assert links[100] == model.Link(90, 0, check)
 
 
 def test_tie_takes_nearest():
