@@ -25,13 +25,14 @@ KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/li
 equiv_libs = $(KIT_LIBS) $(foreach macro,$(1),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 define equivalence
 	rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in
-	gatesyn ref --top $(1) --threads 4 $(foreach lib,$(call equiv_libs,$(4)),--lib $(lib)) --remove-port scan_out \
+	@echo 'reference of $(1) from its RTL, then eqcheck on $(2)'
+	@gatesyn ref --top $(1) --threads 4 $(foreach lib,$(call equiv_libs,$(4)),--lib $(lib)) --remove-port scan_out \
 	  --findings build/$(1)/equiv/in/findings.txt -o build/$(1)/equiv/in/reference.v $(3) \
 	  > build/$(1)/equiv/reference.log 2>&1 || (tail -20 build/$(1)/equiv/reference.log; false)
-	sed -z -e 's/\(module $(1)[^;]*\)\bscan_out\s*,\s*/\1/' -e 's/\(module $(1)[^;]*\),\s*scan_out\s*)/\1)/' \
+	@sed -z -e 's/\(module $(1)[^;]*\)\bscan_out\s*,\s*/\1/' -e 's/\(module $(1)[^;]*\),\s*scan_out\s*)/\1)/' \
 	  -e 's/output\(\s*\[[0-9]*:0\]\)\?\s*scan_out\s*;/wire\1 scan_out;/' $(2) > build/$(1)/equiv/in/netlist.v
-	cp -r build/$(1)/synth/hints build/$(1)/equiv/in/hints
-	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(call equiv_libs,$(4)))|' \
+	@cp -r build/$(1)/synth/hints build/$(1)/equiv/in/hints
+	@sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(call equiv_libs,$(4)))|' \
 	  tools/eqcheck_job.yaml > build/$(1)/equiv/job.yaml
 	cd $$(realpath build/$(1)/equiv) && timeout 3600 eqcheck --config job.yaml > equiv.log 2>&1 \
 	  || (tail -30 equiv.log; false)
