@@ -1,0 +1,157 @@
+# INPUTS
+# Netlists and parasitics are taken from the sign-off run of each level, so
+# that the checks judge what was signed off.
+CHECKS := build/checks
+SIGNOFF_OUT := build/signoff
+LEVELS := lzhc_part lzhc_top
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+CHECK_TIMEOUT ?= 1800
+
+SYNTH_NETLIST_lzhc_part ?= build/lzhc_part/synth/lzhc_part.v
+SYNTH_NETLIST_lzhc_top ?= build/lzhc_top/synth/lzhc_top.v
+FINAL_NETLIST_lzhc_part ?= $(SIGNOFF_OUT)/lzhc_part/layout/final.v
+FINAL_NETLIST_lzhc_top ?= $(SIGNOFF_OUT)/lzhc_top/layout/final.v
+SCAN_NETLIST_lzhc_part ?= $(FINAL_NETLIST_lzhc_part)
+SCAN_NETLIST_lzhc_top ?= $(FINAL_NETLIST_lzhc_top)
+PLACED_DEF_lzhc_part ?= build/lzhc_part/4_place.def
+PLACED_DEF_lzhc_top ?= build/lzhc_top/4_place.def
+FINAL_DEF_lzhc_part ?= build/lzhc_part/6_final.def
+FINAL_DEF_lzhc_top ?= build/lzhc_top/6_final.def
+SPEF_lzhc_part_slow ?= $(SIGNOFF_OUT)/lzhc_part/parasitics/SS.spef
+SPEF_lzhc_part_fast ?= $(SIGNOFF_OUT)/lzhc_part/parasitics/FF.spef
+SPEF_lzhc_top_slow ?= $(SIGNOFF_OUT)/lzhc_top/parasitics/SS.spef
+SPEF_lzhc_top_fast ?= $(SIGNOFF_OUT)/lzhc_top/parasitics/FF.spef
+ECO_NETLIST_lzhc_part ?= $(SIGNOFF_OUT)/lzhc_part_eco/layout/final.v
+ECO_NETLIST_lzhc_top ?= $(SIGNOFF_OUT)/lzhc_top_eco/layout/final.v
+
+# Modules of the other level, left out of the top's own counts
+OTHER_lzhc_part :=
+OTHER_lzhc_top := --stop lzhc_part
+
+# The top runs with the partition's netlist of the same stage.
+XPROP_FILES_lzhc_part_synth = $(SYNTH_NETLIST_lzhc_part)
+XPROP_FILES_lzhc_part_final = $(FINAL_NETLIST_lzhc_part)
+XPROP_FILES_lzhc_top_synth = $(SYNTH_NETLIST_lzhc_part) $(SYNTH_NETLIST_lzhc_top)
+XPROP_FILES_lzhc_top_final = $(FINAL_NETLIST_lzhc_part) $(FINAL_NETLIST_lzhc_top)
+SCAN_FILES_lzhc_part = $(SCAN_NETLIST_lzhc_part)
+SCAN_FILES_lzhc_top = $(SCAN_NETLIST_lzhc_part) $(SCAN_NETLIST_lzhc_top)
+TB_lzhc_part := part
+TB_lzhc_top := top
+CHAINS_lzhc_part := 4
+CHAINS_lzhc_top := 21
+SCAN_MAX_LENGTH ?= 4096
+
+LEFS_lzhc_part := $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+LEFS_lzhc_top := $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram_256x128.lef build/lzhc_part/abstract/lzhc_part.lef
+CELL_LEFS := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+OUTLINE_lzhc_part := --max-aspect 1.6
+OUTLINE_lzhc_top := --aspect 2.0 --block lzhc_part --max-channel 12
+UTILIZATION_lzhc_part := --utilization 53
+
+# Runs a command, keeps its output and shows the verdict: $(call judged,LOG,COMMAND)
+# A crash or a time-out leaves no verdict, and that fails too.
+define judged
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; \
+	if timeout $(CHECK_TIMEOUT) $(2) 2>&1 | tee $(1) | grep -E '^(PASS|FAIL)'; then \
+	  grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1); \
+	else \
+	  grep -v -E '^(PASS|FAIL)' $(1) | tail -20; grep -q '^FAIL' $(1) || echo "FAIL $@: no verdict, see $(1)"; false; \
+	fi
+endef
+
+# CELL MODELS
+$(CHECKS)/asap7_cells.v: checks/cell_models.py
+	@mkdir -p $(CHECKS)
+	python3 checks/cell_models.py $(KIT_DIR)/verilog/stdcell $@
+
+# SLVT SHARE
+define vt_share
+check-vt-share-$(1)-$(2):
+	$$(call judged,$(CHECKS)/vt_share_$(1)_$(2).log,python3 checks/vt_share.py $$(call netlist_of,$(1),$(2)) --top $(1) $(OTHER_$(1)))
+.PHONY: check-vt-share-$(1)-$(2)
+endef
+netlist_of = $(if $(filter synth,$(2)),$(SYNTH_NETLIST_$(1)),$(FINAL_NETLIST_$(1)))
+
+# KIT UPDATE BANS
+define banned
+check-banned-$(1):
+	$$(call judged,$(CHECKS)/banned_$(1).log,python3 checks/banned_cells.py $(ECO_NETLIST_$(1)) --top $(1) $(OTHER_$(1)))
+.PHONY: check-banned-$(1)
+endef
+
+# UNKNOWN CONTROL OUTPUTS
+define xprop
+check-xprop-$(1)-$(2): $(CHECKS)/asap7_cells.v
+	$$(call judged,$(CHECKS)/xprop_$(1)_$(2).log,$$(SIM_NETLIST) $(CHECKS)/asap7_cells.v $$(wildcard sim/*.v) \
+	  $$(XPROP_FILES_$(1)_$(2)) checks/xprop_$(TB_$(1))_tb.sv --top xprop_$(TB_$(1))_tb)
+.PHONY: check-xprop-$(1)-$(2)
+endef
+
+# SCAN SHIFT
+define scan
+check-scan-$(1): $(CHECKS)/asap7_cells.v
+	@mkdir -p $(CHECKS)
+	-@timeout $(CHECK_TIMEOUT) $$(SIM_NETLIST) $(CHECKS)/asap7_cells.v $$(wildcard sim/*.v) $$(SCAN_FILES_$(1)) \
+	  checks/scan_shift_check.sv checks/scan_$(TB_$(1))_tb.sv --top scan_$(TB_$(1))_tb -G MAX_LENGTH=$(SCAN_MAX_LENGTH) \
+	  > $(CHECKS)/scan_$(1)_sim.log 2>&1
+	$$(call judged,$(CHECKS)/scan_$(1).log,python3 checks/scan_report.py $(CHECKS)/scan_$(1)_sim.log $$(SCAN_FILES_$(1)) \
+	  --top $(1) --chains $(CHAINS_$(1)) --description $(CHECKS)/scan_$(1)_chains.txt)
+.PHONY: check-scan-$(1)
+endef
+
+# OUTLINE
+# Utilization is judged on the placed design, where the outline was sized, and
+# the outline and channels on the final one.
+define outline
+check-outline-$(1):
+	$$(call judged,$(CHECKS)/outline_$(1)_placed.log,python3 checks/outline.py $(PLACED_DEF_$(1)) --name $(1) \
+	  $(foreach lef,$(CELL_LEFS) $(LEFS_$(1)),--lef $(lef)) $(OUTLINE_$(1)) $(UTILIZATION_$(1)))
+	$$(call judged,$(CHECKS)/outline_$(1)_final.log,python3 checks/outline.py $(FINAL_DEF_$(1)) --name $(1) \
+	  $(foreach lef,$(CELL_LEFS) $(LEFS_$(1)),--lef $(lef)) $(OUTLINE_$(1)))
+.PHONY: check-outline-$(1)
+endef
+
+# FLAT TIMING AND CLOCK TREE
+flat_env = CORNER=$(2) MODE=$(1) TOP_NETLIST=$(FINAL_NETLIST_lzhc_top) PART_NETLIST=$(FINAL_NETLIST_lzhc_part) \
+  TOP_SPEF=$(SPEF_lzhc_top_$(2)) PART_SPEF=$(SPEF_lzhc_part_$(2))
+
+define flat_timing
+check-flat-timing-$(1)-$(2):
+	$$(call judged,$(CHECKS)/flat_timing_$(1)_$(2).log,env $(call flat_env,$(1),$(2)) REPORT_DIR=$(CHECKS)/flat \
+	  SETUP_AIM=25 $$(PNR) checks/flat_timing.tcl)
+.PHONY: check-flat-timing-$(1)-$(2)
+endef
+
+# The frozen design keeps 30 ps of the insertion limit for the kit update.
+define clock_tree
+check-clock-tree-$(1):
+	$$(call judged,$(CHECKS)/clock_tree_$(1).log,env $(call flat_env,func,$(1)) LATENCY_LIMIT=595 LATENCY_AIM=565 \
+	  SKEW_LIMIT=100 $$(PNR) checks/clock_tree.tcl)
+.PHONY: check-clock-tree-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,synth final,\
+  $(eval $(call vt_share,$(level),$(stage)))$(eval $(call xprop,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call scan,$(level)))$(eval $(call outline,$(level)))$(eval $(call banned,$(level))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing,$(mode),$(corner)))))
+$(foreach corner,slow fast,$(eval $(call clock_tree,$(corner))))
+
+# GROUPS
+check-vt-share: $(foreach level,$(LEVELS),check-vt-share-$(level)-final)
+check-xprop: $(foreach level,$(LEVELS),check-xprop-$(level)-synth check-xprop-$(level)-final)
+check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
+check-outline: $(foreach level,$(LEVELS),check-outline-$(level))
+check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
+check-clock-tree: check-clock-tree-slow check-clock-tree-fast
+check-banned: $(foreach level,$(LEVELS),check-banned-$(level))
+
+# Those that need only the synthesized netlists
+checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xprop-$(level)-synth)
+
+# Every check of the frozen design; make -k shows them all.
+checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree
+
+# The ECO database must also hold no banned cell.
+checks-eco: check-banned
+.PHONY: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-banned checks-synth checks checks-eco
