@@ -116,6 +116,7 @@ module lzhc_outbuf (
   logic [15:0][3:0] block_age;
   logic [4:0]       oldest_new;
   logic [4:0]       newest_age;
+  logic [4:0]       oldest_held;   // oldest_new, one cycle later
 
   always_comb begin
     for (int m = 0; m < 16; m++)
@@ -131,6 +132,10 @@ module lzhc_outbuf (
   end
 
   always_ff @(posedge clk) begin
+    oldest_held <= oldest_new;
+  end
+
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       logic [4:0] pages;
       pages = 5'(limit[c][11:8]) + 5'(limit[c][7:0] != 8'd0);
@@ -140,11 +145,11 @@ module lzhc_outbuf (
       for (int m = 0; m < 16; m++)
         older_mask[c][m] <= block_age[m] < block_age[active_block[c]];
     end
-    candidate_valid[4] <= oldest_new[4];
-    candidate_age[4] <= block_age[oldest_new[3:0]];
+    candidate_valid[4] <= oldest_held[4];
+    candidate_age[4] <= block_age[oldest_held[3:0]];
     candidate_need[4] <= 5'd16;
     for (int m = 0; m < 16; m++)
-      older_mask[4][m] <= block_age[m] < block_age[oldest_new[3:0]];
+      older_mask[4][m] <= block_age[m] < block_age[oldest_held[3:0]];
   end
 
   always_ff @(posedge clk) begin
@@ -169,19 +174,19 @@ module lzhc_outbuf (
     end
   end
 
-  // The permits lag the state by three cycles, so every change that can tighten them is
-  // followed by four cycles without grants.
+  // The permits lag the state by up to four cycles, so every change that can tighten them is
+  // followed by five cycles without grants.
   logic last_out_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle <= 3'd4;
+      settle <= 3'd5;
       last_out_low <= 1'b0;
     end else begin
       last_out_low <= out_number[0];
       if (page_grant || begin_valid || finish_valid || raw_valid || open_valid || close_valid
           || last_out_low != out_number[0])
-        settle <= 3'd4;
+        settle <= 3'd5;
       else if (settle != 3'd0)
         settle <= settle - 3'd1;
     end
