@@ -73,18 +73,20 @@ set_output_delay {*}$register -max 4000 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
 # SCAN
-# The chains carry no data in functional mode, so they get half a period of their clock. Chain 20 holds the clk_reg registers.
+# The chains carry no data in functional mode. Their ports get a fifth of their clock's period, which leaves the rest for the
+# wire between a partition's chain pins and the top's ports. Chain 20 holds the clk_reg registers.
+set scan_share 0.2
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_scan_in [get_ports scan_in[$chain]]
     lappend core_scan_out [get_ports scan_out[$chain]]
 }
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max 5000 [get_ports scan_in[20]]
+set_input_delay {*}$register -max [expr {$scan_share * 10000}] [get_ports scan_in[20]]
 set_input_delay {*}$register -min 0 [get_ports scan_in[20]]
-set_output_delay {*}$register -max 5000 [get_ports scan_out[20]]
+set_output_delay {*}$register -max [expr {$scan_share * 10000}] [get_ports scan_out[20]]
 set_output_delay {*}$register -min 0 [get_ports scan_out[20]]

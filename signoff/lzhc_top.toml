@@ -32,12 +32,12 @@ input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The chains carry no data in func, and get half a period of their own clock.
+# The chains carry no data in func, and their ports get a fifth of their own clock's period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 20]
+output_pct = [0, 20]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
