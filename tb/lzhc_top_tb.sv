@@ -1,0 +1,1173 @@
+`timescale 1ns/1ps
+
+module lzhc_top_tb;
+  import lzhc_top_lz4::*;
+
+  localparam int BLOCK_BEATS = 256;
+  localparam int RESET_QUIET = 95;     // 48 pending + 48 internal, less one cycle of counting slack
+  localparam int REG_ACK_BLOCKED = 48; // register side has learned of a core reset by then
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] DEPTH = 16'h0004;
+  localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] BLOCKS_IN = 16'h000c;
+  localparam logic [15:0] BLOCKS_OUT = 16'h0010;
+  localparam logic [15:0] RAW_BLOCKS = 16'h0014;
+  localparam logic [15:0] SHORT_BLOCKS = 16'h0018;
+  localparam logic [15:0] CUT_BLOCKS = 16'h001c;
+  localparam logic [15:0] BYTES_OUT = 16'h0020;
+  localparam logic [31:0] ID_VALUE = 32'h4c5a4843;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [127:0] in_data = '0;
+  logic in_last = 1'b0;
+  logic out_valid;
+  logic out_ready = 1'b0;
+  logic [127:0] out_data;
+  logic out_first;
+  logic out_last;
+  logic [4:0] out_bytes;
+  logic out_raw;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  lzhc_top dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_last(in_last),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_first(out_first),
+    .out_last(out_last),
+    .out_bytes(out_bytes),
+    .out_raw(out_raw),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 1.176;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #5 clk_reg = ~clk_reg;
+  end
+
+  // FAILURE REPORTING
+  int errors = 0;
+  string test_name = "workload";
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s at cycle %0d (%0t)", message, cycle, $time);
+    if (errors >= 5) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $finish;
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  // A bench-owned xorshift keeps the stimulus equal in every simulator.
+  logic [31:0] seed_state = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    seed_state ^= seed_state << 13;
+    seed_state ^= seed_state >> 17;
+    seed_state ^= seed_state << 5;
+    return seed_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // CASE FILES
+  typedef struct {
+    int in_first;
+    int in_beats;
+    int out_first;
+    int out_beats;
+  } case_block_t;
+
+  logic [127:0] case_in[$];
+  logic [135:0] case_out[$];
+  case_block_t case_blocks[$];
+
+  task automatic read_hex(input string path, input int digits, inout logic [135:0] lines[$]);
+    int fd = 0;
+    string line;
+    string text;
+    logic [135:0] value = '0;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      $finish;
+    end
+    while ($fgets(line, fd) != 0) begin
+      text = "";
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] != " " && line[i] != "\n" && line[i] != "\r" && line[i] != "\t")
+          text = {text, string'(line[i])};
+      if (text.len() == 0 || (text.len() >= 2 && text.substr(0, 1) == "//"))
+        continue;
+      if (text.len() != digits || $sscanf(text, "%h", value) != 1) begin
+        fail($sformatf("%s: line '%s' is not %0d hex digits", path, text, digits));
+        $finish;
+      end
+      lines.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  // Loads one set and returns the number of its first block in case_blocks.
+  task automatic load_set(input string name, output int base);
+    logic [135:0] index_lines[$];
+    logic [135:0] in_lines[$];
+    logic [135:0] out_lines[$];
+    case_block_t entry;
+    int in_base;
+    int out_base;
+
+    read_hex({"tests/cases/", name, "_idx.hex"}, 24, index_lines);
+    read_hex({"tests/cases/", name, "_in.hex"}, 32, in_lines);
+    read_hex({"tests/cases/", name, "_out.hex"}, 34, out_lines);
+    in_base = case_in.size();
+    out_base = case_out.size();
+    base = case_blocks.size();
+    set_blocks = index_lines.size();
+    foreach (in_lines[i])
+      case_in.push_back(in_lines[i][127:0]);
+    foreach (out_lines[i])
+      case_out.push_back(out_lines[i]);
+    foreach (index_lines[i]) begin
+      entry.in_first = in_base + int'(index_lines[i][95:80]);
+      entry.in_beats = int'(index_lines[i][79:64]);
+      entry.out_first = out_base + int'(index_lines[i][31:16]);
+      entry.out_beats = int'(index_lines[i][15:0]);
+      if (entry.in_beats != BLOCK_BEATS || entry.in_first + BLOCK_BEATS > case_in.size() ||
+          entry.out_beats == 0 || entry.out_first + entry.out_beats > case_out.size()) begin
+        fail($sformatf("%s block %0d: index line points outside the case files", name, i));
+        $finish;
+      end
+      case_blocks.push_back(entry);
+    end
+    if (index_lines.size() == 0) begin
+      fail($sformatf("%s: no blocks in the index", name));
+      $finish;
+    end
+  endtask
+
+  // INPUT SOURCE
+  typedef struct {
+    logic [127:0] data;
+    logic last;
+    int block;   // case block, or -1
+    int beat;
+  } item_t;
+
+  item_t send_q[$];
+  int send_pos = 0;
+  int stop_at = 1 << 30;
+  int gap_percent = 0;
+
+  task automatic queue_block(input int block, input int first_beat = 0, input int beats = BLOCK_BEATS,
+                             input bit last = 1'b1);
+    item_t item;
+
+    for (int i = 0; i < beats; i++) begin
+      item.data = case_in[case_blocks[block].in_first + first_beat + i];
+      item.last = last && i == beats - 1;
+      item.block = block;
+      item.beat = first_beat + i;
+      send_q.push_back(item);
+    end
+  endtask
+
+  task automatic queue_random_beats(input int beats, input bit last);
+    item_t item;
+
+    for (int i = 0; i < beats; i++) begin
+      item.data = {next_random(), next_random(), next_random(), next_random()};
+      item.last = last && i == beats - 1;
+      item.block = -1;
+      item.beat = i;
+      send_q.push_back(item);
+    end
+  endtask
+
+  // OUTPUT SINK
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS} ready_mode_t;
+
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  int burst_left = 0;
+
+  // SCOREBOARD STATE
+  // Each input block is framed here as the design must frame it, and waits for its output.
+  typedef struct {
+    int block;   // case block whose model output applies, or -1
+    int first;   // first beat in taken_log
+    int beats;
+    bit raw_only;
+  } frame_t;
+
+  logic [127:0] taken_log[$];
+  frame_t expected_q[$];
+  int frame_first = 0;
+  int frame_beats = 0;
+  int frame_block = -1;
+  int frame_beat = 0;
+  bit frame_tag_ok = 1'b0;
+  bit dropping = 1'b0;
+
+  bit col_open = 1'b0;
+  bit col_cut = 1'b0;
+  bit col_raw = 1'b0;
+  int col_beats = 0;
+  frame_t col_frame;
+  bytes_t col_bytes;
+
+  // counters as the registers should hold them
+  longint blocks_in = 0;
+  longint blocks_out = 0;
+  longint raw_out = 0;
+  longint short_in = 0;
+  longint cut_in = 0;
+  longint bytes_out = 0;
+  longint dropped_beats = 0;
+  longint in_bytes_total = 0;
+  longint first_in_cycle = -1;
+  longint last_out_cycle = -1;
+
+  // core reset as seen at the ports
+  bit core_quiet = 1'b0;
+  bit reset_sampled = 1'b0;
+  bit first_edge = 1'b1;
+  int quiet_left = RESET_QUIET;
+  int quiet_age = 0;
+  int core_resets = 0;
+  bit reg_ack_blocked = 1'b1;
+  bit startup = 1'b1;
+
+  logic prev_valid = 1'b0;
+  logic prev_ready = 1'b0;
+  logic [135:0] prev_beat = '0;
+
+  function automatic logic [135:0] expected_beat(input frame_t frame, input int k);
+    if (frame.block >= 0 && !frame.raw_only)
+      return case_out[case_blocks[frame.block].out_first + k];
+    return {k == 0, k == frame.beats - 1, 1'b1, 5'd16, taken_log[frame.first + k]};
+  endfunction
+
+  function automatic int expected_beats(input frame_t frame);
+    if (frame.block >= 0 && !frame.raw_only)
+      return case_blocks[frame.block].out_beats;
+    if (frame.raw_only)
+      return frame.beats;
+    return -1;
+  endfunction
+
+  function automatic bytes_t frame_bytes(input frame_t frame);
+    bytes_t plain;
+
+    for (int k = 0; k < frame.beats; k++)
+      for (int i = 0; i < 16; i++)
+        plain.push_back(taken_log[frame.first + k][8 * i +: 8]);
+    return plain;
+  endfunction
+
+  function automatic bit same_bytes(input bytes_t a, input bytes_t b);
+    if (a.size() != b.size())
+      return 1'b0;
+    foreach (a[i])
+      if (a[i] != b[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // INPUT BEAT TAKEN
+  task automatic take_input(input item_t item);
+    frame_t frame;
+    bit full;
+
+    taken_log.push_back(item.data);
+    if (first_in_cycle < 0)
+      first_in_cycle = cycle;
+    in_bytes_total += 16;
+    if (dropping) begin
+      dropped_beats++;
+      if (item.last)
+        dropping = 1'b0;
+      return;
+    end
+
+    if (frame_beats == 0) begin
+      frame_first = taken_log.size() - 1;
+      frame_block = item.block;
+      frame_beat = item.beat;
+      frame_tag_ok = item.block >= 0 && item.beat == 0;
+    end else if (item.block != frame_block || item.beat != frame_beat + frame_beats) begin
+      frame_tag_ok = 1'b0;
+    end
+    frame_beats++;
+
+    if (item.last || frame_beats == BLOCK_BEATS) begin
+      full = frame_beats == BLOCK_BEATS;
+      frame.block = frame_tag_ok && full ? frame_block : -1;
+      frame.first = frame_first;
+      frame.beats = frame_beats;
+      frame.raw_only = !full;
+      expected_q.push_back(frame);
+      blocks_in++;
+      if (!full)
+        short_in++;
+      if (full && !item.last) begin
+        cut_in++;
+        dropping = 1'b1;
+      end
+      frame_beats = 0;
+    end
+  endtask
+
+  // OUTPUT BEAT TAKEN
+  task automatic finish_block();
+    bytes_t plain;
+    string fault;
+    int expected;
+
+    expected = expected_beats(col_frame);
+    if (expected >= 0 && col_beats != expected)
+      fail($sformatf("output block %0d has %0d beats, expected %0d", blocks_out, col_beats, expected));
+    plain = frame_bytes(col_frame);
+    if (col_raw) begin
+      if (!same_bytes(col_bytes, plain))
+        fail($sformatf("raw output block %0d (%0d bytes) differs from its %0d input bytes",
+                       blocks_out, col_bytes.size(), plain.size()));
+    end else begin
+      if (col_frame.beats != BLOCK_BEATS)
+        fail($sformatf("short block of %0d beats came out compressed", col_frame.beats));
+      if (col_bytes.size() >= 4096)
+        fail($sformatf("compressed block %0d holds %0d bytes", blocks_out, col_bytes.size()));
+      fault = check_block(col_bytes, plain);
+      if (fault != "")
+        fail($sformatf("output block %0d does not decode: %s", blocks_out, fault));
+    end
+    blocks_out++;
+    if (col_raw)
+      raw_out++;
+    col_open = 1'b0;
+  endtask
+
+  task automatic take_output();
+    logic [135:0] got;
+    logic [135:0] want;
+    int expected;
+
+    got = {out_first, out_last, out_raw, out_bytes, out_data};
+    last_out_cycle = cycle;
+    bytes_out += longint'(out_bytes);
+
+    if (out_first) begin
+      if (col_open && !col_cut)
+        fail($sformatf("output block %0d was left after %0d beats without out_last", blocks_out, col_beats));
+      col_open = 1'b0;
+      if (expected_q.size() == 0) begin
+        fail("output block starts with no input block waiting for it");
+        return;
+      end
+      col_frame = expected_q.pop_front();
+      col_open = 1'b1;
+      col_cut = 1'b0;
+      col_raw = out_raw;
+      col_beats = 0;
+      col_bytes.delete();
+    end else if (!col_open) begin
+      fail("output beat without out_first outside a block");
+      return;
+    end else if (col_cut) begin
+      fail("output block goes on after a core reset");
+      return;
+    end
+
+    if (out_raw != col_raw)
+      fail($sformatf("out_raw changes at beat %0d of output block %0d", col_beats, blocks_out));
+    expected = expected_beats(col_frame);
+    if (expected >= 0) begin
+      if (col_beats >= expected) begin
+        fail($sformatf("output block %0d runs past its %0d beats", blocks_out, expected));
+      end else begin
+        want = expected_beat(col_frame, col_beats);
+        if (got !== want)
+          fail($sformatf("output block %0d beat %0d: got %034x, model %034x", blocks_out, col_beats, got, want));
+      end
+    end
+    for (int i = 0; i < 16; i++)
+      if (i < out_bytes)
+        col_bytes.push_back(out_data[8 * i +: 8]);
+    col_beats++;
+    if (out_last)
+      finish_block();
+  endtask
+
+  // Every block in flight is lost at a core reset.
+  task automatic core_reset_seen();
+    core_resets++;
+    expected_q.delete();
+    frame_beats = 0;
+    dropping = 1'b0;
+    if (col_open)
+      col_cut = 1'b1;
+    blocks_in = 0;
+    blocks_out = 0;
+    raw_out = 0;
+    short_in = 0;
+    cut_in = 0;
+    bytes_out = 0;
+  endtask
+
+  // CORE DOMAIN MONITOR AND DRIVERS
+  always @(posedge clk_core) begin
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+
+    // port rules
+    if (first_edge) begin
+      // outputs are undefined until the pin register has sampled the reset
+    end else if (core_quiet) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready is not low during a core reset");
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low during a core reset");
+    end else if (!startup) begin
+      if ($isunknown(in_ready) || $isunknown(out_valid))
+        fail("in_ready or out_valid unknown");
+    end
+    if (prev_valid && !prev_ready && !core_quiet && !reset_sampled && !first_edge) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid falls before its beat is taken");
+      else if ({out_first, out_last, out_raw, out_bytes, out_data} !== prev_beat)
+        fail("output beat changes before it is taken");
+    end
+    if (out_valid === 1'b1 && !core_quiet && !first_edge) begin
+      if (out_bytes == 0 || out_bytes > 16)
+        fail($sformatf("out_bytes is %0d", out_bytes));
+      if (!out_last && out_bytes != 16)
+        fail($sformatf("out_bytes is %0d on a beat that is not the last", out_bytes));
+      for (int i = 0; i < 16; i++)
+        if (i >= out_bytes && out_data[8 * i +: 8] != 8'h00)
+          fail($sformatf("byte %0d beyond out_bytes %0d is not zero", i, out_bytes));
+    end
+
+    // transfers
+    if (in_valid && in_ready === 1'b1 && !core_quiet && !first_edge) begin
+      if (send_pos >= send_q.size())
+        fail("bench: beat taken with nothing offered");
+      else
+        take_input(send_q[send_pos]);
+      send_pos++;
+    end
+    if (out_valid === 1'b1 && out_ready && !core_quiet && !first_edge)
+      take_output();
+
+    // core reset pin
+    // A registered in_ready or out_valid may fall one cycle after the sampling edge, so
+    // the edge after it still takes beats and the port checks start one cycle later.
+    if (reset_sampled) begin
+      reset_sampled = 1'b0;
+      core_reset_seen();
+      core_quiet = 1'b1;
+    end else if (!rst_core_n && !core_quiet) begin
+      reset_sampled = 1'b1;
+      quiet_age = 0;
+      quiet_left = RESET_QUIET;
+    end
+    first_edge = 1'b0;
+    if (core_quiet || reset_sampled) begin
+      quiet_age++;
+      if (quiet_left > 0)
+        quiet_left--;
+      if (quiet_left == 0 && rst_core_n && core_quiet) begin
+        core_quiet = 1'b0;
+        startup = 1'b0;
+      end
+    end
+    reg_ack_blocked = (core_quiet || reset_sampled) && quiet_age >= REG_ACK_BLOCKED;
+
+    // input source
+    if (send_pos < send_q.size() && send_pos < stop_at && random_below(100) >= gap_percent) begin
+      in_valid <= 1'b1;
+      in_data <= send_q[send_pos].data;
+      in_last <= send_q[send_pos].last;
+    end else begin
+      in_valid <= 1'b0;
+      in_data <= {next_random(), next_random(), next_random(), next_random()};
+      in_last <= next_random() % 2 == 1;
+    end
+
+    // output sink
+    case (ready_mode)
+      READY_ALWAYS: out_ready <= 1'b1;
+      READY_LOW: out_ready <= 1'b0;
+      READY_RANDOM: out_ready <= random_below(100) < ready_percent;
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_left = 1 + random_below(400);
+          ready_percent = random_below(4) * 33;
+        end
+        burst_left--;
+        out_ready <= random_below(100) < ready_percent;
+      end
+    endcase
+
+    prev_valid = out_valid;
+    prev_ready = out_ready;
+    prev_beat = {out_first, out_last, out_raw, out_bytes, out_data};
+  end
+
+  // REGISTER DOMAIN MONITOR
+  int reg_reset_age = 0;
+  int reg_reset_last_low = 0;
+  bit reg_reset_on = 1'b1;
+  logic prev_ack = 1'b0;
+  logic prev_req = 1'b0;
+  logic [31:0] prev_rdata = '0;
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      if (!reg_reset_on) begin
+        reg_reset_on = 1'b1;
+        reg_reset_age = 0;
+      end
+      reg_reset_last_low = reg_reset_age;
+    end
+    if (reg_reset_on) begin
+      if (reg_reset_age >= 3 && reg_ack !== 1'b0)
+        fail("reg_ack is not low during a register reset");
+      reg_reset_age++;
+      if (rst_reg_n && reg_reset_age > 5 && reg_reset_age > reg_reset_last_low + 2)
+        reg_reset_on = 1'b0;
+    end else begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown");
+      if (!prev_ack && reg_ack === 1'b1) begin
+        if (!prev_req)
+          fail("reg_ack rises with no request");
+        if (reg_ack_blocked)
+          fail("reg_ack rises during a core reset");
+      end
+      if (prev_ack && prev_req && reg_ack === 1'b0)
+        fail("reg_ack falls while reg_req is still high");
+      if (prev_ack && reg_ack === 1'b1 && reg_rdata !== prev_rdata)
+        fail("reg_rdata changes while reg_ack is high");
+    end
+    prev_ack = reg_ack;
+    prev_req = reg_req;
+    prev_rdata = reg_rdata;
+  end
+
+  // REGISTER PORT
+  typedef struct {
+    longint value[9];
+    int resets;
+  } snapshot_t;
+
+  snapshot_t request_snapshot;
+  snapshot_t ack_snapshot;
+  longint ack_cycle = 0;
+
+  function automatic snapshot_t snapshot();
+    snapshot_t s;
+
+    s.value = '{0, 8, 0, blocks_in, blocks_out, raw_out, short_in, cut_in, bytes_out};
+    s.resets = core_resets;
+    return s;
+  endfunction
+
+  // Drives one access from a clk_reg edge and returns at the edge where reg_ack is seen low.
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    request_snapshot = snapshot();
+    do @(posedge clk_reg); while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    ack_snapshot = snapshot();
+    ack_cycle = cycle;
+    reg_req <= 1'b0;
+    reg_write <= next_random() % 2 == 1;
+    reg_addr <= 16'(next_random());
+    reg_wdata <= next_random();
+    do @(posedge clk_reg); while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_write_value(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] want);
+    logic [31:0] got;
+
+    reg_access(1'b0, addr, '0, got);
+    if (got !== want)
+      fail($sformatf("register 0x%04x reads 0x%08x, expected 0x%08x", addr, got, want));
+  endtask
+
+  // A counter that steps during the access may give any value it held meanwhile.
+  task automatic reg_expect_counter(input logic [15:0] addr, input longint slack = 0);
+    logic [31:0] got;
+    int index;
+    longint low;
+    longint high;
+
+    index = int'(addr[15:2]);
+    reg_access(1'b0, addr, '0, got);
+    if (request_snapshot.resets != ack_snapshot.resets)
+      return;
+    low = request_snapshot.value[index];
+    high = ack_snapshot.value[index] + slack;
+    if (longint'(got) < low || longint'(got) > high)
+      fail($sformatf("counter 0x%04x reads %0d, outside %0d to %0d", addr, got, low, high));
+  endtask
+
+  task automatic check_counters();
+    reg_expect(BLOCKS_IN, 32'(blocks_in));
+    reg_expect(BLOCKS_OUT, 32'(blocks_out));
+    reg_expect(RAW_BLOCKS, 32'(raw_out));
+    reg_expect(SHORT_BLOCKS, 32'(short_in));
+    reg_expect(CUT_BLOCKS, 32'(cut_in));
+    reg_expect(BYTES_OUT, 32'(bytes_out));
+  endtask
+
+  // SEQUENCING HELPERS
+  function automatic bit all_done();
+    return send_pos == send_q.size() && expected_q.size() == 0 && (!col_open || col_cut) && frame_beats == 0;
+  endfunction
+
+  task automatic wait_done();
+    do @(negedge clk_core); while (!all_done());
+  endtask
+
+  // Quiet ports after the last block: nothing more may come out.
+  task automatic wait_quiet_end();
+    wait_done();
+    repeat (200) @(negedge clk_core);
+    @(posedge clk_reg);
+    reg_expect(STATUS, 32'h0);
+    check_counters();
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_core_up();
+    do @(negedge clk_core); while (core_quiet);
+  endtask
+
+  task automatic power_on();
+    repeat (6) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_core_up();
+    @(posedge clk_reg);
+  endtask
+
+  task automatic send_set_blocks(input int base, input int first, input int count);
+    for (int i = 0; i < count; i++)
+      queue_block(base + first + i);
+  endtask
+
+  // RUNS
+  int workload_set = 0;
+  int depth2_set = 0;
+  int incompressible_set = 0;
+  int directed_set = 0;
+  int set_blocks = 0;
+
+  task automatic run_workload();
+    longint cycles;
+    longint mbps;
+
+    load_set("workload", workload_set);
+    if (set_blocks < 32)
+      fail($sformatf("workload holds %0d blocks, fewer than 32", set_blocks));
+    power_on();
+    send_set_blocks(workload_set, 0, set_blocks);
+    wait_quiet_end();
+    cycles = last_out_cycle - first_in_cycle;
+    mbps = in_bytes_total * 850 / cycles;
+    $display("workload: %0d blocks, %0d input bytes, %0d output bytes, %0d cycles",
+             blocks_out, in_bytes_total, bytes_out, cycles);
+    $display("FIGURE throughput_mbps %0d", mbps);
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // Counters are read all through the traffic, so some reads meet a step.
+  bit reader_stop = 1'b0;
+  bit reader_done = 1'b0;
+  int reader_reads = 0;
+
+  task automatic counter_reader();
+    logic [15:0] order[6] = '{BLOCKS_IN, BLOCKS_OUT, RAW_BLOCKS, BYTES_OUT, SHORT_BLOCKS, CUT_BLOCKS};
+    int index = 0;
+
+    reader_done = 1'b0;
+    while (!reader_stop) begin
+      reg_expect_counter(order[index], order[index] == RAW_BLOCKS ? 1 : 0);
+      index = (index + 1) % 6;
+      reader_reads++;
+      if (index == 0)
+        reg_expect(ID, ID_VALUE);
+    end
+    reader_done = 1'b1;
+  endtask
+
+  task automatic start_reader();
+    reader_stop = 1'b0;
+    fork
+      counter_reader();
+    join_none
+  endtask
+
+  task automatic stop_reader();
+    reader_stop = 1'b1;
+    wait (reader_done);
+    @(posedge clk_reg);
+  endtask
+
+  task automatic run_incompressible();
+    longint cycles;
+
+    load_set("incompressible", incompressible_set);
+    power_on();
+    start_reader();
+    send_set_blocks(incompressible_set, 0, set_blocks);
+    wait_done();
+    stop_reader();
+    if (raw_out != longint'(set_blocks))
+      fail($sformatf("%0d of %0d random blocks came out raw", raw_out, set_blocks));
+    wait_quiet_end();
+    cycles = last_out_cycle - first_in_cycle;
+    $display("incompressible: %0d blocks, %0d counter reads, %0d cycles", blocks_out, reader_reads, cycles);
+    $display("FIGURE incompressible_mbps %0d", in_bytes_total * 850 / cycles);
+  endtask
+
+  task automatic run_backpressure();
+    load_set("workload", workload_set);
+    power_on();
+    gap_percent = 30;
+    ready_mode = READY_BURSTS;
+    send_set_blocks(workload_set, 8, 8);
+    wait_done();
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    wait_quiet_end();
+  endtask
+
+  // Pages run out with out_ready low, first behind a tiny oldest block and then behind one that turns raw.
+  task automatic run_pages();
+    load_set("workload", workload_set);
+    load_set("incompressible", incompressible_set);
+    power_on();
+    ready_mode = READY_LOW;
+    queue_block(workload_set + 3);
+    queue_block(workload_set + 4);
+    queue_block(workload_set + 5);
+    queue_block(workload_set + 6);
+    queue_block(incompressible_set + 0);
+    queue_block(incompressible_set + 1);
+    queue_block(workload_set + 7);
+    queue_block(workload_set + 8);
+    queue_block(workload_set + 9);
+    queue_block(workload_set + 11);
+    wait_core_cycles(30000);
+    @(posedge clk_reg);
+    reg_expect_counter(BLOCKS_IN);
+    reg_expect(BLOCKS_OUT, 0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_done();
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+  endtask
+
+  // A zero block follows a text block on partition 0 with the input port kept busy.
+  task automatic run_text_zero();
+    int order[9] = '{0, 4, 5, 2, 1, 5, 4, 0, 1};
+
+    load_set("directed", directed_set);
+    power_on();
+    foreach (order[i])
+      queue_block(directed_set + order[i]);
+    wait_quiet_end();
+  endtask
+
+  task automatic run_core_reset();
+    load_set("workload", workload_set);
+    power_on();
+
+    // reset after beat 100 of the fifth block
+    send_set_blocks(workload_set, 0, 4);
+    stop_at = send_q.size() + 100;
+    queue_block(workload_set + 4);
+    do @(negedge clk_core); while (send_pos < stop_at);
+    pulse_core_reset(3);
+    stop_at = 1 << 30;
+    wait_core_up();
+
+    // rest of that block comes out raw as a short block, then whole blocks
+    send_set_blocks(workload_set, 5, 4);
+    do @(negedge clk_core); while (!(blocks_out >= 1 && col_open && !col_raw && col_beats >= 4));
+    if (raw_out != 1 || short_in != 1)
+      fail($sformatf("beats 101 to 256 gave %0d raw and %0d short blocks", raw_out, short_in));
+
+    // one-cycle pulse while a compressed block is leaving
+    pulse_core_reset(1);
+    wait_core_up();
+    send_set_blocks(workload_set, 9, 3);
+    wait_quiet_end();
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+
+    load_set("workload", workload_set);
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    send_set_blocks(workload_set, 12, 6);
+    start_reader();
+    wait_core_cycles(3000);
+    stop_reader();
+
+    // request dropped by a one-cycle reset, next one in the first cycle after it
+    reg_write <= 1'b0;
+    reg_addr <= BLOCKS_IN;
+    reg_req <= 1'b1;
+    repeat (2) @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    reg_req <= 1'b0;
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    reg_expect(DEPTH, 32'd8);
+    reg_expect(ID, ID_VALUE);
+
+    // longer reset with the request raised as it ends
+    wait_core_cycles(2000);
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    repeat (7) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    reg_expect(ID, ID_VALUE);
+    start_reader();
+    wait_done();
+    stop_reader();
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+
+    // write in flight at a register reset lands or not
+    reg_write <= 1'b1;
+    reg_addr <= DEPTH;
+    reg_wdata <= 32'd3;
+    reg_req <= 1'b1;
+    repeat (3) @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    reg_req <= 1'b0;
+    repeat (2) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    reg_access(1'b0, DEPTH, '0, value);
+    if (value != 3 && value != 8)
+      fail($sformatf("DEPTH reads %0d after a write cut by a register reset", value));
+    reg_write_value(DEPTH, 32'd8);
+    reg_expect(DEPTH, 32'd8);
+  endtask
+
+  task automatic run_reset_access();
+    logic [31:0] value = '0;
+    longint release_cycle = 0;
+
+    load_set("workload", workload_set);
+    power_on();
+    reg_write_value(DEPTH, 32'd4);
+    reg_expect(DEPTH, 32'd4);
+
+    // read raised just after the core reset falls, in mid-traffic: held, then served with the reset value
+    send_set_blocks(workload_set, 16, 3);
+    wait_core_cycles(1500);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(posedge clk_reg);
+    fork
+      reg_access(1'b0, DEPTH, '0, value);
+      begin
+        wait_core_cycles(10);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (value !== 32'd8)
+      fail($sformatf("read that met a core reset returns %0d, expected 8", value));
+    if (core_quiet)
+      fail("reg_ack rises while the core is still in reset");
+
+    // a write held across a long reset lands on the reset value
+    reg_write_value(DEPTH, 32'd5);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (120) @(negedge clk_core);
+    fork
+      begin
+        repeat (80) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        @(posedge clk_reg);
+        reg_write_value(DEPTH, 32'd6);
+        if (ack_cycle <= release_cycle)
+          fail("register write completes during a core reset");
+        reg_expect(DEPTH, 32'd6);
+      end
+    join
+
+    // read in flight about one register cycle before the core reset gives the old or the reset value
+    reg_write_value(DEPTH, 32'd4);
+    fork
+      reg_access(1'b0, DEPTH, '0, value);
+      begin
+        #12;
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (value !== 32'd8 && value !== 32'd4)
+      fail($sformatf("read in flight at a core reset returns %0d, never held", value));
+    wait_core_up();
+    @(posedge clk_reg);
+    reg_expect(DEPTH, 32'd8);
+
+    // access and input beat in the first cycle after a one-cycle reset
+    pulse_core_reset(1);
+    send_set_blocks(workload_set, 19, 3);
+    wait_core_up();
+    @(posedge clk_reg);
+    reg_expect(DEPTH, 32'd8);
+    wait_quiet_end();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] status = '0;
+
+    load_set("depth2", depth2_set);
+    power_on();
+
+    // identity, address decode and read-only registers
+    reg_expect(ID, ID_VALUE);
+    reg_expect(16'h0003, ID_VALUE);
+    reg_expect(DEPTH, 32'd8);
+    reg_expect(16'h0006, 32'd8);
+    reg_expect(STATUS, 32'd0);
+    reg_expect(16'h0024, 32'd0);
+    reg_expect(16'h0040, 32'd0);
+    reg_expect(16'h0100, 32'd0);
+    reg_expect(16'h8004, 32'd0);
+    reg_expect(16'hfffc, 32'd0);
+    reg_write_value(ID, 32'h0);
+    reg_write_value(BLOCKS_IN, 32'hffff_ffff);
+    reg_write_value(BYTES_OUT, 32'h1234);
+    reg_write_value(16'h0024, 32'h5);
+    reg_write_value(16'h8004, 32'h3);
+    reg_expect(ID, ID_VALUE);
+    reg_expect(16'h0024, 32'd0);
+    reg_expect(DEPTH, 32'd8);
+    check_counters();
+
+    // depth clamps
+    reg_write_value(DEPTH, 32'd0);
+    reg_expect(DEPTH, 32'd1);
+    reg_write_value(DEPTH, 32'd12);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd5);
+    reg_expect(DEPTH, 32'd5);
+    reg_write_value(DEPTH, 32'd15);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(16'h0005, 32'd3);
+    reg_expect(DEPTH, 32'd3);
+    reg_write_value(DEPTH, 32'd9);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd1);
+    reg_expect(DEPTH, 32'd1);
+
+    // depth 2 set, with STATUS read on an open input block and a busy partition
+    reg_write_value(DEPTH, 32'd2);
+    reg_expect(DEPTH, 32'd2);
+    stop_at = 100;
+    send_set_blocks(depth2_set, 0, set_blocks);
+    do @(negedge clk_core); while (send_pos < stop_at);
+    @(posedge clk_reg);
+    reg_expect(STATUS, 32'h10);
+    reg_expect(BLOCKS_IN, 32'd0);
+    stop_at = BLOCK_BEATS;
+    do @(negedge clk_core); while (send_pos < stop_at);
+    wait_core_cycles(400);
+    @(posedge clk_reg);
+    reg_access(1'b0, STATUS, '0, status);
+    if (status[4:0] !== 5'h01 || status[31:6] !== '0)
+      fail($sformatf("STATUS reads 0x%02x with only partition 0 busy", status));
+    reg_expect(BLOCKS_IN, 32'd1);
+
+    // an output block held open
+    ready_mode = READY_LOW;
+    do @(negedge clk_core); while (!(out_valid && out_first));
+    ready_mode = READY_ALWAYS;
+    do @(negedge clk_core); while (!col_open);
+    ready_mode = READY_LOW;
+    wait_core_cycles(4);
+    if (!col_open)
+      fail("first output block ended within a few cycles");
+    @(posedge clk_reg);
+    reg_access(1'b0, STATUS, '0, status);
+    if (status[5:4] !== 2'b10)
+      fail($sformatf("STATUS reads 0x%02x with an output block open and no input block", status));
+    stop_at = 1 << 30;
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+    reg_write_value(DEPTH, 32'd8);
+    reg_expect(DEPTH, 32'd8);
+  endtask
+
+  // Short blocks come out raw at their length, a cut block is ended at beat 256.
+  task automatic run_malformed();
+    load_set("workload", workload_set);
+    power_on();
+    queue_block(workload_set + 0, 0, 40);
+    queue_block(workload_set + 4, 0, BLOCK_BEATS, 1'b0);
+    queue_random_beats(20, 1'b1);
+    queue_block(workload_set + 1, 0, 1);
+    queue_block(workload_set + 5);
+    queue_block(workload_set + 6, 0, 255);
+    queue_block(workload_set + 7);
+    queue_block(workload_set + 2, 0, BLOCK_BEATS, 1'b0);
+    queue_block(workload_set + 3);
+    queue_block(workload_set + 9);
+    wait_quiet_end();
+    if (short_in != 3 || cut_in != 2 || dropped_beats != 20 + BLOCK_BEATS || blocks_in != 8)
+      fail($sformatf("bench framing: %0d short, %0d cut, %0d dropped, %0d blocks",
+                     short_in, cut_in, dropped_beats, blocks_in));
+  endtask
+
+  // MAIN
+  int seed = 0;
+
+  initial begin
+
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      seed_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+    $display("run %s, clk_core period %0.3f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload": begin
+        cycle_limit = 400000;
+        run_workload();
+      end
+      "incompressible": begin
+        cycle_limit = 150000;
+        run_incompressible();
+      end
+      "backpressure": begin
+        cycle_limit = 200000;
+        run_backpressure();
+      end
+      "pages": begin
+        cycle_limit = 200000;
+        run_pages();
+      end
+      "text_zero": begin
+        cycle_limit = 150000;
+        run_text_zero();
+      end
+      "core_reset": begin
+        cycle_limit = 150000;
+        run_core_reset();
+      end
+      "reg_reset": begin
+        cycle_limit = 150000;
+        run_reg_reset();
+      end
+      "reset_access": begin
+        cycle_limit = 150000;
+        run_reset_access();
+      end
+      "registers": begin
+        cycle_limit = 200000;
+        run_registers();
+      end
+      "malformed": begin
+        cycle_limit = 150000;
+        run_malformed();
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (errors == 0) begin
+      $display("run %s: %0d blocks in, %0d out, %0d cycles", test_name, blocks_in, blocks_out, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
