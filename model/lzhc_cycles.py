@@ -108,6 +108,11 @@ class PositionBuffer:
         self.ready = {}
         self.pending = deque(a for a in (self.base, self.base + PAIR_BYTES) if a < N)
 
+    def covers(self, p):
+        """The buffer is kept across a jump when it already spans p to p + 3."""
+        last = min(p + 3, model.LAST_MATCH_START)
+        return (p & ~7) >= self.base and bytes_needed(last)[1] <= self.base + BUFFER_BYTES
+
     def holds(self, q, cycle):
         first, end = bytes_needed(q)
         if first < self.base or end > self.base + BUFFER_BYTES:
@@ -154,7 +159,8 @@ class PartitionSchedule:
         assert 1 <= contexts <= 3
         self.parser = parser
         self.contexts = [Context(k) for k in range(contexts)]
-        self.turns = max(2, contexts)
+        self.turns = 2
+        self.third_bank = None
         self.plans = {}
         self.stats = dict(
             searches=0, dropped=0, chain_reads=0, first_link_reads=0, cache_hits=0,
@@ -181,7 +187,10 @@ class PartitionSchedule:
     def _walk(self, context, cycle):
         """Chain reads in the context's own turn, and the first-link cache. Returns the bank read."""
         plan = context.plan
-        my_turn = cycle % self.turns == context.number
+        if context.number == 2:
+            my_turn = True
+        else:
+            my_turn = cycle % self.turns == context.number and self.third_bank != self._next_bank(context)
         if context.first_known_at is None:
             if self.word_ready.get(chain_word(context.position), cycle + 1) > cycle:
                 return None
@@ -215,6 +224,14 @@ class PartitionSchedule:
         context.walk_index += 1
         context.next_read_at = cycle + LINK_LATENCY
         return bank
+
+    def _next_bank(self, context):
+        plan = context.plan
+        if context.first_known_at is None:
+            return plan.read_banks[0]
+        if context.walk_index < len(plan.read_banks):
+            return plan.read_banks[context.walk_index]
+        return None
 
     def _drop_skipped(self, context, cycle):
         """A known candidate whose check bits differ leaves the queue without a read."""
@@ -363,7 +380,7 @@ class PartitionSchedule:
                         if self.emit_cycles:
                             emit_at = max(emit_at, self.emit_cycles[-1] + 1)
                         self.emit_cycles.append(emit_at)
-                    if next_p > p + 1 and next_p <= model.LAST_MATCH_START:
+                    if next_p > p + 1 and next_p <= model.LAST_MATCH_START and not buffer.covers(next_p):
                         buffer.reload(next_p)
                     p = next_p
                     for q in [q for q in results if q < p]:
@@ -393,10 +410,14 @@ class PartitionSchedule:
                     context.started = True
 
             # Chain reads, then the insert
+            # The third context reads first, and the others give way on its bank
             banks_read = set()
-            for context in self.contexts:
+            self.third_bank = None
+            for context in self.contexts[::-1]:
                 if context.busy and context.started:
                     bank = self._walk(context, cycle)
+                    if context.number == 2:
+                        self.third_bank = bank
                     if bank is not None:
                         banks_read.add(bank)
             insert_wants_read = self._insert_step(cycle, banks_read)
@@ -688,11 +709,12 @@ cycles 0 to 127, and the insert hashes one position a cycle from cycle 130, with
 its pair read two cycles before the first of each eight positions. A chain word
 goes to a two-word buffer one cycle after its last link is hashed and is written
 in a cycle in which no context reads its bank; the insert stalls while the
-buffer is full. Context k issues chain reads in cycles k modulo max(2, CONTEXTS),
-and a link read in cycle t gives its candidate at t + 2. A first-link cache hit
-takes the same two cycles without a read. A pair read returns its data two
-cycles later. The position buffer is loaded by two pair reads after every match
-and at the start of the block, and shifts by 16 bytes once every position in
+buffer is full. Contexts 0 and 1 issue chain reads in even and odd cycles, and
+context 2 in any cycle, ahead of the others, which give way on its bank. A link
+read in cycle t gives its candidate at t + 2. A first-link cache hit takes the
+same two cycles without a read. A pair read returns its data two cycles later.
+The position buffer is loaded by two pair reads at the start of the block and
+after a match whose end lies outside it, and shifts by 16 bytes once every position in
 its lower half that still needs a search has copied its bytes. A search starts
 when its bytes are in the buffer and its chain word is written. Candidate queues
 hold four entries counting candidates whose link read is in flight, and a
