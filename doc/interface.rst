@@ -56,7 +56,7 @@ Malformed blocks are handled as follows:
 - A block whose ``in_last`` comes on beat *k* < 256 is a short block. It is sent raw, 16 *k* bytes long, and counted in ``SHORT_BLOCKS``.
 - A block with no ``in_last`` on beat 256 is cut there. Beat 256 ends the block, which is then treated as a full block. The following beats, up to and including the next one with ``in_last``, are taken and dropped. The block is counted in ``CUT_BLOCKS``.
 
-Block *n* (counted from the last core reset) goes to partition *n* mod 4. ``in_ready`` is low while that partition's two staging slots are both in use, and during a core reset.
+Block *n* (counted from the last core reset) goes to partition *n* mod 4, and its two staging slots are used in turn. ``in_ready`` is low while the slot of the next block is still in use, while 16 blocks are in flight, and during a core reset.
 
 Output stream (east edge)
 -------------------------
@@ -125,7 +125,7 @@ Register port (south edge)
 
 The port uses a four-phase handshake on ``clk_reg``. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. The block raises ``reg_ack`` after the access, then the requester drops ``reg_req``, and the block drops ``reg_ack``. The next request may start in the cycle after ``reg_ack`` is seen low. An access takes about 10 ``clk_reg`` cycles, because the registers live in the core domain.
 
-``reg_ack`` is never raised while either domain is in reset, or while the core reset is pending (below). A request that meets a core reset is held and carried out after the core leaves reset: a write then lands on the register's reset value, and a read returns a value that the register held after the reset.
+``reg_ack`` is never raised while either domain is in reset, nor once the register side has learned that a core reset is pending, which takes at most three ``clk_reg`` cycles from the cycle in which ``rst_core_n`` is sampled low. An acknowledge raised before that carries data from before the reset, which the register held. A request that meets a core reset is held and carried out after the core leaves reset: a write then lands on the register's reset value, and a read returns a value that the register held after the reset.
 
 Registers
 ---------

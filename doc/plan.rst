@@ -164,7 +164,7 @@ Chain walk
 
 The chain banks are single-port. A context's recurrence takes two cycles: the bank takes the address and reads (cycle 1), then the SRAM output register holds the link, and the walker subtracts ``dist`` and selects the bank, whose address pins take the result at the next edge (cycle 2). This stays inside the four-cycle bound of the specification with the output register included, and the walker sits between the chain banks, so the wire from the macro is short.
 
-The contexts take turns. Context *k* may issue a read only in cycles where the cycle count modulo max(2, ``CONTEXTS``) equals *k*, so two contexts never read in the same cycle and no arbitration can stretch a context's loop. With two contexts the walk makes one read a cycle, twice the rate of a four-cycle loop. The insert writes a chain word in any cycle in which no context reads the same bank. It keeps two words in a buffer, so it never stalls a context.
+Contexts 0 and 1 take turns: context 0 may issue a read in even cycles and context 1 in odd ones. Context 2 may issue in any cycle and goes first. Context 0 or 1 gives way when context 2 reads the same bank in its turn, and then issues in its next turn, so its loop takes at most four cycles and no arbitration can stretch it further. The banks are single-port, so two reads in one cycle must go to different banks. The insert writes a chain word in any cycle in which no context reads the same bank. It keeps two words in a buffer and stalls only while the buffer is full.
 
 A search at *p* waits until the chain word holding *p* has been written. Its first link comes from a cached copy of the last chain word read for a first link, so one read serves four positions in a row. Otherwise the first link costs a read in the context's turn.
 
@@ -173,7 +173,7 @@ Window compare
 
 The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle. The insert goes first, then the context with the lowest search position, because the decision waits on the oldest search.
 
-- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. It shifts the buffer by 16 bytes with one pair read when *p* + 3 + 16 would pass its end, and reloads it with two pair reads after *p* jumps. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
+- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. When the bytes of *p* + 3 would pass its end, it shifts the buffer by 16 bytes with one pair read, but only once every position in the lower half that still needs a search has copied its bytes. After a match it keeps the buffer if the buffer still holds the bytes of the new *p* to *p* + 3, and reloads it with two pair reads otherwise. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
 - Each candidate *c* whose check bits equal the position's takes a pair read at the word holding *c*, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit. A candidate whose check bits differ is dropped without a read.
 - If every byte compared so far matched and the limit is not reached, the match extends. Each extension step reads the pair at the candidate's next 8-byte boundary and the pair holding the position's next byte, and compares 9 to 16 bytes.
 - Candidates wait in a short queue of each context, so compares run beside the walk and may lag it.
@@ -228,12 +228,12 @@ Dispatch and staging
 
 Block *n* goes to partition *n* mod 4, and its slot in that partition's staging alternates. This fixed rotation keeps the output in order by construction. Slot *s* holds addresses 128 *s* to 128 *s* + 127, and word *j* holds input beats 2 *j* (bits 127:0) and 2 *j* + 1 (bits 255:128). At most 16 blocks are in flight from their first beat in to their last beat out. ``in_ready`` is low while the target slot is in use or 16 blocks are in flight.
 
-A slot is freed once its block is formatted, or once it has been sent raw. The partition starts a block once it is idle and the block is complete in staging, and it is then sent the block's 256 beats.
+A slot is freed once its block is formatted, or once it has been sent raw. ``in_ready`` is low while the slot of the next block is in use or 16 blocks are in flight, and during a core reset. A block leaves the count of blocks in flight once its last beat has been read for the drain. The partition starts a block once it is idle and the block is complete in staging, and it is then sent the block's 256 beats.
 
 Formatter
 ~~~~~~~~~
 
-The formatter serves the four sequence FIFOs, always the oldest block that can make progress first. It keeps the state of each block (literal pointer, literals left, partial beat, byte count), so it can leave a block that is refused a page at any beat and serve another. It reads literal bytes from the block's staging slot.
+The formatter serves the four sequence FIFOs, always the oldest block that can make progress first. It keeps the state of each block (literal pointer, literals left, partial beat, byte count), so it can leave a block and serve another. It changes block between sequences, and before it writes a sequence it takes every page that the sequence needs, so it never waits for a page inside a sequence and a block that is refused pages never holds up the others. It reads literal bytes from the block's staging slot.
 
 Before writing a sequence it checks the raw rule. A block that turns raw has its pages released, its partition is sent an abandon naming the block, and its sequences are dropped up to and including its end marker. Short blocks go raw without a partition.
 
@@ -245,7 +245,7 @@ The output buffer (512 beats) is kept as 32 pages of 16 beats, with a list of pa
 - its bound is *B* = min(*r* + ⌈*r* / 255⌉ + 16, 4,095 - *w*), the most that it can still write
 - it still needs *need* = ⌈(*w* + *B*) / 256⌉ - *taken* pages, where *taken* counts every page that it has been granted
 
-A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A testbench assertion checks the rule at every grant.
+Every block in flight that is not raw and not fully formatted counts as unfinished, including a block that is still arriving or whose first sequence has not come yet (it needs 16 pages and holds none). Leaving those out can deadlock: younger blocks take every page, and an older block then begins with more need than is free. A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A testbench assertion checks the rule at every grant.
 
 Drain
 ~~~~~
