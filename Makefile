@@ -91,7 +91,7 @@ CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-p
 ci-model: model
 
 ci-bench-part:
-	signoff run signoff/lzhc_part.toml --only lock,design,bench --out $(BUILD)/ci/bench_part
+	signoff run signoff/lzhc_part.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench_part
 
 ci-bench-top:
 	signoff run signoff/lzhc_top.toml --only lock,design,bench --out $(BUILD)/ci/bench_top
