@@ -12,8 +12,11 @@ module lzhc_compare (
   output logic [8:0]   win_req_word,
   output logic [7:0]   win_req_tag,
   input  logic         win_grant,
-  input  logic         win_pair_valid,
-  input  logic [7:0]   win_pair_tag,
+  input  logic         win_read_valid,
+  input  logic [7:0]   win_read_tag,
+  input  logic         win_pair_next_valid,
+  input  logic [7:0]   win_pair_next_tag,
+  input  logic         win_pair_next_odd,
   input  logic         win_pair_odd,
   input  logic [127:0] win_pair_raw,
   output logic         result_valid,
@@ -64,10 +67,14 @@ module lzhc_compare (
   end
 
   // CANDIDATE ENTRIES
-  entry_state_t [7:0]   entry_state;
-  logic [7:0][11:0]     entry_cand;
-  logic [7:0][11:0]     entry_length;
-  logic [2:0]           entry_next;
+  // An entry holds its candidate, the length compared so far, and the
+  // addresses of the next bytes on both sides, so no request needs an adder.
+  entry_state_t [7:0] entry_state;
+  logic [7:0][11:0]   entry_length;
+  logic [7:0][11:0]   entry_cand_at;
+  logic [7:0][11:0]   entry_position_at;
+  logic [7:0][11:0]   entry_offset;
+  logic [2:0]         entry_next;
 
   // REQUEST SELECTION
   // The home pair goes first, then the candidate half of a split extension,
@@ -82,7 +89,7 @@ module lzhc_compare (
   read_kind_t  next_kind;
   logic [2:0]  next_entry;
   logic        request_load;
-  logic        done_state;
+  logic        bypass;
 
   always_comb begin
     ready_found = 1'b0;
@@ -97,8 +104,6 @@ module lzhc_compare (
 
   // A new candidate goes straight to the request register when nothing else
   // is waiting.
-  logic bypass;
-
   assign bypass = cand_valid && home_requested && !half_pending && !ready_found;
 
   always_comb begin
@@ -111,13 +116,13 @@ module lzhc_compare (
     end else if (half_pending) begin
       next_kind = CANDIDATE;
       next_entry = half_entry;
-      next_word = 9'((entry_cand[half_entry] + entry_length[half_entry]) >> 3);
+      next_word = entry_cand_at[half_entry][11:3];
     end else if (ready_found && entry_length[ready_entry] == 12'd0) begin
       next_kind = CANDIDATE;
-      next_word = entry_cand[ready_entry][11:3];
+      next_word = entry_cand_at[ready_entry][11:3];
     end else if (ready_found) begin
       next_kind = POSITION;
-      next_word = 9'((position + entry_length[ready_entry]) >> 3);
+      next_word = entry_position_at[ready_entry][11:3];
     end else if (bypass) begin
       next_kind = CANDIDATE;
       next_entry = entry_next;
@@ -127,7 +132,7 @@ module lzhc_compare (
     end
   end
 
-  assign request_load = active && !restart && !done_state && (!win_req_valid || win_grant);
+  assign request_load = active && !restart && !search_done && (!win_req_valid || win_grant);
 
   // The home pair is requested in the cycle of the start.
   always_ff @(posedge clk) begin
@@ -135,7 +140,7 @@ module lzhc_compare (
       win_req_valid <= 1'b0;
     end else if (search_start) begin
       win_req_valid <= 1'b1;
-    end else if (search_stop || done_state) begin
+    end else if (search_stop || search_done) begin
       win_req_valid <= 1'b0;
     end else if (request_load) begin
       win_req_valid <= next_valid;
@@ -171,51 +176,105 @@ module lzhc_compare (
     end
   end
 
-  // PAIR RETURNS
-  logic         pair_mine;
-  read_kind_t   pair_kind;
-  logic [2:0]   pair_entry;
+  // ENTRY LOOKUP
+  // The window shows a read's tag two cycles before its pair. The entry is
+  // looked up in the first cycle and its shifts and limits are worked out in
+  // the second, so the pair meets only the rotate and the byte compare.
+  logic        early_length_zero;
+  logic [11:0] early_length;
+  logic [2:0]  early_cand_shift;
+  logic [2:0]  early_position_shift;
+  logic [2:0]  early_cand_lane;      // copies for the limit logic, away from the byte shifters
+  logic [2:0]  early_position_lane;
+
+  always_ff @(posedge clk) begin
+    if (win_read_valid) begin
+      early_length_zero <= entry_length[win_read_tag[3:1]] == 12'd0;
+      early_length <= entry_length[win_read_tag[3:1]];
+      early_cand_shift <= entry_cand_at[win_read_tag[3:1]][2:0];
+      early_position_shift <= entry_position_at[win_read_tag[3:1]][2:0];
+      early_cand_lane <= entry_cand_at[win_read_tag[3:1]][2:0];
+      early_position_lane <= entry_position_at[win_read_tag[3:1]][2:0];
+    end
+  end
+
+  logic        next_mine;
+  read_kind_t  next_return_kind;
+  logic [11:0] next_room;
+  logic [4:0]  next_available;
+
+  assign next_mine = win_pair_next_valid && active && !restart && win_pair_next_tag[7:6] == generation;
+  assign next_return_kind = read_kind_t'(win_pair_next_tag[5:4]);
+  assign next_room = limit - early_length;
+  assign next_available = 5'd16 - 5'(early_cand_lane > early_position_lane ? early_cand_lane : early_position_lane);
+
+  logic         return_home;
+  logic         return_position;
+  logic         return_cand;
+  logic [2:0]   return_entry;
+  logic [3:0]   return_rotate;
+  logic [4:0]   return_limit;
+  logic         return_more;
   logic [127:0] pair_aligned;
   logic [127:0] home_pair;
   logic [127:0] position_pair;
+  logic [127:0] position_source;
+  logic [127:0] position_bytes;
 
-  assign pair_mine = win_pair_valid && active && win_pair_tag[7:6] == generation;
-  assign pair_kind = read_kind_t'(win_pair_tag[5:4]);
-  assign pair_entry = win_pair_tag[3:1];
   assign pair_aligned = win_pair_odd ? {win_pair_raw[63:0], win_pair_raw[127:64]} : win_pair_raw;
 
   always_ff @(posedge clk) begin
-    if (pair_mine && pair_kind == HOME) begin
+    if (!rst_n) begin
+      return_home <= 1'b0;
+      return_position <= 1'b0;
+      return_cand <= 1'b0;
+    end else begin
+      return_home <= next_mine && next_return_kind == HOME;
+      return_position <= next_mine && next_return_kind == POSITION;
+      return_cand <= next_mine && next_return_kind == CANDIDATE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_home) begin
       home_pair <= pair_aligned;
     end
-    if (pair_mine && pair_kind == POSITION) begin
+    if (return_position) begin
       position_pair <= pair_aligned;
     end
   end
 
+  // The position's bytes are shifted into place a cycle early. Their pair
+  // may be the one arriving in that cycle.
+  always_comb begin
+    if (early_length_zero) begin
+      position_source = return_home ? pair_aligned : home_pair;
+    end else begin
+      position_source = return_position ? pair_aligned : position_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_mine) begin
+      return_entry <= win_pair_next_tag[3:1];
+      return_rotate <= {win_pair_next_odd, 3'b000} + {1'b0, early_cand_shift};
+      return_limit <= next_room < 12'(next_available) ? next_room[4:0] : next_available;
+      return_more <= next_room > 12'(next_available);
+    end
+    if (next_mine && next_return_kind == CANDIDATE) begin
+      position_bytes <= position_source >> {early_position_shift, 3'b000};
+    end
+  end
+
   // BYTE COMPARE STAGE
-  logic [11:0]  cmp_cand;
-  logic [11:0]  cmp_length;
-  logic [2:0]   cand_shift;
-  logic [2:0]   position_shift;
-  logic [3:0]   cand_rotate;
+  logic [255:0] cand_double;
   logic [127:0] cand_bytes;
-  logic [127:0] position_bytes;
   logic [15:0]  byte_equal;
-  logic [4:0]   available;
-  logic [11:0]  room;
   logic         cmp_fire;
 
-  assign cmp_fire = pair_mine && pair_kind == CANDIDATE;
-  assign cmp_cand = entry_cand[pair_entry];
-  assign cmp_length = entry_length[pair_entry];
-  assign cand_shift = cmp_cand[2:0] + cmp_length[2:0];
-  assign position_shift = position[2:0] + cmp_length[2:0];
-  assign cand_rotate = {win_pair_odd, 3'b000} + {1'b0, cand_shift};
-  assign cand_bytes = {win_pair_raw, win_pair_raw} >> {cand_rotate, 3'b000};
-  assign position_bytes = (cmp_length == 12'd0 ? home_pair : position_pair) >> {position_shift, 3'b000};
-  assign available = 5'd16 - 5'(cand_shift > position_shift ? cand_shift : position_shift);
-  assign room = limit - cmp_length;
+  assign cmp_fire = return_cand && !restart;
+  assign cand_double = {win_pair_raw, win_pair_raw} >> {return_rotate, 3'b000};
+  assign cand_bytes = cand_double[127:0];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -228,21 +287,25 @@ module lzhc_compare (
   logic [15:0] count_equal;
   logic [4:0]  count_limit;
   logic        count_more;
+  logic [11:0] count_length;
+  logic [11:0] count_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= cmp_fire && !restart;
+      count_valid <= cmp_fire;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cmp_fire) begin
-      count_entry <= pair_entry;
+      count_entry <= return_entry;
       count_equal <= byte_equal;
-      count_limit <= room < 12'(available) ? room[4:0] : available;
-      count_more <= room > 12'(available);
+      count_limit <= return_limit;
+      count_more <= return_more;
+      count_length <= entry_length[return_entry];
+      count_offset <= entry_offset[return_entry];
     end
   end
 
@@ -265,7 +328,7 @@ module lzhc_compare (
 
   assign matched = leading < count_limit ? leading : count_limit;
   assign extend = leading >= count_limit && count_more;
-  assign new_length = entry_length[count_entry] + 12'(matched);
+  assign new_length = count_length + 12'(matched);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,7 +341,7 @@ module lzhc_compare (
   always_ff @(posedge clk) begin
     if (count_valid) begin
       result_length <= new_length;
-      result_offset <= position - entry_cand[count_entry];
+      result_offset <= count_offset;
     end
   end
 
@@ -306,11 +369,15 @@ module lzhc_compare (
 
   always_ff @(posedge clk) begin
     if (cand_valid) begin
-      entry_cand[entry_next] <= cand_position;
       entry_length[entry_next] <= 12'd0;
+      entry_cand_at[entry_next] <= cand_position;
+      entry_position_at[entry_next] <= position;
+      entry_offset[entry_next] <= position - cand_position;
     end
     if (count_valid) begin
       entry_length[count_entry] <= new_length;
+      entry_cand_at[count_entry] <= entry_cand_at[count_entry] + 12'(matched);
+      entry_position_at[count_entry] <= entry_position_at[count_entry] + 12'(matched);
     end
   end
 
@@ -327,8 +394,6 @@ module lzhc_compare (
       end
     end
   end
-
-  assign done_state = search_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

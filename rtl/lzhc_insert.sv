@@ -112,33 +112,62 @@ module lzhc_insert (
   // KEY STAGE
   logic [11:0] position;
   logic        positions_left;
+  logic        pair_last;
   logic        key_fire;
   logic [31:0] key_bytes;
+  logic        key_valid;
+  logic [11:0] key_position;
   logic [13:0] key;
 
-  assign positions_left = position <= LAST_POSITION;
+  // Whether the position is the last of its pair, or of the block, is kept
+  // in registers beside the position.
   assign key_fire = active && cleared && pair0_valid && positions_left;
-  assign pair_pop = key_fire && (position[2:0] == 3'd7 || position == LAST_POSITION);
+  assign pair_pop = key_fire && pair_last;
   assign key_bytes = pair0[{position[2:0], 3'b000} +: 32];
-
-  // Only the low 14 bits of the key reach bits 13:4 of the product.
-  assign key = 14'({key_bytes[7:0], 12'd0} ^ {key_bytes[15:8], 8'd0} ^ {key_bytes[23:16], 4'd0} ^ 20'(key_bytes[31:24]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 12'd0;
+      positions_left <= 1'b1;
+      pair_last <= 1'b0;
     end else if (block_start) begin
       position <= 12'd0;
+      positions_left <= 1'b1;
+      pair_last <= 1'b0;
     end else if (key_fire) begin
       position <= position + 12'd1;
+      positions_left <= position != LAST_POSITION;
+      pair_last <= position[2:0] == 3'd6 || position == LAST_POSITION - 12'd1;
+    end
+  end
+
+  // Only the low 14 bits of the key reach bits 13:4 of the product.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid <= 1'b0;
+    end else begin
+      key_valid <= key_fire && !stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_fire) begin
+      key_position <= position;
+      key <= 14'({key_bytes[7:0], 12'd0} ^ {key_bytes[15:8], 8'd0} ^ {key_bytes[23:16], 4'd0} ^ 20'(key_bytes[31:24]));
     end
   end
 
   // MULTIPLY STAGES
-  // The multiplier 40543 is 7775 modulo 2^14, which is 2^13 - 2^8 - 2^7 - 2^5 - 1.
+  // The multiplier 40543 is 7775 modulo 2^14, which is 2^13 less
+  // 2^8 + 2^7 + 2^5 + 1. One addition is made in each stage.
+  logic        sum_valid;
+  logic [11:0] sum_position;
+  logic [13:0] sum_key;
+  logic [13:0] sum_high;
+  logic [13:0] sum_low;
   logic        mul_valid;
   logic [11:0] mul_position;
-  logic [13:0] mul_plus;
+  logic [13:0] mul_key;
   logic [13:0] mul_minus;
   logic        hash_valid;
   logic [11:0] hash_position;
@@ -146,26 +175,37 @@ module lzhc_insert (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sum_valid <= 1'b0;
       mul_valid <= 1'b0;
       hash_valid <= 1'b0;
     end else begin
-      mul_valid <= key_fire && !stop;
+      sum_valid <= key_valid && active && !stop;
+      mul_valid <= sum_valid && active && !stop;
       hash_valid <= mul_valid && active && !stop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (key_fire) begin
-      mul_position <= position;
-      mul_plus <= (key << 13) - (key << 5) - key;
-      mul_minus <= (key << 8) + (key << 7);
+    if (key_valid) begin
+      sum_position <= key_position;
+      sum_key <= key;
+      sum_high <= (key << 8) + (key << 7);
+      sum_low <= (key << 5) + key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      mul_position <= sum_position;
+      mul_key <= sum_key;
+      mul_minus <= sum_high + sum_low;
     end
   end
 
   always_ff @(posedge clk) begin
     if (mul_valid) begin
       hash_position <= mul_position;
-      hash <= 10'((mul_plus - mul_minus) >> 4);
+      hash <= 10'(((mul_key << 13) - mul_minus) >> 4);
     end
   end
 

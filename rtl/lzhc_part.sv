@@ -114,6 +114,11 @@ module lzhc_part #(
   logic [PORTS-1:0][8:0]  win_req_word;
   logic [PORTS-1:0][7:0]  win_req_tag;
   logic [PORTS-1:0]       win_grant;
+  logic [PORTS-1:0]       win_read_valid;
+  logic [7:0]             win_read_tag;
+  logic [PORTS-1:0]       win_pair_next_valid;
+  logic [7:0]             win_pair_next_tag;
+  logic                   win_pair_next_odd;
   logic [PORTS-1:0]       win_pair_valid;
   logic [7:0]             win_pair_tag;
   logic                   win_pair_odd;
@@ -132,6 +137,11 @@ module lzhc_part #(
     .req_word     (win_req_word),
     .req_tag      (win_req_tag),
     .grant        (win_grant),
+    .read_valid      (win_read_valid),
+    .read_tag        (win_read_tag),
+    .pair_next_valid (win_pair_next_valid),
+    .pair_next_tag   (win_pair_next_tag),
+    .pair_next_odd   (win_pair_next_odd),
     .pair_valid   (win_pair_valid),
     .pair_tag     (win_pair_tag),
     .pair_odd     (win_pair_odd),
@@ -197,6 +207,9 @@ module lzhc_part #(
   logic [CONTEXTS-1:0]       search_done;
   logic [CONTEXTS-1:0][11:0] best_length;
   logic [CONTEXTS-1:0][11:0] best_offset;
+  logic [CONTEXTS-1:0][12:0] best_end;
+  logic [CONTEXTS-1:0][4:0]  best_extra;
+  logic [CONTEXTS-1:0]       best_found;
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     lzhc_compare u_compare (
@@ -212,8 +225,11 @@ module lzhc_part #(
       .win_req_word    (win_req_word[k+1]),
       .win_req_tag     (win_req_tag[k+1]),
       .win_grant       (win_grant[k+1]),
-      .win_pair_valid  (win_pair_valid[k+1]),
-      .win_pair_tag    (win_pair_tag),
+      .win_read_valid      (win_read_valid[k+1]),
+      .win_read_tag        (win_read_tag),
+      .win_pair_next_valid (win_pair_next_valid[k+1]),
+      .win_pair_next_tag   (win_pair_next_tag),
+      .win_pair_next_odd   (win_pair_next_odd),
       .win_pair_odd    (win_pair_odd),
       .win_pair_raw    (win_pair_raw),
       .result_valid    (result_valid[k]),
@@ -225,12 +241,16 @@ module lzhc_part #(
     lzhc_keeper u_keeper (
       .clk         (clk_core),
       .rst_n       (rst_n),
-      .clear       (search_start[k]),
+      .clear          (search_start[k]),
+      .clear_position (search_position[k]),
       .cand_valid  (result_valid[k]),
       .cand_length (result_length[k]),
       .cand_offset (result_offset[k]),
       .best_length (best_length[k]),
-      .best_offset (best_offset[k])
+      .best_offset (best_offset[k]),
+      .best_end    (best_end[k]),
+      .best_extra  (best_extra[k]),
+      .best_found  (best_found[k])
     );
   end
 
@@ -256,6 +276,9 @@ module lzhc_part #(
     .search_done        (search_done),
     .best_length        (best_length),
     .best_offset        (best_offset),
+    .best_end           (best_end),
+    .best_extra         (best_extra),
+    .best_found         (best_found),
     .seq_available      (seq_available),
     .seq_head_lit_len   (seq_head_lit_len),
     .seq_head_match_len (seq_head_match_len),
@@ -265,27 +288,37 @@ module lzhc_part #(
   );
 
   // SEQUENCE PORT REGISTER
-  // seq_ready is the one input that reaches logic before a register: it holds
-  // the port register, because a sequence moves in the cycle where seq_valid
-  // and seq_ready are both high at the pins.
-  assign seq_pop = seq_available && (!seq_valid || seq_ready);
+  // seq_ready is the one input that reaches logic before a register. It only
+  // steers the port register and its spare, because a sequence moves in the
+  // cycle where seq_valid and seq_ready are both high at the pins. The FIFO
+  // is popped from registered state alone, into whichever of the two is free.
+  logic        spare_valid;
+  logic [37:0] spare;
+  logic [37:0] head;
+  logic        port_keep;
+
+  assign head = {seq_head_lit_len, seq_head_match_len, seq_head_offset, seq_head_end};
+  assign seq_pop = seq_available && !spare_valid;
+  assign port_keep = seq_valid && !seq_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       seq_valid <= 1'b0;
-    end else if (seq_pop) begin
-      seq_valid <= 1'b1;
-    end else if (seq_ready) begin
-      seq_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      seq_valid <= port_keep || spare_valid || seq_pop;
+      spare_valid <= port_keep && (spare_valid || seq_pop);
     end
   end
 
   always_ff @(posedge clk_core) begin
+    if (!port_keep && spare_valid) begin
+      {seq_lit_len, seq_match_len, seq_offset, seq_end} <= spare;
+    end else if (!port_keep && seq_pop) begin
+      {seq_lit_len, seq_match_len, seq_offset, seq_end} <= head;
+    end
     if (seq_pop) begin
-      seq_lit_len <= seq_head_lit_len;
-      seq_match_len <= seq_head_match_len;
-      seq_offset <= seq_head_offset;
-      seq_end <= seq_head_end;
+      spare <= head;
     end
   end
 

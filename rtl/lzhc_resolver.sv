@@ -13,6 +13,9 @@ module lzhc_resolver #(
   input  logic [CONTEXTS-1:0]       search_done,
   input  logic [CONTEXTS-1:0][11:0] best_length,
   input  logic [CONTEXTS-1:0][11:0] best_offset,
+  input  logic [CONTEXTS-1:0][12:0] best_end,
+  input  logic [CONTEXTS-1:0][4:0]  best_extra,
+  input  logic [CONTEXTS-1:0]       best_found,
   output logic                      seq_available,
   output logic [12:0]               seq_head_lit_len,
   output logic [11:0]               seq_head_match_len,
@@ -24,21 +27,12 @@ module lzhc_resolver #(
   localparam logic [12:0] LAST_START = 13'd4084;
   localparam logic [12:0] BLOCK_END = 13'd4096;
 
-  // Extra length bytes of a match: 0 below 19, else 1 + (L - 19) div 255.
-  // The division uses (v + 1 + (v >> 8)) >> 8, exact below 65,280.
-  function automatic logic [4:0] extra_bytes(input logic [11:0] length);
-    logic [11:0] over;
-    logic [11:0] quotient;
-    over = length - 12'd19;
-    quotient = (over + 12'd1 + (over >> 8)) >> 8;
-    extra_bytes = length < 12'd19 ? 5'd0 : 5'd1 + quotient[4:0];
-  endfunction
-
   // PARSE STATE
   logic        active;
   logic        abandoned;
   logic [12:0] position;
   logic [12:0] anchor;
+  logic [4:0][11:0] slot_position;  // p to p + 4
 
   // RESULT SLOTS FOR POSITIONS p TO p + 3
   logic [3:0]       slot_assigned;
@@ -51,37 +45,56 @@ module lzhc_resolver #(
   logic [3:0]       slot_ready;
   logic [3:0]       slot_match;
 
+  // Whether a slot lies past the last match start, and whether its search
+  // found a match, are kept in registers, so the decision is only a few gates.
+  logic [3:0] slot_found;
+  logic [3:0][3:0] slot_over;  // the match ends past the last start of slot k
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      slot_beyond[i] = position > LAST_START - 13'(i);
       slot_ready[i] = slot_done[i] || slot_beyond[i];
-      slot_match[i] = !slot_beyond[i] && slot_length[i] != 12'd0;
+      slot_match[i] = !slot_beyond[i] && slot_found[i];
     end
   end
 
   // RESULT CAPTURE
-  // Each context reports done in the cycle after its start, from the search
-  // before, so a result is only taken once the start has passed.
+  // Each context reports done in the cycle of its start, from the search
+  // before, so a result is only taken once the context is live.
   logic [CONTEXTS-1:0]      context_busy;
+  logic [CONTEXTS-1:0]      context_live;
   logic [CONTEXTS-1:0][1:0] context_slot;
   logic [CONTEXTS-1:0]      capture;
   logic [3:0]               fill;
   logic [3:0][11:0]         fill_length;
   logic [3:0][11:0]         fill_offset;
+  logic [3:0]               fill_found;
+  logic [3:0][3:0]          fill_over;
+  logic [3:0][12:0]         fill_end;
+  logic [3:0][4:0]          fill_extra;
   logic                     literal_now;
 
   always_comb begin
     fill = '0;
     fill_length = '0;
     fill_offset = '0;
+    fill_end = '0;
+    fill_extra = '0;
+    fill_found = '0;
+    fill_over = '0;
     literal_now = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      capture[k] = context_busy[k] && !search_start[k] && search_done[k];
+      capture[k] = context_live[k] && search_done[k];
       if (capture[k]) begin
         fill[context_slot[k]] = 1'b1;
         fill_length[context_slot[k]] = best_length[k];
         fill_offset[context_slot[k]] = best_offset[k];
-        if (context_slot[k] == 2'd0 && best_length[k] == 12'd0) begin
+        fill_end[context_slot[k]] = best_end[k];
+        fill_extra[context_slot[k]] = best_extra[k];
+        fill_found[context_slot[k]] = best_found[k];
+        for (int j = 0; j < 4; j++) begin
+          fill_over[context_slot[k]][j] = best_end[k] > LAST_START - 13'(j);
+        end
+        if (context_slot[k] == 2'd0 && !best_found[k]) begin
           literal_now = 1'b1;
         end
       end
@@ -102,13 +115,22 @@ module lzhc_resolver #(
   assign take_match = active && !abandoned && !slot_beyond[0] && slot_done[0] && slot_match[0] && slot_ready[1] && slot_ready[2] && credit >= 4'd2;
   assign take_end = active && load_done && (abandoned || slot_beyond[0]) && credit >= 4'd1;
 
+  // The three comparisons of the furthest end run side by side.
+  logic b_beyond_a;
+  logic c_beyond_a;
+  logic c_beyond_b;
+
+  assign b_beyond_a = slot_match[1] && slot_end[1] > slot_end[0];
+  assign c_beyond_a = slot_match[2] && slot_end[2] > slot_end[0];
+  assign c_beyond_b = !slot_match[1] || slot_end[2] > slot_end[1];
+
   always_comb begin
-    match_end = slot_end[0];
-    if (slot_match[1] && slot_end[1] > match_end) begin
-      match_end = slot_end[1];
-    end
-    if (slot_match[2] && slot_end[2] > match_end) begin
+    if (c_beyond_a && c_beyond_b) begin
       match_end = slot_end[2];
+    end else if (b_beyond_a) begin
+      match_end = slot_end[1];
+    end else begin
+      match_end = slot_end[0];
     end
   end
 
@@ -140,55 +162,105 @@ module lzhc_resolver #(
     end
   end
 
+  // The slot positions are rebuilt from p in the cycle after a match, which
+  // hands out no literal step.
+  logic             rebuild;
+  logic [4:0][11:0] rebuilt_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebuild <= 1'b0;
+    end else begin
+      rebuild <= take_match || block_start;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      rebuilt_position[i] = 12'(position + 13'(i));
+    end
+  end
+
+  logic beyond_next;
+
+  assign beyond_next = slot_position[4] > 12'(LAST_START);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_beyond <= '0;
+    end else if (block_start) begin
+      slot_beyond <= '0;
+    end else if (take_match) begin
+      slot_beyond <= slot_over[0] | (slot_match[1] ? slot_over[1] : 4'd0) | (slot_match[2] ? slot_over[2] : 4'd0);
+    end else if (take_literal) begin
+      slot_beyond <= {beyond_next, slot_beyond[3:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (rebuild) begin
+        slot_position[i] <= rebuilt_position[i];
+      end else if (take_literal) begin
+        slot_position[i] <= i < 4 ? slot_position[(i + 1) % 5] : slot_position[4] + 12'd1;
+      end
+    end
+  end
+
   // CONTEXT ASSIGNMENT
-  // Every free context takes the lowest slot that has no search yet, seen as
-  // the slots will stand after a literal step in the same cycle.
-  logic [3:0]               view_assigned;
-  logic [3:0]               view_closed;
-  logic [12:0]              view_base;
-  logic                     stop_all;
-  logic                     assign_allowed;
-  logic [CONTEXTS-1:0]      assign_valid;
-  logic [CONTEXTS-1:0][1:0] assign_slot;
-  logic [3:0]               assign_taken;
+  // Every free context takes the lowest slot that has no search yet. The
+  // hand-out is worked out both for the slots as they stand and as they will
+  // stand after a literal step, and the step picks one at the end.
+  logic [1:0][3:0]                view_taken;
+  logic [1:0][3:0][11:0]          view_position;
+  logic [1:0][CONTEXTS-1:0]       view_valid;
+  logic [1:0][CONTEXTS-1:0][1:0]  view_slot;
+  logic                           stop_all;
+  logic                           assign_allowed;
+  logic [CONTEXTS-1:0]            assign_valid;
+  logic [CONTEXTS-1:0][1:0]       assign_slot;
+  logic [CONTEXTS-1:0][11:0]      assign_position;
 
   assign stop_all = take_match || take_end || (abandon && active);
   assign assign_allowed = active && !abandoned && !take_match && !take_end;
 
   always_comb begin
-    if (take_literal) begin
-      view_base = position + 13'd1;
-      view_assigned = {1'b0, slot_assigned[3:1]};
-      view_closed = {position > LAST_START - 13'd4, slot_done[3:1] | fill[3:1] | slot_beyond[3:1]};
-    end else begin
-      view_base = position;
-      view_assigned = slot_assigned;
-      view_closed = slot_done | fill | slot_beyond;
-    end
-    assign_taken = view_assigned | view_closed;
-    for (int k = 0; k < CONTEXTS; k++) begin
-      assign_valid[k] = 1'b0;
-      assign_slot[k] = 2'd0;
-      for (int i = 3; i >= 0; i--) begin
-        if (!assign_taken[i]) begin
-          assign_valid[k] = assign_allowed && (!context_busy[k] || capture[k]);
-          assign_slot[k] = 2'(i);
+    view_position[0] = rebuild ? rebuilt_position[3:0] : slot_position[3:0];
+    view_taken[0] = slot_assigned | slot_done | slot_beyond;
+    view_position[1] = slot_position[4:1];
+    view_taken[1] = {beyond_next, slot_assigned[3:1] | slot_done[3:1] | slot_beyond[3:1]};
+    for (int v = 0; v < 2; v++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        view_valid[v][k] = 1'b0;
+        view_slot[v][k] = 2'd0;
+        for (int i = 3; i >= 0; i--) begin
+          if (!view_taken[v][i]) begin
+            view_valid[v][k] = !context_busy[k] || capture[k];
+            view_slot[v][k] = 2'(i);
+          end
+        end
+        if (view_valid[v][k]) begin
+          view_taken[v][view_slot[v][k]] = 1'b1;
         end
       end
-      if (assign_valid[k]) begin
-        assign_taken[assign_slot[k]] = 1'b1;
-      end
+    end
+    for (int k = 0; k < CONTEXTS; k++) begin
+      assign_valid[k] = assign_allowed && (take_literal ? view_valid[1][k] : view_valid[0][k]);
+      assign_slot[k] = take_literal ? view_slot[1][k] : view_slot[0][k];
+      assign_position[k] = take_literal ? view_position[1][view_slot[1][k]] : view_position[0][view_slot[0][k]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_busy <= '0;
+      context_live <= '0;
       search_start <= '0;
       search_stop <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
         search_start[k] <= assign_valid[k];
+        context_live[k] <= context_busy[k] && !capture[k] && !stop_all && !block_start;
         search_stop[k] <= (stop_all || block_start) && context_busy[k];
         if (block_start || stop_all) begin
           context_busy[k] <= 1'b0;
@@ -205,7 +277,7 @@ module lzhc_resolver #(
     for (int k = 0; k < CONTEXTS; k++) begin
       if (assign_valid[k]) begin
         context_slot[k] <= assign_slot[k];
-        search_position[k] <= 12'(view_base + 13'(assign_slot[k]));
+        search_position[k] <= assign_position[k];
       end else if (take_literal) begin
         context_slot[k] <= context_slot[k] - 2'd1;
       end
@@ -244,21 +316,27 @@ module lzhc_resolver #(
     for (int i = 0; i < 4; i++) begin
       if (take_literal) begin
         if (i < 3 && fill[i+1]) begin
+          slot_found[i] <= fill_found[i+1];
+          slot_over[i] <= fill_over[i+1];
           slot_length[i] <= fill_length[i+1];
           slot_offset[i] <= fill_offset[i+1];
-          slot_end[i] <= position + 13'(i + 1) + 13'(fill_length[i+1]);
-          slot_extra[i] <= extra_bytes(fill_length[i+1]);
+          slot_end[i] <= fill_end[i+1];
+          slot_extra[i] <= fill_extra[i+1];
         end else if (i < 3) begin
+          slot_found[i] <= slot_found[i+1];
+          slot_over[i] <= slot_over[i+1];
           slot_length[i] <= slot_length[i+1];
           slot_offset[i] <= slot_offset[i+1];
           slot_end[i] <= slot_end[i+1];
           slot_extra[i] <= slot_extra[i+1];
         end
       end else if (fill[i]) begin
+        slot_found[i] <= fill_found[i];
+        slot_over[i] <= fill_over[i];
         slot_length[i] <= fill_length[i];
         slot_offset[i] <= fill_offset[i];
-        slot_end[i] <= position + 13'(i) + 13'(fill_length[i]);
-        slot_extra[i] <= extra_bytes(fill_length[i]);
+        slot_end[i] <= fill_end[i];
+        slot_extra[i] <= fill_extra[i];
       end
     end
   end
@@ -345,45 +423,91 @@ module lzhc_resolver #(
     end
   end
 
-  // EMIT PIPELINE: COST AND SEQUENCES
-  // The lowest cost wins, and of equal costs the split earlier in the table.
-  logic [5:0] split_cost [4];
-  logic [1:0] chosen;
-  logic [5:0] chosen_cost;
+  // EMIT PIPELINE: COSTS
+  // Each split's first sequence is built here, and its cost.
+  logic        pick_valid;
+  logic        pick_final;
+  logic [3:0]  pick_allowed;
+  logic [5:0]  pick_cost [4];
+  logic [37:0] pick_entry [4];
+  logic [37:0] pick_tail_entry;
+  logic [4:0]  tail_extra;
 
-  assign split_cost[0] = 6'd3 + 6'(split_extra[0]);
-  assign split_cost[1] = 6'd6 + 6'(split_extra[0]) + 6'(extra_bytes(split_tail));
-  assign split_cost[2] = 6'd4 + 6'(split_extra[1]);
-  assign split_cost[3] = 6'd5 + 6'(split_extra[2]);
+  lzhc_extra_bytes u_tail_extra (
+    .length (split_tail),
+    .extra  (tail_extra)
+  );
 
-  always_comb begin
-    chosen = 2'd0;
-    chosen_cost = 6'h3F;
-    for (int s = 0; s < 4; s++) begin
-      if (split_allowed[s] && split_cost[s] < chosen_cost) begin
-        chosen = 2'(s);
-        chosen_cost = split_cost[s];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= split_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (split_valid) begin
+      pick_final <= split_final;
+      pick_allowed <= split_allowed;
+      pick_cost[0] <= 6'd3 + 6'(split_extra[0]);
+      pick_cost[1] <= 6'd6 + 6'(split_extra[0]) + 6'(tail_extra);
+      pick_cost[2] <= 6'd4 + 6'(split_extra[1]);
+      pick_cost[3] <= 6'd5 + 6'(split_extra[2]);
+      pick_entry[0] <= split_final ? {split_block_end, 12'd0, 12'd0, 1'b1} : {split_literals, split_length[0], split_offset[0], 1'b0};
+      pick_entry[1] <= {split_literals, split_length[0], split_offset[0], 1'b0};
+      pick_entry[2] <= {split_literals + 13'd1, split_length[1], split_offset[1], 1'b0};
+      pick_entry[3] <= {split_literals + 13'd2, split_length[2], split_offset[2], 1'b0};
+      pick_tail_entry <= {13'd0, split_tail, split_tail_offset, 1'b0};
+    end
+  end
+
+  // EMIT PIPELINE: CHOICE
+  // The lowest cost wins, and of equal costs the split earlier in the table.
+  // The end marker rides in the first entry with no split allowed.
+  logic [1:0]  cheapest;
   logic        write_first;
   logic        write_second;
   logic [37:0] first_entry;
   logic [37:0] second_entry;
 
+  // Every pair of costs is compared at once.
+  logic [3:0] cheapest_one;
+
   always_comb begin
-    write_first = split_valid;
-    write_second = split_valid && !split_final && chosen == 2'd1;
-    second_entry = {13'd0, split_tail, split_tail_offset, 1'b0};
-    if (split_final) begin
-      first_entry = {split_block_end, 12'd0, 12'd0, 1'b1};
-    end else if (chosen == 2'd2) begin
-      first_entry = {split_literals + 13'd1, split_length[1], split_offset[1], 1'b0};
-    end else if (chosen == 2'd3) begin
-      first_entry = {split_literals + 13'd2, split_length[2], split_offset[2], 1'b0};
+    for (int s = 0; s < 4; s++) begin
+      cheapest_one[s] = pick_allowed[s] && !pick_final;
+      for (int t = 0; t < 4; t++) begin
+        if (t < s && pick_allowed[t] && pick_cost[t] <= pick_cost[s]) begin
+          cheapest_one[s] = 1'b0;
+        end
+        if (t > s && pick_allowed[t] && pick_cost[t] < pick_cost[s]) begin
+          cheapest_one[s] = 1'b0;
+        end
+      end
+    end
+    cheapest = 2'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (cheapest_one[s]) begin
+        cheapest = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_first <= 1'b0;
+      write_second <= 1'b0;
     end else begin
-      first_entry = {split_literals, split_length[0], split_offset[0], 1'b0};
+      write_first <= pick_valid;
+      write_second <= pick_valid && !pick_final && cheapest == 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      first_entry <= pick_entry[cheapest];
+      second_entry <= pick_tail_entry;
     end
   end
 
@@ -398,7 +522,7 @@ module lzhc_resolver #(
 
   assign seq_available = fifo_count != 4'd0;
   assign {seq_head_lit_len, seq_head_match_len, seq_head_offset, seq_head_end} = fifo[read_pointer];
-  assign returned = {3'd0, seq_pop} + {3'd0, split_valid && !split_final && chosen != 2'd1};
+  assign returned = {3'd0, seq_pop} + {3'd0, write_first && !write_second && !first_entry[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

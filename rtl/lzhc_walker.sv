@@ -45,23 +45,30 @@ module lzhc_walker #(
   walk_state_t [CONTEXTS-1:0]       state;
   logic [CONTEXTS-1:0][11:0]        home;
   logic [CONTEXTS-1:0][11:0]        current;
+  logic [CONTEXTS-1:0][11:0]        read_base;  // position whose link is being read
   logic [CONTEXTS-1:0][3:0]         count;
   logic [10:0]                      words_written;
   logic [CONTEXTS-1:0]              word_ready;
   logic [CONTEXTS-1:0]              cache_hit;
 
   // FIRST LINK CACHE
-  logic        cache_valid;
-  logic [9:0]  cache_index;
-  logic [63:0] cache_data;
+  // The cached word is kept as the four candidates of its positions, with
+  // each link's end and has_pred bits, so a hit needs no subtraction.
+  logic            cache_valid;
+  logic [9:0]      cache_index;
+  logic [3:0][11:0] cache_cand;
+  logic [3:0]      cache_end;
+  logic [3:0]      cache_has_pred;
 
-  // A context looks for its first link in the cycle of its start.
+  // A context looks for its first link in the cycle of its start. Its new
+  // position is taken from the resolver's register whenever the context is
+  // not already waiting, so the start pulse only enables the step.
   logic [CONTEXTS-1:0][11:0] first_home;
   logic [CONTEXTS-1:0]       first_wanted;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      first_home[k] = search_start[k] ? search_position[k] : home[k];
+      first_home[k] = state[k] == FIRST ? home[k] : search_position[k];
       first_wanted[k] = search_start[k] || (state[k] == FIRST && !search_stop[k]);
       word_ready[k] = {1'b0, first_home[k][11:2]} < words_written;
       cache_hit[k] = cache_valid && cache_index == first_home[k][11:2];
@@ -223,27 +230,52 @@ module lzhc_walker #(
   always_ff @(posedge clk) begin
     if (return_valid && return_first) begin
       cache_index <= return_position[11:2];
-      cache_data <= return_word;
+      for (int lane = 0; lane < 4; lane++) begin
+        cache_cand[lane] <= {return_position[11:2], 2'(lane)} - return_word[lane*16 +: 12];
+        cache_end[lane] <= return_word[lane*16 +: 12] == 12'd0;
+        cache_has_pred[lane] <= return_word[lane*16 + 12];
+      end
     end
   end
 
   // LINK STEP
+  logic [15:0]               return_link;
+  logic [CONTEXTS-1:0]       from_return;
+  logic [CONTEXTS-1:0]       from_cache;
+  logic [11:0]               return_base;
+  logic [6:0]                return_low;
+  logic [5:0]                return_high;
+  logic [5:0]                return_high_borrow;
+  logic [11:0]               return_cand;
   logic [CONTEXTS-1:0]       step;
-  logic [CONTEXTS-1:0][15:0] step_link;
-  logic [CONTEXTS-1:0]       step_first;
+  logic [CONTEXTS-1:0]       step_end;
+  logic [CONTEXTS-1:0]       step_has_pred;
+  logic [CONTEXTS-1:0][11:0] step_cand;
+
+  assign return_link = return_word[{return_position[1:0], 4'd0} +: 16];
+  assign return_base = read_base[return_context];
+
+  // The returned link's subtraction is split in two halves, and the borrow
+  // selects the upper one, to keep the link select and the subtraction in
+  // one cycle.
+  assign return_low = {1'b0, return_base[5:0]} - {1'b0, return_link[5:0]};
+  assign return_high = return_base[11:6] - return_link[11:6];
+  assign return_high_borrow = return_base[11:6] - return_link[11:6] - 6'd1;
+  assign return_cand = {return_low[6] ? return_high_borrow : return_high, return_low[5:0]};
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      step[k] = 1'b0;
-      step_first[k] = 1'b0;
-      step_link[k] = return_word[{return_position[1:0], 4'd0} +: 16];
-      if (state[k] == READ && return_valid && return_context == 2'(k)) begin
-        step[k] = 1'b1;
-        step_first[k] = return_first;
-      end else if (first_wanted[k] && word_ready[k] && cache_hit[k]) begin
-        step[k] = 1'b1;
-        step_first[k] = 1'b1;
-        step_link[k] = cache_data[{first_home[k][1:0], 4'd0} +: 16];
+      from_return[k] = state[k] == READ && return_valid && return_context == 2'(k);
+      from_cache[k] = first_wanted[k] && word_ready[k] && cache_hit[k];
+      step[k] = from_return[k] || from_cache[k];
+      if (from_return[k]) begin
+        step_end[k] = return_first && return_link[11:0] == 12'd0;
+        step_has_pred[k] = return_link[12];
+        step_cand[k] = return_cand;
+      end else begin
+        step_end[k] = cache_end[first_home[k][1:0]];
+        step_has_pred[k] = cache_has_pred[first_home[k][1:0]];
+        step_cand[k] = cache_cand[first_home[k][1:0]];
       end
     end
   end
@@ -258,11 +290,11 @@ module lzhc_walker #(
         if (search_stop[k] || block_start) begin
           state[k] <= IDLE;
         end else if (step[k]) begin
-          if (step_first[k] && step_link[k][11:0] == 12'd0) begin
+          if (step_end[k]) begin
             state[k] <= DONE;
           end else begin
             cand_valid[k] <= 1'b1;
-            if (step_link[k][12] && (search_start[k] ? 4'd0 : count[k]) + 4'd1 < depth) begin
+            if (step_has_pred[k] && (search_start[k] ? 4'd0 : count[k]) + 4'd1 < depth) begin
               state[k] <= WALK;
             end else begin
               state[k] <= DONE;
@@ -282,9 +314,12 @@ module lzhc_walker #(
       if (search_start[k]) begin
         home[k] <= search_position[k];
       end
+      if (slot_next == 2'(k) && issue_valid) begin
+        read_base[k] <= issue_position;
+      end
       if (step[k]) begin
-        current[k] <= (step_first[k] ? first_home[k] : current[k]) - step_link[k][11:0];
-        cand_position[k] <= (step_first[k] ? first_home[k] : current[k]) - step_link[k][11:0];
+        current[k] <= step_cand[k];
+        cand_position[k] <= step_cand[k];
         count[k] <= search_start[k] ? 4'd1 : count[k] + 4'd1;
       end else if (search_start[k]) begin
         count[k] <= 4'd0;

@@ -12,6 +12,11 @@ module lzhc_window #(
   input  logic [PORTS-1:0][8:0] req_word,
   input  logic [PORTS-1:0][7:0] req_tag,
   output logic [PORTS-1:0]      grant,
+  output logic [PORTS-1:0]      read_valid,
+  output logic [7:0]            read_tag,
+  output logic [PORTS-1:0]      pair_next_valid,
+  output logic [7:0]            pair_next_tag,
+  output logic                  pair_next_odd,
   output logic [PORTS-1:0]      pair_valid,
   output logic [7:0]            pair_tag,
   output logic                  pair_odd,
@@ -41,26 +46,32 @@ module lzhc_window #(
     end
   end
 
-  // A beat counts as loaded once its write has reached both banks.
+  // A beat counts as loaded once its write has reached both banks. The pair
+  // at word w needs beat (w + 1) / 2, so pairs below word 2 x beats - 1 can
+  // be read. The pair at word 511 has no second word and waits for the whole
+  // block.
+  logic [9:0] pair_limit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded_beats <= 9'd0;
+      pair_limit <= 10'd0;
     end else if (block_start) begin
       loaded_beats <= 9'd0;
+      pair_limit <= 10'd0;
     end else if (write_valid) begin
       loaded_beats <= loaded_beats + 9'd1;
+      pair_limit <= {loaded_beats, 1'b1};
     end
   end
 
   // READ ARBITRATION
-  // A read waits for both words of its pair. The pair at word 511 has no
-  // second word, so it only waits for the whole block.
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] grant_mask;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
-      eligible[i] = req_valid[i] && ((({1'b0, req_word[i]} + 10'd1) >> 1) < {1'b0, loaded_beats} || loaded_beats[8]);
+      eligible[i] = req_valid[i] && ({1'b0, req_word[i]} < pair_limit || loaded_beats[8]);
     end
   end
 
@@ -82,17 +93,26 @@ module lzhc_window #(
   logic [7:0]       even_addr;
   logic [7:0]       odd_addr;
   logic             read_odd;
-  logic [7:0]       read_tag;
+
+  assign read_valid = read_owner;
   logic [8:0]       grant_word;
   logic [7:0]       grant_tag;
+
+  // The even bank address is incremented for every request beside the
+  // arbitration, not after it.
+  logic [PORTS-1:0][7:0] req_even_addr;
+  logic [7:0]            grant_even_addr;
 
   always_comb begin
     grant_word = '0;
     grant_tag = '0;
+    grant_even_addr = '0;
     for (int i = 0; i < PORTS; i++) begin
+      req_even_addr[i] = req_word[i][8:1] + {7'd0, req_word[i][0]};
       if (grant[i]) begin
-        grant_word = req_word[i];
-        grant_tag = req_tag[i];
+        grant_word = grant_word | req_word[i];
+        grant_tag = grant_tag | req_tag[i];
+        grant_even_addr = grant_even_addr | req_even_addr[i];
       end
     end
   end
@@ -107,7 +127,7 @@ module lzhc_window #(
 
   always_ff @(posedge clk) begin
     if (|grant) begin
-      even_addr <= 8'(({1'b0, grant_word} + 10'd1) >> 1);
+      even_addr <= grant_even_addr;
       odd_addr <= grant_word[8:1];
       read_odd <= grant_word[0];
       read_tag <= grant_tag;
@@ -144,9 +164,15 @@ module lzhc_window #(
   );
 
   // READ DATA STAGES
+  // The owner and tag are shown two cycles and one cycle ahead of the data,
+  // so a reader can prepare for it.
   logic [PORTS-1:0] macro_owner;
   logic             macro_odd;
   logic [7:0]       macro_tag;
+
+  assign pair_next_valid = macro_owner;
+  assign pair_next_tag = macro_tag;
+  assign pair_next_odd = macro_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
