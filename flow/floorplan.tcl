@@ -37,15 +37,17 @@ proc place_at {inst x y orient} {
 # The height holds a partition, the staging RAMs and a band of rows between
 # them for the partitions' port registers, and the width is twice that. What
 # the partitions and channels leave across is split between the west and east
-# margins.
+# margins. Partitions step on a 0.432 um grid, which holds both the sites and
+# the M5 tracks of their south pins.
 if {$DESIGN eq "lzhc_top"} {
   lassign [master_size lzhc_part] part_width part_height
   lassign [master_size fakeram7_256x256] staging_width staging_height
-  set height [expr {$part_height + $staging_height + $STRIP_BAND + 4 * $MACRO_HALO}]
+  set height [expr {$part_height + $staging_height + $STRIP_BAND + 2 * $MACRO_HALO}]
   set die_height [expr {ceil($height / 0.54) * 0.54}]
   set DIE_AREA [list 0 0 [expr {2 * $die_height}] $die_height]
   set CORE_AREA $DIE_AREA
-  set margin [expr {(2 * $die_height - 4 * $part_width - 3 * $PARTITION_CHANNEL) / 2}]
+  set step [expr {floor(($part_width + $PARTITION_CHANNEL) / 0.432) * 0.432}]
+  set margin [expr {floor((2 * $die_height - 3 * $step - $part_width) / 2 / 0.432) * 0.432}]
   if {$margin < $ROW_MIN_WIDTH + $MACRO_HALO} {
     error "side margins of $margin um hold no rows"
   }
@@ -110,7 +112,7 @@ if {$DESIGN eq "lzhc_top"} {
   set part_y [expr {$core_yh - $part_height}]
   foreach part $parts {
     place_at $part $x $part_y R0
-    set x [expr {$x + $part_width + $PARTITION_CHANNEL}]
+    set x [expr {$x + $step}]
   }
 
   lassign [master_size fakeram_256x128] outbuf_width outbuf_height
@@ -132,7 +134,7 @@ if {$DESIGN eq "lzhc_top"} {
 # Rows are cut around every macro, and a piece narrower than the minimum is
 # dropped, because it would hold cells out of reach of a tap.
 tapcell -distance 25 -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
-  -halo_width_x $halo -halo_width_y $halo -row_min_width $ROW_MIN_WIDTH
+  -halo_width_x $MACRO_HALO_X -halo_width_y $halo -row_min_width $ROW_MIN_WIDTH
 
 # PINS
 set pin_args [list -hor_layers $PIN_LAYER_HOR -ver_layers $PIN_LAYER_VER -min_distance 2 -min_distance_in_tracks]
@@ -145,8 +147,24 @@ if {$DESIGN eq "lzhc_top"} {
   set center [expr {($core_xl + $core_xh) / 2}]
   set strip_top [expr {$part_y - $halo}]
   place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list $center 0]
-  set south_from [expr {$center - $SOUTH_PIN_SPAN / 2}]
-  set south_to [expr {$center + $SOUTH_PIN_SPAN / 2}]
+
+  # South pins take the free stretch of the south edge around the centre,
+  # between the macros that stand on that edge.
+  set south_from $core_xl
+  set south_to $core_xh
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box yMin] > [ord::microns_to_dbu [expr {$core_yl + 1.0}]]} {
+      continue
+    }
+    set left [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
+    set right [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
+    if {$right <= $center} {
+      set south_from [expr {max($south_from, $right)}]
+    } elseif {$left >= $center} {
+      set south_to [expr {min($south_to, $left)}]
+    }
+  }
   set regions [dict create \
     left left:0-$strip_top \
     right right:0-[expr {$core_yh - $halo}] \

@@ -7,11 +7,12 @@ set BLOCKS {lzhc_part}
 
 # FLOORPLAN
 set PARTITION_CHANNEL 12.0
-set STRIP_BAND 14.0        ;# rows between the staging RAMs and the partitions
+set STRIP_BAND 24.0        ;# rows and horizontal routing between the staging RAMs and the partitions
 set MACRO_HALO 2.0
+set MACRO_HALO_X 6.0        ;# room for the wires leaving the staging RAMs' dense pin edges
 set ROW_MIN_WIDTH 14.0
-set OUTBUF_GAP 20.0        ;# formatter and drain between the output buffer halves
-set OUTPUT_BAND 16.0       ;# output port registers east of the output buffer
+set OUTBUF_GAP 24.0        ;# formatter and drain between the output buffer halves
+set OUTPUT_BAND 20.0       ;# output port registers east of the output buffer
 set PIN_LAYER_VER M5
 set PIN_LAYER_HOR M4
 set PIN_GROUPS {
@@ -22,12 +23,11 @@ set PIN_GROUPS {
   {rst_* bottom}
   {clk_* bottom}
 }
-set SOUTH_PIN_SPAN 120.0   ;# centred on the south edge
 
 # POWER GRID
 set PDN_TOP_LAYER M9
 set M5_STRAP {0.12 0.072 4.32}
-set M6_STRAP {0.288 0.096 4.32}
+set M6_STRAP {0.288 0.096 8.64}
 set M7_STRAP {0.544 0.2 10.8}
 set M8_STRAP {1.6 0.4 21.6}
 set BUMP_PITCH 50.0

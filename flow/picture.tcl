@@ -22,5 +22,5 @@ foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 640.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 480.0}]
 save_image -resolution $resolution {*}$options $out/$stage.png

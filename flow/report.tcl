@@ -23,6 +23,12 @@ set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# Before the tree the port budgets carry the whole neighbours' shift, so the
+# register-to-register figure is given beside the overall one.
+set internal [lindex [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max -sort_by_slack] 0]
+set wns_internal [get_property $internal slack]
+report_checks -from [all_registers] -to [all_registers] -path_delay max -group_path_count 5 -digits 3
+
 # AREA
 report_design_area
 set cell_area 0.0
@@ -62,6 +68,6 @@ if {[file exists $out/reports/${stage}_congestion.rpt]} {
   close $file
 }
 
-puts [format "SUMMARY design=%s stage=%s wns=%.3f tns=%.3f hold=%.3f cells=%d slvt_pct=%.1f cell_area=%.1f macro_area=%.1f core_area=%.1f util_pct=%.1f overflow_markers=%d" \
-  $DESIGN $stage $wns $tns $hold $cells [expr {100.0 * $slvt / max($cells, 1)}] \
+puts [format "SUMMARY design=%s stage=%s wns=%.3f wns_reg=%.3f tns=%.3f hold=%.3f cells=%d slvt_pct=%.1f cell_area=%.1f macro_area=%.1f core_area=%.1f util_pct=%.1f overflow_markers=%d" \
+  $DESIGN $stage $wns $wns_internal $tns $hold $cells [expr {100.0 * $slvt / max($cells, 1)}] \
   $cell_area $macro_area $core_area $utilization $overflow_cells]

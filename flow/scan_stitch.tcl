@@ -129,8 +129,9 @@ foreach {clock flops} $domains {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop whose D comes straight from a flop of the other clock must not end a
-# chain, or the last shift into scan_out crosses clocks untimed.
+# A flop whose D comes from a flop of the other clock, through nothing but
+# buffers and inverters, must not end a chain, or the last shift into
+# scan_out crosses clocks untimed.
 set first_stages {}
 foreach {clock flops} $domains {
   foreach flop $flops {
@@ -139,6 +140,10 @@ foreach {clock flops} $domains {
       continue
     }
     set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+    }
     if {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       if {[clock_root [[$driver getInst] findITerm CLK]] ne $clock} {
         lappend first_stages $flop
