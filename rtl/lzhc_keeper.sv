@@ -14,16 +14,20 @@ module lzhc_keeper (
   output logic        best_found
 );
 
+  // Extra length bytes after the token: 0 below 19, else 1 + (L - 19) div
+  // 255. The division is taken as (v + 1 + (v >> 8)) >> 8, exact below 65,280.
+  function automatic logic [4:0] extra_bytes(input logic [11:0] length);
+    logic [11:0] over;
+    logic [11:0] quotient;
+    over = length - 12'd19;
+    quotient = (over + 12'd1 + (over >> 8)) >> 8;
+    extra_bytes = length < 12'd19 ? 5'd0 : 5'd1 + quotient[4:0];
+  endfunction
+
   logic [11:0] position;
   logic        better;
-  logic [4:0]  cand_extra;
 
   assign better = cand_length > best_length || (cand_length == best_length && cand_offset < best_offset);
-
-  lzhc_extra_bytes u_extra (
-    .length (cand_length),
-    .extra  (cand_extra)
-  );
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -51,7 +55,7 @@ module lzhc_keeper (
   always_ff @(posedge clk) begin
     if (cand_valid && better) begin
       best_end <= {1'b0, position} + {1'b0, cand_length};
-      best_extra <= cand_extra;
+      best_extra <= extra_bytes(cand_length);
     end
   end
 

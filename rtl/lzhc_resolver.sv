@@ -27,6 +27,16 @@ module lzhc_resolver #(
   localparam logic [12:0] LAST_START = 13'd4084;
   localparam logic [12:0] BLOCK_END = 13'd4096;
 
+  // Extra length bytes after the token: 0 below 19, else 1 + (L - 19) div
+  // 255. The division is taken as (v + 1 + (v >> 8)) >> 8, exact below 65,280.
+  function automatic logic [4:0] extra_bytes(input logic [11:0] length);
+    logic [11:0] over;
+    logic [11:0] quotient;
+    over = length - 12'd19;
+    quotient = (over + 12'd1 + (over >> 8)) >> 8;
+    extra_bytes = length < 12'd19 ? 5'd0 : 5'd1 + quotient[4:0];
+  endfunction
+
   // PARSE STATE
   logic        active;
   logic        abandoned;
@@ -431,12 +441,6 @@ module lzhc_resolver #(
   logic [5:0]  pick_cost [4];
   logic [37:0] pick_entry [4];
   logic [37:0] pick_tail_entry;
-  logic [4:0]  tail_extra;
-
-  lzhc_extra_bytes u_tail_extra (
-    .length (split_tail),
-    .extra  (tail_extra)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,7 +455,7 @@ module lzhc_resolver #(
       pick_final <= split_final;
       pick_allowed <= split_allowed;
       pick_cost[0] <= 6'd3 + 6'(split_extra[0]);
-      pick_cost[1] <= 6'd6 + 6'(split_extra[0]) + 6'(tail_extra);
+      pick_cost[1] <= 6'd6 + 6'(split_extra[0]) + 6'(extra_bytes(split_tail));
       pick_cost[2] <= 6'd4 + 6'(split_extra[1]);
       pick_cost[3] <= 6'd5 + 6'(split_extra[2]);
       pick_entry[0] <= split_final ? {split_block_end, 12'd0, 12'd0, 1'b1} : {split_literals, split_length[0], split_offset[0], 1'b0};
