@@ -5,7 +5,7 @@ module lzhc_top_tb;
 
   localparam int BLOCK_BEATS = 256;
   localparam int RESET_QUIET = 95;     // 48 pending + 48 internal, less one cycle of counting slack
-  localparam int REG_ACK_BLOCKED = 48; // register side has learned of a core reset by then
+  localparam real REG_ACK_BLOCKED_NS = 40.0; // three clk_reg cycles to learn of a core reset, one to see the rise
 
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] DEPTH = 16'h0004;
@@ -87,6 +87,7 @@ module lzhc_top_tb;
 
   // FAILURE REPORTING
   int errors = 0;
+  bit verbose = 1'b0;
   string test_name = "workload";
   longint cycle = 0;
   longint cycle_limit = 400000;
@@ -126,6 +127,7 @@ module lzhc_top_tb;
   logic [127:0] case_in[$];
   logic [135:0] case_out[$];
   case_block_t case_blocks[$];
+  int set_blocks = 0;
 
   task automatic read_hex(input string path, input int digits, inout logic [135:0] lines[$]);
     int fd = 0;
@@ -270,6 +272,7 @@ module lzhc_top_tb;
   longint cut_in = 0;
   longint bytes_out = 0;
   longint dropped_beats = 0;
+  longint refused_beats = 0;
   longint in_bytes_total = 0;
   longint first_in_cycle = -1;
   longint last_out_cycle = -1;
@@ -353,6 +356,8 @@ module lzhc_top_tb;
       frame.beats = frame_beats;
       frame.raw_only = !full;
       expected_q.push_back(frame);
+      if (verbose)
+        $display("%0d: block %0d in, %0d beats", cycle, blocks_in, frame_beats);
       blocks_in++;
       if (!full)
         short_in++;
@@ -387,6 +392,8 @@ module lzhc_top_tb;
       if (fault != "")
         fail($sformatf("output block %0d does not decode: %s", blocks_out, fault));
     end
+    if (verbose)
+      $display("%0d: block %0d out, %0d beats%s", cycle, blocks_out, col_beats, col_raw ? ", raw" : "");
     blocks_out++;
     if (col_raw)
       raw_out++;
@@ -405,6 +412,8 @@ module lzhc_top_tb;
     if (out_first) begin
       if (col_open && !col_cut)
         fail($sformatf("output block %0d was left after %0d beats without out_last", blocks_out, col_beats));
+      if (col_open && col_cut)
+        $display("%0d: output block cut by a core reset after %0d beats is discarded", cycle, col_beats);
       col_open = 1'b0;
       if (expected_q.size() == 0) begin
         fail("output block starts with no input block waiting for it");
@@ -497,6 +506,8 @@ module lzhc_top_tb;
     end
 
     // transfers
+    if (in_valid && in_ready === 1'b0 && !core_quiet)
+      refused_beats++;
     if (in_valid && in_ready === 1'b1 && !core_quiet && !first_edge) begin
       if (send_pos >= send_q.size())
         fail("bench: beat taken with nothing offered");
@@ -529,7 +540,7 @@ module lzhc_top_tb;
         startup = 1'b0;
       end
     end
-    reg_ack_blocked = (core_quiet || reset_sampled) && quiet_age >= REG_ACK_BLOCKED;
+    reg_ack_blocked = (core_quiet || reset_sampled) && quiet_age * period_ns > REG_ACK_BLOCKED_NS;
 
     // input source
     if (send_pos < send_q.size() && send_pos < stop_at && random_below(100) >= gap_percent) begin
@@ -732,7 +743,6 @@ module lzhc_top_tb;
   int depth2_set = 0;
   int incompressible_set = 0;
   int directed_set = 0;
-  int set_blocks = 0;
 
   task automatic run_workload();
     longint cycles;
@@ -831,6 +841,8 @@ module lzhc_top_tb;
     queue_block(workload_set + 9);
     queue_block(workload_set + 11);
     wait_core_cycles(30000);
+    $display("pages: %0d of 10 blocks taken in, %0d input beats refused, after 30000 cycles with out_ready low",
+             blocks_in, refused_beats);
     @(posedge clk_reg);
     reg_expect_counter(BLOCKS_IN);
     reg_expect(BLOCKS_OUT, 0);
@@ -1113,6 +1125,7 @@ module lzhc_top_tb;
   initial begin
 
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed))
       seed_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
     $display("run %s, clk_core period %0.3f ns", test_name, period_ns);
