@@ -17,7 +17,6 @@
     "rtl/lzhc_dispatch.sv",
     "rtl/lzhc_staging.sv",
     "rtl/lzhc_seq_fifo.sv",
-    "rtl/lzhc_extra_bytes.sv",
     "rtl/lzhc_formatter.sv",
     "rtl/lzhc_outbuf.sv",
     "rtl/lzhc_drain.sv",
