@@ -149,12 +149,12 @@ Unmapped addresses read as zero and ignore writes. Writes to read-only registers
      - ``DEPTH``
      - RW
      - 8
-     - bits 3:0, search depth, 1 to 8. A write of 0 stores 1 and a write above 8 stores 8. Bits 31:4 read 0. A new value applies to blocks that a partition starts afterwards. The blocks that the partitions hold at the time of the write may use either value.
+     - bits 3:0, search depth, 1 to 8. The whole 32-bit write value counts: 0 stores 1, and any value above 8 stores 8. Bits 31:4 read 0. A new value applies to blocks that a partition starts afterwards. The blocks that the partitions hold at the time of the write may use either value.
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0, partition *k* busy with a block; bit 4, an input block is open; bit 5, an output block is open
+     - bits 3:0, partition *k* busy with a block; bit 4, an input block is open (its first beat taken, its last not yet); bit 5, an output block is open (its first beat taken, its last not yet)
    * - 0x000C
      - ``BLOCKS_IN``
      - RO
@@ -169,7 +169,7 @@ Unmapped addresses read as zero and ignore writes. Writes to read-only registers
      - ``RAW_BLOCKS``
      - RO
      - 0
-     - blocks sent raw, short blocks included
+     - blocks sent raw, short blocks included, counted when their last beat is taken
    * - 0x0018
      - ``SHORT_BLOCKS``
      - RO
@@ -212,9 +212,9 @@ Chains 0 to 15 run through the partitions (four each, partition *k* holding chai
 Resets
 ------
 
-**Core reset.** The pin register samples ``rst_core_n``. From the cycle after it is sampled low, the core reset is pending: ``in_ready`` and ``out_valid`` fall, and the register port stops acknowledging. The internal core reset starts 48 ``clk_core`` cycles later (over four ``clk_reg`` periods), so that the register domain has learned of it first. It lasts while the pin is low, and at least 48 cycles. When it ends, the pending state ends on the same edge. Every core register then leaves reset on the same edge at both levels. Every block in flight is lost: the staging, the partitions, the output buffer and the counters are cleared, and the depth returns to 8. The first input beat after the reset starts a new block. The output block that was being sent is cut without ``out_last``.
+**Core reset.** The pin register samples ``rst_core_n``. From the cycle after it is sampled low, the core reset is pending: ``in_ready`` and ``out_valid`` are low from the second clock edge after the sampling edge, and the register port stops acknowledging. The internal core reset starts 48 ``clk_core`` cycles later (over four ``clk_reg`` periods), so that the register domain has learned of it first. It lasts while the pin is low, and at least 48 cycles. When it ends, the pending state ends on the same edge. Every core register then leaves reset on the same edge at both levels. Every block in flight is lost: the staging, the partitions, the output buffer and the counters are cleared, and the depth returns to 8. The first input beat after the reset starts a new block. The output block that was being sent is cut without ``out_last``.
 
-**Register reset.** The pin register samples ``rst_reg_n``. During a register reset ``reg_ack`` is low, and a request in progress is dropped. The core is not affected. A write that was in flight may or may not have been applied. The first request after the reset ends is served normally, even if it starts in the first cycle.
+**Register reset.** The pin register samples ``rst_reg_n``. ``reg_ack`` is low from the second ``clk_reg`` edge after the sampling edge until the reset ends, and a request in progress is dropped. The core is not affected. A write that was in flight may or may not have been applied. The first request after the reset ends is served normally, even if it starts in the first cycle.
 
 The minimum internal reset length is 48 cycles of the core clock and 4 cycles of the register clock. A shorter pulse at a pin is stretched to it.
 

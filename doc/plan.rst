@@ -261,7 +261,7 @@ Each reset pin is taken into a register at the pin by ``lzhc_reset``. The intern
 - The internal core reset reaches every core flop at both levels through the same number of register stages. The top registers it once near each partition pin, and the partition registers it once at its port, so the top feeds its own flops through two matching stages. The top and the partitions therefore leave reset on the same edge, and no partition can write a sequence into a FIFO that the top has just cleared.
 - The register reset clears the bridge's register side only. The core side sees the request fall and drops its acknowledge in the normal way.
 
-The handshake of the register bridge keeps the address, data and write bit stable from the request until the acknowledge has fallen, so only the request, the acknowledge and the reset notice cross through synchronizers.
+The register side of the bridge captures the address, data and write bit with the request and holds them until the core side's acknowledge has fallen, so only the request, the acknowledge and the reset notice cross through synchronizers, and the held words are a qualified crossing.
 
 Clocks and timing
 -----------------
