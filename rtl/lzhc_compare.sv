@@ -102,9 +102,22 @@ module lzhc_compare (
     end
   end
 
-  // A new candidate goes straight to the request register when nothing else
-  // is waiting.
+  // A new candidate goes straight to the window when nothing else is waiting
+  // and the request register is empty, and to the request register when
+  // that is busy.
+  logic       request_valid;
+  logic [8:0] request_word;
+  logic [7:0] request_tag;
+  logic       direct;
+  logic       direct_taken;
+
   assign bypass = cand_valid && home_requested && !half_pending && !ready_found;
+  assign direct = bypass && !request_valid && active && !restart && !search_done;
+  assign direct_taken = direct && win_grant;
+
+  assign win_req_valid = request_valid || direct;
+  assign win_req_word = request_valid ? request_word : cand_position[11:3];
+  assign win_req_tag = request_valid ? request_tag : {generation, CANDIDATE, entry_next, 1'b0};
 
   always_comb begin
     next_valid = 1'b1;
@@ -123,7 +136,7 @@ module lzhc_compare (
     end else if (ready_found) begin
       next_kind = POSITION;
       next_word = entry_position_at[ready_entry][11:3];
-    end else if (bypass) begin
+    end else if (bypass && !direct_taken) begin
       next_kind = CANDIDATE;
       next_entry = entry_next;
       next_word = cand_position[11:3];
@@ -132,28 +145,28 @@ module lzhc_compare (
     end
   end
 
-  assign request_load = active && !restart && !search_done && (!win_req_valid || win_grant);
+  assign request_load = active && !restart && !search_done && (!request_valid || win_grant);
 
   // The home pair is requested in the cycle of the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      win_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else if (search_start) begin
-      win_req_valid <= 1'b1;
+      request_valid <= 1'b1;
     end else if (search_stop || search_done) begin
-      win_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else if (request_load) begin
-      win_req_valid <= next_valid;
+      request_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (search_start) begin
-      win_req_word <= search_position[11:3];
-      win_req_tag <= {generation + 2'd1, HOME, 3'd0, 1'b0};
+      request_word <= search_position[11:3];
+      request_tag <= {generation + 2'd1, HOME, 3'd0, 1'b0};
     end else if (request_load && next_valid) begin
-      win_req_word <= next_word;
-      win_req_tag <= {generation, next_kind, next_entry, 1'b0};
+      request_word <= next_word;
+      request_tag <= {generation, next_kind, next_entry, 1'b0};
     end
   end
 
@@ -360,6 +373,9 @@ module lzhc_compare (
       end
       if (request_load && next_valid && next_kind != HOME && !half_pending) begin
         entry_state[next_entry] <= BUSY;
+      end
+      if (direct_taken) begin
+        entry_state[entry_next] <= BUSY;
       end
       if (count_valid) begin
         entry_state[count_entry] <= extend ? READY : FINAL;

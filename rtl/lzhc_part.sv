@@ -210,6 +210,7 @@ module lzhc_part #(
   logic [CONTEXTS-1:0][12:0] best_end;
   logic [CONTEXTS-1:0][4:0]  best_extra;
   logic [CONTEXTS-1:0]       best_found;
+  logic [CONTEXTS-1:0][3:0]  best_over;
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     lzhc_compare u_compare (
@@ -250,7 +251,8 @@ module lzhc_part #(
       .best_offset (best_offset[k]),
       .best_end    (best_end[k]),
       .best_extra  (best_extra[k]),
-      .best_found  (best_found[k])
+      .best_found  (best_found[k]),
+      .best_over   (best_over[k])
     );
   end
 
@@ -279,6 +281,7 @@ module lzhc_part #(
     .best_end           (best_end),
     .best_extra         (best_extra),
     .best_found         (best_found),
+    .best_over          (best_over),
     .seq_available      (seq_available),
     .seq_head_lit_len   (seq_head_lit_len),
     .seq_head_match_len (seq_head_match_len),

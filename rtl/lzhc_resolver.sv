@@ -16,6 +16,7 @@ module lzhc_resolver #(
   input  logic [CONTEXTS-1:0][12:0] best_end,
   input  logic [CONTEXTS-1:0][4:0]  best_extra,
   input  logic [CONTEXTS-1:0]       best_found,
+  input  logic [CONTEXTS-1:0][3:0]  best_over,
   output logic                      seq_available,
   output logic [12:0]               seq_head_lit_len,
   output logic [11:0]               seq_head_match_len,
@@ -101,9 +102,7 @@ module lzhc_resolver #(
         fill_end[context_slot[k]] = best_end[k];
         fill_extra[context_slot[k]] = best_extra[k];
         fill_found[context_slot[k]] = best_found[k];
-        for (int j = 0; j < 4; j++) begin
-          fill_over[context_slot[k]][j] = best_end[k] > LAST_START - 13'(j);
-        end
+        fill_over[context_slot[k]] = best_over[k];
         if (context_slot[k] == 2'd0 && !best_found[k]) begin
           literal_now = 1'b1;
         end
