@@ -143,9 +143,20 @@ module lzhc_drain (
       out_valid <= 1'b0;
   end
 
+  // The flags are reset so that they are known from reset on, the data only follows them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_raw <= 1'b0;
+      out_bytes <= '0;
+    end else if (pop)
+      {out_first, out_last, out_raw, out_bytes} <= fifo[fifo_head][135:128];
+  end
+
   always_ff @(posedge clk) begin
     if (pop)
-      {out_first, out_last, out_raw, out_bytes, out_data} <= fifo[fifo_head];
+      out_data <= fifo[fifo_head][127:0];
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module lzhc_reset (
 
   localparam int PendLast = 44;  // root falls 46 edges after the pin, core flops see it at 48
   localparam int ResetLast = 47;
+  localparam int SteadyRun = 94;  // low samples after which every start has reached Resetting at ResetLast
 
   typedef enum logic [1:0] {
     Idle,
@@ -28,13 +29,34 @@ module lzhc_reset (
   logic       hold_flag;
   logic       core_stage;
   logic       hold_notice;
+  logic [SteadyRun-1:0] low_run;
+  logic       steady;
 
   always_ff @(posedge clk_core) begin
     core_pin <= rst_core_n;
   end
 
+  // STEADY RESET
+  // A pin held low long enough leaves the sequencer in the same state from any start, and that state
+  // is loaded outright. This changes nothing in operation, but gives the phase and count a known value
+  // at power-up, where a netlist's four-state simulation can't resolve them through the counter.
   always_ff @(posedge clk_core) begin
-    case (phase)
+    if (core_pin)
+      low_run <= '0;
+    else
+      low_run <= {low_run[SteadyRun-2:0], 1'b1};
+  end
+
+  assign steady = low_run[SteadyRun-1] && !core_pin;
+
+  // SEQUENCER
+  always_ff @(posedge clk_core) begin
+    if (steady) begin
+      phase <= Resetting;
+      count <= 6'(ResetLast);
+      core_root_n <= 1'b0;
+      hold_flag <= 1'b1;
+    end else case (phase)
       Pending: begin
         count <= count + 6'd1;
         if (count == 6'(PendLast)) begin
@@ -61,7 +83,6 @@ module lzhc_reset (
         end
       end
 
-      // An unknown phase at power-up is taken as idle, so the first pin pulse runs a full reset.
       default: begin
         core_root_n <= 1'b1;
         hold_flag <= 1'b0;
