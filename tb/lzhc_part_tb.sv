@@ -20,7 +20,7 @@ module lzhc_part_tb;
   localparam int IN_LINES = 32768;
   localparam int SEQ_LINES = 32768;
   localparam int IDX_LINES = 512;
-  localparam logic [127:0] IN_EMPTY = {16{8'hA5}};
+  localparam logic [127:0] IN_EMPTY = {16{8'hA5}};  // fill of lines that no case file wrote
 
   // CASE SETS
   localparam int SET_WORKLOAD = 0;
