@@ -11,6 +11,7 @@ module lzhc_compare (
   output logic         win_req_valid,
   output logic [8:0]   win_req_word,
   output logic [7:0]   win_req_tag,
+  input  logic [9:0]   win_pair_limit,
   input  logic         win_grant,
   input  logic         win_read_valid,
   input  logic [7:0]   win_read_tag,
@@ -20,8 +21,12 @@ module lzhc_compare (
   input  logic         win_pair_odd,
   input  logic [127:0] win_pair_raw,
   output logic         result_valid,
+  output logic [11:0]  result_base,
+  output logic [4:0]   result_matched,
   output logic [11:0]  result_length,
   output logic [11:0]  result_offset,
+  output logic [12:0]  result_end,
+  output logic [3:0]   result_over,
   output logic         search_done
 );
 
@@ -74,6 +79,7 @@ module lzhc_compare (
   logic [7:0][11:0]   entry_cand_at;
   logic [7:0][11:0]   entry_position_at;
   logic [7:0][11:0]   entry_offset;
+  logic [7:0]         entry_fresh;  // no step compared yet
   logic [2:0]         entry_next;
 
   // REQUEST SELECTION
@@ -103,8 +109,8 @@ module lzhc_compare (
   end
 
   // A new candidate goes straight to the window when nothing else is waiting
-  // and the request register is empty, and to the request register when
-  // that is busy.
+  // and the request register is empty. If the window does not take it, the
+  // request register does, so its entry is busy either way.
   logic       request_valid;
   logic [8:0] request_word;
   logic [7:0] request_tag;
@@ -115,7 +121,8 @@ module lzhc_compare (
   assign direct = bypass && !request_valid && active && !restart && !search_done;
   assign direct_taken = direct && win_grant;
 
-  assign win_req_valid = request_valid || direct;
+  // Only loaded pairs are asked for. Both words are checked side by side.
+  assign win_req_valid = request_valid ? {1'b0, request_word} < win_pair_limit : direct && {1'b0, cand_position[11:3]} < win_pair_limit;
   assign win_req_word = request_valid ? request_word : cand_position[11:3];
   assign win_req_tag = request_valid ? request_tag : {generation, CANDIDATE, entry_next, 1'b0};
 
@@ -130,7 +137,7 @@ module lzhc_compare (
       next_kind = CANDIDATE;
       next_entry = half_entry;
       next_word = entry_cand_at[half_entry][11:3];
-    end else if (ready_found && entry_length[ready_entry] == 12'd0) begin
+    end else if (ready_found && entry_fresh[ready_entry]) begin
       next_kind = CANDIDATE;
       next_word = entry_cand_at[ready_entry][11:3];
     end else if (ready_found) begin
@@ -228,6 +235,7 @@ module lzhc_compare (
   logic [3:0]   return_rotate;
   logic [4:0]   return_limit;
   logic         return_more;
+  logic [11:0]  return_room;
   logic [127:0] pair_aligned;
   logic [127:0] home_pair;
   logic [127:0] position_pair;
@@ -273,6 +281,7 @@ module lzhc_compare (
       return_rotate <= {win_pair_next_odd, 3'b000} + {1'b0, early_cand_shift};
       return_limit <= next_room < 12'(next_available) ? next_room[4:0] : next_available;
       return_more <= next_room > 12'(next_available);
+      return_room <= next_room;
     end
     if (next_mine && next_return_kind == CANDIDATE) begin
       position_bytes <= position_source >> {early_position_shift, 3'b000};
@@ -302,6 +311,8 @@ module lzhc_compare (
   logic        count_more;
   logic [11:0] count_length;
   logic [11:0] count_offset;
+  logic [11:0] count_position_at;
+  logic [11:0] count_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,6 +330,8 @@ module lzhc_compare (
       count_more <= return_more;
       count_length <= entry_length[return_entry];
       count_offset <= entry_offset[return_entry];
+      count_position_at <= entry_position_at[return_entry];
+      count_room <= return_room;
     end
   end
 
@@ -343,18 +356,21 @@ module lzhc_compare (
   assign extend = leading >= count_limit && count_more;
   assign new_length = count_length + 12'(matched);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= count_valid && !restart && !extend && new_length >= 12'd4;
-    end
-  end
+  // A final length goes to the keeper in this cycle. A length so far of zero
+  // means a first step, and every extended length is at least nine, so the
+  // minimum of four is checked on the step's own bytes.
+  assign result_valid = count_valid && !restart && !extend && (count_length != 12'd0 || matched >= 5'd4);
+  assign result_base = count_length;
+  assign result_matched = matched;
+  assign result_length = new_length;
+  assign result_offset = count_offset;
+  assign result_end = {1'b0, count_position_at} + 13'(matched);
 
-  always_ff @(posedge clk) begin
-    if (count_valid) begin
-      result_length <= new_length;
-      result_offset <= count_offset;
+  // The room is 4091 less the next position, so the match ends past the last
+  // start of slot j (4084 - j) when the bytes matched plus j plus 7 exceed it.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      result_over[j] = 12'(matched) + 12'(j + 7) > count_room;
     end
   end
 
@@ -374,7 +390,7 @@ module lzhc_compare (
       if (request_load && next_valid && next_kind != HOME && !half_pending) begin
         entry_state[next_entry] <= BUSY;
       end
-      if (direct_taken) begin
+      if (direct) begin
         entry_state[entry_next] <= BUSY;
       end
       if (count_valid) begin
@@ -389,8 +405,10 @@ module lzhc_compare (
       entry_cand_at[entry_next] <= cand_position;
       entry_position_at[entry_next] <= position;
       entry_offset[entry_next] <= position - cand_position;
+      entry_fresh[entry_next] <= 1'b1;
     end
     if (count_valid) begin
+      entry_fresh[count_entry] <= 1'b0;
       entry_length[count_entry] <= new_length;
       entry_cand_at[count_entry] <= entry_cand_at[count_entry] + 12'(matched);
       entry_position_at[count_entry] <= entry_position_at[count_entry] + 12'(matched);
@@ -405,7 +423,7 @@ module lzhc_compare (
   always_comb begin
     entries_open = 1'b0;
     for (int e = 0; e < 8; e++) begin
-      if (entry_state[e] == READY || entry_state[e] == BUSY) begin
+      if ((entry_state[e] == READY || entry_state[e] == BUSY) && !(count_valid && !extend && count_entry == 3'(e))) begin
         entries_open = 1'b1;
       end
     end
@@ -417,7 +435,7 @@ module lzhc_compare (
     end else if (restart) begin
       search_done <= 1'b0;
     end else begin
-      search_done <= active && walk_done && !cand_valid && !entries_open && !count_valid;
+      search_done <= active && walk_done && !cand_valid && !entries_open;
     end
   end
 

@@ -6,6 +6,7 @@ module lzhc_insert (
   input  logic         stop,
   output logic         win_req_valid,
   output logic [8:0]   win_req_word,
+  input  logic [9:0]   win_pair_limit,
   input  logic         win_grant,
   input  logic         win_pair_valid,
   input  logic         win_pair_odd,
@@ -52,7 +53,7 @@ module lzhc_insert (
   logic         pair_in;
 
   assign pairs_held = {1'b0, pair0_valid} + {1'b0, pair1_valid} + fetch_pending;
-  assign win_req_valid = active && cleared && !fetch_word[9] && pairs_held < 2'd2;
+  assign win_req_valid = active && cleared && fetch_word < win_pair_limit && pairs_held < 2'd2;
   assign win_req_word = fetch_word[8:0];
   // A pair that arrives with nothing requested belongs to a stopped block.
   assign pair_in = win_pair_valid && fetch_pending != 2'd0;

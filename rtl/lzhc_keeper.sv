@@ -3,44 +3,32 @@ module lzhc_keeper (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
-  input  logic [11:0] clear_position,
   input  logic        cand_valid,
+  input  logic [11:0] cand_base,
+  input  logic [4:0]  cand_matched,
   input  logic [11:0] cand_length,
   input  logic [11:0] cand_offset,
+  input  logic [12:0] cand_end,
+  input  logic [3:0]  cand_over,
   output logic [11:0] best_length,
   output logic [11:0] best_offset,
   output logic [12:0] best_end,
-  output logic [4:0]  best_extra,
   output logic        best_found,
   output logic [3:0]  best_over
 );
 
-  // Extra length bytes after the token: 0 below 19, else 1 + (L - 19) div
-  // 255. The division is taken as (v + 1 + (v >> 8)) >> 8, exact below 65,280.
-  function automatic logic [4:0] extra_bytes(input logic [11:0] length);
-    logic [11:0] over;
-    logic [11:0] quotient;
-    over = length - 12'd19;
-    quotient = (over + 12'd1 + (over >> 8)) >> 8;
-    extra_bytes = length < 12'd19 ? 5'd0 : 5'd1 + quotient[4:0];
-  endfunction
+  // A candidate's length is its base plus the bytes of its last step. The
+  // comparison is made on those bytes against the best length less the base,
+  // so it does not wait for the sum.
+  logic [12:0] headroom;
+  logic        longer;
+  logic        level;
+  logic        better;
 
-  localparam logic [11:0] LAST_START = 12'd4084;
-
-  logic [11:0]      position;
-  logic [3:0][11:0] over_length;  // lengths that end past the last start of slot j
-  logic             better;
-
-  assign better = cand_length > best_length || (cand_length == best_length && cand_offset < best_offset);
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      position <= clear_position;
-      for (int j = 0; j < 4; j++) begin
-        over_length[j] <= LAST_START - 12'(j) - clear_position;
-      end
-    end
-  end
+  assign headroom = {1'b0, best_length} - {1'b0, cand_base};
+  assign longer = headroom[12] || (headroom[11:5] == 7'd0 && cand_matched > headroom[4:0]);
+  assign level = !headroom[12] && headroom[11:5] == 7'd0 && cand_matched == headroom[4:0];
+  assign better = longer || (level && cand_offset < best_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,15 +46,12 @@ module lzhc_keeper (
     end
   end
 
-  // The end and cost of the best match are ready for the resolver, and
-  // whether it ends past the last match start of each slot.
+  // The end of the best match, and whether it ends past the last match start
+  // of each slot, are ready for the resolver.
   always_ff @(posedge clk) begin
     if (cand_valid && better) begin
-      best_end <= {1'b0, position} + {1'b0, cand_length};
-      best_extra <= extra_bytes(cand_length);
-      for (int j = 0; j < 4; j++) begin
-        best_over[j] <= cand_length > over_length[j];
-      end
+      best_end <= cand_end;
+      best_over <= cand_over;
     end
   end
 

@@ -69,6 +69,7 @@ module lzhc_part #(
   logic [3:0] block_number;
   logic [3:0] depth;
   logic [8:0] loaded_beats;
+  logic [9:0] pair_limit;
   logic       end_sent;
   logic       abandon_hit;
 
@@ -133,6 +134,7 @@ module lzhc_part #(
     .load_valid   (load_valid_port && !idle),
     .load_data    (load_data_port),
     .loaded_beats (loaded_beats),
+    .pair_limit   (pair_limit),
     .req_valid    (win_req_valid),
     .req_word     (win_req_word),
     .req_tag      (win_req_tag),
@@ -163,6 +165,7 @@ module lzhc_part #(
     .stop           (abandon_hit || end_sent),
     .win_req_valid  (win_req_valid[0]),
     .win_req_word   (win_req_word[0]),
+    .win_pair_limit (pair_limit),
     .win_grant      (win_grant[0]),
     .win_pair_valid (win_pair_valid[0]),
     .win_pair_odd   (win_pair_odd),
@@ -202,57 +205,67 @@ module lzhc_part #(
 
   // COMPARES AND KEEPERS
   logic [CONTEXTS-1:0]       result_valid;
+  logic [CONTEXTS-1:0][11:0] result_base;
+  logic [CONTEXTS-1:0][4:0]  result_matched;
   logic [CONTEXTS-1:0][11:0] result_length;
   logic [CONTEXTS-1:0][11:0] result_offset;
+  logic [CONTEXTS-1:0][12:0] result_end;
+  logic [CONTEXTS-1:0][3:0]  result_over;
   logic [CONTEXTS-1:0]       search_done;
   logic [CONTEXTS-1:0][11:0] best_length;
   logic [CONTEXTS-1:0][11:0] best_offset;
   logic [CONTEXTS-1:0][12:0] best_end;
-  logic [CONTEXTS-1:0][4:0]  best_extra;
   logic [CONTEXTS-1:0]       best_found;
   logic [CONTEXTS-1:0][3:0]  best_over;
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     lzhc_compare u_compare (
-      .clk             (clk_core),
-      .rst_n           (rst_n),
-      .search_start    (search_start[k]),
-      .search_position (search_position[k]),
-      .search_stop     (search_stop[k]),
-      .cand_valid      (cand_valid[k]),
-      .cand_position   (cand_position[k]),
-      .walk_done       (walk_done[k]),
-      .win_req_valid   (win_req_valid[k+1]),
-      .win_req_word    (win_req_word[k+1]),
-      .win_req_tag     (win_req_tag[k+1]),
-      .win_grant       (win_grant[k+1]),
+      .clk                 (clk_core),
+      .rst_n               (rst_n),
+      .search_start        (search_start[k]),
+      .search_position     (search_position[k]),
+      .search_stop         (search_stop[k]),
+      .cand_valid          (cand_valid[k]),
+      .cand_position       (cand_position[k]),
+      .walk_done           (walk_done[k]),
+      .win_req_valid       (win_req_valid[k+1]),
+      .win_req_word        (win_req_word[k+1]),
+      .win_req_tag         (win_req_tag[k+1]),
+      .win_pair_limit      (pair_limit),
+      .win_grant           (win_grant[k+1]),
       .win_read_valid      (win_read_valid[k+1]),
       .win_read_tag        (win_read_tag),
       .win_pair_next_valid (win_pair_next_valid[k+1]),
       .win_pair_next_tag   (win_pair_next_tag),
       .win_pair_next_odd   (win_pair_next_odd),
-      .win_pair_odd    (win_pair_odd),
-      .win_pair_raw    (win_pair_raw),
-      .result_valid    (result_valid[k]),
-      .result_length   (result_length[k]),
-      .result_offset   (result_offset[k]),
-      .search_done     (search_done[k])
+      .win_pair_odd        (win_pair_odd),
+      .win_pair_raw        (win_pair_raw),
+      .result_valid        (result_valid[k]),
+      .result_base         (result_base[k]),
+      .result_matched      (result_matched[k]),
+      .result_length       (result_length[k]),
+      .result_offset       (result_offset[k]),
+      .result_end          (result_end[k]),
+      .result_over         (result_over[k]),
+      .search_done         (search_done[k])
     );
 
     lzhc_keeper u_keeper (
-      .clk         (clk_core),
-      .rst_n       (rst_n),
-      .clear          (search_start[k]),
-      .clear_position (search_position[k]),
-      .cand_valid  (result_valid[k]),
-      .cand_length (result_length[k]),
-      .cand_offset (result_offset[k]),
-      .best_length (best_length[k]),
-      .best_offset (best_offset[k]),
-      .best_end    (best_end[k]),
-      .best_extra  (best_extra[k]),
-      .best_found  (best_found[k]),
-      .best_over   (best_over[k])
+      .clk          (clk_core),
+      .rst_n        (rst_n),
+      .clear        (search_start[k]),
+      .cand_valid   (result_valid[k]),
+      .cand_base    (result_base[k]),
+      .cand_matched (result_matched[k]),
+      .cand_length  (result_length[k]),
+      .cand_offset  (result_offset[k]),
+      .cand_end     (result_end[k]),
+      .cand_over    (result_over[k]),
+      .best_length  (best_length[k]),
+      .best_offset  (best_offset[k]),
+      .best_end     (best_end[k]),
+      .best_found   (best_found[k]),
+      .best_over    (best_over[k])
     );
   end
 
@@ -279,7 +292,6 @@ module lzhc_part #(
     .best_length        (best_length),
     .best_offset        (best_offset),
     .best_end           (best_end),
-    .best_extra         (best_extra),
     .best_found         (best_found),
     .best_over          (best_over),
     .seq_available      (seq_available),

@@ -14,7 +14,6 @@ module lzhc_resolver #(
   input  logic [CONTEXTS-1:0][11:0] best_length,
   input  logic [CONTEXTS-1:0][11:0] best_offset,
   input  logic [CONTEXTS-1:0][12:0] best_end,
-  input  logic [CONTEXTS-1:0][4:0]  best_extra,
   input  logic [CONTEXTS-1:0]       best_found,
   input  logic [CONTEXTS-1:0][3:0]  best_over,
   output logic                      seq_available,
@@ -51,7 +50,6 @@ module lzhc_resolver #(
   logic [3:0][11:0] slot_length;
   logic [3:0][11:0] slot_offset;
   logic [3:0][12:0] slot_end;
-  logic [3:0][4:0]  slot_extra;
   logic [3:0]       slot_beyond;
   logic [3:0]       slot_ready;
   logic [3:0]       slot_match;
@@ -73,7 +71,7 @@ module lzhc_resolver #(
   // before, so a result is only taken once the context is live.
   logic [CONTEXTS-1:0]      context_busy;
   logic [CONTEXTS-1:0]      context_live;
-  logic [CONTEXTS-1:0][1:0] context_slot;
+  logic [CONTEXTS-1:0][3:0] context_slot;  // one-hot
   logic [CONTEXTS-1:0]      capture;
   logic [3:0]               fill;
   logic [3:0][11:0]         fill_length;
@@ -81,7 +79,6 @@ module lzhc_resolver #(
   logic [3:0]               fill_found;
   logic [3:0][3:0]          fill_over;
   logic [3:0][12:0]         fill_end;
-  logic [3:0][4:0]          fill_extra;
   logic                     literal_now;
 
   always_comb begin
@@ -89,23 +86,23 @@ module lzhc_resolver #(
     fill_length = '0;
     fill_offset = '0;
     fill_end = '0;
-    fill_extra = '0;
     fill_found = '0;
     fill_over = '0;
     literal_now = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
       capture[k] = context_live[k] && search_done[k];
-      if (capture[k]) begin
-        fill[context_slot[k]] = 1'b1;
-        fill_length[context_slot[k]] = best_length[k];
-        fill_offset[context_slot[k]] = best_offset[k];
-        fill_end[context_slot[k]] = best_end[k];
-        fill_extra[context_slot[k]] = best_extra[k];
-        fill_found[context_slot[k]] = best_found[k];
-        fill_over[context_slot[k]] = best_over[k];
-        if (context_slot[k] == 2'd0 && !best_found[k]) begin
-          literal_now = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (capture[k] && context_slot[k][i]) begin
+          fill[i] = 1'b1;
+          fill_length[i] = best_length[k];
+          fill_offset[i] = best_offset[k];
+          fill_end[i] = best_end[k];
+          fill_found[i] = best_found[k];
+          fill_over[i] = best_over[k];
         end
+      end
+      if (capture[k] && context_slot[k][0] && !best_found[k]) begin
+        literal_now = 1'b1;
       end
     end
   end
@@ -285,10 +282,10 @@ module lzhc_resolver #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
       if (assign_valid[k]) begin
-        context_slot[k] <= assign_slot[k];
+        context_slot[k] <= 4'b0001 << assign_slot[k];
         search_position[k] <= assign_position[k];
       end else if (take_literal) begin
-        context_slot[k] <= context_slot[k] - 2'd1;
+        context_slot[k] <= context_slot[k] >> 1;
       end
     end
   end
@@ -330,14 +327,12 @@ module lzhc_resolver #(
           slot_length[i] <= fill_length[i+1];
           slot_offset[i] <= fill_offset[i+1];
           slot_end[i] <= fill_end[i+1];
-          slot_extra[i] <= fill_extra[i+1];
         end else if (i < 3) begin
           slot_found[i] <= slot_found[i+1];
           slot_over[i] <= slot_over[i+1];
           slot_length[i] <= slot_length[i+1];
           slot_offset[i] <= slot_offset[i+1];
           slot_end[i] <= slot_end[i+1];
-          slot_extra[i] <= slot_extra[i+1];
         end
       end else if (fill[i]) begin
         slot_found[i] <= fill_found[i];
@@ -345,7 +340,6 @@ module lzhc_resolver #(
         slot_length[i] <= fill_length[i];
         slot_offset[i] <= fill_offset[i];
         slot_end[i] <= fill_end[i];
-        slot_extra[i] <= fill_extra[i];
       end
     end
   end
@@ -360,7 +354,6 @@ module lzhc_resolver #(
   logic [2:0][11:0] option_length;
   logic [2:0][11:0] option_offset;
   logic [2:0][12:0] option_stop;
-  logic [2:0][4:0]  option_extra;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -381,7 +374,6 @@ module lzhc_resolver #(
         option_length[i] <= slot_length[i];
         option_offset[i] <= slot_offset[i];
         option_stop[i] <= slot_end[i];
-        option_extra[i] <= slot_extra[i];
       end
     end
   end
@@ -428,7 +420,9 @@ module lzhc_resolver #(
       split_tail_offset <= b_at_end ? option_offset[1] : option_offset[2];
       split_length <= option_length;
       split_offset <= option_offset;
-      split_extra <= option_extra;
+      for (int i = 0; i < 3; i++) begin
+        split_extra[i] <= extra_bytes(option_length[i]);
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module lzhc_window #(
   input  logic                  load_valid,
   input  logic [127:0]          load_data,
   output logic [8:0]            loaded_beats,
+  output logic [9:0]            pair_limit,
   input  logic [PORTS-1:0]      req_valid,
   input  logic [PORTS-1:0][8:0] req_word,
   input  logic [PORTS-1:0][7:0] req_tag,
@@ -49,8 +50,7 @@ module lzhc_window #(
   // A beat counts as loaded once its write has reached both banks. The pair
   // at word w needs beat (w + 1) / 2, so pairs below word 2 x beats - 1 can
   // be read. The pair at word 511 has no second word and waits for the whole
-  // block.
-  logic [9:0] pair_limit;
+  // block, when the limit passes every word.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,26 +61,20 @@ module lzhc_window #(
       pair_limit <= 10'd0;
     end else if (write_valid) begin
       loaded_beats <= loaded_beats + 9'd1;
-      pair_limit <= {loaded_beats, 1'b1};
+      pair_limit <= loaded_beats[7:0] == 8'd255 ? 10'd512 : {loaded_beats, 1'b1};
     end
   end
 
   // READ ARBITRATION
-  logic [PORTS-1:0] eligible;
+  // Requesters only ask for pairs that are loaded (below pair_limit, or any
+  // once the whole block is in). The load owns both banks in the cycle after
+  // its port register, so no read is granted while a beat is waiting there.
   logic [PORTS-1:0] grant_mask;
 
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      eligible[i] = req_valid[i] && ({1'b0, req_word[i]} < pair_limit || loaded_beats[8]);
-    end
-  end
-
-  // The load owns both banks in the cycle after its port register, so no
-  // read is granted while a beat is waiting there.
-  always_comb begin
     grant_mask = '0;
     for (int i = PORTS - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
+      if (req_valid[i]) begin
         grant_mask = '0;
         grant_mask[i] = 1'b1;
       end
