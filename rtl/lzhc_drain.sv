@@ -104,13 +104,14 @@ module lzhc_drain (
   logic [2:0]   pending;         // beats requested and not yet in the FIFO
   logic         push;
   logic [135:0] push_entry;
+  logic [135:0] head_entry;
   logic         pop;
-  logic         taken;
   logic [2:0]   request_beats;
   logic         issue;
+  logic         skid_valid;
 
-  assign taken = out_valid && out_ready;
-  assign pop = fifo_count != 3'd0 && (!out_valid || out_ready) && !hold;
+  assign head_entry = fifo[fifo_head];
+  assign pop = fifo_count != 3'd0 && !skid_valid && !hold;
 
   always_ff @(posedge clk) begin
     if (push)
@@ -133,46 +134,79 @@ module lzhc_drain (
     end
   end
 
-  // OUTPUT PINS
+  // OUTPUT STAGE
+  // The port registers and a skid entry behind them. The FIFO pops only into an empty skid entry,
+  // so out_ready steers these two registers alone and reaches no counter in its own cycle.
+  logic         refill;
+  logic         load_port;
+  logic [135:0] skid;
+  logic [135:0] next_beat;
+
+  assign refill = skid_valid || pop;
+  assign load_port = out_ready || !out_valid;
+  assign next_beat = skid_valid ? skid : head_entry;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || hold)
+    if (!rst_n || hold) begin
       out_valid <= 1'b0;
-    else if (pop)
-      out_valid <= 1'b1;
-    else if (out_ready)
-      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= refill || (out_valid && !out_ready);
+      skid_valid <= (skid_valid || (pop && out_valid)) && !out_ready;
+    end
   end
 
-  // The flags are reset so that they are known from reset on, the data only follows them.
+  always_ff @(posedge clk) begin
+    if (pop)
+      skid <= head_entry;
+  end
+
+  // Flags are reset and cleared with no beat behind them, so they are always known.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_raw <= 1'b0;
       out_bytes <= '0;
-    end else if (pop)
-      {out_first, out_last, out_raw, out_bytes} <= fifo[fifo_head][135:128];
+    end else if (load_port)
+      {out_first, out_last, out_raw, out_bytes} <= refill ? next_beat[135:128] : 8'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (pop)
-      out_data <= fifo[fifo_head][127:0];
+    if (load_port)
+      out_data <= next_beat[127:0];
+  end
+
+  // BEATS SENT
+  // out_ready is taken into a register at the pin, and the counts follow a cycle after the transfer.
+  logic       ready_pin;
+  logic       sent_valid;
+  logic       sent_last;
+  logic       sent_raw;
+  logic [4:0] sent_bytes;
+
+  always_ff @(posedge clk) begin
+    ready_pin <= out_ready;
+    sent_last <= out_last;
+    sent_raw <= out_raw;
+    sent_bytes <= out_bytes;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_out <= 1'b0;
-      block_out <= 1'b0;
+      sent_valid <= 1'b0;
       output_open <= 1'b0;
     end else begin
-      beat_out <= taken;
-      block_out <= taken && out_last;
-      if (taken)
-        output_open <= !out_last;
+      sent_valid <= out_valid;
+      if (beat_out)
+        output_open <= !sent_last;
     end
-    beat_out_bytes <= out_bytes;
-    block_out_raw <= out_raw;
   end
+
+  assign beat_out = sent_valid && ready_pin;
+  assign beat_out_bytes = sent_bytes;
+  assign block_out = beat_out && sent_last;
+  assign block_out_raw = sent_raw;
 
   // BLOCK SEQUENCING
   typedef enum logic [1:0] {
