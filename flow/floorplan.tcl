@@ -33,6 +33,48 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# PARTITION OUTLINE
+# The height holds the two columns of three 256x64 banks with their halos and
+# a band of rows along the south edge for the port registers. The width gives
+# the target utilization to the synthesized cells, grown by the scan swap,
+# plus the taps and the macros. Taps depend on the width, so the width is
+# worked out twice.
+if {$DESIGN eq "lzhc_part"} {
+  set db [ord::get_db]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[regexp {^DFFHQN(x[0-9])_} [$master getName] -> drive]} {
+      set scan [$db findMaster SDFH${drive}_ASAP7_75t_L]
+      set area [expr {[ord::dbu_to_microns [$scan getWidth]] * [ord::dbu_to_microns [$scan getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  lassign [master_size fakeram_256x64] bank_width bank_height
+  lassign [master_size $TAP_CELL] tap_width row_height
+  set height [expr {ceil((3 * $bank_height + 4 * $MACRO_HALO + $PORT_BAND) / $row_height) * $row_height}]
+  set rows [expr {round($height / $row_height)}]
+  set width 100.0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set tap_area [expr {$rows * (2 + $width / 25.0) * $tap_width * $row_height}]
+    set area [expr {($cell_area + $tap_area + $macro_area) / ($TARGET_UTILIZATION / 100.0)}]
+    set width [expr {ceil($area / $height / 0.432) * 0.432}]
+  }
+  if {$height / $width > $MAX_ASPECT} {
+    set width [expr {ceil($height / $MAX_ASPECT / 0.432) * 0.432}]
+  }
+  puts [format "partition outline %.3f x %.3f um: cells %.1f um2 with scan flops, taps %.1f, macros %.1f" \
+    $width $height $cell_area $tap_area $macro_area]
+  set DIE_AREA [list 0 0 $width $height]
+  set CORE_AREA $DIE_AREA
+}
+
 # TOP OUTLINE
 # The height holds a partition, the staging RAMs and a band of rows between
 # them for the partitions' port registers, and the width is twice that. What

@@ -9,7 +9,7 @@ foreach vt {R L SL} {
 }
 
 # The corner's letters in the kit's Liberty names
-set corner_tag [dict create slow SS fast FF]
+set corner_tag [dict create slow SS typical TT fast FF]
 
 proc cell_libs {corner} {
   global lib_dir corner_tag
@@ -25,10 +25,15 @@ proc cell_libs {corner} {
   return $files
 }
 
-# Reads the technology, the cells, the SRAMs and the level's own blocks at one corner.
-# The SRAM Liberty is typical only, so both corners read the same file.
-proc read_views {corner} {
-  global tech_lef cell_lefs platform_dir lib_dir SRAM_MASTERS BLOCK_VIEWS
+# Reads the technology, the cells, the SRAMs and the level's own blocks at one
+# corner, or at several as corners of one session. The SRAM Liberty is typical
+# only, so every corner reads the same file.
+proc read_views {args} {
+  global tech_lef cell_lefs platform_dir lib_dir SRAM_MASTERS
+  set corners $args
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -36,17 +41,20 @@ proc read_views {corner} {
   foreach master $SRAM_MASTERS {
     read_lef $platform_dir/lef/$master.lef
   }
-  foreach {lef lib} [block_views $corner] {
+  foreach {lef lib} [block_views [lindex $corners 0]] {
     read_lef $lef
   }
-  foreach lib [cell_libs $corner] {
-    read_liberty $lib
-  }
-  foreach master $SRAM_MASTERS {
-    read_liberty $lib_dir/$master.lib
-  }
-  foreach {lef lib} [block_views $corner] {
-    read_liberty $lib
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [cell_libs $corner] {
+      read_liberty {*}$scope $lib
+    }
+    foreach master $SRAM_MASTERS {
+      read_liberty {*}$scope $lib_dir/$master.lib
+    }
+    foreach {lef lib} [block_views $corner] {
+      read_liberty {*}$scope $lib
+    }
   }
 }
 

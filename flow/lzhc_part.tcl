@@ -6,9 +6,8 @@ set SRAM_MASTERS {fakeram_256x64 fakeregfile_128x64}
 set BLOCKS {}
 
 # FLOORPLAN
-set DIE_AREA {0 0 98.28 139.32}
-set CORE_AREA $DIE_AREA
 set TARGET_UTILIZATION 53
+set PORT_BAND 5.3
 set MAX_ASPECT 1.6
 set MACRO_HALO 2.0
 set MACRO_HALO_X 2.0
@@ -32,3 +31,20 @@ set PLACE_DENSITY 0.55
 
 # SCAN
 set SCAN_CHAINS {clk_core {0 1 2 3}}
+
+# CLOCK TREE
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
+set CTS_BUFFERS {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set CTS_MAX_SKEW 50
+set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_L
+
+# REPAIR
+# Setup keeps 30 ps at SS for the kit update's wire capacitance. Hold keeps
+# 8 ps at both corners, because flat timing with the top reads hold inside
+# a block 4 to 6 ps worse than the block alone.
+set SETUP_MARGIN 30
+set HOLD_MARGIN 8
+
+# ROUTING
+set ROUTE_ADJUSTMENTS {M2-M6 0.25}
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,59 @@
+source flow/kit.tcl
+source flow/$::env(DESIGN).tcl
+source flow/summary.tcl
+set out build/$DESIGN
+
+read_views slow fast
+read_db $out/5_cts.odb
+
+set ::clock_tree_built 1
+set scan_en_free 1
+read_sdc $SDC_FILE
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+
+# LAYERS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# GLOBAL ROUTE
+file delete $out/reports/6_1_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out/reports/6_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_1_global_route_first
+
+# REPAIR ON GLOBAL ROUTES
+# Cells that repair adds or moves are routed again at the end of the
+# incremental session, and only those.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+file delete $out/reports/6_1_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/6_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so the check is kept for
+# the record and finds nothing to repair.
+check_antennas
+
+report_stage 6_1_global_route
+write_db $out/6_1_global_route.odb
+
+# Detailed routing starts only from a global route without overflow. The
+# router writes its congestion report only where there is some.
+set overflow 0
+if {[file exists $out/reports/6_1_congestion.rpt]} {
+  set congestion [open $out/reports/6_1_congestion.rpt]
+  set overflow [llength [regexp -all -inline {violation type} [read $congestion]]]
+  close $congestion
+}
+puts "global route overflow markers: $overflow"
+if {$overflow > 0} {
+  error "global route overflows in $overflow places; see $out/reports/6_1_congestion.rpt"
+}
