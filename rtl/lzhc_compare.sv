@@ -10,13 +10,13 @@ module lzhc_compare (
   input  logic         walk_done,
   output logic         win_req_valid,
   output logic [8:0]   win_req_word,
-  output logic [7:0]   win_req_tag,
+  output logic [6:0]   win_req_tag,
   input  logic [9:0]   win_pair_limit,
   input  logic         win_grant,
   input  logic         win_read_valid,
-  input  logic [7:0]   win_read_tag,
+  input  logic [6:0]   win_read_tag,
   input  logic         win_pair_next_valid,
-  input  logic [7:0]   win_pair_next_tag,
+  input  logic [6:0]   win_pair_next_tag,
   input  logic         win_pair_next_odd,
   input  logic         win_pair_odd,
   input  logic [127:0] win_pair_raw,
@@ -113,7 +113,7 @@ module lzhc_compare (
   // request register does, so its entry is busy either way.
   logic       request_valid;
   logic [8:0] request_word;
-  logic [7:0] request_tag;
+  logic [6:0] request_tag;
   logic       direct;
   logic       direct_taken;
 
@@ -124,7 +124,7 @@ module lzhc_compare (
   // Only loaded pairs are asked for. Both words are checked side by side.
   assign win_req_valid = request_valid ? {1'b0, request_word} < win_pair_limit : direct && {1'b0, cand_position[11:3]} < win_pair_limit;
   assign win_req_word = request_valid ? request_word : cand_position[11:3];
-  assign win_req_tag = request_valid ? request_tag : {generation, CANDIDATE, entry_next, 1'b0};
+  assign win_req_tag = request_valid ? request_tag : {generation, CANDIDATE, entry_next};
 
   always_comb begin
     next_valid = 1'b1;
@@ -170,10 +170,10 @@ module lzhc_compare (
   always_ff @(posedge clk) begin
     if (search_start) begin
       request_word <= search_position[11:3];
-      request_tag <= {generation + 2'd1, HOME, 3'd0, 1'b0};
+      request_tag <= {generation + 2'd1, HOME, 3'd0};
     end else if (request_load && next_valid) begin
       request_word <= next_word;
-      request_tag <= {generation, next_kind, next_entry, 1'b0};
+      request_tag <= {generation, next_kind, next_entry};
     end
   end
 
@@ -209,12 +209,12 @@ module lzhc_compare (
 
   always_ff @(posedge clk) begin
     if (win_read_valid) begin
-      early_length_zero <= entry_length[win_read_tag[3:1]] == 12'd0;
-      early_length <= entry_length[win_read_tag[3:1]];
-      early_cand_shift <= entry_cand_at[win_read_tag[3:1]][2:0];
-      early_position_shift <= entry_position_at[win_read_tag[3:1]][2:0];
-      early_cand_lane <= entry_cand_at[win_read_tag[3:1]][2:0];
-      early_position_lane <= entry_position_at[win_read_tag[3:1]][2:0];
+      early_length_zero <= entry_length[win_read_tag[2:0]] == 12'd0;
+      early_length <= entry_length[win_read_tag[2:0]];
+      early_cand_shift <= entry_cand_at[win_read_tag[2:0]][2:0];
+      early_position_shift <= entry_position_at[win_read_tag[2:0]][2:0];
+      early_cand_lane <= entry_cand_at[win_read_tag[2:0]][2:0];
+      early_position_lane <= entry_position_at[win_read_tag[2:0]][2:0];
     end
   end
 
@@ -223,8 +223,8 @@ module lzhc_compare (
   logic [11:0] next_room;
   logic [4:0]  next_available;
 
-  assign next_mine = win_pair_next_valid && active && !restart && win_pair_next_tag[7:6] == generation;
-  assign next_return_kind = read_kind_t'(win_pair_next_tag[5:4]);
+  assign next_mine = win_pair_next_valid && active && !restart && win_pair_next_tag[6:5] == generation;
+  assign next_return_kind = read_kind_t'(win_pair_next_tag[4:3]);
   assign next_room = limit - early_length;
   assign next_available = 5'd16 - 5'(early_cand_lane > early_position_lane ? early_cand_lane : early_position_lane);
 
@@ -277,7 +277,7 @@ module lzhc_compare (
 
   always_ff @(posedge clk) begin
     if (next_mine) begin
-      return_entry <= win_pair_next_tag[3:1];
+      return_entry <= win_pair_next_tag[2:0];
       return_rotate <= {win_pair_next_odd, 3'b000} + {1'b0, early_cand_shift};
       return_limit <= next_room < 12'(next_available) ? next_room[4:0] : next_available;
       return_more <= next_room > 12'(next_available);

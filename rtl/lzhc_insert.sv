@@ -124,7 +124,7 @@ module lzhc_insert (
   // in registers beside the position.
   assign key_fire = active && cleared && pair0_valid && positions_left;
   assign pair_pop = key_fire && pair_last;
-  assign key_bytes = pair0[{position[2:0], 3'b000} +: 32];
+  assign key_bytes = pair0[{1'b0, position[2:0], 3'b000} +: 32];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,7 +154,7 @@ module lzhc_insert (
   always_ff @(posedge clk) begin
     if (key_fire) begin
       key_position <= position;
-      key <= 14'({key_bytes[7:0], 12'd0} ^ {key_bytes[15:8], 8'd0} ^ {key_bytes[23:16], 4'd0} ^ 20'(key_bytes[31:24]));
+      key <= 14'({key_bytes[7:0], 12'd0} ^ 20'({key_bytes[15:8], 8'd0}) ^ 20'({key_bytes[23:16], 4'd0}) ^ 20'(key_bytes[31:24]));
     end
   end
 

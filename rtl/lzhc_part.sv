@@ -113,15 +113,14 @@ module lzhc_part #(
 
   logic [PORTS-1:0]       win_req_valid;
   logic [PORTS-1:0][8:0]  win_req_word;
-  logic [PORTS-1:0][7:0]  win_req_tag;
+  logic [PORTS-1:0][6:0]  win_req_tag;
   logic [PORTS-1:0]       win_grant;
   logic [PORTS-1:0]       win_read_valid;
-  logic [7:0]             win_read_tag;
+  logic [6:0]             win_read_tag;
   logic [PORTS-1:0]       win_pair_next_valid;
-  logic [7:0]             win_pair_next_tag;
+  logic [6:0]             win_pair_next_tag;
   logic                   win_pair_next_odd;
   logic [PORTS-1:0]       win_pair_valid;
-  logic [7:0]             win_pair_tag;
   logic                   win_pair_odd;
   logic [127:0]           win_pair_raw;
 
@@ -145,7 +144,6 @@ module lzhc_part #(
     .pair_next_tag   (win_pair_next_tag),
     .pair_next_odd   (win_pair_next_odd),
     .pair_valid   (win_pair_valid),
-    .pair_tag     (win_pair_tag),
     .pair_odd     (win_pair_odd),
     .pair_raw     (win_pair_raw)
   );
@@ -156,7 +154,7 @@ module lzhc_part #(
   logic [63:0] word_data;
   logic        word_taken;
 
-  assign win_req_tag[0] = 8'd0;
+  assign win_req_tag[0] = 7'd0;
 
   lzhc_insert u_insert (
     .clk            (clk_core),

@@ -84,7 +84,6 @@ module lzhc_walker #(
   logic [1:0]  issue_context;
   logic [11:0] issue_position;
   logic        issue_first;
-  logic [11:0] read_position;
 
   // The context that owns the next slot loads the bank registers now.
   always_comb begin

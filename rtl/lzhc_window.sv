@@ -11,15 +11,14 @@ module lzhc_window #(
   output logic [9:0]            pair_limit,
   input  logic [PORTS-1:0]      req_valid,
   input  logic [PORTS-1:0][8:0] req_word,
-  input  logic [PORTS-1:0][7:0] req_tag,
+  input  logic [PORTS-1:0][6:0] req_tag,
   output logic [PORTS-1:0]      grant,
   output logic [PORTS-1:0]      read_valid,
-  output logic [7:0]            read_tag,
+  output logic [6:0]            read_tag,
   output logic [PORTS-1:0]      pair_next_valid,
-  output logic [7:0]            pair_next_tag,
+  output logic [6:0]            pair_next_tag,
   output logic                  pair_next_odd,
   output logic [PORTS-1:0]      pair_valid,
-  output logic [7:0]            pair_tag,
   output logic                  pair_odd,
   output logic [127:0]          pair_raw
 );
@@ -90,7 +89,7 @@ module lzhc_window #(
 
   assign read_valid = read_owner;
   logic [8:0]       grant_word;
-  logic [7:0]       grant_tag;
+  logic [6:0]       grant_tag;
 
   // The even bank address is incremented for every request beside the
   // arbitration, not after it.
@@ -162,7 +161,7 @@ module lzhc_window #(
   // so a reader can prepare for it.
   logic [PORTS-1:0] macro_owner;
   logic             macro_odd;
-  logic [7:0]       macro_tag;
+  logic [6:0]       macro_tag;
 
   assign pair_next_valid = macro_owner;
   assign pair_next_tag = macro_tag;
@@ -188,7 +187,6 @@ module lzhc_window #(
   always_ff @(posedge clk) begin
     if (|macro_owner) begin
       pair_odd <= macro_odd;
-      pair_tag <= macro_tag;
       pair_raw <= {odd_rdata, even_rdata};
     end
   end
