@@ -310,3 +310,32 @@ IR drop
 -------
 
 The 2.5% static limit is shared between the levels, because their drops add. The partition allows 1.0% from its M6 pins inward, and the top 1.5% from the bumps to the partition pins and to its own cells. SRAM power follows the specification: 1.5 mW for each 256x64 or 128x64, and 3 mW for each 256x256 or 256x128. Each partition instance is loaded at the top with the power of its own sign-off run (design review S2).
+
+Size and ``CONTEXTS``
+---------------------
+
+The first synthesis of the partition gave these cell counts (synthesis at SS, scan not yet inserted). The cycle figures are the model's estimate of the revised schedule on the workload (section "Partition"), worst block and mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells, first synthesis
+     - cells, after the timing fixes of the four-cycle design
+     - model cycles, worst / mean
+   * - 1
+     - 10,065
+     - 12,630
+     - 20,463 / 16,013
+   * - 2
+     - 13,263
+     - 17,523
+     - 12,690 / 10,127
+   * - 3
+     - 16,461
+     - 22,654
+     - 10,437 / 8,595
+
+Only three contexts meet 12,288 cycles, so ``CONTEXTS`` = 3, which is also the count nearest the planned 26,000 cells. The first schedule, with a four-cycle wheel shared by all contexts, was estimated at 16,613 cycles even with three contexts, because every match decision waited on a full chain walk. The two-cycle loop, the shared position buffer and the check bits came from that estimate.
+
+The top synthesized to about 27,000 cells of its own against the estimate of 14,000. Most of it is storage in flops: the four sequence FIFOs, the drain's FIFO and the formatter's state for each block.
