@@ -278,4 +278,10 @@ Every partition (``lzhc_part``) has its ports on its south edge. Each port is re
      - in, in, out
      - scan
 
-Every started block ends with exactly one end marker. An abandoned block ends with an end marker of zero literals as soon as the partition has stopped its work. After the end marker the partition is idle and raises ``start_ready``.
+Every started block ends with exactly one end marker. After the end marker the partition is idle and raises ``start_ready``. The sequence stream is an ordinary valid/ready stream: a sequence and its fields hold while ``seq_valid`` is high and ``seq_ready`` low. The fields have no defined value while ``seq_valid`` is low.
+
+- ``cfg_depth`` above 8 acts as 8, and 0 acts as 1.
+- The partition registers ``rst_core_n`` once at its port, so its reset acts one cycle after the pin. While it acts, ``start_ready``, ``seq_valid`` and ``busy`` are low. ``start_ready`` rises within four cycles after the reset ends.
+- An abandon for the block in progress stops its searches. The partition emits an end marker of zero literals once they have stopped, within 1,000 cycles with ``seq_ready`` high, and after the block's last load beat if the load is still running, because the load beats of a started block always follow in full. A sequence already offered when the abandon arrives is completed first, and an end marker already offered stands as the block's end marker.
+- An abandon that arrives in the same cycle as a start is ignored, because it cannot name the block in progress.
+- ``scan_out`` is 0 in functional mode.
