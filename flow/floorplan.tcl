@@ -28,6 +28,11 @@ proc master_size {master} {
   return [list [ord::dbu_to_microns [$m getWidth]] [ord::dbu_to_microns [$m getHeight]]]
 }
 
+# The M5 track nearest to x, for a pin placed by hand
+proc m5_track {x} {
+  return [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+}
+
 proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -130,11 +135,18 @@ if {$DESIGN eq "lzhc_part"} {
     set y [expr {$y - $bank_height - 2 * $halo}]
   }
 
+  # The head files' pins are 24 nm wide, 48 nm from their M4 supply rails,
+  # and whether the router reaches them without running into the rails
+  # depends on where the M3 and M5 tracks fall across the pin column. Each
+  # file's pin edge is put at the phase of the 0.144 um period of those tracks
+  # at which it routed clean, moving the file away from the centre.
   lassign [master_size fakeregfile_128x64] head_width head_height
   set center [expr {($core_xl + $core_xh) / 2}]
   set y [expr {$core_yh - $head_height}]
-  place_at [lindex $heads 0] [expr {$center - $halo - $head_width}] $y R0
-  place_at [lindex $heads 1] [expr {$center + $halo}] $y MY
+  set west_edge [expr {floor(($center - $halo - $head_width - 0.012) / 0.144) * 0.144 + 0.012}]
+  set east_edge [expr {ceil(($center + $halo + $head_width - 0.028) / 0.144) * 0.144 + 0.028}]
+  place_at [lindex $heads 0] $west_edge $y R0
+  place_at [lindex $heads 1] [expr {$east_edge - $head_width}] $y MY
 }
 
 # TOP MACROS
@@ -180,15 +192,27 @@ tapcell -distance 25 -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
 
 # PINS
 set pin_args [list -hor_layers $PIN_LAYER_HOR -ver_layers $PIN_LAYER_VER -min_distance 2 -min_distance_in_tracks]
+
+# South pins are on M5, as are the grid's straps, which run down to the edge.
+# Each strap pair and a track either side is closed to pins, or the router
+# finds the pins there hemmed in.
+lassign $M5_STRAP width spacing pitch
+set pair [expr {2 * $width + $spacing}]
+for {set x [expr {$core_xl + $pitch / 4}]} {$x < $core_xh} {set x [expr {$x + $pitch}]} {
+  lappend pin_args -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.1}] [expr {$x + $pair + 0.1}]]
+}
 if {$DESIGN eq "lzhc_part"} {
   foreach edge {top left right} {
     lappend pin_args -exclude $edge:*
   }
+
+  # The clock enters at the middle of the south edge, between the columns.
+  place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list [m5_track [expr {($core_xl + $core_xh) / 2}]] 0]
 }
 if {$DESIGN eq "lzhc_top"} {
   set center [expr {($core_xl + $core_xh) / 2}]
   set strip_top [expr {$part_y - $halo}]
-  place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list $center 0]
+  place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list [m5_track $center] 0]
 
   # South pins take the free stretch of the south edge around the centre,
   # between the macros that stand on that edge.

@@ -53,5 +53,7 @@ set SETUP_MARGIN 30
 set HOLD_MARGIN 8
 
 # ROUTING
-set ROUTE_ADJUSTMENTS {M2-M7 0.25}
-set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# M6 is the only horizontal layer across the staging RAMs, and the staging
+# read words fill it there. It keeps more of its tracks than the rest.
+set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.15}
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

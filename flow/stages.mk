@@ -42,7 +42,7 @@ define stream
 endef
 
 define layout_level
-$(call settings,$(1),floorplan,DESIGN|FLOORPLAN)
+$(call settings,$(1),floorplan,DESIGN|FLOORPLAN|POWER GRID)
 $(call settings,$(1),pdn,POWER GRID)
 $(call settings,$(1),place,PLACEMENT|SCAN)
 $(call settings,$(1),cts,CLOCK TREE|REPAIR)
