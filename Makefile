@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/stages.mk
+include checks/checks.mk
 
 # SOURCES
 # The synthesis file list of a level is the RTL part of its design file, or all of rtl/ until that file exists.
@@ -94,7 +95,7 @@ ci-bench-part:
 	signoff run signoff/lzhc_part.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench_part
 
 ci-bench-top:
-	signoff run signoff/lzhc_top.toml --only lock,design,bench --out $(BUILD)/ci/bench_top
+	signoff run signoff/lzhc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench_top
 
 ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
 	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt
