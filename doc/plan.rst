@@ -278,8 +278,8 @@ There is one clock tree for each level, with the top's root at the centre of the
      - 35 ps and 8 ps, both modes
      - the specification's targets
    * - on-chip variation
-     - 5% early and late on cells and nets, 10% on the macros
-     - the macros have only a typical view
+     - 5% early and late on cells and nets; on the macros 10% early and 40% late
+     - the macros have only a typical view, and 40% late applies the 1.4 times budget of the next row to placed timing
    * - SRAM access and setup at SS
      - about 305 ps and 70 ps
      - 1.4 times the typical view, as the kit's own cells scale from TT to SS (design review R12)
@@ -302,7 +302,7 @@ There is one clock tree for each level, with the top's root at the centre of the
      - 706 ps in and out (60% of the period), min 0
      - both sides register the port next to the pin, so the partition keeps 470 ps for a short wire and its port register, and the top keeps the rest for its flop, the wire across the channel and the skew between levels
 
-Budgets count from the mean clock arrival at the port registers. The neighbours' port registers are clocked at 595 ps, so where ours arrive earlier the SDC adds the difference to the maximum input delays and subtracts it from the minimum output delays of both streams (design review R11). The crossings between ``clk_core`` and ``clk_reg`` are bounded by a maximum delay of one ``clk_core`` period, with the hold check removed, because only synchronized bits and held data cross.
+Budgets count from the mean clock arrival at the port registers. The neighbours' port registers are clocked at 595 ps, so where ours arrive earlier the SDC adds the difference to the maximum input delays and subtracts it from the minimum output delays of both streams (design review R11). The SDC computes the difference from the measured arrival, never from a typed figure, so before the clock tree it is the full 595 ps. At the typical and fast corners the neighbours' arrival is taken as 0.75 and 0.60 of 595 ps, the ratios of the kit's clock buffers to their slow delay, because a literal 595 ps at FF would ask for about 300 ps of hold on every output. The crossings between ``clk_core`` and ``clk_reg`` are bounded by a maximum delay of one ``clk_core`` period, with the hold check removed, because only synchronized bits and held data cross.
 
 Scan mode (``shift``) runs both clocks at 10 ns with ``scan_en`` held at 1. The scan flops give only an inverted output, so chains may invert. No chain mixes the two clocks or ends on a synchronizer's first stage.
 
