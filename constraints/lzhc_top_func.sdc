@@ -42,6 +42,10 @@ set neighbour_arrival [expr {595.0 * [dict get {slow 1.0 typical 0.75 fast 0.60}
 if {[catch {mean_clock_arrival clk_core} core_arrival]} {
     set core_arrival [tcl::mathfunc::max {*}[lmap corner [sta::corners] {mean_clock_arrival clk_core [$corner name]}]]
 }
+# Before the tree there is no arrival to measure. The flow may then give the insertion that the tree is built for, so that placement repairs the budgets that the tree will leave, not the full 595 ps.
+if {![info exists ::clock_tree_built] && [info exists ::planned_core_arrival]} {
+    set core_arrival [expr {$::planned_core_arrival * [dict get {slow 1.0 typical 0.75 fast 0.60} $role]}]
+}
 set neighbour_shift [expr {max(0.0, $neighbour_arrival - $core_arrival)}]
 
 # INPUT STREAM
