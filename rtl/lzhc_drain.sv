@@ -94,6 +94,63 @@ module lzhc_drain (
     end
   end
 
+  // CURRENT BLOCK
+  // The table entries of the block being sent are kept in registers, read for the block of the next
+  // cycle and passed the writes of this one, so they equal the table in every cycle.
+  logic       close_here;
+  logic       finish_here;
+  logic       current_short;
+  logic       current_raw;
+  logic       current_finished;
+  logic [8:0] current_short_beats;
+  logic [8:0] current_total_beats;
+  logic [4:0] current_last_bytes;
+
+  // Both candidates are read from the tables and the retire, which comes late, picks one.
+  logic [3:0] block_after;
+  logic       short_stay;
+  logic       short_move;
+  logic       raw_stay;
+  logic       raw_move;
+  logic       finished_stay;
+  logic       finished_move;
+
+  assign block_after = out_number[3:0] + 4'd1;
+  assign close_here = close_valid && (retire ? close_block == block_after : close_block == out_number[3:0]);
+  assign finish_here = finish_valid && (retire ? finish_block == block_after : finish_block == out_number[3:0]);
+  assign short_stay = short_block[out_number[3:0]];
+  assign short_move = short_block[block_after];
+  assign raw_stay = raw_block_flag[out_number[3:0]] || (raw_valid && raw_block == out_number[3:0]);
+  assign raw_move = raw_block_flag[block_after] || (raw_valid && raw_block == block_after);
+  assign finished_stay = finished[out_number[3:0]];
+  assign finished_move = finished[block_after];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_short <= 1'b0;
+      current_raw <= 1'b0;
+      current_finished <= 1'b0;
+    end else begin
+      current_short <= (retire ? short_move : short_stay) || (close_here && close_short);
+      current_raw <= (retire ? raw_move : raw_stay) || (close_here && close_short);
+      current_finished <= (retire ? finished_move : finished_stay) || finish_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_here)
+      current_short_beats <= close_beats;
+    else
+      current_short_beats <= retire ? short_beats[block_after] : short_beats[out_number[3:0]];
+    if (finish_here) begin
+      current_total_beats <= finish_beats;
+      current_last_bytes <= finish_last_bytes;
+    end else begin
+      current_total_beats <= retire ? total_beats[block_after] : total_beats[out_number[3:0]];
+      current_last_bytes <= retire ? last_bytes[block_after] : last_bytes[out_number[3:0]];
+    end
+  end
+
   // OUTPUT FIFO
   localparam int Depth = 6;
 
@@ -109,6 +166,12 @@ module lzhc_drain (
   logic [2:0]   request_beats;
   logic         issue;
   logic         skid_valid;
+  logic [2:0]   pending_kept;
+  logic [2:0]   pending_issued;
+
+  // The grant that makes an issue comes late in the cycle, so both counts are ready before it.
+  assign pending_kept = pending - 3'(push);
+  assign pending_issued = pending_kept + request_beats;
 
   assign head_entry = fifo[fifo_head];
   assign pop = fifo_count != 3'd0 && !skid_valid && !hold;
@@ -130,7 +193,7 @@ module lzhc_drain (
       if (pop)
         fifo_head <= fifo_head == 3'(Depth - 1) ? 3'd0 : fifo_head + 3'd1;
       fifo_count <= fifo_count + 3'(push) - 3'(pop);
-      pending <= pending + (issue ? request_beats : 3'd0) - 3'(push);
+      pending <= issue ? pending_issued : pending_kept;
     end
   end
 
@@ -146,14 +209,20 @@ module lzhc_drain (
   assign load_port = out_ready || !out_valid;
   assign next_beat = skid_valid ? skid : head_entry;
 
+  // Everything but out_ready is settled first, so the pin passes one gate to each register.
+  logic run;
+  logic fill_port;
+  logic keep_port;
+  logic keep_skid;
+
+  assign run = rst_n && !hold;
+  assign fill_port = run && refill;
+  assign keep_port = run && out_valid;
+  assign keep_skid = run && (skid_valid || (pop && out_valid));
+
   always_ff @(posedge clk) begin
-    if (!rst_n || hold) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      out_valid <= refill || (out_valid && !out_ready);
-      skid_valid <= (skid_valid || (pop && out_valid)) && !out_ready;
-    end
+    out_valid <= fill_port || (keep_port && !out_ready);
+    skid_valid <= keep_skid && !out_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -220,13 +289,17 @@ module lzhc_drain (
   logic [3:0] block;
   logic [1:0] part;
   logic [8:0] beat;            // next beat to request
+  logic [8:0] beat_after;      // beat + 1, kept beside it so the compares below need no adder
   logic [8:0] beats;           // beats of a raw block
+  logic [8:0] raw_final;       // beats - 1
+  logic       more;
   logic [4:0] page;
   logic       raw_go;
   logic       compressed_go;
-  logic [8:0] available;
   logic       last_beat;
   logic       room;
+  logic       room_for_one;
+  logic       room_for_two;
   logic [4:0] read_page;
   logic       new_page;
   logic       raw_gap;
@@ -235,33 +308,30 @@ module lzhc_drain (
 
   assign block = out_number[3:0];
   assign part = block[1:0];
-  assign raw_go = in_number != out_number && raw_block_flag[block];
-  assign compressed_go = in_number != out_number && !raw_block_flag[block]
-                         && (finished[block] || (active[part] && active_block[part] == block && settled[part]));
+  assign raw_go = in_number != out_number && current_raw;
+  assign compressed_go = in_number != out_number && !current_raw
+                         && (current_finished || (active[part] && active_block[part] == block && settled[part]));
   assign lookup_block = block;
   assign lookup_page = page;
 
-  // The newest beat of a block still being formatted may be its last, so it waits for the finish.
-  always_comb begin
-    if (finished[block])
-      available = total_beats[block];
-    else if (written_beats[part] != 9'd0)
-      available = written_beats[part] - 9'd1;
-    else
-      available = 9'd0;
-  end
+  // The FIFO room is worked out for one and two beats, and the request picks one.
+  assign room_for_one = 4'(fifo_count) + 4'(pending) < 4'(Depth);
+  assign room_for_two = 4'(fifo_count) + 4'(pending) < 4'(Depth - 1);
 
-  assign request_beats = (mode == Raw && beat + 9'd1 < beats) ? 3'd2 : 3'd1;
-  assign room = 4'(fifo_count) + 4'(pending) + 4'(request_beats) <= 4'(Depth);
+  // The newest beat of a block still being formatted may be its last, so it waits for the finish.
+  assign more = current_finished ? beat_after <= current_total_beats : beat_after < written_beats[part];
+
+  assign request_beats = (mode == Raw && beat_after < beats) ? 3'd2 : 3'd1;
+  assign room = request_beats == 3'd2 ? room_for_two : room_for_one;
   assign new_page = beat[3:0] == 4'd0 && beat != 9'd0;
   assign read_page = beat == 9'd0 ? lookup_head : (new_page ? lookup_next : page);
-  assign last_beat = mode == Raw ? (beat + 9'd2 >= beats) : (finished[block] && beat + 9'd1 == total_beats[block]);
+  assign last_beat = mode == Raw ? beat_after >= raw_final : (current_finished && beat_after == current_total_beats);
 
   // Raw words are read every other cycle, so the high half of one goes out before the next arrives.
   assign stage_read = mode == Raw && room && !raw_gap;
   assign stage_read_part = part;
   assign stage_read_addr = {block[2], beat[7:1]};
-  assign buffer_read = mode == Compressed && room && beat < available;
+  assign buffer_read = mode == Compressed && room && more;
   assign buffer_read_page = read_page;
   assign buffer_read_index = beat[3:0];
   assign issue = (stage_read && stage_grant) || (buffer_read && buffer_grant);
@@ -271,6 +341,7 @@ module lzhc_drain (
       mode <= Wait;
       out_number <= '0;
       beat <= '0;
+      beat_after <= 9'd1;
       page_free <= 1'b0;
       slot_free <= 1'b0;
       raw_gap <= 1'b0;
@@ -282,9 +353,11 @@ module lzhc_drain (
       case (mode)
         Wait: begin
           beat <= '0;
+          beat_after <= 9'd1;
           if (raw_go) begin
             mode <= Raw;
-            beats <= short_block[block] ? short_beats[block] : 9'd256;
+            beats <= current_short ? current_short_beats : 9'd256;
+            raw_final <= current_short ? current_short_beats - 9'd1 : 9'd255;
           end else if (compressed_go)
             mode <= Compressed;
         end
@@ -292,6 +365,7 @@ module lzhc_drain (
         Raw: begin
           if (stage_read && stage_grant) begin
             beat <= beat + 9'd2;
+            beat_after <= beat_after + 9'd2;
             if (last_beat) begin
               slot_free <= 1'b1;
               slot_free_block <= block;
@@ -303,6 +377,7 @@ module lzhc_drain (
         Compressed: begin
           if (buffer_read && buffer_grant) begin
             beat <= beat + 9'd1;
+            beat_after <= beat_after + 9'd1;
             page <= read_page;
             // A page goes back once the drain has moved past it, so its link is still there when needed.
             if (new_page) begin
@@ -364,7 +439,7 @@ module lzhc_drain (
     end
   end
 
-  assign data_last = finished[block] && data_beat + 9'd1 == total_beats[block];
+  assign data_last = current_finished && data_beat + 9'd1 == current_total_beats;
 
   always_comb begin
     push = 1'b0;
@@ -377,7 +452,7 @@ module lzhc_drain (
       push_entry = {raw_beat == 9'd0, raw_beat + 9'd1 == beats, 1'b1, 5'd16, stage_data[127:0]};
     end else if (buffer_data_valid) begin
       push = 1'b1;
-      push_entry = {data_beat == 9'd0, data_last, 1'b0, data_last ? last_bytes[block] : 5'd16, buffer_data};
+      push_entry = {data_beat == 9'd0, data_last, 1'b0, data_last ? current_last_bytes : 5'd16, buffer_data};
     end
   end
 

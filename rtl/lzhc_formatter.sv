@@ -12,6 +12,9 @@ module lzhc_formatter (
   input  logic [3:0]          head_end,
   input  logic [3:0][4:0]     head_lit_extra,
   input  logic [3:0][4:0]     head_match_extra,
+  input  logic [3:0][13:0]    head_size,
+  input  logic [3:0][12:0]    head_span,
+  input  logic [3:0][13:0]    head_padded,
   output logic [3:0]          pop,
   output logic                read_request,
   output logic [1:0]          read_part,
@@ -83,10 +86,15 @@ module lzhc_formatter (
 
   // CONTEXT OF EACH PARTITION
   logic [3:0][11:0]  written;      // bytes committed, w
+  logic [3:0][12:0]  room;         // 4096 - w
   logic [3:0][12:0]  remaining;    // input bytes not covered yet, r
   logic [3:0][11:0]  next_literal; // position of the next sequence's literals
-  logic [3:0][119:0] partial;      // bytes of the beat being filled
+  logic [3:0][119:0] partial;      // bytes of the beat being filled, while the partition is not served
   logic [3:0][3:0]   partial_count;
+  logic [119:0]      live_partial;  // the served partition's partial beat
+  logic [3:0]        live_count;
+  logic              swap;          // the served partition changed at the last edge
+  logic [1:0]        swap_part;     // the partition left then
   logic [3:0][8:0]   credit;       // beats left in the pages granted
   logic [3:0]        begun;
   logic [3:0]        dropping;
@@ -109,9 +117,7 @@ module lzhc_formatter (
   // SEQUENCE SIZE AND CHECKS
   logic [12:0] lit_len;
   logic [11:0] match_len;
-  logic [13:0] size;
   logic [14:0] total_after;
-  logic [13:0] beats_needed;
   logic        eligible;
   logic        turn_raw;
   logic        have_credit;
@@ -120,17 +126,38 @@ module lzhc_formatter (
   assign lit_len = head_lit_len[part];
   assign match_len = head_match_len[part];
   assign block = current_block[part];
-  assign size = 14'd1 + 14'(head_lit_extra[part]) + 14'(lit_len)
-              + (head_end[part] ? 14'd0 : 14'd2 + 14'(head_match_extra[part]));
-  assign total_after = 15'(written[part]) + 15'(size);
-  assign turn_raw = total_after >= 15'd4096;
-  assign beats_needed = (14'(partial_count[part]) + size + (head_end[part] ? 14'd15 : 14'd0)) >> 4;
-  assign have_credit = 14'(credit[part]) >= beats_needed;
+
+  // The raw and credit checks are made for every partition and selected last, to keep the page
+  // request short.
+  // Room is 4,096 less the bytes written, kept beside the count so that the raw check is a compare.
+  // The credit check compares the padded size with the bytes that the granted beats still take.
+  logic [3:0][14:0] written_after;
+  logic [3:0][12:0] room_after;
+  logic [3:0][12:0] remaining_after;
+  logic [3:0][11:0] literal_after;
+  logic [3:0]       raw_next;
+  logic [3:0]       credit_enough;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [13:0] credit_bytes;
+      credit_bytes = {credit[p][8:0], 4'd0} - 14'(partial_count[p]) + 14'd15;
+      written_after[p] = 15'(written[p]) + 15'(head_size[p]);
+      room_after[p] = room[p] - 13'(head_size[p]);
+      remaining_after[p] = head_end[p] ? 13'd0 : remaining[p] - head_span[p];
+      literal_after[p] = next_literal[p] + 12'(head_span[p]);
+      raw_next[p] = 14'(head_size[p]) >= 14'(room[p]);
+      credit_enough[p] = head_padded[p] <= credit_bytes;
+    end
+  end
+
+  assign total_after = written_after[part];
+  assign turn_raw = raw_next[part];
+  assign have_credit = credit_enough[part];
   assign eligible = queue_count[part] != 2'd0 && head_valid[part] && !blocked[part];
 
   // CHUNK OF THIS CYCLE
   logic [7:0]   prefix_length;
-  logic [15:0][7:0] prefix;
   logic [4:0]   extra_count;
   logic [4:0]   chunk_count;
   logic [15:0][7:0] chunk;
@@ -139,7 +166,8 @@ module lzhc_formatter (
   logic [5:0]   lane_room;
   logic [4:0]   literal_count;
   logic         literal_hit;
-  logic [255:0] literal_shifted;
+  logic [4:0]   literal_rotation;
+  logic [31:0][7:0] literal_rotated;
   logic [9:0]   literal_tag;
   logic [9:0]   wanted_tag;
   logic         literal_valid;
@@ -150,7 +178,10 @@ module lzhc_formatter (
   assign literal_hit = literal_valid && literal_tag == wanted_tag;
   assign lane = literal_position[4:0];
   assign lane_room = 6'd32 - 6'(lane);
-  assign literal_shifted = literal_word >> {lane, 3'b000};
+
+  // One rotation takes the literal bytes from their lane straight to their place in the beat.
+  assign literal_rotation = lane - 5'(live_count);
+  assign literal_rotated = 256'({literal_word, literal_word} >> {literal_rotation, 3'b000});
 
   always_comb begin
     literal_count = 5'd16;
@@ -161,51 +192,97 @@ module lzhc_formatter (
   end
 
   always_comb begin
-    prefix = '0;
     prefix_length = 8'd0;
-    if (phase == Head) begin
-      prefix[0] = token;
+    if (phase == Head)
       prefix_length = 8'd1;
-    end else if (phase == Tail) begin
-      prefix[0] = offset[7:0];
-      prefix[1] = {4'd0, offset[11:8]};
+    else if (phase == Tail)
       prefix_length = 8'd2;
-    end
     extra_count = extra_left;
     if (8'(extra_count) > 8'd16 - prefix_length)
       extra_count = 5'(8'd16 - prefix_length);
+  end
+
+  // Chunks of the length phases are built for each prefix length (none, token, offset) and chosen
+  // by the phase last, so the phase decode runs beside the byte selects.
+  logic [2:0][15:0][7:0] length_chunk;
+  logic [2:0][4:0]       length_count;
+
+  for (genvar k = 0; k < 3; k++) begin : g_length_chunk
+    logic [4:0] take;
+    logic       closing;
+
+    assign closing = extra_left <= 5'(16 - k);
+    assign take = closing ? extra_left : 5'(16 - k);
+    assign length_count[k] = 5'(k) + take;
+
+    always_comb begin
+      for (int i = 0; i < 16; i++) begin
+        if (i < k)
+          length_chunk[k][i] = k == 1 ? token : (i == 0 ? offset[7:0] : {4'd0, offset[11:8]});
+        else if (5'(i - k) < take)
+          length_chunk[k][i] = closing && 5'(i - k + 1) == extra_left ? extra_last : 8'd255;
+        else
+          length_chunk[k][i] = 8'd0;
+      end
+    end
   end
 
   always_comb begin
     chunk = '0;
     chunk_count = '0;
     chunk_step = 1'b0;
-    if (phase == Literal) begin
-      chunk_step = literal_hit;
-      chunk_count = literal_count;
-      for (int i = 0; i < 16; i++)
-        chunk[i] = 5'(i) < literal_count ? literal_shifted[8*i +: 8] : 8'd0;
-    end else if (phase == Head || phase == Extra || phase == Tail || phase == MatchExtra) begin
-      chunk_step = 1'b1;
-      chunk_count = 5'(prefix_length) + extra_count;
-      for (int i = 0; i < 16; i++) begin
-        if (8'(i) < prefix_length)
-          chunk[i] = prefix[i];
-        else if (8'(i) < prefix_length + 8'(extra_count))
-          chunk[i] = (8'(i) == prefix_length + 8'(extra_count) - 8'd1 && extra_count == extra_left) ? extra_last : 8'd255;
+    case (phase)
+      Literal: begin
+        chunk_step = literal_hit;
+        chunk_count = literal_count;
       end
-    end
+      Head: begin
+        chunk_step = 1'b1;
+        chunk = length_chunk[1];
+        chunk_count = length_count[1];
+      end
+      Tail: begin
+        chunk_step = 1'b1;
+        chunk = length_chunk[2];
+        chunk_count = length_count[2];
+      end
+      Extra, MatchExtra: begin
+        chunk_step = 1'b1;
+        chunk = length_chunk[0];
+        chunk_count = length_count[0];
+      end
+      default: begin
+      end
+    endcase
   end
 
   // PACKING
   logic [247:0] packed_bytes;
   logic [5:0]   packed_count;
 
-  assign packed_bytes = {128'd0, partial[part]} | (248'(chunk) << {partial_count[part], 3'b000});
-  assign packed_count = 6'(partial_count[part]) + 6'(chunk_count);
+  logic [30:0][7:0] fill;
+
+  always_comb begin
+    if (phase == Literal) begin
+      for (int i = 0; i < 31; i++) begin
+        if (5'(i) >= 5'(live_count) && 6'(i) < 6'(live_count) + 6'(literal_count))
+          fill[i] = literal_rotated[i];
+        else
+          fill[i] = 8'd0;
+      end
+    end else
+      fill = 248'(chunk) << {live_count, 3'b000};
+  end
+
+  assign packed_bytes = {128'd0, live_partial} | fill;
+  assign packed_count = 6'(live_count) + 6'(chunk_count);
 
   // ENGINE
   logic [12:0] excess;
+  logic        part_moves;     // the next partition to serve is taken from best at this edge
+
+  assign part_moves = (phase == Start && !eligible) || phase == Finish
+                      || ((phase == Tail || phase == MatchExtra) && extra_count == extra_left);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,10 +292,12 @@ module lzhc_formatter (
       dropping <= '0;
       blocked <= '0;
       written <= '0;
+      room <= {4{13'd4096}};
       remaining <= {4{13'd4096}};
       next_literal <= '0;
-      partial <= '0;
       partial_count <= '0;
+      live_partial <= '0;
+      live_count <= '0;
       credit <= '0;
       beat_valid <= 1'b0;
       begin_valid <= 1'b0;
@@ -229,6 +308,11 @@ module lzhc_formatter (
       begin_valid <= 1'b0;
       raw_valid <= 1'b0;
       finish_valid <= 1'b0;
+
+      if (swap) begin
+        live_partial <= partial[part];
+        live_count <= partial_count[part];
+      end
 
       if (pages_changed)
         blocked <= '0;
@@ -241,11 +325,13 @@ module lzhc_formatter (
         beat_valid <= 1'b1;
         beat_part <= part;
         beat_data <= packed_bytes[127:0];
-        partial[part] <= packed_bytes[247:128];
+        live_partial <= packed_bytes[247:128];
+        live_count <= 4'(packed_count - 6'd16);
         partial_count[part] <= 4'(packed_count - 6'd16);
         credit[part] <= credit[part] - 9'd1;
       end else if (chunk_step) begin
-        partial[part] <= packed_bytes[119:0];
+        live_partial <= packed_bytes[119:0];
+        live_count <= 4'(packed_count);
         partial_count[part] <= 4'(packed_count);
       end
 
@@ -270,8 +356,9 @@ module lzhc_formatter (
             end
           end else if (have_credit) begin
             written[part] <= 12'(total_after);
-            remaining[part] <= head_end[part] ? 13'd0 : remaining[part] - lit_len - 13'(match_len);
-            next_literal[part] <= next_literal[part] + 12'(lit_len) + match_len;
+            room[part] <= room_after[part];
+            remaining[part] <= remaining_after[part];
+            next_literal[part] <= literal_after[part];
             literal_position <= next_literal[part];
             literal_left <= lit_len;
             token <= {lit_len >= 13'd15 ? 4'd15 : lit_len[3:0],
@@ -320,10 +407,10 @@ module lzhc_formatter (
         end
 
         Flush: begin
-          if (partial_count[part] != 4'd0) begin
+          if (live_count != 4'd0) begin
             beat_valid <= 1'b1;
             beat_part <= part;
-            beat_data <= {8'd0, partial[part]};
+            beat_data <= {8'd0, live_partial};
             credit[part] <= credit[part] - 9'd1;
           end
           phase <= Finish;
@@ -340,9 +427,11 @@ module lzhc_formatter (
           begun[part] <= 1'b0;
           dropping[part] <= 1'b0;
           written[part] <= '0;
+          room[part] <= 13'd4096;
           remaining[part] <= 13'd4096;
           next_literal[part] <= '0;
-          partial[part] <= '0;
+          live_partial <= '0;
+          live_count <= '0;
           partial_count[part] <= '0;
           credit[part] <= '0;
           phase <= Start;
@@ -353,6 +442,24 @@ module lzhc_formatter (
   end
 
   assign excess = lit_len - 13'd15;
+
+  // PARTIAL BEAT STORE
+  // The packer works on the served partition's partial beat in registers of its own. When the served
+  // partition changes, the beat goes back to its store a cycle later, in Start, where nothing is packed.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      swap <= 1'b0;
+    else
+      swap <= part_moves && best != part;
+    swap_part <= part;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      partial <= '0;
+    else if (swap)
+      partial[swap_part] <= live_partial;
+  end
 
   // FIFO POPS
   always_comb begin
@@ -400,34 +507,50 @@ module lzhc_formatter (
   logic [3:0][3:0] age;
   logic [3:0]      ready_part;
 
-  always_comb begin
+  // The ages and ready flags are taken a cycle ahead, which only delays a choice that is checked again in Start.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      age[p] = current_block[p] - out_number[3:0];
-      ready_part[p] = queue_count[p] != 2'd0 && head_valid[p] && !blocked[p];
+      age[p] <= current_block[p] - out_number[3:0];
+      ready_part[p] <= queue_count[p] != 2'd0 && head_valid[p] && !blocked[p];
     end
   end
 
+  // Pairs first, then the two winners, so the age compares are two deep.
+  logic       pick_low;      // partition 1 over 0
+  logic       pick_high;     // partition 3 over 2
+  logic       pick_upper;    // the winner of 2 and 3 over that of 0 and 1
+  logic [3:0] age_low;
+  logic [3:0] age_high;
+
+  assign pick_low = ready_part[1] && (!ready_part[0] || age[1] < age[0]);
+  assign pick_high = ready_part[3] && (!ready_part[2] || age[3] < age[2]);
+  assign age_low = pick_low ? age[1] : age[0];
+  assign age_high = pick_high ? age[3] : age[2];
+  assign pick_upper = (ready_part[2] || ready_part[3]) && (!(ready_part[0] || ready_part[1]) || age_high < age_low);
+
   always_ff @(posedge clk) begin
-    logic [4:0] best_age;
-    best_age = 5'd31;
-    for (int p = 0; p < 4; p++) begin
-      if (ready_part[p] && 5'(age[p]) < best_age) begin
-        best_age = 5'(age[p]);
-        best <= 2'(p);
-      end
-    end
+    if (ready_part != 4'd0)
+      best <= pick_upper ? {1'b1, pick_high} : {1'b0, pick_low};
   end
 
   // BOUNDS FOR THE OUTPUT BUFFER
-  // Worked out a cycle after each commit, which only delays a bound that never grows.
+  // Worked out two cycles after each commit, which only delays a bound that never grows. It grows
+  // only when a finish clears the context, and the five cycles without grants after it cover the delay.
   for (genvar p = 0; p < 4; p++) begin : g_bound
     logic [12:0] steps;
     logic [4:0]  ceiling;
+    logic [4:0]  ceiling_held;
+    logic [13:0] span;
     logic [14:0] reach;
 
     assign steps = remaining[p] + 13'd254;
     assign ceiling = 5'((13'(steps + 13'd1 + ((steps + 13'd1) >> 8))) >> 8);
-    assign reach = 15'(written[p]) + 15'(remaining[p]) + 15'(ceiling) + 15'd16;
+    assign reach = 15'(span) + 15'(ceiling_held);
+
+    always_ff @(posedge clk) begin
+      span <= 14'(written[p]) + 14'(remaining[p]) + 14'd16;
+      ceiling_held <= ceiling;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

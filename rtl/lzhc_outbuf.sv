@@ -50,12 +50,19 @@ module lzhc_outbuf (
   logic [15:0][4:0]  held;          // pages a block holds now
   logic [15:0]       not_begun;     // in flight, not short, not yet begun by the formatter
   logic [4:0]        lowest_free;
+  logic [4:0]        next_free;
 
   always_comb begin
     lowest_free = '0;
     for (int i = 31; i >= 0; i--)
       if (free_map[i])
         lowest_free = 5'(i);
+  end
+
+  // Grants are at least six cycles apart and frees only add pages, so the page found a cycle
+  // earlier is still free when it is granted.
+  always_ff @(posedge clk) begin
+    next_free <= lowest_free;
   end
 
   assign lookup_next = next_page[lookup_page];
@@ -115,25 +122,49 @@ module lzhc_outbuf (
   logic [2:0]       settle;
   logic [15:0][3:0] block_age;
   logic [4:0]       oldest_new;
-  logic [4:0]       newest_age;
   logic [4:0]       oldest_held;   // oldest_new, one cycle later
 
   always_comb begin
     for (int m = 0; m < 16; m++)
       block_age[m] = 4'(m) - out_number[3:0];
-    oldest_new = {1'b0, 4'd0};
-    newest_age = 5'd16;
-    for (int m = 0; m < 16; m++) begin
-      if (not_begun[m] && 5'(block_age[m]) < newest_age) begin
-        newest_age = 5'(block_age[m]);
-        oldest_new = {1'b1, 4'(m)};
-      end
-    end
   end
+
+  // The waiting blocks in age order, so the oldest is the lowest bit set. The search takes two cycles.
+  logic [31:0] waiting_twice;
+  logic [15:0] waiting;
+  logic [3:0]  waiting_base;
+  logic [3:0]  first_waiting;
+
+  assign waiting_twice = {not_begun, not_begun} >> out_number[3:0];
+
+  always_ff @(posedge clk) begin
+    waiting <= waiting_twice[15:0];
+    waiting_base <= out_number[3:0];
+  end
+
+  always_comb begin
+    first_waiting = '0;
+    for (int j = 15; j >= 0; j--)
+      if (waiting[j])
+        first_waiting = 4'(j);
+  end
+
+  assign oldest_new = {waiting != 16'd0, first_waiting + waiting_base};
 
   always_ff @(posedge clk) begin
     oldest_held <= oldest_new;
   end
+
+  // The blocks older than block k are those from out_number up to k, going round the numbers.
+  function automatic logic [15:0] older_than(input logic [3:0] k, input logic [3:0] oldest);
+    logic [15:0] below;
+    logic [15:0] from_oldest;
+    for (int m = 0; m < 16; m++) begin
+      below[m] = 4'(m) < k;
+      from_oldest[m] = 4'(m) >= oldest;
+    end
+    older_than = oldest <= k ? below & from_oldest : below | from_oldest;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
@@ -142,23 +173,28 @@ module lzhc_outbuf (
       candidate_valid[c] <= active[c];
       candidate_age[c] <= block_age[active_block[c]];
       candidate_need[c] <= pages > taken[c] ? pages - taken[c] : 5'd0;
-      for (int m = 0; m < 16; m++)
-        older_mask[c][m] <= block_age[m] < block_age[active_block[c]];
+      older_mask[c] <= older_than(active_block[c], out_number[3:0]);
     end
     candidate_valid[4] <= oldest_held[4];
     candidate_age[4] <= block_age[oldest_held[3:0]];
     candidate_need[4] <= 5'd16;
-    for (int m = 0; m < 16; m++)
-      older_mask[4][m] <= block_age[m] < block_age[oldest_held[3:0]];
+    older_mask[4] <= older_than(oldest_held[3:0], out_number[3:0]);
   end
 
+  // The pages of the older blocks are summed as a tree, four levels deep.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin
-      logic [6:0] room;
-      room = 7'(free_count);
-      for (int m = 0; m < 16; m++)
-        if (older_mask[c][m])
-          room = room + 7'(held[m]);
+      logic [7:0][5:0] pairs;
+      logic [3:0][6:0] quads;
+      logic [1:0][6:0] halves;
+      logic [6:0]      room;
+      for (int i = 0; i < 8; i++)
+        pairs[i] = (older_mask[c][2*i] ? 6'(held[2*i]) : 6'd0) + (older_mask[c][2*i+1] ? 6'(held[2*i+1]) : 6'd0);
+      for (int i = 0; i < 4; i++)
+        quads[i] = 7'(pairs[2*i]) + 7'(pairs[2*i+1]);
+      for (int i = 0; i < 2; i++)
+        halves[i] = quads[2*i] + quads[2*i+1];
+      room = halves[0] + halves[1] + 7'(free_count);
       fits[c] <= 7'(candidate_need[c]) + 7'd1 <= room;
       fits_valid[c] <= candidate_valid[c];
       fits_age[c] <= candidate_age[c];
@@ -174,8 +210,8 @@ module lzhc_outbuf (
     end
   end
 
-  // The permits lag the state by up to four cycles, so every change that can tighten them is
-  // followed by five cycles without grants.
+  // The permits lag the state by up to five cycles (the oldest waiting block), so every change that
+  // can tighten them is followed by five cycles without grants.
   logic last_out_low;
 
   always_ff @(posedge clk) begin
@@ -198,7 +234,17 @@ module lzhc_outbuf (
   // PAGE BOOKKEEPING
   logic [5:0] frees;
 
+  logic [5:0]       free_base;
+  logic [15:0][4:0] held_base;
+
+  // The grant comes late in the cycle, so the counts are worked out without it first.
   assign frees = 6'(free_valid) + 6'(release_free);
+  assign free_base = free_count + frees;
+
+  always_comb begin
+    for (int m = 0; m < 16; m++)
+      held_base[m] = held[m] - 5'(free_valid && free_block == 4'(m));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +255,7 @@ module lzhc_outbuf (
       pages_changed <= 1'b0;
     end else begin
       pages_changed <= free_valid || release_free || finish_valid || (releasing && release_left == 5'd0);
-      free_count <= free_count + frees - 6'(page_grant);
+      free_count <= page_grant ? free_base - 6'd1 : free_base;
 
       if (open_valid)
         not_begun[open_block] <= 1'b1;
@@ -219,11 +265,11 @@ module lzhc_outbuf (
         not_begun[active_block[begin_part]] <= 1'b0;
 
       if (page_grant) begin
-        free_map[lowest_free] <= 1'b0;
+        free_map[next_free] <= 1'b0;
         if (!has_page[page_part])
-          head_page[grant_block] <= lowest_free;
+          head_page[grant_block] <= next_free;
         else
-          next_page[tail_page[page_part]] <= lowest_free;
+          next_page[tail_page[page_part]] <= next_free;
       end
 
       if (free_valid) begin
@@ -236,8 +282,10 @@ module lzhc_outbuf (
       for (int m = 0; m < 16; m++) begin
         if (releasing && release_left == 5'd0 && release_block == 4'(m))
           held[m] <= '0;
+        else if (page_grant && grant_block == 4'(m))
+          held[m] <= held_base[m] + 5'd1;
         else
-          held[m] <= held[m] + 5'(page_grant && grant_block == 4'(m)) - 5'(free_valid && free_block == 4'(m));
+          held[m] <= held_base[m];
       end
     end
   end
@@ -262,7 +310,7 @@ module lzhc_outbuf (
       end else begin
         if (grant_here) begin
           taken[part] <= taken[part] + 5'd1;
-          tail_page[part] <= lowest_free;
+          tail_page[part] <= next_free;
           has_page[part] <= 1'b1;
         end
 
@@ -274,12 +322,12 @@ module lzhc_outbuf (
             write_page[part] <= next_page[write_page[part]];
             write_index[part] <= '0;
           end else if (grant_here) begin
-            write_page[part] <= lowest_free;
+            write_page[part] <= next_free;
             write_index[part] <= '0;
           end else
             write_index[part] <= 5'd16;
         end else if (grant_here && (!has_page[part] || write_index[part] == 5'd16)) begin
-          write_page[part] <= lowest_free;
+          write_page[part] <= next_free;
           write_index[part] <= '0;
         end
       end

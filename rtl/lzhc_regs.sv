@@ -22,12 +22,14 @@ module lzhc_regs (
 
   localparam logic [31:0] IdValue = 32'h4C5A4843;
 
-  logic [31:0] blocks_in;
-  logic [31:0] blocks_out;
-  logic [31:0] raw_blocks;
-  logic [31:0] short_blocks;
-  logic [31:0] cut_blocks;
-  logic [31:0] bytes_out;
+  localparam int Counters = 6;
+  localparam int BlocksIn = 0;
+  localparam int ShortBlocks = 1;
+  localparam int CutBlocks = 2;
+  localparam int BlocksOut = 3;
+  localparam int RawBlocks = 4;
+  localparam int BytesOut = 5;
+
   logic [5:0]  status;
   logic        depth_write;
 
@@ -56,27 +58,39 @@ module lzhc_regs (
   end
 
   // COUNTERS
+  // Each counter steps in two halves. The upper half takes its carry from a compare on the lower
+  // half, not from its adder, so neither half waits on the other.
+  logic [Counters-1:0]       step;
+  logic [Counters-1:0][4:0]  amount;
+  logic [Counters-1:0][15:0] count_low;
+  logic [Counters-1:0][15:0] count_high;
+  logic [Counters-1:0]       carry;
+
+  assign step[BlocksIn] = block_in;
+  assign step[ShortBlocks] = block_short;
+  assign step[CutBlocks] = block_cut;
+  assign step[BlocksOut] = block_out;
+  assign step[RawBlocks] = block_out && block_out_raw;
+  assign step[BytesOut] = beat_out;
+
+  always_comb begin
+    for (int k = 0; k < Counters; k++) begin
+      amount[k] = k == BytesOut ? beat_bytes : 5'd1;
+      carry[k] = step[k] && count_low[k][15:4] == 12'hFFF && 5'(count_low[k][3:0]) + amount[k] >= 5'd16;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocks_in <= '0;
-      short_blocks <= '0;
-      cut_blocks <= '0;
-      blocks_out <= '0;
-      raw_blocks <= '0;
-      bytes_out <= '0;
+      count_low <= '0;
+      count_high <= '0;
     end else begin
-      if (block_in)
-        blocks_in <= blocks_in + 32'd1;
-      if (block_short)
-        short_blocks <= short_blocks + 32'd1;
-      if (block_cut)
-        cut_blocks <= cut_blocks + 32'd1;
-      if (block_out)
-        blocks_out <= blocks_out + 32'd1;
-      if (block_out && block_out_raw)
-        raw_blocks <= raw_blocks + 32'd1;
-      if (beat_out)
-        bytes_out <= bytes_out + 32'(beat_bytes);
+      for (int k = 0; k < Counters; k++) begin
+        if (step[k])
+          count_low[k] <= count_low[k] + 16'(amount[k]);
+        if (carry[k])
+          count_high[k] <= count_high[k] + 16'd1;
+      end
     end
   end
 
@@ -86,12 +100,12 @@ module lzhc_regs (
       14'h0000: access_rdata = IdValue;
       14'h0001: access_rdata = {28'd0, depth};
       14'h0002: access_rdata = {26'd0, status};
-      14'h0003: access_rdata = blocks_in;
-      14'h0004: access_rdata = blocks_out;
-      14'h0005: access_rdata = raw_blocks;
-      14'h0006: access_rdata = short_blocks;
-      14'h0007: access_rdata = cut_blocks;
-      14'h0008: access_rdata = bytes_out;
+      14'h0003: access_rdata = {count_high[BlocksIn], count_low[BlocksIn]};
+      14'h0004: access_rdata = {count_high[BlocksOut], count_low[BlocksOut]};
+      14'h0005: access_rdata = {count_high[RawBlocks], count_low[RawBlocks]};
+      14'h0006: access_rdata = {count_high[ShortBlocks], count_low[ShortBlocks]};
+      14'h0007: access_rdata = {count_high[CutBlocks], count_low[CutBlocks]};
+      14'h0008: access_rdata = {count_high[BytesOut], count_low[BytesOut]};
       default:  access_rdata = '0;
     endcase
   end

@@ -63,12 +63,14 @@ module lzhc_staging (
                                 && format_read && format_read_part == 2'(part);
     assign enable = write_here || grant_load[part] || grant_drain[part] || grant_format[part];
 
+    // The address follows the requests in grant order. A request that is not granted leaves the
+    // macro disabled, so its address is free, and the late grants stay off the address pins.
     always_comb begin
       if (write_here)
         addr = write_addr;
-      else if (grant_load[part])
+      else if (load_request[part])
         addr = load_addr[part];
-      else if (grant_drain[part])
+      else if (drain_read && drain_read_part == 2'(part))
         addr = drain_read_addr;
       else
         addr = format_read_addr;

@@ -234,6 +234,9 @@ module lzhc_top (
   logic [3:0]        head_end;
   logic [3:0][4:0]   head_lit_extra;
   logic [3:0][4:0]   head_match_extra;
+  logic [3:0][13:0]  head_size;
+  logic [3:0][12:0]  head_span;
+  logic [3:0][13:0]  head_padded;
   logic [3:0]        head_pop;
 
   // One register stage at each partition pin, as inside the partition, so both levels leave reset together.
@@ -355,7 +358,10 @@ module lzhc_top (
       .head_offset      (head_offset[part]),
       .head_end         (head_end[part]),
       .head_lit_extra   (head_lit_extra[part]),
-      .head_match_extra (head_match_extra[part])
+      .head_match_extra (head_match_extra[part]),
+      .head_size        (head_size[part]),
+      .head_span        (head_span[part]),
+      .head_padded      (head_padded[part])
     );
   end
 
@@ -396,6 +402,9 @@ module lzhc_top (
     .head_end          (head_end),
     .head_lit_extra    (head_lit_extra),
     .head_match_extra  (head_match_extra),
+    .head_size         (head_size),
+    .head_span         (head_span),
+    .head_padded       (head_padded),
     .pop               (head_pop),
     .read_request      (format_read),
     .read_part         (format_read_part),
