@@ -118,11 +118,19 @@ module lzhc_insert (
   logic [31:0] key_bytes;
   logic        key_valid;
   logic [11:0] key_position;
-  logic [13:0] key;
+  logic [15:0] key;
 
   // Whether the position is the last of its pair, or of the block, is kept
-  // in registers beside the position.
-  assign key_fire = active && cleared && pair0_valid && positions_left;
+  // in registers beside the position. A position that completes a chain word
+  // waits while two words are on their way to the chain banks.
+  logic       word_last;
+  logic [1:0] words_owed;
+  logic       word_owed;
+  logic       word_complete;
+
+  assign word_last = position[1:0] == 2'd3 || position == LAST_POSITION;
+  assign key_fire = active && cleared && pair0_valid && positions_left && !(word_last && words_owed == 2'd2);
+  assign word_owed = key_fire && word_last;
   assign pair_pop = key_fire && pair_last;
   assign key_bytes = pair0[{1'b0, position[2:0], 3'b000} +: 32];
 
@@ -142,7 +150,7 @@ module lzhc_insert (
     end
   end
 
-  // Only the low 14 bits of the key reach bits 13:4 of the product.
+  // Only the low 16 bits of the key reach the hash and check bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       key_valid <= 1'b0;
@@ -154,25 +162,27 @@ module lzhc_insert (
   always_ff @(posedge clk) begin
     if (key_fire) begin
       key_position <= position;
-      key <= 14'({key_bytes[7:0], 12'd0} ^ 20'({key_bytes[15:8], 8'd0}) ^ 20'({key_bytes[23:16], 4'd0}) ^ 20'(key_bytes[31:24]));
+      key <= 16'({key_bytes[7:0], 12'd0} ^ 20'({key_bytes[15:8], 8'd0}) ^ 20'({key_bytes[23:16], 4'd0}) ^ 20'(key_bytes[31:24]));
     end
   end
 
   // MULTIPLY STAGES
-  // The multiplier 40543 is 7775 modulo 2^14, which is 2^13 less
-  // 2^8 + 2^7 + 2^5 + 1. One addition is made in each stage.
+  // The multiplier 40543 is 2^15 + 2^13 less 2^8 + 2^7 + 2^5 + 1. One
+  // addition is made in each stage.
   logic        sum_valid;
   logic [11:0] sum_position;
-  logic [13:0] sum_key;
-  logic [13:0] sum_high;
-  logic [13:0] sum_low;
+  logic [15:0] sum_key;
+  logic [15:0] sum_high;
+  logic [15:0] sum_low;
   logic        mul_valid;
   logic [11:0] mul_position;
-  logic [13:0] mul_key;
-  logic [13:0] mul_minus;
+  logic [15:0] mul_key;
+  logic [15:0] mul_minus;
   logic        hash_valid;
   logic [11:0] hash_position;
   logic [9:0]  hash;
+  logic [1:0]  hash_check;
+  logic [15:0] product;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,10 +213,13 @@ module lzhc_insert (
     end
   end
 
+  assign product = (mul_key << 15) + (mul_key << 13) - mul_minus;
+
   always_ff @(posedge clk) begin
     if (mul_valid) begin
       hash_position <= mul_position;
-      hash <= 10'(((mul_key << 13) - mul_minus) >> 4);
+      hash <= product[13:4];
+      hash_check <= product[15:14];
     end
   end
 
@@ -214,11 +227,13 @@ module lzhc_insert (
   logic        read_valid;
   logic [11:0] read_position;
   logic [9:0]  read_hash;
+  logic [1:0]  read_check;
   logic [63:0] head_rdata [2];
   logic [63:0] head_word [2];
   logic        entry_valid;
   logic [11:0] entry_position;
   logic [9:0]  entry_hash;
+  logic [1:0]  entry_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,6 +249,7 @@ module lzhc_insert (
     if (hash_valid) begin
       read_position <= hash_position;
       read_hash <= hash;
+      read_check <= hash_check;
     end
   end
 
@@ -241,6 +257,7 @@ module lzhc_insert (
     if (read_valid) begin
       entry_position <= read_position;
       entry_hash <= read_hash;
+      entry_check <= read_check;
       head_word[0] <= head_rdata[0];
       head_word[1] <= head_rdata[1];
     end
@@ -249,29 +266,28 @@ module lzhc_insert (
   // HEAD WRITE AND FORWARDING
   // A position reads its head entry three cycles before the three positions
   // ahead of it have written theirs, so the last three writes are forwarded.
+  // An entry is check (15:14), valid (13), has_pred (12) and position.
   logic        write_valid;
   logic [9:0]  write_hash;
-  logic        write_has_pred;
-  logic [11:0] write_position;
+  logic [15:0] write_entry;
   logic        older_valid [2];
   logic [9:0]  older_hash [2];
-  logic        older_has_pred [2];
-  logic [11:0] older_position [2];
-  logic [13:0] stored_entry;
-  logic [13:0] entry;
+  logic [15:0] older_entry [2];
+  logic [15:0] stored_entry;
+  logic [15:0] entry;
 
-  assign stored_entry = head_word[entry_hash[9]][{entry_hash[1:0], 4'd0} +: 14];
+  assign stored_entry = head_word[entry_hash[9]][{entry_hash[1:0], 4'd0} +: 16];
 
   always_comb begin
     entry = stored_entry;
     if (older_valid[1] && older_hash[1] == entry_hash) begin
-      entry = {1'b1, older_has_pred[1], older_position[1]};
+      entry = older_entry[1];
     end
     if (older_valid[0] && older_hash[0] == entry_hash) begin
-      entry = {1'b1, older_has_pred[0], older_position[0]};
+      entry = older_entry[0];
     end
     if (write_valid && write_hash == entry_hash) begin
-      entry = {1'b1, write_has_pred, write_position};
+      entry = write_entry;
     end
   end
 
@@ -290,15 +306,12 @@ module lzhc_insert (
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       write_hash <= entry_hash;
-      write_has_pred <= entry[13];
-      write_position <= entry_position;
+      write_entry <= {entry_check, 1'b1, entry[13], entry_position};
     end
     older_hash[0] <= write_hash;
-    older_has_pred[0] <= write_has_pred;
-    older_position[0] <= write_position;
+    older_entry[0] <= write_entry;
     older_hash[1] <= older_hash[0];
-    older_has_pred[1] <= older_has_pred[0];
-    older_position[1] <= older_position[0];
+    older_entry[1] <= older_entry[0];
   end
 
   // Head file ports, shared by the clear and the inserts.
@@ -325,7 +338,7 @@ module lzhc_insert (
       head_wmask <= {64{1'b1}};
     end else if (entry_valid) begin
       head_waddr <= entry_hash[8:2];
-      head_wdata <= {4{2'b00, 1'b1, entry[13], entry_position}};
+      head_wdata <= {4{entry_check, 1'b1, entry[13], entry_position}};
       for (int lane = 0; lane < 4; lane++) begin
         head_wmask[lane*16 +: 16] <= {16{entry_hash[1:0] == 2'(lane)}};
       end
@@ -350,10 +363,10 @@ module lzhc_insert (
   logic [11:0] link_position;
   logic        link_found;
   logic        link_has_pred;
+  logic [1:0]  link_check;
   logic [11:0] link_target;
   logic [15:0] link;
   logic [47:0] word_low;
-  logic        word_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,11 +381,12 @@ module lzhc_insert (
       link_position <= entry_position;
       link_found <= entry[13];
       link_has_pred <= entry[12];
+      link_check <= entry[15:14];
       link_target <= entry[11:0];
     end
   end
 
-  assign link = link_found ? {3'b000, link_has_pred, link_position - link_target} : 16'd0;
+  assign link = link_found ? {1'b0, link_check, link_has_pred, link_position - link_target} : 16'd0;
   assign word_complete = link_valid && (link_position[1:0] == 2'd3 || link_position == LAST_POSITION);
 
   // Lanes 1 to 3 of the last word stay zero, because positions 4093 to 4095
@@ -389,27 +403,59 @@ module lzhc_insert (
     end
   end
 
+  // WORD BUFFER
+  // Completed words wait here for a cycle in which no context reads their
+  // bank. A word is owed from the key stage of its last position until it
+  // is taken, so the buffer never overflows.
+  logic [63:0] word_data_next;
+  logic        spare_valid;
+  logic [9:0]  spare_index;
+  logic [63:0] spare_data;
+  logic        word_push;
+
+  assign word_push = word_complete && active && !stop;
+
+  always_comb begin
+    case (link_position[1:0])
+      2'd0: word_data_next = {48'd0, link};
+      2'd1: word_data_next = {32'd0, link, word_low[15:0]};
+      2'd2: word_data_next = {16'd0, link, word_low[31:0]};
+      default: word_data_next = {link, word_low};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      words_owed <= 2'd0;
       word_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (block_start) begin
+      words_owed <= 2'd0;
       word_valid <= 1'b0;
-    end else if (word_complete && active && !stop) begin
-      word_valid <= 1'b1;
-    end else if (word_taken) begin
-      word_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      words_owed <= words_owed + {1'b0, word_owed} - {1'b0, word_taken};
+      if (word_taken) begin
+        word_valid <= spare_valid || word_push;
+        spare_valid <= spare_valid && word_push;
+      end else if (word_push) begin
+        word_valid <= 1'b1;
+        spare_valid <= word_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_complete) begin
+    if (word_taken && spare_valid) begin
+      word_index <= spare_index;
+      word_data <= spare_data;
+    end else if (word_push && (word_taken || !word_valid)) begin
       word_index <= link_position[11:2];
-      case (link_position[1:0])
-        2'd0: word_data <= {48'd0, link};
-        2'd1: word_data <= {32'd0, link, word_low[15:0]};
-        2'd2: word_data <= {16'd0, link, word_low[31:0]};
-        default: word_data <= {link, word_low};
-      endcase
+      word_data <= word_data_next;
+    end
+    if (word_push) begin
+      spare_index <= link_position[11:2];
+      spare_data <= word_data_next;
     end
   end
 

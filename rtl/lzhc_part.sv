@@ -1,6 +1,6 @@
 // LZHC partition: parses one 4 KiB block into LZ4 sequences with a hash-chain search.
 module lzhc_part #(
-  parameter int CONTEXTS = 2
+  parameter int CONTEXTS = 3
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -35,6 +35,8 @@ module lzhc_part #(
   end
 
   // INPUT PORT REGISTERS
+  logic         start_valid_port;
+  logic         start_ready_port;  // start_ready as the pins showed it with start_valid_port
   logic         start_fire;
   logic [3:0]   start_block_port;
   logic [3:0]   depth_port;
@@ -43,14 +45,15 @@ module lzhc_part #(
   logic         abandon_port;
   logic [3:0]   abandon_block_port;
 
-  // A start is taken in the cycle where start_valid meets start_ready at the pins.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      start_fire <= 1'b0;
+      start_valid_port <= 1'b0;
+      start_ready_port <= 1'b0;
       load_valid_port <= 1'b0;
       abandon_port <= 1'b0;
     end else begin
-      start_fire <= start_valid && start_ready;
+      start_valid_port <= start_valid;
+      start_ready_port <= start_ready;
       load_valid_port <= load_valid;
       abandon_port <= abandon_valid;
     end
@@ -62,6 +65,9 @@ module lzhc_part #(
     load_data_port <= load_data;
     abandon_block_port <= abandon_block;
   end
+
+  // A start is taken in the cycle where start_valid meets start_ready at the pins.
+  assign start_fire = start_valid_port && start_ready_port;
 
   // BLOCK CONTROL
   logic       idle;
@@ -95,7 +101,8 @@ module lzhc_part #(
 
   // OUTPUT PORT REGISTERS
   // The status ports follow a start or an end marker at the pins in the next
-  // cycle.
+  // cycle, so start_valid and seq_ready steer them as they steer the
+  // sequence port below.
   assign free_next = (idle || end_sent) && !start_fire && !(start_valid && start_ready);
 
   always_ff @(posedge clk_core) begin
@@ -109,43 +116,37 @@ module lzhc_part #(
   end
 
   // WINDOW
-  localparam int PORTS = CONTEXTS + 1;
+  // Port 0 is the insert, port 1 the position buffer and the rest the contexts.
+  localparam int PORTS = CONTEXTS + 2;
 
-  logic [PORTS-1:0]       win_req_valid;
-  logic [PORTS-1:0][8:0]  win_req_word;
-  logic [PORTS-1:0][6:0]  win_req_tag;
-  logic [PORTS-1:0]       win_grant;
-  logic [PORTS-1:0]       win_read_valid;
-  logic [6:0]             win_read_tag;
-  logic [PORTS-1:0]       win_pair_next_valid;
-  logic [6:0]             win_pair_next_tag;
-  logic                   win_pair_next_odd;
-  logic [PORTS-1:0]       win_pair_valid;
-  logic                   win_pair_odd;
-  logic [127:0]           win_pair_raw;
+  logic [PORTS-1:0]                  win_req_valid;
+  logic [PORTS-1:0][8:0]             win_req_word;
+  logic [PORTS-1:0]                  win_grant;
+  logic [PORTS-1:0]                  win_read_valid;
+  logic [PORTS-1:0]                  win_pair_valid;
+  logic                              win_pair_odd;
+  logic [127:0]                      win_pair_raw;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] context_older;
 
   lzhc_window #(
-    .PORTS (PORTS)
+    .PORTS    (PORTS),
+    .CONTEXTS (CONTEXTS)
   ) u_window (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .block_start  (start_fire),
-    .load_valid   (load_valid_port && !idle),
-    .load_data    (load_data_port),
-    .loaded_beats (loaded_beats),
-    .pair_limit   (pair_limit),
-    .req_valid    (win_req_valid),
-    .req_word     (win_req_word),
-    .req_tag      (win_req_tag),
-    .grant        (win_grant),
-    .read_valid      (win_read_valid),
-    .read_tag        (win_read_tag),
-    .pair_next_valid (win_pair_next_valid),
-    .pair_next_tag   (win_pair_next_tag),
-    .pair_next_odd   (win_pair_next_odd),
-    .pair_valid   (win_pair_valid),
-    .pair_odd     (win_pair_odd),
-    .pair_raw     (win_pair_raw)
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .block_start   (start_fire),
+    .load_valid    (load_valid_port && !idle),
+    .load_data     (load_data_port),
+    .loaded_beats  (loaded_beats),
+    .pair_limit    (pair_limit),
+    .req_valid     (win_req_valid),
+    .req_word      (win_req_word),
+    .context_older (context_older),
+    .grant         (win_grant),
+    .read_valid    (win_read_valid),
+    .pair_valid    (win_pair_valid),
+    .pair_odd      (win_pair_odd),
+    .pair_raw      (win_pair_raw)
   );
 
   // INSERT
@@ -154,13 +155,11 @@ module lzhc_part #(
   logic [63:0] word_data;
   logic        word_taken;
 
-  assign win_req_tag[0] = 7'd0;
-
   lzhc_insert u_insert (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .block_start    (start_fire),
-    .stop           (abandon_hit || end_sent),
+    .stop           (abandon_hit || start_fire),
     .win_req_valid  (win_req_valid[0]),
     .win_req_word   (win_req_word[0]),
     .win_pair_limit (pair_limit),
@@ -178,8 +177,10 @@ module lzhc_part #(
   logic [CONTEXTS-1:0]       search_start;
   logic [CONTEXTS-1:0][11:0] search_position;
   logic [CONTEXTS-1:0]       search_stop;
+  logic [CONTEXTS-1:0]       compare_room;
   logic [CONTEXTS-1:0]       cand_valid;
   logic [CONTEXTS-1:0][11:0] cand_position;
+  logic [CONTEXTS-1:0][1:0]  cand_check;
   logic [CONTEXTS-1:0]       walk_done;
 
   lzhc_walker #(
@@ -196,12 +197,26 @@ module lzhc_part #(
     .search_start    (search_start),
     .search_position (search_position),
     .search_stop     (search_stop),
+    .compare_room    (compare_room),
     .cand_valid      (cand_valid),
     .cand_position   (cand_position),
+    .cand_check      (cand_check),
     .walk_done       (walk_done)
   );
 
+  // SEARCH ORDER
+  // The oldest search, the one at the lowest position, goes first at the window.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        context_older[k][j] <= search_position[k] < search_position[j];
+      end
+    end
+  end
+
   // COMPARES AND KEEPERS
+  logic [255:0]              buffer_bytes;
+  logic [11:0]               buffer_base;
   logic [CONTEXTS-1:0]       result_valid;
   logic [CONTEXTS-1:0][11:0] result_base;
   logic [CONTEXTS-1:0][4:0]  result_matched;
@@ -209,7 +224,8 @@ module lzhc_part #(
   logic [CONTEXTS-1:0][11:0] result_offset;
   logic [CONTEXTS-1:0][12:0] result_end;
   logic [CONTEXTS-1:0][3:0]  result_over;
-  logic [CONTEXTS-1:0]       search_done;
+  logic [CONTEXTS-1:0]       search_finish;
+  logic [CONTEXTS-1:0]       search_found;
   logic [CONTEXTS-1:0][11:0] best_length;
   logic [CONTEXTS-1:0][11:0] best_offset;
   logic [CONTEXTS-1:0][12:0] best_end;
@@ -218,34 +234,32 @@ module lzhc_part #(
 
   for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
     lzhc_compare u_compare (
-      .clk                 (clk_core),
-      .rst_n               (rst_n),
-      .search_start        (search_start[k]),
-      .search_position     (search_position[k]),
-      .search_stop         (search_stop[k]),
-      .cand_valid          (cand_valid[k]),
-      .cand_position       (cand_position[k]),
-      .walk_done           (walk_done[k]),
-      .win_req_valid       (win_req_valid[k+1]),
-      .win_req_word        (win_req_word[k+1]),
-      .win_req_tag         (win_req_tag[k+1]),
-      .win_pair_limit      (pair_limit),
-      .win_grant           (win_grant[k+1]),
-      .win_read_valid      (win_read_valid[k+1]),
-      .win_read_tag        (win_read_tag),
-      .win_pair_next_valid (win_pair_next_valid[k+1]),
-      .win_pair_next_tag   (win_pair_next_tag),
-      .win_pair_next_odd   (win_pair_next_odd),
-      .win_pair_odd        (win_pair_odd),
-      .win_pair_raw        (win_pair_raw),
-      .result_valid        (result_valid[k]),
-      .result_base         (result_base[k]),
-      .result_matched      (result_matched[k]),
-      .result_length       (result_length[k]),
-      .result_offset       (result_offset[k]),
-      .result_end          (result_end[k]),
-      .result_over         (result_over[k]),
-      .search_done         (search_done[k])
+      .clk             (clk_core),
+      .rst_n           (rst_n),
+      .search_start    (search_start[k]),
+      .search_position (search_position[k]),
+      .search_stop     (search_stop[k]),
+      .buffer_bytes    (buffer_bytes),
+      .buffer_base     (buffer_base),
+      .cand_valid      (cand_valid[k]),
+      .cand_position   (cand_position[k]),
+      .cand_check      (cand_check[k]),
+      .walk_done       (walk_done[k]),
+      .room            (compare_room[k]),
+      .win_req_valid   (win_req_valid[k+2]),
+      .win_req_word    (win_req_word[k+2]),
+      .win_pair_limit  (pair_limit),
+      .win_grant       (win_grant[k+2]),
+      .win_pair_valid  (win_pair_valid[k+2]),
+      .win_pair_raw    (win_pair_raw),
+      .result_valid    (result_valid[k]),
+      .result_base     (result_base[k]),
+      .result_matched  (result_matched[k]),
+      .result_length   (result_length[k]),
+      .result_offset   (result_offset[k]),
+      .result_end      (result_end[k]),
+      .result_over     (result_over[k]),
+      .search_finish   (search_finish[k])
     );
 
     lzhc_keeper u_keeper (
@@ -265,6 +279,9 @@ module lzhc_part #(
       .best_found   (best_found[k]),
       .best_over    (best_over[k])
     );
+
+    // A search has found a match if its last length counts.
+    assign search_found[k] = best_found[k] || result_valid[k];
   end
 
   // RESOLVER
@@ -286,12 +303,20 @@ module lzhc_part #(
     .search_start       (search_start),
     .search_position    (search_position),
     .search_stop        (search_stop),
-    .search_done        (search_done),
+    .search_finish      (search_finish),
+    .search_found       (search_found),
     .best_length        (best_length),
     .best_offset        (best_offset),
     .best_end           (best_end),
-    .best_found         (best_found),
     .best_over          (best_over),
+    .win_req_valid      (win_req_valid[1]),
+    .win_req_word       (win_req_word[1]),
+    .win_pair_limit     (pair_limit),
+    .win_grant          (win_grant[1]),
+    .win_pair_odd       (win_pair_odd),
+    .win_pair_raw       (win_pair_raw),
+    .buffer_bytes       (buffer_bytes),
+    .buffer_base        (buffer_base),
     .seq_available      (seq_available),
     .seq_head_lit_len   (seq_head_lit_len),
     .seq_head_match_len (seq_head_match_len),
@@ -301,10 +326,10 @@ module lzhc_part #(
   );
 
   // SEQUENCE PORT REGISTER
-  // seq_ready is the one input that reaches logic before a register. It only
-  // steers the port register and its spare, because a sequence moves in the
-  // cycle where seq_valid and seq_ready are both high at the pins. The FIFO
-  // is popped from registered state alone, into whichever of the two is free.
+  // seq_ready steers the port register and its spare, because a sequence
+  // moves in the cycle where seq_valid and seq_ready are both high at the
+  // pins. The FIFO is popped from registered state alone, into whichever of
+  // the two is free.
   logic        spare_valid;
   logic [37:0] spare;
   logic [37:0] head;
@@ -325,11 +350,16 @@ module lzhc_part #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!port_keep && spare_valid) begin
+    if (!rst_n) begin
+      {seq_lit_len, seq_match_len, seq_offset, seq_end} <= '0;
+    end else if (!port_keep && spare_valid) begin
       {seq_lit_len, seq_match_len, seq_offset, seq_end} <= spare;
     end else if (!port_keep && seq_pop) begin
       {seq_lit_len, seq_match_len, seq_offset, seq_end} <= head;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (seq_pop) begin
       spare <= head;
     end

@@ -1,6 +1,6 @@
 // Overlap resolver: hands out search positions, decides the parse and emits sequences.
 module lzhc_resolver #(
-  parameter int CONTEXTS = 2
+  parameter int CONTEXTS = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -10,12 +10,20 @@ module lzhc_resolver #(
   output logic [CONTEXTS-1:0]       search_start,
   output logic [CONTEXTS-1:0][11:0] search_position,
   output logic [CONTEXTS-1:0]       search_stop,
-  input  logic [CONTEXTS-1:0]       search_done,
+  input  logic [CONTEXTS-1:0]       search_finish,
+  input  logic [CONTEXTS-1:0]       search_found,
   input  logic [CONTEXTS-1:0][11:0] best_length,
   input  logic [CONTEXTS-1:0][11:0] best_offset,
   input  logic [CONTEXTS-1:0][12:0] best_end,
-  input  logic [CONTEXTS-1:0]       best_found,
   input  logic [CONTEXTS-1:0][3:0]  best_over,
+  output logic                      win_req_valid,
+  output logic [8:0]                win_req_word,
+  input  logic [9:0]                win_pair_limit,
+  input  logic                      win_grant,
+  input  logic                      win_pair_odd,
+  input  logic [127:0]              win_pair_raw,
+  output logic [255:0]              buffer_bytes,
+  output logic [11:0]               buffer_base,
   output logic                      seq_available,
   output logic [12:0]               seq_head_lit_len,
   output logic [11:0]               seq_head_match_len,
@@ -56,7 +64,7 @@ module lzhc_resolver #(
 
   // Whether a slot lies past the last match start, and whether its search
   // found a match, are kept in registers, so the decision is only a few gates.
-  logic [3:0] slot_found;
+  logic [3:0]      slot_found;
   logic [3:0][3:0] slot_over;  // the match ends past the last start of slot k
 
   always_comb begin
@@ -67,50 +75,73 @@ module lzhc_resolver #(
   end
 
   // RESULT CAPTURE
-  // Each context reports done in the cycle of its start, from the search
-  // before, so a result is only taken once the context is live.
+  // A search is known to be done, and whether it found a match, in the cycle
+  // in which it finishes. Its keeper holds the match from the next cycle, when
+  // the context may already run a new search, so the slot takes the match
+  // then, from the context that reported it.
   logic [CONTEXTS-1:0]      context_busy;
-  logic [CONTEXTS-1:0]      context_live;
   logic [CONTEXTS-1:0][3:0] context_slot;  // one-hot
-  logic [CONTEXTS-1:0]      capture;
+  logic [CONTEXTS-1:0]      finish;
+  logic [CONTEXTS-1:0]      reported;
+  logic [CONTEXTS-1:0][3:0] report_slot;
+  logic [3:0]               finish_mask;
+  logic [3:0]               finish_found;
   logic [3:0]               fill;
   logic [3:0][11:0]         fill_length;
   logic [3:0][11:0]         fill_offset;
-  logic [3:0]               fill_found;
   logic [3:0][3:0]          fill_over;
   logic [3:0][12:0]         fill_end;
   logic                     literal_now;
 
   always_comb begin
+    finish_mask = '0;
+    finish_found = '0;
     fill = '0;
     fill_length = '0;
     fill_offset = '0;
     fill_end = '0;
-    fill_found = '0;
     fill_over = '0;
     literal_now = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      capture[k] = context_live[k] && search_done[k];
+      finish[k] = context_busy[k] && search_finish[k];
       for (int i = 0; i < 4; i++) begin
-        if (capture[k] && context_slot[k][i]) begin
+        if (finish[k] && context_slot[k][i]) begin
+          finish_mask[i] = 1'b1;
+          finish_found[i] = search_found[k];
+        end
+        if (reported[k] && report_slot[k][i]) begin
           fill[i] = 1'b1;
           fill_length[i] = best_length[k];
           fill_offset[i] = best_offset[k];
           fill_end[i] = best_end[k];
-          fill_found[i] = best_found[k];
           fill_over[i] = best_over[k];
         end
       end
-      if (capture[k] && context_slot[k][0] && !best_found[k]) begin
+      if (finish[k] && context_slot[k][0] && !search_found[k]) begin
         literal_now = 1'b1;
       end
+    end
+  end
+
+  // Slot values as they stand in this cycle, with the match being filled.
+  logic [3:0][11:0] now_length;
+  logic [3:0][11:0] now_offset;
+  logic [3:0][12:0] now_end;
+  logic [3:0][3:0]  now_over;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      now_length[i] = fill[i] ? fill_length[i] : slot_length[i];
+      now_offset[i] = fill[i] ? fill_offset[i] : slot_offset[i];
+      now_end[i] = fill[i] ? fill_end[i] : slot_end[i];
+      now_over[i] = fill[i] ? fill_over[i] : slot_over[i];
     end
   end
 
   // DECISION
   // The end marker waits for the last load beat, so that a block abandoned
   // early still ends after its load. A position without a match moves on in
-  // the cycle its result arrives.
+  // the cycle its search finishes.
   logic [3:0]  credit;
   logic        take_literal;
   logic        take_match;
@@ -126,17 +157,17 @@ module lzhc_resolver #(
   logic c_beyond_a;
   logic c_beyond_b;
 
-  assign b_beyond_a = slot_match[1] && slot_end[1] > slot_end[0];
-  assign c_beyond_a = slot_match[2] && slot_end[2] > slot_end[0];
-  assign c_beyond_b = !slot_match[1] || slot_end[2] > slot_end[1];
+  assign b_beyond_a = slot_match[1] && now_end[1] > now_end[0];
+  assign c_beyond_a = slot_match[2] && now_end[2] > now_end[0];
+  assign c_beyond_b = !slot_match[1] || now_end[2] > now_end[1];
 
   always_comb begin
     if (c_beyond_a && c_beyond_b) begin
-      match_end = slot_end[2];
+      match_end = now_end[2];
     end else if (b_beyond_a) begin
-      match_end = slot_end[1];
+      match_end = now_end[1];
     end else begin
-      match_end = slot_end[0];
+      match_end = now_end[0];
     end
   end
 
@@ -197,7 +228,7 @@ module lzhc_resolver #(
     end else if (block_start) begin
       slot_beyond <= '0;
     end else if (take_match) begin
-      slot_beyond <= slot_over[0] | (slot_match[1] ? slot_over[1] : 4'd0) | (slot_match[2] ? slot_over[2] : 4'd0);
+      slot_beyond <= now_over[0] | (slot_match[1] ? now_over[1] : 4'd0) | (slot_match[2] ? now_over[2] : 4'd0);
     end else if (take_literal) begin
       slot_beyond <= {beyond_next, slot_beyond[3:1]};
     end
@@ -213,10 +244,140 @@ module lzhc_resolver #(
     end
   end
 
+  // POSITION BUFFER
+  // Two halves of 16 bytes from the 8-byte boundary at or below p. A half is
+  // ready once its pair is on its way into the buffer, because a context
+  // copies its bytes a cycle after it is handed its position.
+  logic [11:0]  base;
+  logic [127:0] lower;
+  logic [127:0] upper;
+  logic         lower_ready;
+  logic         upper_ready;
+  logic         lower_wanted;
+  logic         upper_wanted;
+  logic         read_live;
+  logic         read_upper;
+  logic         pair_live;
+  logic         pair_upper;
+  logic [127:0] pair_aligned;
+  logic [12:0]  window_last;
+  logic [12:0]  keep_last;
+  logic         keep;
+  logic [11:0]  jump_base;
+  logic [3:0]   lower_open;
+  logic         shift_wanted;
+  logic         shift_grant;
+
+  assign buffer_bytes = {upper, lower};
+  assign buffer_base = base;
+  assign pair_aligned = win_pair_odd ? {win_pair_raw[63:0], win_pair_raw[127:64]} : win_pair_raw;
+
+  // A shift waits until no position of the lower half, and not p + 4, still
+  // needs its bytes, and until no read of the buffer is on its way.
+  assign window_last = position + 13'd3 > LAST_START ? LAST_START : position + 13'd3;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lower_open[i] = !slot_assigned[i] && !slot_done[i] && !slot_beyond[i] && {1'b0, slot_position[i]} < {1'b0, base} + 13'd16;
+    end
+  end
+
+  // Near the end of the block the new upper half lies past the last byte, so
+  // that shift takes no read.
+  logic shift_read;
+
+  assign shift_wanted = active && !abandoned && !rebuild && !slot_beyond[0] && window_last + 13'd16 > {1'b0, base} + 13'd32 && base < 12'd4080
+                        && lower_open == 4'd0 && ({1'b0, slot_position[4]} >= {1'b0, base} + 13'd16 || beyond_next)
+                        && !lower_wanted && !upper_wanted && !read_live && !pair_live;
+  assign shift_read = base < 12'd4064;
+
+  always_comb begin
+    if (lower_wanted) begin
+      win_req_word = base[11:3];
+    end else if (upper_wanted) begin
+      win_req_word = base[11:3] + 9'd2;
+    end else begin
+      win_req_word = base[11:3] + 9'd4;
+    end
+  end
+
+  assign win_req_valid = (lower_wanted || upper_wanted || (shift_wanted && shift_read)) && {1'b0, win_req_word} < win_pair_limit;
+  assign shift_grant = shift_wanted && (shift_read ? win_grant : 1'b1);
+
+  // After a match the buffer is kept if it still holds p to p + 3.
+  assign jump_base = {match_end[11:3], 3'b000};
+  assign keep_last = match_end + 13'd3 > LAST_START ? LAST_START : match_end + 13'd3;
+  assign keep = jump_base >= base && keep_last + 13'd16 <= {1'b0, base} + 13'd32;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= 12'd0;
+      lower_ready <= 1'b0;
+      upper_ready <= 1'b0;
+      lower_wanted <= 1'b0;
+      upper_wanted <= 1'b0;
+      read_live <= 1'b0;
+      pair_live <= 1'b0;
+    end else if (block_start || (take_match && !keep && match_end <= LAST_START)) begin
+      base <= block_start ? 12'd0 : jump_base;
+      lower_ready <= 1'b0;
+      upper_ready <= !block_start && jump_base >= 12'd4080;
+      lower_wanted <= 1'b1;
+      upper_wanted <= block_start || jump_base < 12'd4080;
+      read_live <= 1'b0;
+      pair_live <= 1'b0;
+    end else begin
+      read_live <= win_grant;
+      pair_live <= read_live;
+      if (win_grant && lower_wanted) begin
+        lower_wanted <= 1'b0;
+      end else if (win_grant && upper_wanted) begin
+        upper_wanted <= 1'b0;
+      end
+      if (shift_grant) begin
+        base <= base + 12'd16;
+        lower_ready <= upper_ready;
+        upper_ready <= !shift_read;
+      end
+      if (read_live && !read_upper) begin
+        lower_ready <= 1'b1;
+      end
+      if (read_live && read_upper) begin
+        upper_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_grant) begin
+      read_upper <= !lower_wanted;
+    end
+    if (read_live) begin
+      pair_upper <= read_upper;
+    end
+    if (shift_grant) begin
+      lower <= upper;
+    end
+    if (pair_live && !pair_upper) begin
+      lower <= pair_aligned;
+    end
+    if (pair_live && pair_upper) begin
+      upper <= pair_aligned;
+    end
+  end
+
+  // A position is handed out only while the buffer holds its 16 bytes.
+  function automatic logic held(input logic [11:0] at, input logic [11:0] from, input logic low, input logic high);
+    logic [12:0] offset;
+    offset = {1'b0, at} - {1'b0, from};
+    held = !offset[12] && offset <= 13'd16 && low && (offset == 13'd0 || high);
+  endfunction
+
   // CONTEXT ASSIGNMENT
-  // Every free context takes the lowest slot that has no search yet. The
-  // hand-out is worked out both for the slots as they stand and as they will
-  // stand after a literal step, and the step picks one at the end.
+  // Every free context takes the lowest slot that has no search yet and whose
+  // bytes are in the buffer. The hand-out is worked out both for the slots as
+  // they stand and as they will stand after a literal step, and the step
+  // picks one at the end.
   logic [1:0][3:0]                view_taken;
   logic [1:0][3:0][11:0]          view_position;
   logic [1:0][CONTEXTS-1:0]       view_valid;
@@ -236,12 +397,17 @@ module lzhc_resolver #(
     view_position[1] = slot_position[4:1];
     view_taken[1] = {beyond_next, slot_assigned[3:1] | slot_done[3:1] | slot_beyond[3:1]};
     for (int v = 0; v < 2; v++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (!held(view_position[v][i], base, lower_ready, upper_ready)) begin
+          view_taken[v][i] = 1'b1;
+        end
+      end
       for (int k = 0; k < CONTEXTS; k++) begin
         view_valid[v][k] = 1'b0;
         view_slot[v][k] = 2'd0;
         for (int i = 3; i >= 0; i--) begin
           if (!view_taken[v][i]) begin
-            view_valid[v][k] = !context_busy[k] || capture[k];
+            view_valid[v][k] = !context_busy[k] || finish[k];
             view_slot[v][k] = 2'(i);
           end
         end
@@ -260,19 +426,19 @@ module lzhc_resolver #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_busy <= '0;
-      context_live <= '0;
       search_start <= '0;
       search_stop <= '0;
+      reported <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
         search_start[k] <= assign_valid[k];
-        context_live[k] <= context_busy[k] && !capture[k] && !stop_all && !block_start;
         search_stop[k] <= (stop_all || block_start) && context_busy[k];
+        reported[k] <= finish[k] && !stop_all && !block_start;
         if (block_start || stop_all) begin
           context_busy[k] <= 1'b0;
         end else if (assign_valid[k]) begin
           context_busy[k] <= 1'b1;
-        end else if (capture[k]) begin
+        end else if (finish[k]) begin
           context_busy[k] <= 1'b0;
         end
       end
@@ -287,6 +453,7 @@ module lzhc_resolver #(
       end else if (take_literal) begin
         context_slot[k] <= context_slot[k] >> 1;
       end
+      report_slot[k] <= take_literal ? context_slot[k] >> 1 : context_slot[k];
     end
   end
 
@@ -311,35 +478,36 @@ module lzhc_resolver #(
       slot_done <= '0;
     end else if (take_literal) begin
       slot_assigned <= {1'b0, slot_assigned[3:1]} | assign_mask;
-      slot_done <= {1'b0, slot_done[3:1] | fill[3:1]};
+      slot_done <= {1'b0, slot_done[3:1] | finish_mask[3:1]};
     end else begin
       slot_assigned <= slot_assigned | assign_mask;
-      slot_done <= slot_done | fill;
+      slot_done <= slot_done | finish_mask;
     end
   end
 
+  // A match is filled in the cycle after its search finishes, from the keeper.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (take_literal) begin
-        if (i < 3 && fill[i+1]) begin
-          slot_found[i] <= fill_found[i+1];
-          slot_over[i] <= fill_over[i+1];
-          slot_length[i] <= fill_length[i+1];
-          slot_offset[i] <= fill_offset[i+1];
-          slot_end[i] <= fill_end[i+1];
+        if (i < 3 && finish_mask[i+1]) begin
+          slot_found[i] <= finish_found[i+1];
         end else if (i < 3) begin
           slot_found[i] <= slot_found[i+1];
-          slot_over[i] <= slot_over[i+1];
-          slot_length[i] <= slot_length[i+1];
-          slot_offset[i] <= slot_offset[i+1];
-          slot_end[i] <= slot_end[i+1];
         end
-      end else if (fill[i]) begin
-        slot_found[i] <= fill_found[i];
-        slot_over[i] <= fill_over[i];
-        slot_length[i] <= fill_length[i];
-        slot_offset[i] <= fill_offset[i];
-        slot_end[i] <= fill_end[i];
+        if (i < 3) begin
+          slot_over[i] <= now_over[i+1];
+          slot_length[i] <= now_length[i+1];
+          slot_offset[i] <= now_offset[i+1];
+          slot_end[i] <= now_end[i+1];
+        end
+      end else begin
+        if (finish_mask[i]) begin
+          slot_found[i] <= finish_found[i];
+        end
+        slot_over[i] <= now_over[i];
+        slot_length[i] <= now_length[i];
+        slot_offset[i] <= now_offset[i];
+        slot_end[i] <= now_end[i];
       end
     end
   end
@@ -371,9 +539,9 @@ module lzhc_resolver #(
       option_end <= match_end;
       option_match <= slot_match[2:0];
       for (int i = 0; i < 3; i++) begin
-        option_length[i] <= slot_length[i];
-        option_offset[i] <= slot_offset[i];
-        option_stop[i] <= slot_end[i];
+        option_length[i] <= now_length[i];
+        option_offset[i] <= now_offset[i];
+        option_stop[i] <= now_end[i];
       end
     end
   end

@@ -1,139 +1,206 @@
-// Chain walker: the four chain banks on a four-cycle wheel and the walk of each context.
+// Chain walker: the four chain banks and a two-cycle link loop for each context.
 module lzhc_walker #(
-  parameter int CONTEXTS = 2
+  parameter int CONTEXTS = 3
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     block_start,
-  input  logic [3:0]               depth,
-  input  logic                     word_valid,
-  input  logic [9:0]               word_index,
-  input  logic [63:0]              word_data,
-  output logic                     word_taken,
-  input  logic [CONTEXTS-1:0]      search_start,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      block_start,
+  input  logic [3:0]                depth,
+  input  logic                      word_valid,
+  input  logic [9:0]                word_index,
+  input  logic [63:0]               word_data,
+  output logic                      word_taken,
+  input  logic [CONTEXTS-1:0]       search_start,
   input  logic [CONTEXTS-1:0][11:0] search_position,
-  input  logic [CONTEXTS-1:0]      search_stop,
-  output logic [CONTEXTS-1:0]      cand_valid,
+  input  logic [CONTEXTS-1:0]       search_stop,
+  input  logic [CONTEXTS-1:0]       compare_room,
+  output logic [CONTEXTS-1:0]       cand_valid,
   output logic [CONTEXTS-1:0][11:0] cand_position,
-  output logic [CONTEXTS-1:0]      walk_done
+  output logic [CONTEXTS-1:0][1:0]  cand_check,
+  output logic [CONTEXTS-1:0]       walk_done
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
-    FIRST,
-    WALK,
-    READ,
-    DONE
-  } walk_state_t;
+  localparam int ANY_TURN = 2;
 
-  // WHEEL
-  // Slot k reads for context k, slot 3 writes the insert's chain word.
-  logic [1:0] slot;
-  logic [1:0] slot_next;
-
-  assign slot_next = slot + 2'd1;
+  // TURNS
+  // Context 0 reads in even cycles and context 1 in odd ones. Context 2
+  // reads in any cycle, and the other two give way on its bank.
+  logic phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot <= 2'd0;
+      phase <= 1'b0;
     end else begin
-      slot <= slot_next;
+      phase <= !phase;
     end
   end
 
   // CONTEXT STATE
-  walk_state_t [CONTEXTS-1:0]       state;
-  logic [CONTEXTS-1:0][11:0]        home;
-  logic [CONTEXTS-1:0][11:0]        current;
-  logic [CONTEXTS-1:0][11:0]        read_base;  // position whose link is being read
-  logic [CONTEXTS-1:0][3:0]         count;
-  logic [10:0]                      words_written;
-  logic [CONTEXTS-1:0]              word_ready;
-  logic [CONTEXTS-1:0]              cache_hit;
+  logic [CONTEXTS-1:0]       first_wanted;   // the first link is still to be fetched
+  logic [CONTEXTS-1:0]       held;           // base holds a candidate whose link waits for a turn
+  logic [CONTEXTS-1:0]       fetching;       // a read or cache copy lands in the link register
+  logic [CONTEXTS-1:0]       from_cache;
+  logic [CONTEXTS-1:0]       link_valid;
+  logic [CONTEXTS-1:0][11:0] home;
+  logic [CONTEXTS-1:0][11:0] base;           // position whose link is fetched
+  logic [CONTEXTS-1:0][3:0]  count;
+  logic [CONTEXTS-1:0][15:0] link;
+  logic [10:0]               words_written;
 
   // FIRST LINK CACHE
-  // The cached word is kept as the four candidates of its positions, with
-  // each link's end and has_pred bits, so a hit needs no subtraction.
-  logic            cache_valid;
-  logic [9:0]      cache_index;
-  logic [3:0][11:0] cache_cand;
-  logic [3:0]      cache_end;
-  logic [3:0]      cache_has_pred;
+  logic        cache_valid;
+  logic [9:0]  cache_index;
+  logic [63:0] cache_word;
+  logic        cache_filling;
+  logic [1:0]  cache_bank;
 
-  // A context looks for its first link in the cycle of its start. Its new
-  // position is taken from the resolver's register whenever the context is
-  // not already waiting, so the start pulse only enables the step.
+  // LINK STEP
+  // The link register feeds the subtraction, and the result goes to the bank
+  // pins in the same cycle. This is the two-cycle loop of each context.
   logic [CONTEXTS-1:0][11:0] first_home;
-  logic [CONTEXTS-1:0]       first_wanted;
+  logic [CONTEXTS-1:0]       first_ready;
+  logic [CONTEXTS-1:0]       cache_hit;
+  logic [CONTEXTS-1:0]       link_live;
+  logic [CONTEXTS-1:0]       link_end;
+  logic [CONTEXTS-1:0]       link_next;
+  logic [CONTEXTS-1:0]       read_wanted;
+  logic [CONTEXTS-1:0][11:0] read_position;
+  logic [CONTEXTS-1:0]       turn;
+  logic [CONTEXTS-1:0]       issue;
+  logic [CONTEXTS-1:0]       issue_first;
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      first_home[k] = state[k] == FIRST ? home[k] : search_position[k];
-      first_wanted[k] = search_start[k] || (state[k] == FIRST && !search_stop[k]);
-      word_ready[k] = {1'b0, first_home[k][11:2]} < words_written;
+      first_home[k] = search_start[k] ? search_position[k] : home[k];
+      first_ready[k] = (search_start[k] || first_wanted[k]) && !search_stop[k] && {1'b0, first_home[k][11:2]} < words_written;
       cache_hit[k] = cache_valid && cache_index == first_home[k][11:2];
+
+      link_live[k] = link_valid[k] && !search_stop[k];
+      cand_position[k] = base[k] - link[k][11:0];
+      cand_check[k] = link[k][14:13];
+      cand_valid[k] = link_live[k] && link[k][11:0] != 12'd0;
+      link_end[k] = link_live[k] && link[k][11:0] == 12'd0;
+      link_next[k] = cand_valid[k] && link[k][12] && count[k] + 4'd1 < depth;
+
+      read_wanted[k] = (first_ready[k] && !cache_hit[k]) || ((held[k] || link_next[k]) && compare_room[k] && !search_stop[k]);
+      issue_first[k] = first_ready[k] && !cache_hit[k];
+      if (first_ready[k]) begin
+        read_position[k] = first_home[k];
+      end else if (held[k]) begin
+        read_position[k] = base[k];
+      end else begin
+        read_position[k] = cand_position[k];
+      end
     end
   end
 
-  // BANK PORT REGISTERS
-  logic [3:0]  bank_ce;
-  logic        bank_we;
-  logic [7:0]  bank_addr;
-  logic [63:0] bank_wdata;
-  logic        issue_valid;
-  logic [1:0]  issue_context;
-  logic [11:0] issue_position;
-  logic        issue_first;
-
-  // The context that owns the next slot loads the bank registers now.
   always_comb begin
-    issue_valid = 1'b0;
-    issue_context = slot_next;
-    issue_position = '0;
-    issue_first = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (slot_next == 2'(k)) begin
-        if (first_wanted[k] && word_ready[k] && !cache_hit[k]) begin
-          issue_valid = 1'b1;
-          issue_position = first_home[k];
-          issue_first = 1'b1;
-        end else if (state[k] == WALK && !search_start[k] && !search_stop[k]) begin
-          issue_valid = 1'b1;
-          issue_position = current[k];
+      if (k == ANY_TURN) begin
+        turn[k] = 1'b1;
+      end else begin
+        turn[k] = phase == 1'(k);
+        if (CONTEXTS > ANY_TURN && read_wanted[ANY_TURN] && read_position[ANY_TURN][3:2] == read_position[k][3:2]) begin
+          turn[k] = 1'b0;
+        end
+      end
+      issue[k] = read_wanted[k] && turn[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_wanted <= '0;
+      held <= '0;
+      fetching <= '0;
+      link_valid <= '0;
+      walk_done <= '0;
+    end else begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (block_start || search_stop[k]) begin
+          first_wanted[k] <= 1'b0;
+          held[k] <= 1'b0;
+          fetching[k] <= 1'b0;
+          link_valid[k] <= 1'b0;
+          walk_done[k] <= 1'b0;
+        end else begin
+          fetching[k] <= issue[k] || (first_ready[k] && cache_hit[k]);
+          link_valid[k] <= fetching[k];
+          if (search_start[k]) begin
+            walk_done[k] <= 1'b0;
+          end else if (link_end[k] || (cand_valid[k] && !link_next[k])) begin
+            walk_done[k] <= 1'b1;
+          end
+          if (first_ready[k]) begin
+            first_wanted[k] <= !issue[k] && !cache_hit[k];
+          end else if (search_start[k]) begin
+            first_wanted[k] <= 1'b1;
+          end
+          held[k] <= (held[k] || link_next[k]) && !issue[k];
         end
       end
     end
   end
 
-  assign word_taken = slot_next == 2'd3 && word_valid;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= 4'd0;
-      bank_we <= 1'b0;
-    end else if (word_taken) begin
-      bank_ce <= 4'b0001 << word_index[1:0];
-      bank_we <= 1'b1;
-    end else if (issue_valid) begin
-      bank_ce <= 4'b0001 << issue_position[3:2];
-      bank_we <= 1'b0;
-    end else begin
-      bank_ce <= 4'd0;
-      bank_we <= 1'b0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (search_start[k]) begin
+        home[k] <= search_position[k];
+        count[k] <= 4'd0;
+      end else if (cand_valid[k]) begin
+        count[k] <= count[k] + 4'd1;
+      end
+      if (issue[k] || (first_ready[k] && cache_hit[k])) begin
+        base[k] <= read_position[k];
+        from_cache[k] <= !issue[k];
+      end else if (link_next[k]) begin
+        base[k] <= cand_position[k];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_taken) begin
-      bank_addr <= word_index[9:2];
-      bank_wdata <= word_data;
-    end else if (issue_valid) begin
-      bank_addr <= issue_position[11:4];
+  // BANK PORTS
+  // Two reads never meet on a bank, so a bank takes at most one read, and the
+  // insert's word goes to its bank in a cycle without one.
+  logic [3:0]       bank_read;
+  logic [3:0][7:0]  read_addr;
+  logic [3:0]       bank_ce;
+  logic [3:0]       bank_we;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][63:0] bank_rdata;
+
+  always_comb begin
+    bank_read = '0;
+    read_addr = '0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (issue[k] && read_position[k][3:2] == 2'(b)) begin
+          bank_read[b] = 1'b1;
+          read_addr[b] = read_addr[b] | read_position[k][11:4];
+        end
+      end
+    end
+    word_taken = word_valid && !bank_read[word_index[1:0]];
+    for (int b = 0; b < 4; b++) begin
+      bank_we[b] = word_taken && word_index[1:0] == 2'(b);
+      bank_ce[b] = bank_read[b] || bank_we[b];
+      bank_addr[b] = bank_we[b] ? word_index[9:2] : read_addr[b];
     end
   end
 
-  // A word counts as written once it holds the bank registers, because every
-  // later read reaches the bank after it.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    lzhc_sram_256x64 u_chain (
+      .clk   (clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (bank_addr[b]),
+      .wdata (word_data),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // A word counts as written once it is at the bank pins, because any read
+  // of it reaches the bank later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_written <= 11'd0;
@@ -144,191 +211,60 @@ module lzhc_walker #(
     end
   end
 
-  // BANKS
-  logic [3:0][63:0] bank_rdata;
-  logic [3:0][63:0] bank_out;
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    lzhc_sram_256x64 u_chain (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we),
-      .addr  (bank_addr),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[b])
-    );
-  end
-
-  // READ RETURN PIPELINE
-  // The bank takes the address one cycle after the issue, and its data is
-  // registered in the cycle after that.
-  logic        macro_valid;
-  logic [1:0]  macro_context;
-  logic [11:0] macro_position;
-  logic        macro_first;
-  logic        capture_valid;
-  logic [1:0]  capture_context;
-  logic [11:0] capture_position;
-  logic        capture_first;
-  logic        return_valid;
-  logic [1:0]  return_context;
-  logic [11:0] return_position;
-  logic        return_first;
-
+  // LINK REGISTERS
+  // Each context takes its link from the bank it read, or from the cache.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      macro_valid <= 1'b0;
-      capture_valid <= 1'b0;
-      return_valid <= 1'b0;
-    end else begin
-      macro_valid <= issue_valid;
-      capture_valid <= macro_valid;
-      return_valid <= capture_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      macro_context <= issue_context;
-      macro_position <= issue_position;
-      macro_first <= issue_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      capture_context <= macro_context;
-      capture_position <= macro_position;
-      capture_first <= macro_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      return_context <= capture_context;
-      return_position <= capture_position;
-      return_first <= capture_first;
-      bank_out[capture_position[3:2]] <= bank_rdata[capture_position[3:2]];
-    end
-  end
-
-  logic [63:0] return_word;
-
-  assign return_word = bank_out[return_position[3:2]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cache_valid <= 1'b0;
-    end else if (block_start) begin
-      cache_valid <= 1'b0;
-    end else if (return_valid && return_first) begin
-      cache_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (return_valid && return_first) begin
-      cache_index <= return_position[11:2];
-      for (int lane = 0; lane < 4; lane++) begin
-        cache_cand[lane] <= {return_position[11:2], 2'(lane)} - return_word[lane*16 +: 12];
-        cache_end[lane] <= return_word[lane*16 +: 12] == 12'd0;
-        cache_has_pred[lane] <= return_word[lane*16 + 12];
-      end
-    end
-  end
-
-  // LINK STEP
-  logic [15:0]               return_link;
-  logic [CONTEXTS-1:0]       from_return;
-  logic [CONTEXTS-1:0]       from_cache;
-  logic [11:0]               return_base;
-  logic [6:0]                return_low;
-  logic [5:0]                return_high;
-  logic [5:0]                return_high_borrow;
-  logic [11:0]               return_cand;
-  logic [CONTEXTS-1:0]       step;
-  logic [CONTEXTS-1:0]       step_end;
-  logic [CONTEXTS-1:0]       step_has_pred;
-  logic [CONTEXTS-1:0][11:0] step_cand;
-
-  assign return_link = return_word[{return_position[1:0], 4'd0} +: 16];
-  assign return_base = read_base[return_context];
-
-  // The returned link's subtraction is split in two halves, and the borrow
-  // selects the upper one, to keep the link select and the subtraction in
-  // one cycle.
-  assign return_low = {1'b0, return_base[5:0]} - {1'b0, return_link[5:0]};
-  assign return_high = return_base[11:6] - return_link[11:6];
-  assign return_high_borrow = return_base[11:6] - return_link[11:6] - 6'd1;
-  assign return_cand = {return_low[6] ? return_high_borrow : return_high, return_low[5:0]};
-
-  always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      from_return[k] = state[k] == READ && return_valid && return_context == 2'(k);
-      from_cache[k] = first_wanted[k] && word_ready[k] && cache_hit[k];
-      step[k] = from_return[k] || from_cache[k];
-      if (from_return[k]) begin
-        step_end[k] = return_first && return_link[11:0] == 12'd0;
-        step_has_pred[k] = return_link[12];
-        step_cand[k] = return_cand;
-      end else begin
-        step_end[k] = cache_end[first_home[k][1:0]];
-        step_has_pred[k] = cache_has_pred[first_home[k][1:0]];
-        step_cand[k] = cache_cand[first_home[k][1:0]];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= '{default: IDLE};
-      cand_valid <= '0;
-    end else begin
-      for (int k = 0; k < CONTEXTS; k++) begin
-        cand_valid[k] <= 1'b0;
-        if (search_stop[k] || block_start) begin
-          state[k] <= IDLE;
-        end else if (step[k]) begin
-          if (step_end[k]) begin
-            state[k] <= DONE;
-          end else begin
-            cand_valid[k] <= 1'b1;
-            if (step_has_pred[k] && (search_start[k] ? 4'd0 : count[k]) + 4'd1 < depth) begin
-              state[k] <= WALK;
-            end else begin
-              state[k] <= DONE;
-            end
-          end
-        end else if (slot_next == 2'(k) && issue_valid) begin
-          state[k] <= READ;
-        end else if (search_start[k]) begin
-          state[k] <= FIRST;
+      if (fetching[k]) begin
+        if (from_cache[k]) begin
+          link[k] <= cache_word[{base[k][1:0], 4'd0} +: 16];
+        end else begin
+          link[k] <= bank_rdata[base[k][3:2]][{base[k][1:0], 4'd0} +: 16];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CONTEXTS; k++) begin
-      if (search_start[k]) begin
-        home[k] <= search_position[k];
-      end
-      if (slot_next == 2'(k) && issue_valid) begin
-        read_base[k] <= issue_position;
-      end
-      if (step[k]) begin
-        current[k] <= step_cand[k];
-        cand_position[k] <= step_cand[k];
-        count[k] <= search_start[k] ? 4'd1 : count[k] + 4'd1;
-      end else if (search_start[k]) begin
-        count[k] <= 4'd0;
+  // CACHE UPDATE
+  // The lowest context that reads a first link in a cycle fills the cache.
+  // The tag changes at the read and the word a cycle later, and a hit copies
+  // the word a cycle after the hit, so it always sees the word it matched.
+  logic       fill_wanted;
+  logic [9:0] fill_index;
+
+  always_comb begin
+    fill_wanted = 1'b0;
+    fill_index = '0;
+    for (int k = CONTEXTS - 1; k >= 0; k--) begin
+      if (issue[k] && issue_first[k]) begin
+        fill_wanted = 1'b1;
+        fill_index = first_home[k][11:2];
       end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < CONTEXTS; k++) begin
-      walk_done[k] = state[k] == DONE;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= 1'b0;
+      cache_filling <= 1'b0;
+    end else if (block_start) begin
+      cache_valid <= 1'b0;
+      cache_filling <= 1'b0;
+    end else begin
+      cache_filling <= fill_wanted;
+      if (fill_wanted) begin
+        cache_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_wanted) begin
+      cache_index <= fill_index;
+      cache_bank <= fill_index[1:0];
+    end
+    if (cache_filling) begin
+      cache_word <= bank_rdata[cache_bank];
     end
   end
 
