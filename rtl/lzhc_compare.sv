@@ -254,6 +254,8 @@ module lzhc_compare (
 
   logic        count_valid;
   logic [1:0]  count_entry;
+  logic [4:0]  count_leading;
+  logic [4:0]  count_limit;
   logic [4:0]  count_matched;
   logic        count_extend;
 
@@ -268,7 +270,8 @@ module lzhc_compare (
   always_ff @(posedge clk) begin
     if (compare_fire) begin
       count_entry <= step_entry;
-      count_matched <= leading < step_limit ? leading : step_limit;
+      count_leading <= leading;
+      count_limit <= step_limit;
       count_extend <= (&(byte_equal | ~step_mask)) && step_more;
     end
   end
@@ -282,6 +285,7 @@ module lzhc_compare (
   logic        count_live;
 
   assign count_live = count_valid && !restart;
+  assign count_matched = count_leading < count_limit ? count_leading : count_limit;
   assign count_length = entry_length[count_entry];
   assign count_room = limit - count_length;
 

@@ -122,14 +122,14 @@ module lzhc_insert (
 
   // Whether the position is the last of its pair, or of the block, is kept
   // in registers beside the position. A position that completes a chain word
-  // waits while two words are on their way to the chain banks.
+  // waits while four words are on their way to the chain banks.
   logic       word_last;
-  logic [1:0] words_owed;
+  logic [2:0] words_owed;
   logic       word_owed;
   logic       word_complete;
 
   assign word_last = position[1:0] == 2'd3 || position == LAST_POSITION;
-  assign key_fire = active && cleared && pair0_valid && positions_left && !(word_last && words_owed == 2'd2);
+  assign key_fire = active && cleared && pair0_valid && positions_left && !(word_last && words_owed == 3'd4);
   assign word_owed = key_fire && word_last;
   assign pair_pop = key_fire && pair_last;
   assign key_bytes = pair0[{1'b0, position[2:0], 3'b000} +: 32];
@@ -405,15 +405,23 @@ module lzhc_insert (
 
   // WORD BUFFER
   // Completed words wait here for a cycle in which no context reads their
-  // bank. A word is owed from the key stage of its last position until it
-  // is taken, so the buffer never overflows.
-  logic [63:0] word_data_next;
-  logic        spare_valid;
-  logic [9:0]  spare_index;
-  logic [63:0] spare_data;
-  logic        word_push;
+  // bank. A word is owed from the key stage of its last position until it is
+  // taken, and the buffer has room for every word owed, so the hash pipeline
+  // never stops inside.
+  localparam int BUFFER_WORDS = 4;
+
+  logic [63:0]                  word_data_next;
+  logic [BUFFER_WORDS-1:0][9:0]  buffer_index;
+  logic [BUFFER_WORDS-1:0][63:0] buffer_data;
+  logic [1:0]                   write_slot;
+  logic [1:0]                   read_slot;
+  logic [2:0]                   buffered;
+  logic                         word_push;
 
   assign word_push = word_complete && active && !stop;
+  assign word_valid = buffered != 3'd0;
+  assign word_index = buffer_index[read_slot];
+  assign word_data = buffer_data[read_slot];
 
   always_comb begin
     case (link_position[1:0])
@@ -426,36 +434,27 @@ module lzhc_insert (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      words_owed <= 2'd0;
-      word_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      words_owed <= 3'd0;
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      buffered <= 3'd0;
     end else if (block_start) begin
-      words_owed <= 2'd0;
-      word_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      words_owed <= 3'd0;
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      buffered <= 3'd0;
     end else begin
-      words_owed <= words_owed + {1'b0, word_owed} - {1'b0, word_taken};
-      if (word_taken) begin
-        word_valid <= spare_valid || word_push;
-        spare_valid <= spare_valid && word_push;
-      end else if (word_push) begin
-        word_valid <= 1'b1;
-        spare_valid <= word_valid;
-      end
+      words_owed <= words_owed + {2'd0, word_owed} - {2'd0, word_taken};
+      write_slot <= write_slot + {1'b0, word_push};
+      read_slot <= read_slot + {1'b0, word_taken};
+      buffered <= buffered + {2'd0, word_push} - {2'd0, word_taken};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_taken && spare_valid) begin
-      word_index <= spare_index;
-      word_data <= spare_data;
-    end else if (word_push && (word_taken || !word_valid)) begin
-      word_index <= link_position[11:2];
-      word_data <= word_data_next;
-    end
     if (word_push) begin
-      spare_index <= link_position[11:2];
-      spare_data <= word_data_next;
+      buffer_index[write_slot] <= link_position[11:2];
+      buffer_data[write_slot] <= word_data_next;
     end
   end
 

@@ -126,6 +126,8 @@ module lzhc_part #(
   logic [PORTS-1:0]                  win_pair_valid;
   logic                              win_pair_odd;
   logic [127:0]                      win_pair_raw;
+  logic                              win_bank_odd;
+  logic [127:0]                      win_bank_raw;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] context_older;
 
   lzhc_window #(
@@ -146,7 +148,9 @@ module lzhc_part #(
     .read_valid    (win_read_valid),
     .pair_valid    (win_pair_valid),
     .pair_odd      (win_pair_odd),
-    .pair_raw      (win_pair_raw)
+    .pair_raw      (win_pair_raw),
+    .bank_odd      (win_bank_odd),
+    .bank_raw      (win_bank_raw)
   );
 
   // INSERT
@@ -313,8 +317,8 @@ module lzhc_part #(
     .win_req_word       (win_req_word[1]),
     .win_pair_limit     (pair_limit),
     .win_grant          (win_grant[1]),
-    .win_pair_odd       (win_pair_odd),
-    .win_pair_raw       (win_pair_raw),
+    .win_bank_odd       (win_bank_odd),
+    .win_bank_raw       (win_bank_raw),
     .buffer_bytes       (buffer_bytes),
     .buffer_base        (buffer_base),
     .seq_available      (seq_available),

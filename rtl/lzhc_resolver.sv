@@ -20,8 +20,8 @@ module lzhc_resolver #(
   output logic [8:0]                win_req_word,
   input  logic [9:0]                win_pair_limit,
   input  logic                      win_grant,
-  input  logic                      win_pair_odd,
-  input  logic [127:0]              win_pair_raw,
+  input  logic                      win_bank_odd,
+  input  logic [127:0]              win_bank_raw,
   output logic [255:0]              buffer_bytes,
   output logic [11:0]               buffer_base,
   output logic                      seq_available,
@@ -228,7 +228,7 @@ module lzhc_resolver #(
     end else if (block_start) begin
       slot_beyond <= '0;
     end else if (take_match) begin
-      slot_beyond <= now_over[0] | (slot_match[1] ? now_over[1] : 4'd0) | (slot_match[2] ? now_over[2] : 4'd0);
+      slot_beyond <= match_beyond;
     end else if (take_literal) begin
       slot_beyond <= {beyond_next, slot_beyond[3:1]};
     end
@@ -245,21 +245,21 @@ module lzhc_resolver #(
   end
 
   // POSITION BUFFER
-  // Two halves of 16 bytes from the 8-byte boundary at or below p. A half is
-  // ready once its pair is on its way into the buffer, because a context
-  // copies its bytes a cycle after it is handed its position.
+  // Two halves of 16 bytes from the 8-byte boundary at or below p. Each half
+  // is the output register of its pair read, kept as the banks give it. A
+  // half is ready from the cycle after its grant, because a context copies
+  // its bytes a cycle after it is handed its position.
   logic [11:0]  base;
   logic [127:0] lower;
   logic [127:0] upper;
+  logic         lower_odd;
+  logic         upper_odd;
   logic         lower_ready;
   logic         upper_ready;
   logic         lower_wanted;
   logic         upper_wanted;
   logic         read_live;
   logic         read_upper;
-  logic         pair_live;
-  logic         pair_upper;
-  logic [127:0] pair_aligned;
   logic [12:0]  window_last;
   logic [12:0]  keep_last;
   logic         keep;
@@ -268,9 +268,8 @@ module lzhc_resolver #(
   logic         shift_wanted;
   logic         shift_grant;
 
-  assign buffer_bytes = {upper, lower};
+  assign buffer_bytes = {upper_odd ? {upper[63:0], upper[127:64]} : upper, lower_odd ? {lower[63:0], lower[127:64]} : lower};
   assign buffer_base = base;
-  assign pair_aligned = win_pair_odd ? {win_pair_raw[63:0], win_pair_raw[127:64]} : win_pair_raw;
 
   // A shift waits until no position of the lower half, and not p + 4, still
   // needs its bytes, and until no read of the buffer is on its way.
@@ -288,7 +287,7 @@ module lzhc_resolver #(
 
   assign shift_wanted = active && !abandoned && !rebuild && !slot_beyond[0] && window_last + 13'd16 > {1'b0, base} + 13'd32 && base < 12'd4080
                         && lower_open == 4'd0 && ({1'b0, slot_position[4]} >= {1'b0, base} + 13'd16 || beyond_next)
-                        && !lower_wanted && !upper_wanted && !read_live && !pair_live;
+                        && !lower_wanted && !upper_wanted && !read_live;
   assign shift_read = base < 12'd4064;
 
   always_comb begin
@@ -317,7 +316,6 @@ module lzhc_resolver #(
       lower_wanted <= 1'b0;
       upper_wanted <= 1'b0;
       read_live <= 1'b0;
-      pair_live <= 1'b0;
     end else if (block_start || (take_match && !keep && match_end <= LAST_START)) begin
       base <= block_start ? 12'd0 : jump_base;
       lower_ready <= 1'b0;
@@ -325,10 +323,8 @@ module lzhc_resolver #(
       lower_wanted <= 1'b1;
       upper_wanted <= block_start || jump_base < 12'd4080;
       read_live <= 1'b0;
-      pair_live <= 1'b0;
     end else begin
       read_live <= win_grant;
-      pair_live <= read_live;
       if (win_grant && lower_wanted) begin
         lower_wanted <= 1'b0;
       end else if (win_grant && upper_wanted) begin
@@ -339,10 +335,10 @@ module lzhc_resolver #(
         lower_ready <= upper_ready;
         upper_ready <= !shift_read;
       end
-      if (read_live && !read_upper) begin
+      if (win_grant && lower_wanted) begin
         lower_ready <= 1'b1;
       end
-      if (read_live && read_upper) begin
+      if (win_grant && !lower_wanted) begin
         upper_ready <= 1'b1;
       end
     end
@@ -352,17 +348,17 @@ module lzhc_resolver #(
     if (win_grant) begin
       read_upper <= !lower_wanted;
     end
-    if (read_live) begin
-      pair_upper <= read_upper;
-    end
     if (shift_grant) begin
       lower <= upper;
+      lower_odd <= upper_odd;
     end
-    if (pair_live && !pair_upper) begin
-      lower <= pair_aligned;
+    if (read_live && !read_upper) begin
+      lower <= win_bank_raw;
+      lower_odd <= win_bank_odd;
     end
-    if (pair_live && pair_upper) begin
-      upper <= pair_aligned;
+    if (read_live && read_upper) begin
+      upper <= win_bank_raw;
+      upper_odd <= win_bank_odd;
     end
   end
 
@@ -390,6 +386,19 @@ module lzhc_resolver #(
 
   assign stop_all = take_match || take_end || (abandon && active);
   assign assign_allowed = active && !abandoned && !take_match && !take_end;
+
+  // After a match the contexts restart at once on p to p + 2 when the buffer
+  // is kept, without waiting for the slots to be rebuilt.
+  logic [3:0]          match_beyond;
+  logic [CONTEXTS-1:0] restart;
+
+  assign match_beyond = now_over[0] | (slot_match[1] ? now_over[1] : 4'd0) | (slot_match[2] ? now_over[2] : 4'd0);
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      restart[k] = take_match && !(abandon && active) && keep && lower_ready && upper_ready && !match_beyond[k];
+    end
+  end
 
   always_comb begin
     view_position[0] = rebuild ? rebuilt_position[3:0] : slot_position[3:0];
@@ -431,11 +440,11 @@ module lzhc_resolver #(
       reported <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        search_start[k] <= assign_valid[k];
-        search_stop[k] <= (stop_all || block_start) && context_busy[k];
+        search_start[k] <= assign_valid[k] || restart[k];
+        search_stop[k] <= (stop_all || block_start) && context_busy[k] && !restart[k];
         reported[k] <= finish[k] && !stop_all && !block_start;
         if (block_start || stop_all) begin
-          context_busy[k] <= 1'b0;
+          context_busy[k] <= restart[k];
         end else if (assign_valid[k]) begin
           context_busy[k] <= 1'b1;
         end else if (finish[k]) begin
@@ -447,7 +456,10 @@ module lzhc_resolver #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (assign_valid[k]) begin
+      if (restart[k]) begin
+        context_slot[k] <= 4'b0001 << k;
+        search_position[k] <= match_end[11:0] + 12'(k);
+      end else if (assign_valid[k]) begin
         context_slot[k] <= 4'b0001 << assign_slot[k];
         search_position[k] <= assign_position[k];
       end else if (take_literal) begin
@@ -459,12 +471,17 @@ module lzhc_resolver #(
 
   // SLOT UPDATE
   logic [3:0] assign_mask;
+  logic [3:0] restart_mask;
 
   always_comb begin
     assign_mask = '0;
+    restart_mask = '0;
     for (int k = 0; k < CONTEXTS; k++) begin
       if (assign_valid[k]) begin
         assign_mask[assign_slot[k]] = 1'b1;
+      end
+      if (restart[k]) begin
+        restart_mask[k] = 1'b1;
       end
     end
   end
@@ -474,7 +491,7 @@ module lzhc_resolver #(
       slot_assigned <= '0;
       slot_done <= '0;
     end else if (block_start || take_match || take_end) begin
-      slot_assigned <= '0;
+      slot_assigned <= block_start || take_end ? 4'd0 : restart_mask;
       slot_done <= '0;
     end else if (take_literal) begin
       slot_assigned <= {1'b0, slot_assigned[3:1]} | assign_mask;

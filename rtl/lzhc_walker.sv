@@ -75,14 +75,14 @@ module lzhc_walker #(
       first_ready[k] = (search_start[k] || first_wanted[k]) && !search_stop[k] && {1'b0, first_home[k][11:2]} < words_written;
       cache_hit[k] = cache_valid && cache_index == first_home[k][11:2];
 
-      link_live[k] = link_valid[k] && !search_stop[k];
+      link_live[k] = link_valid[k] && !search_stop[k] && !search_start[k];
       cand_position[k] = base[k] - link[k][11:0];
       cand_check[k] = link[k][14:13];
       cand_valid[k] = link_live[k] && link[k][11:0] != 12'd0;
       link_end[k] = link_live[k] && link[k][11:0] == 12'd0;
       link_next[k] = cand_valid[k] && link[k][12] && count[k] + 4'd1 < depth;
 
-      read_wanted[k] = (first_ready[k] && !cache_hit[k]) || ((held[k] || link_next[k]) && compare_room[k] && !search_stop[k]);
+      read_wanted[k] = (first_ready[k] && !cache_hit[k]) || ((held[k] || link_next[k]) && compare_room[k] && !search_stop[k] && !search_start[k]);
       issue_first[k] = first_ready[k] && !cache_hit[k];
       if (first_ready[k]) begin
         read_position[k] = first_home[k];
@@ -125,7 +125,7 @@ module lzhc_walker #(
           walk_done[k] <= 1'b0;
         end else begin
           fetching[k] <= issue[k] || (first_ready[k] && cache_hit[k]);
-          link_valid[k] <= fetching[k];
+          link_valid[k] <= fetching[k] && !search_start[k];
           if (search_start[k]) begin
             walk_done[k] <= 1'b0;
           end else if (link_end[k] || (cand_valid[k] && !link_next[k])) begin
@@ -136,7 +136,7 @@ module lzhc_walker #(
           end else if (search_start[k]) begin
             first_wanted[k] <= 1'b1;
           end
-          held[k] <= (held[k] || link_next[k]) && !issue[k];
+          held[k] <= (held[k] || link_next[k]) && !issue[k] && !search_start[k];
         end
       end
     end

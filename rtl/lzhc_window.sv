@@ -17,7 +17,9 @@ module lzhc_window #(
   output logic [PORTS-1:0]             read_valid,
   output logic [PORTS-1:0]             pair_valid,
   output logic                         pair_odd,
-  output logic [127:0]                 pair_raw
+  output logic [127:0]                 pair_raw,
+  output logic                         bank_odd,
+  output logic [127:0]                 bank_raw
 );
 
   localparam int FIRST_CONTEXT = PORTS - CONTEXTS;
@@ -135,6 +137,10 @@ module lzhc_window #(
   end
 
   logic read_odd;
+
+  // The position buffer takes the pair straight from the banks.
+  assign bank_odd = read_odd;
+  assign bank_raw = {odd_rdata, even_rdata};
 
   always_ff @(posedge clk) begin
     if (|grant) begin
