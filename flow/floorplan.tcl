@@ -175,11 +175,18 @@ if {$DESIGN eq "lzhc_top"} {
   place_at [lindex $outbuf 0] $outbuf_west_x $core_yl MY
   place_at [lindex $outbuf 1] $outbuf_east_x $core_yl R0
 
+  # Going west from the last RAM, a RAM gives way where it would leave the
+  # pins of the RAM east of it less than a row piece of logic to face.
+  set staging_x {}
   foreach ram $staging part $parts {
-    set x [expr {[ord::dbu_to_microns [[$part getBBox] xMax]] - $staging_width}]
-    if {$ram eq [lindex $staging end]} {
-      set x [expr {$outbuf_west_x - 2 * $halo - $staging_width}]
-    }
+    lappend staging_x [expr {[ord::dbu_to_microns [[$part getBBox] xMax]] - $staging_width}]
+  }
+  lset staging_x end [expr {$outbuf_west_x - 2 * $halo - $staging_width}]
+  for {set k [expr {[llength $staging] - 2}]} {$k >= 0} {incr k -1} {
+    set limit [expr {[lindex $staging_x [expr {$k + 1}]] - 2 * $MACRO_HALO_X - $ROW_MIN_WIDTH - $staging_width - 1.0}]
+    lset staging_x $k [expr {floor(min([lindex $staging_x $k], $limit) / 0.054) * 0.054}]
+  }
+  foreach ram $staging x $staging_x {
     place_at $ram $x $core_yl R0
   }
 }
@@ -233,7 +240,7 @@ if {$DESIGN eq "lzhc_top"} {
   }
   set regions [dict create \
     left left:0-$strip_top \
-    right right:0-[expr {$core_yh - $halo}] \
+    right right:0-$strip_top \
     bottom bottom:$south_from-$south_to]
   foreach group $PIN_GROUPS {
     lassign $group pattern edge

@@ -27,9 +27,11 @@ report_stage 6_1_global_route_first
 
 # REPAIR ON GLOBAL ROUTES
 # Cells that repair adds or moves are routed again at the end of the
-# incremental session, and only those.
+# incremental session, and only those. Slew and load were repaired behind the
+# tree and are repaired again on the routed design. Here the router's repair
+# would buffer every net that crosses a macro for sharper edges, which no
+# limit asks for: at the top that took 11,000 buffers and overflowed M6.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

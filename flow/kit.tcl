@@ -31,6 +31,7 @@ proc cell_libs {corner} {
 proc read_views {args} {
   global tech_lef cell_lefs platform_dir lib_dir SRAM_MASTERS
   set corners $args
+  set ::view_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }

@@ -7,7 +7,7 @@ set BLOCKS {lzhc_part}
 
 # FLOORPLAN
 set PARTITION_CHANNEL 12.0
-set STRIP_BAND 24.0        ;# rows and horizontal routing between the staging RAMs and the partitions
+set STRIP_BAND 30.0        ;# rows and horizontal routing between the staging RAMs and the partitions
 set MACRO_HALO 2.0
 set MACRO_HALO_X 6.0        ;# room for the wires leaving the staging RAMs' dense pin edges
 set ROW_MIN_WIDTH 14.0

@@ -30,6 +30,9 @@ global_placement -incremental -timing_driven -routability_driven \
 write_db $out/4_2_global.odb
 
 # REPAIR
+# Every port that switches gets a buffer of its own, so that no port net
+# reaches logic directly and the timing views see one cell at each pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp

@@ -1,12 +1,14 @@
-# Clock tree delay inside a hardened block at a corner, as its timing view gives it
+# Clock tree delay inside a hardened block at a corner, as its timing view
+# gives it for a clock slew of about 40 ps, the fifth point of its table
 proc block_latency {block corner} {
   set file [open build/$block/abstract/${block}_$corner.lib]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $text -> latency]} {
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.e,]+)"\)} $text -> table]} {
     return 0.0
   }
-  return $latency
+  set values [split $table ,]
+  return [lindex $values [expr {min(4, [llength $values] - 1)}]]
 }
 
 # Late arrival of clk_core at every flop, SRAM and block clock pin of a scene,
@@ -29,7 +31,8 @@ proc clock_sinks {scene} {
     set kind flop
     if {$master in $BLOCKS} {
       set kind block
-      set late [expr {$late + [block_latency $master $scene]}]
+      set corner [expr {$scene in $::view_corners ? $scene : [lindex $::view_corners 0]}]
+      set late [expr {$late + [block_latency $master $corner]}]
     } elseif {[[[ord::get_db] findMaster $master] isBlock]} {
       set kind sram
     }

@@ -3,3 +3,7 @@ part-place-1,lzhc_part,placement,47.4,47.4,0.0,-7.7 (ideal clock),0,not run,2541
 top-place-1,lzhc_top,placement,-239.6,,-4822.2,-510.6 (ideal clock),567,not run,6465.7,62.3,491.40 x 245.70,placement.rst
 top-place-2,lzhc_top,placement,-289.3,,-4848.2,-509.3 (ideal clock),2467,not run,6455.7,64.5,482.76 x 241.38,placement.rst
 top-place-3,lzhc_top,placement,-243.5,2.2,-4463.6,-510.2 (ideal clock),750,not run,6366.8,59.3,503.28 x 251.64,placement.rst
+part-route-1,lzhc_part,detailed route,76.9 (global route),,0.0,8.2 (global route),0,145 router,2773.5,55.5,98.28 x 139.32,partition_routing.rst
+part-route-2,lzhc_part,global route,56.4,,0.0,8.0,4,not run,3568.5,55.1,109.30 x 139.32,partition_routing.rst
+part-route-3,lzhc_part,detailed route,72.5 (global route),,0.0,8.2 (global route),0,4 router,3566.4,55.1,109.30 x 139.32,partition_routing.rst
+part-route-4,lzhc_part,GDS and views,65.1,,0.0,8.1,0,0 router (KLayout DRC not run),3586.5,55.2,109.30 x 139.32,partition_routing.rst

@@ -1,0 +1,119 @@
+Partition: clock tree, routing and GDS
+======================================
+
+The partition was taken from synthesis to GDS with the stages under ``flow/``, then its timing views were written at SS, TT and FF. The deciding runs are below. Every figure rests on the typical-only SRAM views with the specification's derates, so all timing figures are estimates.
+
+Clock tree
+----------
+
+The first tree was built on the placement of the earlier netlist (``CONTEXTS`` = 2, 98.28 x 139.32 um). The tree builder reaches the 3,842 flops in five or six levels of ``BUFx12`` and ``BUFx8`` on M5, 222 to 243 ps at SS. The SRAMs were the trouble. A clock pin of the 256x64 or 128x64 loads 25 fF, as much as 25 flops, and at SS a wire of 60 um to it costs 50 ps in ASAP7's M4 and M5. We took their clock pins off the net before the tree, as the stock tree builder would put them on a macro tree of their own, and tried four ways of hanging them back on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins
+     - SRAMs at SS (ps)
+     - flops at SS (ps)
+     - skew (ps)
+   * - on the nearest register leaf
+     - up to 417
+     - 233 to 262
+     - 184
+   * - own ``BUFx8`` beside the leaf buffer, fed from the leaf's input
+     - 268 to 317
+     - 233 to 256
+     - 84
+   * - own ``BUFx8`` beside the pins, fed from the leaf
+     - 308 to 346
+     - 233 to 267
+     - 113
+   * - own ``BUFx8`` beside the pins, fed from the leaf's input
+     - 259 to 292
+     - 233 to 263
+     - 58
+
+The last stands in ``flow/cts.tcl``. The SRAM's own buffer takes the place of the leaf buffer, and the long wire now carries only that buffer's input. The head files at the north edge are still the latest sinks, 30 ps after the flops.
+
+Hold repair is the large cost of the tree. The final partition holds 3,442 hold buffers, 16% of its cells. By their loads, 941 chains end at a scan input, 238 at a flop's D and the rest mostly at SRAM write data and address pins, which want 50 ps of hold. The scan chains are stitched by place before the tree, so two neighbours on a chain may sit on leaves 30 ps apart.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - part-route-1
+     - earlier netlist, first routing flow
+     - 145 router violations left: 113 at the west head file's pins, 32 at south pins lying on M5 straps
+   * - part-route-2
+     - current RTL (17,523 cells), outline 109.30 x 139.32 from its synthesis, pins kept off the straps, head files moved
+     - global route overflowed by one track in 4 gcells on M6 over the head files, so detailed routing did not start
+   * - part-route-3
+     - M6 keeps 85% of its tracks, the rest 75%
+     - no overflow, 4 router violations: the clock pin off the M5 track grid, and two pins of the east head file
+   * - part-route-4
+     - clock pin on an M5 track, each head file's pin edge at the track phase where it had routed clean
+     - no overflow, no router violations
+
+The head file violations were all the same. Their pins are 24 nm wide on M4, and their M4 supply rails begin 48 nm inside the file. Where the M3 and M5 tracks fall a little inside the pin edge, the router lands its via inside the file and the M4 patch around it meets the rail::
+
+    violation type: Short
+        srcs: net:_04102_ net:VDD
+        bbox = (38.8280, 106.1750) - (38.8570, 106.1770) on Layer M4
+
+Moving the west file 32 nm west, so that its pin edge lies on an M5 track, cleared all 113 in a trial route. The east file, which is mirrored, routed clean at a different phase of the 0.144 um period that the M3 and M5 tracks share, and the floorplan now puts each file at its own phase. The south pins were placed before the grid and some fell on the M5 straps, which run down to the edge. The floorplan now closes each strap pair and a track either side to pins.
+
+Final figures
+-------------
+
+From the stage reports (placement estimates before routing, extracted parasitics after it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - insertion SS / FF (ps)
+     - skew SS / FF (ps)
+     - cells
+   * - after the tree
+     - 68.4
+     - 20.4
+     - 7.9
+     - 283 / 165
+     - 62 / 36
+     - 21,423
+   * - global route
+     - 48.9
+     - 25.3
+     - 8.1
+     - 284 / 167
+     - 64 / 38
+     - 22,099
+   * - routed, extracted
+     - 65.1
+     - 23.3
+     - 8.1
+     - 264 / 155
+     - 58 / 35
+     - 22,099
+
+TNS is zero at every stage. Utilization was 53.4% after placement and 55.2% at the end. The ECO stage found no setup end under the 30 ps margin, no hold miss and no slew, load or fanout miss, so it changed nothing. The GDS merge kept the SRAMs as empty cells.
+
+The sign-off command was run on this layout with ``--only slack,electrical,clocks,routing,placement,macros``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: abandon_valid, load_valid, scan_out[1], scan_out[2], seq_ready
+    figures: setup_slack_ns=0.084258 hold_slack_ns=0.007845 wire_length_um=1.4929e+05
+
+Placement now puts a buffer on every port (``buffer_ports``), which this layout predates.
+
+Not run on this layout: DRC, LVS, the power grid and IR drop, power, equivalence, and the flat timing and clock checks with the top. The scan chains were not reordered after the tree, which would save most of the 941 scan hold chains.
