@@ -91,6 +91,7 @@ module lzhc_compare (
   logic [ENTRIES-1:0][11:0]   entry_cand_at;
   logic [ENTRIES-1:0][11:0]   entry_position_at;
   logic [ENTRIES-1:0][11:0]   entry_length;
+  logic [ENTRIES-1:0][11:0]   entry_room;    // bytes left to the length limit
   logic [ENTRIES-1:0][11:0]   entry_offset;
   logic [ENTRIES-1:0]         entry_fresh;
 
@@ -178,6 +179,7 @@ module lzhc_compare (
   logic [4:0]   step_limit;
   logic [15:0]  step_mask;
   logic         step_more;
+  logic [11:0]  step_room;
   logic [11:0]  room_left;
   logic [2:0]   lane_high;
   logic [4:0]   available;
@@ -200,7 +202,7 @@ module lzhc_compare (
     end
   end
 
-  assign room_left = limit - entry_length[read_entry];
+  assign room_left = entry_room[read_entry];
   assign lane_high = entry_fresh[read_entry] || entry_cand_at[read_entry][2:0] > entry_position_at[read_entry][2:0] ? entry_cand_at[read_entry][2:0] : entry_position_at[read_entry][2:0];
   assign available = 5'd16 - {2'd0, lane_high};
   assign limit_next = room_left < 12'(available) ? room_left[4:0] : available;
@@ -213,6 +215,7 @@ module lzhc_compare (
       step_fresh <= entry_fresh[read_entry];
       step_limit <= limit_next;
       step_more <= room_left > 12'(available);
+      step_room <= room_left;
       for (int j = 0; j < 16; j++) begin
         step_mask[j] <= 5'(j) < limit_next;
       end
@@ -258,6 +261,7 @@ module lzhc_compare (
   logic [4:0]  count_limit;
   logic [4:0]  count_matched;
   logic        count_extend;
+  logic [3:0][12:0] count_threshold;  // room less the bytes past a match start of slot j
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,6 +276,9 @@ module lzhc_compare (
       count_entry <= step_entry;
       count_leading <= leading;
       count_limit <= step_limit;
+      for (int j = 0; j < 4; j++) begin
+        count_threshold[j] <= {1'b0, step_room} - 13'(j + 7);
+      end
       count_extend <= (&(byte_equal | ~step_mask)) && step_more;
     end
   end
@@ -281,13 +288,11 @@ module lzhc_compare (
   // means a first step, and every extended length is at least nine, so the
   // minimum of four is checked on the step's own bytes.
   logic [11:0] count_length;
-  logic [11:0] count_room;
   logic        count_live;
 
   assign count_live = count_valid && !restart;
   assign count_matched = count_leading < count_limit ? count_leading : count_limit;
   assign count_length = entry_length[count_entry];
-  assign count_room = limit - count_length;
 
   assign result_valid = count_live && !count_extend && (count_length != 12'd0 || count_matched >= 5'd4);
   assign result_base = count_length;
@@ -300,7 +305,7 @@ module lzhc_compare (
   // start of slot j (4084 - j) when the bytes matched plus j plus 7 exceed it.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      result_over[j] = 12'(count_matched) + 12'(j + 7) > count_room;
+      result_over[j] = count_threshold[j][12] || 13'(count_matched) > count_threshold[j];
     end
   end
 
@@ -328,6 +333,7 @@ module lzhc_compare (
       entry_cand_at[free_entry] <= cand_position;
       entry_position_at[free_entry] <= position;
       entry_length[free_entry] <= 12'd0;
+      entry_room[free_entry] <= limit;
       entry_offset[free_entry] <= position - cand_position;
       entry_fresh[free_entry] <= 1'b1;
     end
@@ -335,6 +341,7 @@ module lzhc_compare (
       entry_cand_at[count_entry] <= entry_cand_at[count_entry] + 12'(count_matched);
       entry_position_at[count_entry] <= entry_position_at[count_entry] + 12'(count_matched);
       entry_length[count_entry] <= count_length + 12'(count_matched);
+      entry_room[count_entry] <= entry_room[count_entry] - 12'(count_matched);
       entry_fresh[count_entry] <= 1'b0;
     end
   end

@@ -152,22 +152,46 @@ module lzhc_resolver #(
   assign take_match = active && !abandoned && !slot_beyond[0] && slot_done[0] && slot_match[0] && slot_ready[1] && slot_ready[2] && credit >= 4'd2;
   assign take_end = active && load_done && (abandoned || slot_beyond[0]) && credit >= 4'd1;
 
-  // The three comparisons of the furthest end run side by side.
+  // After a match the buffer is kept if it still holds p to p + 3.
+  function automatic logic kept(input logic [12:0] at, input logic [11:0] from);
+    logic [12:0] last;
+    last = at + 13'd3 > LAST_START ? LAST_START : at + 13'd3;
+    kept = {1'b0, at[11:3], 3'b000} >= {1'b0, from} && last + 13'd16 <= {1'b0, from} + 13'd32;
+  endfunction
+
+  // The three comparisons of the furthest end run side by side, and so do
+  // the positions just after each end, where the contexts restart.
   logic b_beyond_a;
   logic c_beyond_a;
   logic c_beyond_b;
+  logic [2:0][CONTEXTS-1:0][11:0] end_step;
+  logic [CONTEXTS-1:0][11:0]      restart_position;
+  logic [2:0]                     end_kept;
+  logic                           keep;
 
   assign b_beyond_a = slot_match[1] && now_end[1] > now_end[0];
   assign c_beyond_a = slot_match[2] && now_end[2] > now_end[0];
   assign c_beyond_b = !slot_match[1] || now_end[2] > now_end[1];
 
   always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < CONTEXTS; k++) begin
+        end_step[i][k] = now_end[i][11:0] + 12'(k);
+      end
+      end_kept[i] = kept(now_end[i], base);
+    end
     if (c_beyond_a && c_beyond_b) begin
       match_end = now_end[2];
+      restart_position = end_step[2];
+      keep = end_kept[2];
     end else if (b_beyond_a) begin
       match_end = now_end[1];
+      restart_position = end_step[1];
+      keep = end_kept[1];
     end else begin
       match_end = now_end[0];
+      restart_position = end_step[0];
+      keep = end_kept[0];
     end
   end
 
@@ -261,8 +285,6 @@ module lzhc_resolver #(
   logic         read_live;
   logic         read_upper;
   logic [12:0]  window_last;
-  logic [12:0]  keep_last;
-  logic         keep;
   logic [11:0]  jump_base;
   logic [3:0]   lower_open;
   logic         shift_wanted;
@@ -303,10 +325,7 @@ module lzhc_resolver #(
   assign win_req_valid = (lower_wanted || upper_wanted || (shift_wanted && shift_read)) && {1'b0, win_req_word} < win_pair_limit;
   assign shift_grant = shift_wanted && (shift_read ? win_grant : 1'b1);
 
-  // After a match the buffer is kept if it still holds p to p + 3.
   assign jump_base = {match_end[11:3], 3'b000};
-  assign keep_last = match_end + 13'd3 > LAST_START ? LAST_START : match_end + 13'd3;
-  assign keep = jump_base >= base && keep_last + 13'd16 <= {1'b0, base} + 13'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -384,8 +403,11 @@ module lzhc_resolver #(
   logic [CONTEXTS-1:0][1:0]       assign_slot;
   logic [CONTEXTS-1:0][11:0]      assign_position;
 
+  // Nothing is handed out in the cycle in which the slots are rebuilt. After a
+  // match that keeps the buffer the contexts have restarted already, and
+  // otherwise the buffer is being reloaded.
   assign stop_all = take_match || take_end || (abandon && active);
-  assign assign_allowed = active && !abandoned && !take_match && !take_end;
+  assign assign_allowed = active && !abandoned && !take_match && !take_end && !rebuild;
 
   // After a match the contexts restart at once on p to p + 2 when the buffer
   // is kept, without waiting for the slots to be rebuilt.
@@ -401,7 +423,7 @@ module lzhc_resolver #(
   end
 
   always_comb begin
-    view_position[0] = rebuild ? rebuilt_position[3:0] : slot_position[3:0];
+    view_position[0] = slot_position[3:0];
     view_taken[0] = slot_assigned | slot_done | slot_beyond;
     view_position[1] = slot_position[4:1];
     view_taken[1] = {beyond_next, slot_assigned[3:1] | slot_done[3:1] | slot_beyond[3:1]};
@@ -458,7 +480,7 @@ module lzhc_resolver #(
     for (int k = 0; k < CONTEXTS; k++) begin
       if (restart[k]) begin
         context_slot[k] <= 4'b0001 << k;
-        search_position[k] <= match_end[11:0] + 12'(k);
+        search_position[k] <= restart_position[k];
       end else if (assign_valid[k]) begin
         context_slot[k] <= 4'b0001 << assign_slot[k];
         search_position[k] <= assign_position[k];

@@ -81,22 +81,28 @@ module lzhc_window #(
   end
 
   // The granted word drives the bank pins in the cycle of the grant. For an
-  // odd word the even bank holds the second word one address up.
-  logic [8:0] grant_word;
-  logic [7:0] even_addr;
-  logic [7:0] odd_addr;
+  // odd word the even bank holds the second word one address up, which is
+  // added for every request beside the arbitration.
+  logic [8:0]            grant_word;
+  logic [7:0]            grant_even;
+  logic [PORTS-1:0][7:0] req_even;
+  logic [7:0]            even_addr;
+  logic [7:0]            odd_addr;
 
   always_comb begin
     grant_word = '0;
+    grant_even = '0;
     for (int i = 0; i < PORTS; i++) begin
+      req_even[i] = req_word[i][8:1] + {7'd0, req_word[i][0]};
       if (grant[i]) begin
         grant_word = grant_word | req_word[i];
+        grant_even = grant_even | req_even[i];
       end
     end
   end
 
   assign odd_addr = load_write ? loaded_beats[7:0] : grant_word[8:1];
-  assign even_addr = load_write ? loaded_beats[7:0] : grant_word[8:1] + {7'd0, grant_word[0]};
+  assign even_addr = load_write ? loaded_beats[7:0] : grant_even;
 
   // BANKS
   logic        bank_ce;
