@@ -7,16 +7,19 @@ read_views slow fast
 read_db $out/6_route.odb
 set block [ord::get_db_block]
 
+source $platform_dir/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+
+# Parasitics come before the constraints, which take the top's port budgets
+# from the mean clock arrival.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_route.spef
+}
 set ::clock_tree_built 1
 set scan_en_free 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $DONT_USE_CELLS
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_route.spef
-}
 report_stage 6_eco_before
 
 # VIOLATIONS

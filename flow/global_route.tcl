@@ -5,13 +5,16 @@ set out build/$DESIGN
 
 read_views slow fast
 read_db $out/5_cts.odb
+source $platform_dir/setRC.tcl
+set_dont_use $DONT_USE_CELLS
 
+# The top's port budgets take the mean clock arrival when the constraints are
+# read, so the wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set scan_en_free 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $DONT_USE_CELLS
 
 # LAYERS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
@@ -21,7 +24,8 @@ foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
 
 # GLOBAL ROUTE
 file delete $out/reports/6_1_congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $out/reports/6_1_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 100 \
+  -congestion_report_file $out/reports/6_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_1_global_route_first
 

@@ -5,12 +5,15 @@ set out build/$DESIGN
 
 read_views slow fast
 read_db $out/6_1_global_route.odb
+source $platform_dir/setRC.tcl
 
+# Wires are estimated before the constraints are read, for the top's port
+# budgets.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set scan_en_free 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 
 # DETAILED ROUTE
 # M1 serves only to reach the cells' pins.
