@@ -155,8 +155,8 @@ Block sequence
 ~~~~~~~~~~~~~~
 
 1. The partition takes a start while idle and latches the block number and the depth.
-2. The insert clears the head table, 128 words in each file in parallel. The 256 load beats arrive meanwhile and are written to the window. A counter of loaded words stalls any window read at or beyond it, so that no search or insert sees the previous block's bytes.
-3. The insert hashes positions 0 to *N* - 4, one a cycle, with a pair read of the window every eight positions. It writes each chain word once its four links are known. A write to the head entry that the next position reads is forwarded.
+2. The insert clears the head table, 128 words in each file in parallel. The 256 load beats arrive meanwhile and are written to the window. A counter of loaded words stalls any window read at or beyond it, so that no search or insert sees the previous block's bytes. Back-to-back load beats take both window banks in every cycle, so window reads wait for the load's gaps or its end.
+3. The insert hashes positions 0 to *N* - 4, one a cycle, with a pair read of the window every eight positions. It writes each chain word once its four links are known. A write to the head entry that the next position reads is forwarded. The insert is stopped at every block start, because a sparse block can end before it has hashed every position.
 4. The resolver hands out search positions and resolves them in order (below). It emits sequences, then the end marker with the last literals.
 
 Chain walk
@@ -164,7 +164,7 @@ Chain walk
 
 The chain banks are single-port. A context's recurrence takes two cycles: the bank takes the address and reads (cycle 1), then the SRAM output register holds the link, and the walker subtracts ``dist`` and selects the bank, whose address pins take the result at the next edge (cycle 2). This stays inside the four-cycle bound of the specification with the output register included, and the walker sits between the chain banks, so the wire from the macro is short.
 
-Contexts 0 and 1 take turns: context 0 may issue a read in even cycles and context 1 in odd ones. Context 2 may issue in any cycle and goes first. Context 0 or 1 gives way when context 2 reads the same bank in its turn, and then issues in its next turn, so its loop takes at most four cycles and no arbitration can stretch it further. The banks are single-port, so two reads in one cycle must go to different banks. The insert writes a chain word in any cycle in which no context reads the same bank. It keeps two words in a buffer and stalls only while the buffer is full.
+Contexts 0 and 1 take turns: context 0 may issue a read in even cycles and context 1 in odd ones. Context 2 may issue in any cycle and goes first. Context 0 or 1 gives way when context 2 reads the same bank in its turn, and then issues in its next turn, so its loop takes at most four cycles and no arbitration can stretch it further. The banks are single-port, so two reads in one cycle must go to different banks. The insert writes a chain word in any cycle in which no context reads the same bank. It keeps up to four words in a buffer, counted from the cycle in which it hashes a word's last position, so its hash pipeline never stops partway, and it stalls only while the buffer is full. With two words it stalled often on sparse blocks.
 
 A search at *p* waits until the chain word holding *p* has been written. Its first link comes from a cached copy of the last chain word read for a first link, so one read serves four positions in a row. Otherwise the first link costs a read in the context's turn.
 
@@ -173,10 +173,10 @@ Window compare
 
 The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle. The insert goes first, then the context with the lowest search position, because the decision waits on the oldest search.
 
-- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. When the bytes of *p* + 3 would pass its end, it shifts the buffer by 16 bytes with one pair read, but only once every position in the lower half that still needs a search has copied its bytes. After a match it keeps the buffer if the buffer still holds the bytes of the new *p* to *p* + 3, and reloads it with two pair reads otherwise. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
+- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. Each half is loaded straight from the window banks' outputs and serves as their output register. When the bytes of *p* + 3 would pass its end, it shifts the buffer by 16 bytes with one pair read, but only once every position in the lower half that still needs a search has copied its bytes. After a match it keeps the buffer if the buffer still holds the bytes of the new *p* to *p* + 3, and the contexts then restart at the match end in the cycle of the decision. Otherwise it reloads the buffer with two pair reads. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
 - Each candidate *c* whose check bits equal the position's takes a pair read at the word holding *c*, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit. A candidate whose check bits differ is dropped without a read.
 - If every byte compared so far matched and the limit is not reached, the match extends. Each extension step reads the pair at the candidate's next 8-byte boundary and the pair holding the position's next byte, and compares 9 to 16 bytes.
-- Candidates wait in a short queue of each context, so compares run beside the walk and may lag it.
+- Candidates wait in a short queue of each context, so compares run beside the walk and may lag it. A compare's result reaches the resolver three cycles after its window grant.
 
 Search schedule
 ~~~~~~~~~~~~~~~
