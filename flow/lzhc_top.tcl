@@ -54,6 +54,7 @@ set HOLD_MARGIN 8
 
 # ROUTING
 # M6 is the only horizontal layer across the staging RAMs, and the staging
-# read words fill it there. It keeps more of its tracks than the rest.
-set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.15}
+# read words fill it there, so it keeps nearly all its tracks. At 0.15 the
+# global route still overflowed by 23 tracks over the third RAM.
+set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.05}
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -16,7 +16,7 @@ define settings
 build/$(1)/settings/$(2).txt: FORCE
 	@mkdir -p $$(@D)
 	@awk -v headings='$(3)' 'BEGIN {n = split(headings, list, "|")} \
-	  /^# [A-Z]/ {keep = 0; for (i = 1; i <= n; i++) if ($$$$0 == "# " list[i]) keep = 1} keep' flow/$(1).tcl > $$@.new
+	  /^# [A-Z][A-Z ]*$$$$/ {keep = 0; for (i = 1; i <= n; i++) if ($$$$0 == "# " list[i]) keep = 1} keep' flow/$(1).tcl > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
