@@ -200,6 +200,8 @@ module lzhc_top_tb;
     logic last;
     int block;   // case block, or -1
     int beat;
+    int want_raw;   // crafted blocks: 1 raw, 0 compressed, -1 free
+    int want_bytes; // crafted blocks: LZ4 size, or -1
   } item_t;
 
   item_t send_q[$];
@@ -216,8 +218,21 @@ module lzhc_top_tb;
       item.last = last && i == beats - 1;
       item.block = block;
       item.beat = first_beat + i;
+      item.want_raw = -1;
+      item.want_bytes = -1;
       send_q.push_back(item);
     end
+  endtask
+
+  // The case sets hold the model's bytes at their own depth, so a block sent at another depth is
+  // checked by decoding only.
+  task automatic queue_block_decoded(input int block);
+    int first;
+
+    first = send_q.size();
+    queue_block(block);
+    for (int i = first; i < send_q.size(); i++)
+      send_q[i].block = -1;
   endtask
 
   task automatic queue_random_beats(input int beats, input bit last);
@@ -228,8 +243,104 @@ module lzhc_top_tb;
       item.last = last && i == beats - 1;
       item.block = -1;
       item.beat = i;
+      item.want_raw = -1;
+      item.want_bytes = -1;
       send_q.push_back(item);
     end
+  endtask
+
+  // CRAFTED BLOCKS
+  byte unsigned crafted[BLOCK_BEATS * 16];
+
+  task automatic queue_crafted(input int want_raw, input int want_bytes);
+    item_t item;
+
+    for (int beat = 0; beat < BLOCK_BEATS; beat++) begin
+      for (int i = 0; i < 16; i++)
+        item.data[8 * i +: 8] = crafted[16 * beat + i];
+      item.last = beat == BLOCK_BEATS - 1;
+      item.block = -1;
+      item.beat = beat;
+      item.want_raw = want_raw;
+      item.want_bytes = want_bytes;
+      send_q.push_back(item);
+    end
+  endtask
+
+  task automatic fill_random();
+    foreach (crafted[i])
+      crafted[i] = 8'(1 + next_random() % 255);
+  endtask
+
+  // Copies four bytes and makes the byte after the copy differ, so the match is exactly four long.
+  task automatic copy_four(input int from, input int to);
+    for (int i = 0; i < 4; i++)
+      crafted[to + i] = crafted[from + i];
+    if (crafted[to + 4] == crafted[from + 4])
+      crafted[to + 4] = crafted[from + 4] ^ 8'h5a;
+  endtask
+
+  function automatic int literal_extra(input int length);
+    return length < 15 ? 0 : 1 + (length - 15) / 255;
+  endfunction
+
+  function automatic int match_extra(input int length);
+    return length < 19 ? 0 : 1 + (length - 19) / 255;
+  endfunction
+
+  // Random literals, then zeros: one sequence of the literals and the first zero with a match at
+  // offset 1 up to byte 4,091, and the five last literals.
+  task automatic queue_literals_then_zeros(input int literals);
+    int run;
+
+    fill_random();
+    for (int i = literals; i < BLOCK_BEATS * 16; i++)
+      crafted[i] = 8'h00;
+    run = literals + 1;
+    queue_crafted(0, 1 + literal_extra(run) + run + 2 + match_extra(4090 - literals) + 1 + 5);
+  endtask
+
+  // 4,077 literals and a four-byte match cost exactly 4,096 bytes, so the block turns raw on a
+  // sequence that is not its last. A second match at 4,081 follows it.
+  task automatic queue_late_raw();
+    fill_random();
+    copy_four(0, 4077);
+    copy_four(16, 4081);
+    queue_crafted(1, -1);
+  endtask
+
+  // Two sequences of 3,015 and 1,081 bytes: the block holds pages when it turns raw on the second.
+  task automatic craft_raw_with_pages();
+    fill_random();
+    copy_four(0, 3000);
+    copy_four(8, 4077);
+  endtask
+
+  // Eight earlier keys equal to each of positions 4,081 to 4,084, with other bytes, keep the last
+  // searches walking full chains when the abandon arrives.
+  task automatic queue_raw_with_pages();
+    int at;
+
+    craft_raw_with_pages();
+    for (int position = 4081; position <= 4084; position++) begin
+      for (int k = 1; k <= 8; k++) begin
+        at = 2100 + 40 * k + 8 * (position - 4081);
+        crafted[at] = crafted[position] ^ 8'(k);
+        crafted[at + 1] = crafted[position + 1] ^ 8'(k << 4);
+        crafted[at + 2] = crafted[position + 2];
+        crafted[at + 3] = crafted[position + 3];
+      end
+    end
+    queue_crafted(1, -1);
+  endtask
+
+  // A third sequence, a match right after the second, waits in the FIFO when the block turns raw.
+  task automatic queue_raw_with_pages_and_match();
+    craft_raw_with_pages();
+    if (crafted[24] == crafted[12])
+      crafted[24] = crafted[12] ^ 8'h33;
+    copy_four(24, 4081);
+    queue_crafted(1, -1);
   endtask
 
   // OUTPUT SINK
@@ -238,6 +349,7 @@ module lzhc_top_tb;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int burst_left = 0;
+  int stall_beat = -1;   // out_ready is held low before this beat of a block
 
   // SCOREBOARD STATE
   // Each input block is framed here as the design must frame it, and waits for its output.
@@ -246,6 +358,8 @@ module lzhc_top_tb;
     int first;   // first beat in taken_log
     int beats;
     bit raw_only;
+    int want_raw;
+    int want_bytes;
   } frame_t;
 
   logic [127:0] taken_log[$];
@@ -279,8 +393,7 @@ module lzhc_top_tb;
 
   // core reset as seen at the ports
   bit core_quiet = 1'b0;
-  bit reset_sampled = 1'b0;
-  bit first_edge = 1'b1;
+  int closing = 0;     // edges since the one that sampled rst_core_n low, before the ports close
   int quiet_left = RESET_QUIET;
   int quiet_age = 0;
   int core_resets = 0;
@@ -355,6 +468,8 @@ module lzhc_top_tb;
       frame.first = frame_first;
       frame.beats = frame_beats;
       frame.raw_only = !full;
+      frame.want_raw = full && item.last ? item.want_raw : -1;
+      frame.want_bytes = full && item.last ? item.want_bytes : -1;
       expected_q.push_back(frame);
       if (verbose)
         $display("%0d: block %0d in, %0d beats", cycle, blocks_in, frame_beats);
@@ -369,6 +484,10 @@ module lzhc_top_tb;
     end
   endtask
 
+  function automatic int next_out_beat();
+    return col_open && !col_cut ? col_beats : 0;
+  endfunction
+
   // OUTPUT BEAT TAKEN
   task automatic finish_block();
     bytes_t plain;
@@ -379,6 +498,12 @@ module lzhc_top_tb;
     if (expected >= 0 && col_beats != expected)
       fail($sformatf("output block %0d has %0d beats, expected %0d", blocks_out, col_beats, expected));
     plain = frame_bytes(col_frame);
+    if (col_frame.want_raw >= 0 && col_raw != col_frame.want_raw[0])
+      fail($sformatf("output block %0d came out %s, the raw rule says %s", blocks_out,
+                     col_raw ? "raw" : "compressed", col_frame.want_raw != 0 ? "raw" : "compressed"));
+    if (col_frame.want_bytes >= 0 && !col_raw && col_bytes.size() != col_frame.want_bytes)
+      fail($sformatf("output block %0d holds %0d bytes, its LZ4 form is %0d", blocks_out,
+                     col_bytes.size(), col_frame.want_bytes));
     if (col_raw) begin
       if (!same_bytes(col_bytes, plain))
         fail($sformatf("raw output block %0d (%0d bytes) differs from its %0d input bytes",
@@ -478,9 +603,7 @@ module lzhc_top_tb;
     end
 
     // port rules
-    if (first_edge) begin
-      // outputs are undefined until the pin register has sampled the reset
-    end else if (core_quiet) begin
+    if (core_quiet) begin
       if (in_ready !== 1'b0)
         fail("in_ready is not low during a core reset");
       if (out_valid !== 1'b0)
@@ -489,13 +612,13 @@ module lzhc_top_tb;
       if ($isunknown(in_ready) || $isunknown(out_valid))
         fail("in_ready or out_valid unknown");
     end
-    if (prev_valid && !prev_ready && !core_quiet && !reset_sampled && !first_edge) begin
+    if (prev_valid && !prev_ready && !core_quiet && closing == 0 && !startup) begin
       if (out_valid !== 1'b1)
         fail("out_valid falls before its beat is taken");
       else if ({out_first, out_last, out_raw, out_bytes, out_data} !== prev_beat)
         fail("output beat changes before it is taken");
     end
-    if (out_valid === 1'b1 && !core_quiet && !first_edge) begin
+    if (out_valid === 1'b1 && !core_quiet && !startup) begin
       if (out_bytes == 0 || out_bytes > 16)
         fail($sformatf("out_bytes is %0d", out_bytes));
       if (!out_last && out_bytes != 16)
@@ -508,30 +631,31 @@ module lzhc_top_tb;
     // transfers
     if (in_valid && in_ready === 1'b0 && !core_quiet)
       refused_beats++;
-    if (in_valid && in_ready === 1'b1 && !core_quiet && !first_edge) begin
+    if (in_valid && in_ready === 1'b1 && !core_quiet && !startup) begin
       if (send_pos >= send_q.size())
         fail("bench: beat taken with nothing offered");
       else
         take_input(send_q[send_pos]);
       send_pos++;
     end
-    if (out_valid === 1'b1 && out_ready && !core_quiet && !first_edge)
+    if (out_valid === 1'b1 && out_ready && !core_quiet && !startup)
       take_output();
 
     // core reset pin
-    // A registered in_ready or out_valid may fall one cycle after the sampling edge, so
-    // the edge after it still takes beats and the port checks start one cycle later.
-    if (reset_sampled) begin
-      reset_sampled = 1'b0;
+    // The ports may still take a beat on the first and second edges after the sampling edge,
+    // and must be closed from the edge after that.
+    if (closing == 2) begin
+      closing = 0;
       core_reset_seen();
       core_quiet = 1'b1;
+    end else if (closing > 0) begin
+      closing++;
     end else if (!rst_core_n && !core_quiet) begin
-      reset_sampled = 1'b1;
+      closing = 1;
       quiet_age = 0;
       quiet_left = RESET_QUIET;
     end
-    first_edge = 1'b0;
-    if (core_quiet || reset_sampled) begin
+    if (core_quiet || closing > 0) begin
       quiet_age++;
       if (quiet_left > 0)
         quiet_left--;
@@ -540,7 +664,7 @@ module lzhc_top_tb;
         startup = 1'b0;
       end
     end
-    reg_ack_blocked = (core_quiet || reset_sampled) && quiet_age * period_ns > REG_ACK_BLOCKED_NS;
+    reg_ack_blocked = (core_quiet || closing > 0) && quiet_age * period_ns > REG_ACK_BLOCKED_NS;
 
     // input source
     if (send_pos < send_q.size() && send_pos < stop_at && random_below(100) >= gap_percent) begin
@@ -567,6 +691,8 @@ module lzhc_top_tb;
         out_ready <= random_below(100) < ready_percent;
       end
     endcase
+    if (stall_beat >= 0 && next_out_beat() == stall_beat)
+      out_ready <= 1'b0;
 
     prev_valid = out_valid;
     prev_ready = out_ready;
@@ -666,7 +792,7 @@ module lzhc_top_tb;
   endtask
 
   // A counter that steps during the access may give any value it held meanwhile.
-  task automatic reg_expect_counter(input logic [15:0] addr, input longint slack = 0);
+  task automatic reg_expect_counter(input logic [15:0] addr);
     logic [31:0] got;
     int index;
     longint low;
@@ -677,7 +803,7 @@ module lzhc_top_tb;
     if (request_snapshot.resets != ack_snapshot.resets)
       return;
     low = request_snapshot.value[index];
-    high = ack_snapshot.value[index] + slack;
+    high = ack_snapshot.value[index];
     if (longint'(got) < low || longint'(got) > high)
       fail($sformatf("counter 0x%04x reads %0d, outside %0d to %0d", addr, got, low, high));
   endtask
@@ -733,6 +859,28 @@ module lzhc_top_tb;
     @(posedge clk_reg);
   endtask
 
+  // Holds out_ready low before the given beat of the next block, until that beat is offered.
+  task automatic hold_output_before(input int beat);
+    stall_beat = beat;
+    do @(negedge clk_core); while (!(out_valid === 1'b1 && out_ready === 1'b0 && next_out_beat() == beat));
+    wait_core_cycles(8);
+    @(posedge clk_reg);
+  endtask
+
+  // Bits 5 and 4 against the blocks open at the ports, which must be still.
+  task automatic expect_open_status(input string where);
+    logic [31:0] status;
+    bit input_open;
+    bit output_open;
+
+    input_open = frame_beats != 0;
+    output_open = col_open && !col_cut;
+    reg_access(1'b0, STATUS, '0, status);
+    if (status[31:6] !== '0 || status[5] !== output_open || status[4] !== input_open)
+      fail($sformatf("STATUS reads 0x%02x %s, with the input block %s and the output block %s", status, where,
+                     input_open ? "open" : "closed", output_open ? "open" : "closed"));
+  endtask
+
   task automatic send_set_blocks(input int base, input int first, input int count);
     for (int i = 0; i < count; i++)
       queue_block(base + first + i);
@@ -773,7 +921,7 @@ module lzhc_top_tb;
 
     reader_done = 1'b0;
     while (!reader_stop) begin
-      reg_expect_counter(order[index], order[index] == RAW_BLOCKS ? 1 : 0);
+      reg_expect_counter(order[index]);
       index = (index + 1) % 6;
       reader_reads++;
       if (index == 0)
@@ -806,10 +954,31 @@ module lzhc_top_tb;
     stop_reader();
     if (raw_out != longint'(set_blocks))
       fail($sformatf("%0d of %0d random blocks came out raw", raw_out, set_blocks));
-    wait_quiet_end();
     cycles = last_out_cycle - first_in_cycle;
     $display("incompressible: %0d blocks, %0d counter reads, %0d cycles", blocks_out, reader_reads, cycles);
     $display("FIGURE incompressible_mbps %0d", in_bytes_total * 850 / cycles);
+
+    // RAW_BLOCKS and the open bit around the last beat of a raw block
+    send_set_blocks(incompressible_set, 0, 2);
+    hold_output_before(BLOCK_BEATS - 1);
+    reg_expect(RAW_BLOCKS, 32'(raw_out));
+    reg_expect(BLOCKS_OUT, 32'(blocks_out));
+    reg_expect(BYTES_OUT, 32'(bytes_out));
+    expect_open_status("before the last beat of a raw block");
+    hold_output_before(0);
+    reg_expect(RAW_BLOCKS, 32'(raw_out));
+    reg_expect(BLOCKS_OUT, 32'(blocks_out));
+    expect_open_status("with the first beat of the next block offered");
+    stall_beat = -1;
+    wait_done();
+
+    // raw decided on a sequence that is not the last, with and without pages held
+    queue_late_raw();
+    queue_raw_with_pages();
+    queue_literals_then_zeros(3900);
+    queue_literals_then_zeros(6);
+    queue_literals_then_zeros(21);
+    wait_quiet_end();
   endtask
 
   task automatic run_backpressure();
@@ -846,9 +1015,18 @@ module lzhc_top_tb;
     @(posedge clk_reg);
     reg_expect_counter(BLOCKS_IN);
     reg_expect(BLOCKS_OUT, 0);
+    expect_open_status("with out_ready held low");
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     wait_done();
+
+    // a block refused pages turns raw once it gets them, with its later sequences already waiting
+    ready_mode = READY_LOW;
+    queue_block(workload_set + 1);
+    queue_block(workload_set + 2);
+    queue_block(workload_set + 8);
+    queue_raw_with_pages_and_match();
+    wait_core_cycles(40000);
     ready_mode = READY_ALWAYS;
     wait_quiet_end();
   endtask
@@ -927,6 +1105,18 @@ module lzhc_top_tb;
     ready_mode = READY_ALWAYS;
     wait_quiet_end();
 
+    // reset while reg_ack is high, and the next request once it has fallen
+    reg_write <= 1'b0;
+    reg_addr <= ID;
+    reg_req <= 1'b1;
+    do @(posedge clk_reg); while (reg_ack !== 1'b1);
+    rst_reg_n <= 1'b0;
+    reg_req <= 1'b0;
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    do @(posedge clk_reg); while (reg_ack !== 1'b0);
+    reg_expect(BLOCKS_IN, 32'(blocks_in));
+
     // write in flight at a register reset lands or not
     reg_write <= 1'b1;
     reg_addr <= DEPTH;
@@ -954,7 +1144,8 @@ module lzhc_top_tb;
     reg_expect(DEPTH, 32'd4);
 
     // read raised just after the core reset falls, in mid-traffic: held, then served with the reset value
-    send_set_blocks(workload_set, 16, 3);
+    for (int i = 16; i < 19; i++)
+      queue_block_decoded(workload_set + i);
     wait_core_cycles(1500);
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -1061,12 +1252,41 @@ module lzhc_top_tb;
     reg_write_value(DEPTH, 32'd1);
     reg_expect(DEPTH, 32'd1);
 
+    // the clamp takes the whole write value
+    reg_write_value(DEPTH, 32'h0000_0010);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd7);
+    reg_expect(DEPTH, 32'd7);
+    reg_write_value(DEPTH, 32'h0000_0100);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd2);
+    reg_write_value(DEPTH, 32'h8000_0003);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd2);
+    reg_write_value(DEPTH, 32'h0001_0000);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd6);
+    reg_write_value(DEPTH, 32'hffff_fff1);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd3);
+    reg_write_value(DEPTH, 32'hffff_ffff);
+    reg_expect(DEPTH, 32'd8);
+    reg_write_value(DEPTH, 32'd4);
+    reg_write_value(DEPTH, 32'd8);
+    reg_expect(DEPTH, 32'd8);
+
     // depth 2 set, with STATUS read on an open input block and a busy partition
     reg_write_value(DEPTH, 32'd2);
     reg_expect(DEPTH, 32'd2);
     stop_at = 100;
     send_set_blocks(depth2_set, 0, set_blocks);
     do @(negedge clk_core); while (send_pos < stop_at);
+    @(posedge clk_reg);
+    reg_expect(STATUS, 32'h10);
+    reg_expect(BLOCKS_IN, 32'd0);
+    stop_at = BLOCK_BEATS - 1;
+    do @(negedge clk_core); while (send_pos < stop_at);
+    wait_core_cycles(8);
     @(posedge clk_reg);
     reg_expect(STATUS, 32'h10);
     reg_expect(BLOCKS_IN, 32'd0);
@@ -1078,6 +1298,11 @@ module lzhc_top_tb;
     if (status[4:0] !== 5'h01 || status[31:6] !== '0)
       fail($sformatf("STATUS reads 0x%02x with only partition 0 busy", status));
     reg_expect(BLOCKS_IN, 32'd1);
+    stop_at = BLOCK_BEATS + 1;
+    do @(negedge clk_core); while (send_pos < stop_at);
+    wait_core_cycles(8);
+    @(posedge clk_reg);
+    expect_open_status("after the first beat of the second block");
 
     // an output block held open
     ready_mode = READY_LOW;
@@ -1089,9 +1314,7 @@ module lzhc_top_tb;
     if (!col_open)
       fail("first output block ended within a few cycles");
     @(posedge clk_reg);
-    reg_access(1'b0, STATUS, '0, status);
-    if (status[5:4] !== 2'b10)
-      fail($sformatf("STATUS reads 0x%02x with an output block open and no input block", status));
+    expect_open_status("with an output block held open");
     stop_at = 1 << 30;
     ready_mode = READY_ALWAYS;
     wait_quiet_end();
