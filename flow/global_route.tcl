@@ -49,17 +49,34 @@ estimate_parasitics -global_routing
 check_antennas
 
 report_stage 6_1_global_route
-write_db $out/6_1_global_route.odb
 
 # Detailed routing starts only from a global route without overflow. The
 # router writes its congestion report only where there is some.
-set overflow 0
-if {[file exists $out/reports/6_1_congestion.rpt]} {
-  set congestion [open $out/reports/6_1_congestion.rpt]
-  set overflow [llength [regexp -all -inline {violation type} [read $congestion]]]
+proc overflow_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set congestion [open $file]
+  set markers [llength [regexp -all -inline {violation type} [read $congestion]]]
   close $congestion
+  return $markers
+}
+
+# Where the incremental route leaves overflow, every net is routed again
+# around the cells that repair added.
+set overflow [overflow_markers $out/reports/6_1_congestion.rpt]
+if {$overflow > 0} {
+  puts "incremental global route overflow markers: $overflow"
+  file delete $out/reports/6_1_congestion.rpt
+  global_route -allow_congestion -verbose -congestion_iterations 100 \
+    -congestion_report_file $out/reports/6_1_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage 6_1_global_route_again
+  set overflow [overflow_markers $out/reports/6_1_congestion.rpt]
 }
 puts "global route overflow markers: $overflow"
 if {$overflow > 0} {
+  write_db $out/6_1_global_route_overflow.odb
   error "global route overflows in $overflow places; see $out/reports/6_1_congestion.rpt"
 }
+write_db $out/6_1_global_route.odb

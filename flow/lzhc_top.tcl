@@ -54,7 +54,8 @@ set HOLD_MARGIN 8
 
 # ROUTING
 # M6 is the only horizontal layer across the staging RAMs, and the staging
-# read words fill it there, so it keeps nearly all its tracks. At 0.15 the
-# global route still overflowed by 23 tracks over the third RAM.
-set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.05}
+# read words fill it there with straight runs that have no pins below them,
+# so it keeps all its tracks. At 0.15 the global route overflowed by 23
+# tracks over the third RAM, and at 0.05 by one.
+set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.0}
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
