@@ -126,6 +126,20 @@ module lzhc_compare (
   logic [1:0] request_entry;
   logic       bypass;
   logic [8:0] request_word;
+  logic       request_loaded;
+
+  // Whether each word that could be asked for is loaded, beside the choice.
+  logic [ENTRIES-1:0] cand_loaded;
+  logic [ENTRIES-1:0] position_loaded;
+  logic               arrival_loaded;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      cand_loaded[e] = {1'b0, entry_cand_at[e][11:3]} < win_pair_limit;
+      position_loaded[e] = {1'b0, entry_position_at[e][11:3]} < win_pair_limit;
+    end
+    arrival_loaded = {1'b0, cand_position[11:3]} < win_pair_limit;
+  end
 
   always_comb begin
     half_found = 1'b0;
@@ -149,20 +163,24 @@ module lzhc_compare (
     request_kind_position = 1'b0;
     request_entry = ready_entry;
     request_word = entry_cand_at[ready_entry][11:3];
+    request_loaded = cand_loaded[ready_entry];
     if (half_found) begin
       request_entry = half_entry;
       request_word = entry_cand_at[half_entry][11:3];
+      request_loaded = cand_loaded[half_entry];
     end else if (ready_found && !entry_fresh[ready_entry]) begin
       request_kind_position = 1'b1;
       request_word = entry_position_at[ready_entry][11:3];
+      request_loaded = position_loaded[ready_entry];
     end else if (!ready_found) begin
       bypass = 1'b1;
       request_entry = free_entry;
       request_word = cand_position[11:3];
+      request_loaded = arrival_loaded;
     end
   end
 
-  assign win_req_valid = active && !restart && (half_found || ready_found || arrival) && {1'b0, request_word} < win_pair_limit;
+  assign win_req_valid = active && !restart && (half_found || ready_found || arrival) && request_loaded;
   assign win_req_word = request_word;
 
   // READ PIPELINE
@@ -176,14 +194,12 @@ module lzhc_compare (
   logic [1:0]   step_entry;
   logic [3:0]   step_rotate;
   logic         step_fresh;
-  logic [4:0]   step_limit;
   logic [15:0]  step_mask;
   logic         step_more;
   logic [11:0]  step_room;
   logic [11:0]  room_left;
   logic [2:0]   lane_high;
   logic [4:0]   available;
-  logic [4:0]   limit_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +221,6 @@ module lzhc_compare (
   assign room_left = entry_room[read_entry];
   assign lane_high = entry_fresh[read_entry] || entry_cand_at[read_entry][2:0] > entry_position_at[read_entry][2:0] ? entry_cand_at[read_entry][2:0] : entry_position_at[read_entry][2:0];
   assign available = 5'd16 - {2'd0, lane_high};
-  assign limit_next = room_left < 12'(available) ? room_left[4:0] : available;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -213,11 +228,10 @@ module lzhc_compare (
       step_entry <= read_entry;
       step_rotate <= read_position_kind ? entry_position_at[read_entry][3:0] : entry_cand_at[read_entry][3:0];
       step_fresh <= entry_fresh[read_entry];
-      step_limit <= limit_next;
       step_more <= room_left > 12'(available);
       step_room <= room_left;
       for (int j = 0; j < 16; j++) begin
-        step_mask[j] <= 5'(j) < limit_next;
+        step_mask[j] <= room_left > 12'(j) && 5'(j) + {2'd0, lane_high} < 5'd16;
       end
     end
   end
@@ -236,13 +250,15 @@ module lzhc_compare (
   assign reference = step_fresh ? position_bytes : extension_bytes;
   assign compare_fire = step_valid && win_pair_valid && !step_position_kind && !restart;
 
+  // The step's byte limit is a mask of its lower lanes, so the first lane
+  // that differs or lies past the limit is already the bytes matched.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       byte_equal[j] = pair_bytes[j*8 +: 8] == reference[j*8 +: 8];
     end
     leading = 5'd16;
     for (int j = 15; j >= 0; j--) begin
-      if (!byte_equal[j]) begin
+      if (!byte_equal[j] || !step_mask[j]) begin
         leading = 5'(j);
       end
     end
@@ -257,9 +273,10 @@ module lzhc_compare (
 
   logic        count_valid;
   logic [1:0]  count_entry;
-  logic [4:0]  count_leading;
-  logic [4:0]  count_limit;
   logic [4:0]  count_matched;
+  logic [11:0] count_length;
+  logic [11:0] count_offset;
+  logic [11:0] count_position_at;
   logic        count_extend;
   logic [3:0][12:0] count_threshold;  // room less the bytes past a match start of slot j
 
@@ -274,8 +291,10 @@ module lzhc_compare (
   always_ff @(posedge clk) begin
     if (compare_fire) begin
       count_entry <= step_entry;
-      count_leading <= leading;
-      count_limit <= step_limit;
+      count_matched <= leading;
+      count_length <= entry_length[step_entry];
+      count_offset <= entry_offset[step_entry];
+      count_position_at <= entry_position_at[step_entry];
       for (int j = 0; j < 4; j++) begin
         count_threshold[j] <= {1'b0, step_room} - 13'(j + 7);
       end
@@ -286,20 +305,19 @@ module lzhc_compare (
   // COUNT STAGE
   // A final length goes to the keeper in this cycle. A length so far of zero
   // means a first step, and every extended length is at least nine, so the
-  // minimum of four is checked on the step's own bytes.
-  logic [11:0] count_length;
+  // minimum of four is checked on the step's own bytes. An entry has one step
+  // in flight at most, so its length, offset and position are taken with the
+  // step.
   logic        count_live;
 
   assign count_live = count_valid && !restart;
-  assign count_matched = count_leading < count_limit ? count_leading : count_limit;
-  assign count_length = entry_length[count_entry];
 
   assign result_valid = count_live && !count_extend && (count_length != 12'd0 || count_matched >= 5'd4);
   assign result_base = count_length;
   assign result_matched = count_matched;
   assign result_length = count_length + 12'(count_matched);
-  assign result_offset = entry_offset[count_entry];
-  assign result_end = {1'b0, entry_position_at[count_entry]} + 13'(count_matched);
+  assign result_offset = count_offset;
+  assign result_end = {1'b0, count_position_at} + 13'(count_matched);
 
   // The room is 4091 less the next position, so the match ends past the last
   // start of slot j (4084 - j) when the bytes matched plus j plus 7 exceed it.
@@ -339,7 +357,7 @@ module lzhc_compare (
     end
     if (count_valid && count_extend) begin
       entry_cand_at[count_entry] <= entry_cand_at[count_entry] + 12'(count_matched);
-      entry_position_at[count_entry] <= entry_position_at[count_entry] + 12'(count_matched);
+      entry_position_at[count_entry] <= count_position_at + 12'(count_matched);
       entry_length[count_entry] <= count_length + 12'(count_matched);
       entry_room[count_entry] <= entry_room[count_entry] - 12'(count_matched);
       entry_fresh[count_entry] <= 1'b0;

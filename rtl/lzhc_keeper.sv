@@ -10,16 +10,20 @@ module lzhc_keeper (
   input  logic [11:0] cand_offset,
   input  logic [12:0] cand_end,
   input  logic [3:0]  cand_over,
-  output logic [11:0] best_length,
-  output logic [11:0] best_offset,
-  output logic [12:0] best_end,
   output logic        best_found,
-  output logic [3:0]  best_over
+  output logic [11:0] next_length,
+  output logic [11:0] next_offset,
+  output logic [12:0] next_end,
+  output logic [3:0]  next_over
 );
 
   // A candidate's length is its base plus the bytes of its last step. The
   // comparison is made on those bytes against the best length less the base,
   // so it does not wait for the sum.
+  logic [11:0] best_length;
+  logic [11:0] best_offset;
+  logic [12:0] best_end;
+  logic [3:0]  best_over;
   logic [12:0] headroom;
   logic        longer;
   logic        level;
@@ -46,13 +50,18 @@ module lzhc_keeper (
     end
   end
 
-  // The end of the best match, and whether it ends past the last match start
-  // of each slot, are ready for the resolver.
+  // END AND SLOT LIMITS
   always_ff @(posedge clk) begin
     if (cand_valid && better) begin
       best_end <= cand_end;
       best_over <= cand_over;
     end
   end
+
+  // The match as it stands after this cycle, for a search finishing now.
+  assign next_length = cand_valid && better ? cand_length : best_length;
+  assign next_offset = cand_valid && better ? cand_offset : best_offset;
+  assign next_end = cand_valid && better ? cand_end : best_end;
+  assign next_over = cand_valid && better ? cand_over : best_over;
 
 endmodule

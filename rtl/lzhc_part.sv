@@ -277,11 +277,11 @@ module lzhc_part #(
       .cand_offset  (result_offset[k]),
       .cand_end     (result_end[k]),
       .cand_over    (result_over[k]),
-      .best_length  (best_length[k]),
-      .best_offset  (best_offset[k]),
-      .best_end     (best_end[k]),
       .best_found   (best_found[k]),
-      .best_over    (best_over[k])
+      .next_length  (best_length[k]),
+      .next_offset  (best_offset[k]),
+      .next_end     (best_end[k]),
+      .next_over    (best_over[k])
     );
 
     // A search has found a match if its last length counts.

@@ -75,32 +75,26 @@ module lzhc_resolver #(
   end
 
   // RESULT CAPTURE
-  // A search is known to be done, and whether it found a match, in the cycle
-  // in which it finishes. Its keeper holds the match from the next cycle, when
-  // the context may already run a new search, so the slot takes the match
-  // then, from the context that reported it.
+  // A slot takes its match in the cycle in which the search finishes, from
+  // the keeper's next value, so the decision reads only registers.
   logic [CONTEXTS-1:0]      context_busy;
   logic [CONTEXTS-1:0][3:0] context_slot;  // one-hot
   logic [CONTEXTS-1:0]      finish;
-  logic [CONTEXTS-1:0]      reported;
-  logic [CONTEXTS-1:0][3:0] report_slot;
   logic [3:0]               finish_mask;
   logic [3:0]               finish_found;
-  logic [3:0]               fill;
-  logic [3:0][11:0]         fill_length;
-  logic [3:0][11:0]         fill_offset;
-  logic [3:0][3:0]          fill_over;
-  logic [3:0][12:0]         fill_end;
+  logic [3:0][11:0]         finish_length;
+  logic [3:0][11:0]         finish_offset;
+  logic [3:0][12:0]         finish_end;
+  logic [3:0][3:0]          finish_over;
   logic                     literal_now;
 
   always_comb begin
     finish_mask = '0;
     finish_found = '0;
-    fill = '0;
-    fill_length = '0;
-    fill_offset = '0;
-    fill_end = '0;
-    fill_over = '0;
+    finish_length = '0;
+    finish_offset = '0;
+    finish_end = '0;
+    finish_over = '0;
     literal_now = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
       finish[k] = context_busy[k] && search_finish[k];
@@ -108,33 +102,15 @@ module lzhc_resolver #(
         if (finish[k] && context_slot[k][i]) begin
           finish_mask[i] = 1'b1;
           finish_found[i] = search_found[k];
-        end
-        if (reported[k] && report_slot[k][i]) begin
-          fill[i] = 1'b1;
-          fill_length[i] = best_length[k];
-          fill_offset[i] = best_offset[k];
-          fill_end[i] = best_end[k];
-          fill_over[i] = best_over[k];
+          finish_length[i] = best_length[k];
+          finish_offset[i] = best_offset[k];
+          finish_end[i] = best_end[k];
+          finish_over[i] = best_over[k];
         end
       end
       if (finish[k] && context_slot[k][0] && !search_found[k]) begin
         literal_now = 1'b1;
       end
-    end
-  end
-
-  // Slot values as they stand in this cycle, with the match being filled.
-  logic [3:0][11:0] now_length;
-  logic [3:0][11:0] now_offset;
-  logic [3:0][12:0] now_end;
-  logic [3:0][3:0]  now_over;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      now_length[i] = fill[i] ? fill_length[i] : slot_length[i];
-      now_offset[i] = fill[i] ? fill_offset[i] : slot_offset[i];
-      now_end[i] = fill[i] ? fill_end[i] : slot_end[i];
-      now_over[i] = fill[i] ? fill_over[i] : slot_over[i];
     end
   end
 
@@ -152,46 +128,65 @@ module lzhc_resolver #(
   assign take_match = active && !abandoned && !slot_beyond[0] && slot_done[0] && slot_match[0] && slot_ready[1] && slot_ready[2] && credit >= 4'd2;
   assign take_end = active && load_done && (abandoned || slot_beyond[0]) && credit >= 4'd1;
 
-  // After a match the buffer is kept if it still holds p to p + 3.
-  function automatic logic kept(input logic [12:0] at, input logic [11:0] from);
-    logic [12:0] last;
-    last = at + 13'd3 > LAST_START ? LAST_START : at + 13'd3;
-    kept = {1'b0, at[11:3], 3'b000} >= {1'b0, from} && last + 13'd16 <= {1'b0, from} + 13'd32;
+  // After a match the buffer is kept if it still holds p to p + 3. The base
+  // is a multiple of 8, so that holds for an end in the base's word, in the
+  // next word up to lane 5, and anywhere from the base once the last start
+  // lies in the upper half (base 4072 and up).
+  logic [9:0] base_word_next;
+  logic [9:0] base_word_second;
+  logic       base_high;
+
+  assign base_word_next = {1'b0, base[11:3]} + 10'd1;
+  assign base_word_second = {1'b0, base[11:3]} + 10'd2;
+  assign base_high = base[11:3] >= 9'd509;
+
+  function automatic logic kept(input logic [12:0] at, input logic [11:0] from, input logic [9:0] from_next, input logic high);
+    logic same_word;
+    logic next_word;
+    same_word = at[12:3] == {1'b0, from[11:3]};
+    next_word = at[12:3] == from_next && at[2:0] <= 3'd5;
+    kept = same_word || next_word || (high && at[12:3] >= {1'b0, from[11:3]});
   endfunction
 
   // The three comparisons of the furthest end run side by side, and so do
-  // the positions just after each end, where the contexts restart.
+  // the positions just after each end, where the contexts restart, and the
+  // buffer tests. The choice is one-hot.
   logic b_beyond_a;
   logic c_beyond_a;
   logic c_beyond_b;
+  logic [2:0]                     end_choice;
   logic [2:0][CONTEXTS-1:0][11:0] end_step;
   logic [CONTEXTS-1:0][11:0]      restart_position;
   logic [2:0]                     end_kept;
+  logic [2:0]                     end_early;
   logic                           keep;
+  logic                           match_early;
 
-  assign b_beyond_a = slot_match[1] && now_end[1] > now_end[0];
-  assign c_beyond_a = slot_match[2] && now_end[2] > now_end[0];
-  assign c_beyond_b = !slot_match[1] || now_end[2] > now_end[1];
+  assign b_beyond_a = slot_match[1] && slot_end[1] > slot_end[0];
+  assign c_beyond_a = slot_match[2] && slot_end[2] > slot_end[0];
+  assign c_beyond_b = !slot_match[1] || slot_end[2] > slot_end[1];
+
+  assign end_choice[2] = c_beyond_a && c_beyond_b;
+  assign end_choice[1] = !(c_beyond_a && c_beyond_b) && b_beyond_a;
+  assign end_choice[0] = !(c_beyond_a && c_beyond_b) && !b_beyond_a;
 
   always_comb begin
+    match_end = '0;
+    restart_position = '0;
+    keep = 1'b0;
+    match_early = 1'b0;
     for (int i = 0; i < 3; i++) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        end_step[i][k] = now_end[i][11:0] + 12'(k);
+        end_step[i][k] = slot_end[i][11:0] + 12'(k);
       end
-      end_kept[i] = kept(now_end[i], base);
-    end
-    if (c_beyond_a && c_beyond_b) begin
-      match_end = now_end[2];
-      restart_position = end_step[2];
-      keep = end_kept[2];
-    end else if (b_beyond_a) begin
-      match_end = now_end[1];
-      restart_position = end_step[1];
-      keep = end_kept[1];
-    end else begin
-      match_end = now_end[0];
-      restart_position = end_step[0];
-      keep = end_kept[0];
+      end_kept[i] = kept(slot_end[i], base, base_word_next, base_high);
+      end_early[i] = slot_end[i] <= LAST_START;
+      if (end_choice[i]) begin
+        match_end = match_end | slot_end[i];
+        restart_position = restart_position | end_step[i];
+        keep = keep | end_kept[i];
+        match_early = match_early | end_early[i];
+      end
     end
   end
 
@@ -299,7 +294,7 @@ module lzhc_resolver #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lower_open[i] = !slot_assigned[i] && !slot_done[i] && !slot_beyond[i] && {1'b0, slot_position[i]} < {1'b0, base} + 13'd16;
+      lower_open[i] = !slot_assigned[i] && !slot_done[i] && !slot_beyond[i] && {1'b0, slot_position[i][11:3]} < base_word_second;
     end
   end
 
@@ -308,7 +303,7 @@ module lzhc_resolver #(
   logic shift_read;
 
   assign shift_wanted = active && !abandoned && !rebuild && !slot_beyond[0] && window_last + 13'd16 > {1'b0, base} + 13'd32 && base < 12'd4080
-                        && lower_open == 4'd0 && ({1'b0, slot_position[4]} >= {1'b0, base} + 13'd16 || beyond_next)
+                        && lower_open == 4'd0 && ({1'b0, slot_position[4][11:3]} >= base_word_second || beyond_next)
                         && !lower_wanted && !upper_wanted && !read_live;
   assign shift_read = base < 12'd4064;
 
@@ -335,7 +330,7 @@ module lzhc_resolver #(
       lower_wanted <= 1'b0;
       upper_wanted <= 1'b0;
       read_live <= 1'b0;
-    end else if (block_start || (take_match && !keep && match_end <= LAST_START)) begin
+    end else if (block_start || (take_match && !keep && match_early)) begin
       base <= block_start ? 12'd0 : jump_base;
       lower_ready <= 1'b0;
       upper_ready <= !block_start && jump_base >= 12'd4080;
@@ -381,11 +376,14 @@ module lzhc_resolver #(
     end
   end
 
-  // A position is handed out only while the buffer holds its 16 bytes.
-  function automatic logic held(input logic [11:0] at, input logic [11:0] from, input logic low, input logic high);
-    logic [12:0] offset;
-    offset = {1'b0, at} - {1'b0, from};
-    held = !offset[12] && offset <= 13'd16 && low && (offset == 13'd0 || high);
+  // A position is handed out only while the buffer holds its 16 bytes. The
+  // base is a multiple of 8, so the test compares words only.
+  function automatic logic held(input logic [11:0] at, input logic [9:0] from_word, input logic [9:0] from_next, input logic [9:0] from_second, input logic low, input logic high);
+    logic [9:0] at_word;
+    logic       lane_zero;
+    at_word = {1'b0, at[11:3]};
+    lane_zero = at[2:0] == 3'd0;
+    held = low && ((at_word == from_word && (lane_zero || high)) || (high && at_word == from_next) || (high && at_word == from_second && lane_zero));
   endfunction
 
   // CONTEXT ASSIGNMENT
@@ -414,7 +412,7 @@ module lzhc_resolver #(
   logic [3:0]          match_beyond;
   logic [CONTEXTS-1:0] restart;
 
-  assign match_beyond = now_over[0] | (slot_match[1] ? now_over[1] : 4'd0) | (slot_match[2] ? now_over[2] : 4'd0);
+  assign match_beyond = slot_over[0] | (slot_match[1] ? slot_over[1] : 4'd0) | (slot_match[2] ? slot_over[2] : 4'd0);
 
   always_comb begin
     for (int k = 0; k < CONTEXTS; k++) begin
@@ -429,7 +427,7 @@ module lzhc_resolver #(
     view_taken[1] = {beyond_next, slot_assigned[3:1] | slot_done[3:1] | slot_beyond[3:1]};
     for (int v = 0; v < 2; v++) begin
       for (int i = 0; i < 4; i++) begin
-        if (!held(view_position[v][i], base, lower_ready, upper_ready)) begin
+        if (!held(view_position[v][i], {1'b0, base[11:3]}, base_word_next, base_word_second, lower_ready, upper_ready)) begin
           view_taken[v][i] = 1'b1;
         end
       end
@@ -459,12 +457,10 @@ module lzhc_resolver #(
       context_busy <= '0;
       search_start <= '0;
       search_stop <= '0;
-      reported <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
         search_start[k] <= assign_valid[k] || restart[k];
         search_stop[k] <= (stop_all || block_start) && context_busy[k] && !restart[k];
-        reported[k] <= finish[k] && !stop_all && !block_start;
         if (block_start || stop_all) begin
           context_busy[k] <= restart[k];
         end else if (assign_valid[k]) begin
@@ -487,7 +483,6 @@ module lzhc_resolver #(
       end else if (take_literal) begin
         context_slot[k] <= context_slot[k] >> 1;
       end
-      report_slot[k] <= take_literal ? context_slot[k] >> 1 : context_slot[k];
     end
   end
 
@@ -524,29 +519,28 @@ module lzhc_resolver #(
     end
   end
 
-  // A match is filled in the cycle after its search finishes, from the keeper.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (take_literal) begin
         if (i < 3 && finish_mask[i+1]) begin
           slot_found[i] <= finish_found[i+1];
+          slot_over[i] <= finish_over[i+1];
+          slot_length[i] <= finish_length[i+1];
+          slot_offset[i] <= finish_offset[i+1];
+          slot_end[i] <= finish_end[i+1];
         end else if (i < 3) begin
           slot_found[i] <= slot_found[i+1];
+          slot_over[i] <= slot_over[i+1];
+          slot_length[i] <= slot_length[i+1];
+          slot_offset[i] <= slot_offset[i+1];
+          slot_end[i] <= slot_end[i+1];
         end
-        if (i < 3) begin
-          slot_over[i] <= now_over[i+1];
-          slot_length[i] <= now_length[i+1];
-          slot_offset[i] <= now_offset[i+1];
-          slot_end[i] <= now_end[i+1];
-        end
-      end else begin
-        if (finish_mask[i]) begin
-          slot_found[i] <= finish_found[i];
-        end
-        slot_over[i] <= now_over[i];
-        slot_length[i] <= now_length[i];
-        slot_offset[i] <= now_offset[i];
-        slot_end[i] <= now_end[i];
+      end else if (finish_mask[i]) begin
+        slot_found[i] <= finish_found[i];
+        slot_over[i] <= finish_over[i];
+        slot_length[i] <= finish_length[i];
+        slot_offset[i] <= finish_offset[i];
+        slot_end[i] <= finish_end[i];
       end
     end
   end
@@ -578,9 +572,9 @@ module lzhc_resolver #(
       option_end <= match_end;
       option_match <= slot_match[2:0];
       for (int i = 0; i < 3; i++) begin
-        option_length[i] <= now_length[i];
-        option_offset[i] <= now_offset[i];
-        option_stop[i] <= now_end[i];
+        option_length[i] <= slot_length[i];
+        option_offset[i] <= slot_offset[i];
+        option_stop[i] <= slot_end[i];
       end
     end
   end
