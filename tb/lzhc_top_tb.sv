@@ -978,7 +978,12 @@ module lzhc_top_tb;
     queue_literals_then_zeros(3900);
     queue_literals_then_zeros(6);
     queue_literals_then_zeros(21);
+
+    // BYTES_OUT carries past 16 bits
+    send_set_blocks(incompressible_set, 4, 4);
     wait_quiet_end();
+    if (bytes_out < 65536)
+      fail($sformatf("bench: only %0d bytes sent, short of a carry into bit 16", bytes_out));
   endtask
 
   task automatic run_backpressure();
