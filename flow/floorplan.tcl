@@ -84,8 +84,10 @@ if {$DESIGN eq "lzhc_part"} {
 # The height holds a partition, the staging RAMs and a band of rows between
 # them for the partitions' port registers, and the width is twice that. What
 # the partitions and channels leave across is split between the west and east
-# margins. Partitions step on a 0.432 um grid, which holds both the sites and
-# the M5 tracks of their south pins.
+# margins. Partitions step on the pitch of the M5 straps, which holds the
+# sites and the M5 tracks of their south pins. Each partition's own straps
+# then line up with the top's, and its pins, kept off its own straps, are
+# kept off the top's too.
 if {$DESIGN eq "lzhc_top"} {
   lassign [master_size lzhc_part] part_width part_height
   lassign [master_size fakeram7_256x256] staging_width staging_height
@@ -93,8 +95,9 @@ if {$DESIGN eq "lzhc_top"} {
   set die_height [expr {ceil($height / 0.54) * 0.54}]
   set DIE_AREA [list 0 0 [expr {2 * $die_height}] $die_height]
   set CORE_AREA $DIE_AREA
-  set step [expr {floor(($part_width + $PARTITION_CHANNEL) / 0.432) * 0.432}]
-  set margin [expr {floor((2 * $die_height - 3 * $step - $part_width) / 2 / 0.432) * 0.432}]
+  set strap_pitch [lindex $M5_STRAP 2]
+  set step [expr {floor(($part_width + $PARTITION_CHANNEL) / $strap_pitch) * $strap_pitch}]
+  set margin [expr {floor((2 * $die_height - 3 * $step - $part_width) / 2 / $strap_pitch) * $strap_pitch}]
   if {$margin < $ROW_MIN_WIDTH + $MACRO_HALO} {
     error "side margins of $margin um hold no rows"
   }

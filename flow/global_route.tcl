@@ -22,6 +22,22 @@ foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# HARDENED BLOCKS
+# No signal of this level crosses a block. Its abstract closes the layers
+# that it uses, and the one above is closed here, so that the block's pins
+# are reached from outside and no wire couples to the block's own unseen
+# wiring.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $BLOCKS} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  set_global_routing_region_adjustment $region -layer $MAX_ROUTING_LAYER -adjustment 1.0
+}
+
 # GLOBAL ROUTE
 file delete $out/reports/6_1_congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations 100 \
