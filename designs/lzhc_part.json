@@ -28,6 +28,7 @@
     "plusargs": [
       "+test=workload",
       "+test=depth2",
+      "+test=directed",
       "+test=incompressible",
       "+test=backpressure",
       "+test=r6",

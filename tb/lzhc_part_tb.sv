@@ -568,6 +568,9 @@ module lzhc_part_tb;
       blocks_checked++;
       if (cycles > block_cycles_max[current.set_id])
         block_cycles_max[current.set_id] = cycles;
+      // The goal holds for the workload with the sequence output always ready, as the workload run drives it.
+      if (test_name == "workload" && cycles > GOAL_BLOCK_CYCLES)
+        fail($sformatf("%s took %0d cycles, above the goal of %0d", block_name(current), cycles, GOAL_BLOCK_CYCLES));
       if (abandoned)
         $display("%s done: %0d sequences in %0d cycles, abandon taken after its last sequence",
                  block_name(current), seq_next + 1, cycles);
@@ -725,6 +728,10 @@ module lzhc_part_tb;
         fail($sformatf("seq_valid is %b with no block in progress", seq_valid));
       if (in_flight && $isunknown(seq_valid))
         fail("seq_valid is unknown");
+      if (seq_valid === 1 && $isunknown({seq_end, seq_lit_len, seq_match_len, seq_offset}))
+        fail("sequence fields unknown while seq_valid is high");
+      if (scan_out !== 0)
+        fail($sformatf("scan_out is %b in functional mode", scan_out));
       if (was_held) begin
         if (seq_valid !== 1)
           fail("seq_valid fell before the sequence was taken");
@@ -994,6 +1001,7 @@ module lzhc_part_tb;
     case (test_name)
       "workload": build_whole_set(SET_WORKLOAD);
       "depth2": build_whole_set(SET_DEPTH2);
+      "directed": build_whole_set(SET_DIRECTED);
       "incompressible": build_whole_set(SET_INCOMPRESSIBLE);
       "backpressure": build_backpressure();
       "r6": build_r6();
@@ -1028,8 +1036,6 @@ module lzhc_part_tb;
              blocks_checked, blocks_lost, zero_markers, sequences_checked, abandons_sent);
     if (test_name == "workload") begin
       $display("FIGURE block_cycles_max %0d", block_cycles_max[SET_WORKLOAD]);
-      if (block_cycles_max[SET_WORKLOAD] > GOAL_BLOCK_CYCLES)
-        $display("note: block_cycles_max is above the goal of %0d", GOAL_BLOCK_CYCLES);
     end
     if (test_name == "incompressible")
       $display("FIGURE incompressible_block_cycles_max %0d", block_cycles_max[SET_INCOMPRESSIBLE]);
