@@ -290,6 +290,33 @@ def crafted_block(rng, split_sites, lanes, end_site):
     return block
 
 
+# A match from a multiple of 256 whose end lands on the chain word that
+# differs from its own in one index bit, then a match at that end, so the
+# search there needs a first link of its own word.
+def cache_block(rng, end_site):
+    block = bytearray()
+    sites = []
+    for length in (16, 32, 64, 128, 256):
+        target = rng.randbytes(length + 12)
+        head = site_bytes(rng, [(0, length, 1), (length, 8, 1)], target)
+        block += head + rng.randbytes((-len(block) - len(head) - 1) % 256)
+        block += target
+        p = len(block) - len(target) + 1
+        sites += [(p, (length, length - 1, length - 2, 1)), (p + length, (8, 7, 6, 1))]
+
+    p, copies, expected = end_site
+    target = rng.randbytes(N - p + 1)
+    head = site_bytes(rng, copies, target)
+    assert len(block) + len(head) < p, len(block) + len(head)
+    block += rng.randbytes(p - 1 - len(head) - len(block)) + head
+    sites.append((p, expected))
+    block += target
+
+    block = bytes(block)
+    check_sites(block, sites)
+    return block
+
+
 def crafted_blocks():
     rng = random.Random(SEED + 1)
     split_sites = [(copies, expected) for name, copies, expected in SPLIT_SITES]
@@ -298,6 +325,7 @@ def crafted_blocks():
         ("buffer", crafted_block(rng, [], [0, 1, 2], END_SITES[1])),
         ("buffer", crafted_block(rng, [], [3, 4, 5], END_SITES[2])),
         ("buffer", crafted_block(rng, [], [6, 7], END_SITES[3])),
+        ("cache", cache_block(rng, END_SITES[0])),
     ]
 
 
