@@ -201,7 +201,7 @@ tapcell -distance 25 -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
   -halo_width_x $MACRO_HALO_X -halo_width_y $halo -row_min_width $ROW_MIN_WIDTH
 
 # PINS
-set pin_args [list -hor_layers $PIN_LAYER_HOR -ver_layers $PIN_LAYER_VER -min_distance 2 -min_distance_in_tracks]
+set pin_args [list -hor_layers $PIN_LAYER_HOR -ver_layers $PIN_LAYER_VER -min_distance $PIN_SPACING -min_distance_in_tracks]
 
 # South pins are on M5, as are the grid's straps, which run down to the edge.
 # Each strap pair and a track either side is closed to pins, or the router

@@ -17,6 +17,7 @@ set HEAD_FILES *u_head*
 set PIN_EDGES {bottom}
 set PIN_LAYER_VER M5
 set PIN_LAYER_HOR M4
+set PIN_SPACING 6          ;# M5 tracks; at 2 the top's wires could not leave the pin clusters
 
 # POWER GRID
 set PDN_TOP_LAYER M6

@@ -15,6 +15,7 @@ set OUTBUF_GAP 24.0        ;# formatter and drain between the output buffer halv
 set OUTPUT_BAND 20.0       ;# output port registers east of the output buffer
 set PIN_LAYER_VER M5
 set PIN_LAYER_HOR M4
+set PIN_SPACING 2          ;# tracks
 set PIN_GROUPS {
   {in_*  left}
   {out_* right}
