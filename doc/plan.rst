@@ -173,7 +173,7 @@ Window compare
 
 The window is read as a pair: the even and the odd bank in one cycle, 16 bytes from an 8-byte boundary. One pair read is made each cycle. The insert goes first, then the context with the lowest search position, because the decision waits on the oldest search.
 
-- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. Each half is loaded straight from the window banks' outputs and serves as their output register. When the bytes of *p* + 3 would pass its end, it shifts the buffer by 16 bytes with one pair read, but only once every position in the lower half that still needs a search has copied its bytes. After a match it keeps the buffer if the buffer still holds the bytes of the new *p* to *p* + 3, and the contexts then restart at the match end in the cycle of the decision. Otherwise it reloads the buffer with two pair reads. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
+- The resolver keeps 32 bytes of the window from the 8-byte boundary at or below *p* in a position buffer. Each half is loaded straight from the window banks' outputs and serves as their output register. When the bytes of *p* + 3 would pass its end, it shifts the buffer by 16 bytes with one pair read, but only once every position in the lower half that still needs a search has copied its bytes. After a match it keeps the buffer if the match ends in the buffer's first word, or in its second word at a byte lane of 0 to 5, so that the new *p* to *p* + 3 and their 16 bytes each are still inside. The contexts then restart at the match end in the cycle of the decision. Otherwise it reloads the buffer with two pair reads. A context copies its position's 16 bytes from the buffer when it starts a search, so a search costs no window read of its own.
 - Each candidate *c* whose check bits equal the position's takes a pair read at the word holding *c*, which compares 16 - (*c* and 7) bytes (9 to 16), cut at the length limit. A candidate whose check bits differ is dropped without a read.
 - If every byte compared so far matched and the limit is not reached, the match extends. Each extension step reads the pair at the candidate's next 8-byte boundary and the pair holding the position's next byte, and compares 9 to 16 bytes.
 - Candidates wait in a short queue of each context, so compares run beside the walk and may lag it. A compare's result reaches the resolver three cycles after its window grant.
