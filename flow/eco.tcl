@@ -30,10 +30,10 @@ puts "ECO: $setup_misses ends under the setup margin, $hold_misses ends missing 
 
 if {$setup_misses + $hold_misses + $electrical > 0} {
   # Standing cells are locked, so that only new and resized cells move.
-  set standing {}
+  set standing [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend standing $inst
+      dict set standing [$inst getName] [[$inst getMaster] getName]
     }
   }
   # Pins of a net with their cells' places, to find the nets that change
@@ -56,17 +56,21 @@ if {$setup_misses + $hold_misses + $electrical > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $SETUP_MARGIN
-  repair_timing -hold -hold_margin $HOLD_MARGIN
-  foreach inst $standing {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+  # Hold is mended only where it fails. Padding the routed design up to the
+  # margin took 644 buffers on the partition and left an open to reroute.
+  repair_timing -hold -hold_margin 0
+  # Repair may have removed some of them, so they are found again by name.
+  set locked {}
+  dict for {name master} $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
       $inst setPlacementStatus LOCKED
+      lappend locked $name
     }
   }
   detailed_placement
-  foreach inst $standing {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
   }
 
   # Nets whose pins changed or moved lose their wires and are routed again.
