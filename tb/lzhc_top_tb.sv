@@ -290,14 +290,15 @@ module lzhc_top_tb;
 
   // Random literals, then zeros: one sequence of the literals and the first zero with a match at
   // offset 1 up to byte 4,091, and the five last literals.
-  task automatic queue_literals_then_zeros(input int literals);
-    int run;
+  function automatic int zeros_block_bytes(input int literals);
+    return 1 + literal_extra(literals + 1) + literals + 1 + 2 + match_extra(4090 - literals) + 1 + 5;
+  endfunction
 
+  task automatic queue_literals_then_zeros(input int literals);
     fill_random();
     for (int i = literals; i < BLOCK_BEATS * 16; i++)
       crafted[i] = 8'h00;
-    run = literals + 1;
-    queue_crafted(0, 1 + literal_extra(run) + run + 2 + match_extra(4090 - literals) + 1 + 5);
+    queue_crafted(0, zeros_block_bytes(literals));
   endtask
 
   // 4,077 literals and a four-byte match cost exactly 4,096 bytes, so the block turns raw on a
@@ -979,11 +980,46 @@ module lzhc_top_tb;
     queue_literals_then_zeros(6);
     queue_literals_then_zeros(21);
 
-    // BYTES_OUT carries past 16 bits
-    send_set_blocks(incompressible_set, 4, 4);
+    wait_done();
+
+    // a short last beat just below bit 16 of BYTES_OUT, then raw on the second sequence on every
+    // partition, which carries into bit 16
+    queue_to_boundary();
+    queue_literals_then_zeros(0);
+    for (int i = 0; i < 4; i++)
+      queue_raw_with_pages();
     wait_quiet_end();
     if (bytes_out < 65536)
       fail($sformatf("bench: only %0d bytes sent, short of a carry into bit 16", bytes_out));
+  endtask
+
+  // Raw blocks and one compressed block that bring BYTES_OUT to 65,504 or 65,512, so that the
+  // 10-byte last beat of a 26-byte block is taken at 65,520 or 65,528.
+  task automatic queue_to_boundary();
+    int left;
+    int raw_blocks;
+
+    for (int target = 65504; target <= 65512; target += 8) begin
+      left = target - int'(bytes_out);
+      raw_blocks = 0;
+      while (left > 4000) begin
+        left -= 4096;
+        raw_blocks++;
+      end
+      if (left < 26 && raw_blocks > 0) begin
+        left += 4096;
+        raw_blocks--;
+      end
+      for (int k = 0; k <= 4068; k++) begin
+        if (zeros_block_bytes(k) == left) begin
+          for (int i = 0; i < raw_blocks; i++)
+            queue_block(incompressible_set + i % set_blocks);
+          queue_literals_then_zeros(k);
+          return;
+        end
+      end
+    end
+    fail($sformatf("bench: no block size takes BYTES_OUT from %0d to the boundary", bytes_out));
   endtask
 
   task automatic run_backpressure();
@@ -1033,6 +1069,13 @@ module lzhc_top_tb;
     queue_raw_with_pages_and_match();
     wait_core_cycles(40000);
     ready_mode = READY_ALWAYS;
+    wait_done();
+
+    // The oldest block needs all 16 pages of its bound at its end, and the two behind it ask for
+    // 8 and 9 pages first, so the last of those must wait for the oldest to drain.
+    queue_literals_then_zeros(4068);
+    queue_literals_then_zeros(1850);
+    queue_literals_then_zeros(2150);
     wait_quiet_end();
   endtask
 
@@ -1372,7 +1415,7 @@ module lzhc_top_tb;
         run_backpressure();
       end
       "pages": begin
-        cycle_limit = 200000;
+        cycle_limit = 250000;
         run_pages();
       end
       "text_zero": begin
