@@ -50,7 +50,9 @@ module lzhc_dispatch (
   assign beat_in = pin_valid && ready_sent;
 
   // BEAT QUEUE
-  logic [128:0] queue [4];
+  localparam int QueueDepth = 3;
+
+  logic [128:0] queue [QueueDepth];
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
@@ -72,9 +74,9 @@ module lzhc_dispatch (
       queue_count <= '0;
     end else begin
       if (beat_in)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail == 2'(QueueDepth - 1) ? 2'd0 : queue_tail + 2'd1;
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head == 2'(QueueDepth - 1) ? 2'd0 : queue_head + 2'd1;
       queue_count <= queue_count_next;
     end
   end
@@ -86,7 +88,7 @@ module lzhc_dispatch (
     if (!rst_n)
       in_ready <= 1'b0;
     else
-      in_ready <= !hold && (queue_count_next + 3'(in_ready)) <= 3'd3;
+      in_ready <= !hold && (queue_count_next + 3'(in_ready)) <= 3'(QueueDepth - 1);
   end
 
   // BLOCK FRAMING
@@ -95,6 +97,7 @@ module lzhc_dispatch (
   logic         dropping;
   logic [8:0]   beat_count;
   logic [127:0] low_half;
+  logic [127:0] high_half;
   logic [3:0]   current_block;
   logic [2:0]   target_slot;
   logic         slot_ready;
@@ -104,7 +107,18 @@ module lzhc_dispatch (
 
   assign head_last = head_entry[128];
   assign target_slot = {in_number[1:0], in_number[2]};
-  assign in_flight = in_number - out_number;
+  // The count of blocks in flight takes the drain's number a cycle late, which only holds a slot back
+  // a cycle longer, to keep this path off the drain's widely loaded register.
+  logic [4:0] out_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_seen <= '0;
+    else
+      out_seen <= out_number;
+  end
+
+  assign in_flight = in_number - out_seen;
   assign slot_ready = !slot_busy[target_slot] && in_flight != 5'd16;
   assign queue_pop = queue_count != 3'd0 && (block_open || dropping || slot_ready);
   assign block_end = head_last || beat_count == 9'd255;
@@ -136,12 +150,13 @@ module lzhc_dispatch (
         if (!beat_count[0])
           low_half <= head_entry[127:0];
 
-        // Odd beats complete a word, and the last beat of an odd count is written alone.
+        // Odd beats complete a word, and the last beat of an odd count is written alone. The low half
+        // is written from low_half, which holds until the next even beat, after the write.
         if (beat_count[0] || block_end) begin
           write_valid <= 1'b1;
           write_part <= block_open ? current_block[1:0] : in_number[1:0];
           write_addr <= {block_open ? current_block[2] : in_number[2], beat_count[7:1]};
-          write_data <= beat_count[0] ? {head_entry[127:0], low_half} : {128'd0, head_entry[127:0]};
+          high_half <= beat_count[0] ? head_entry[127:0] : 128'd0;
         end
 
         if (block_end) begin
@@ -182,6 +197,7 @@ module lzhc_dispatch (
     end
   end
 
+  assign write_data = {high_half, low_half};
   assign input_open = block_open;
 
 endmodule

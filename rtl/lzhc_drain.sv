@@ -55,8 +55,9 @@ module lzhc_drain (
 );
 
   // BLOCK TABLE
+  logic [3:0]       block;           // block, a copy for the drain's own use that keeps load off the port
   logic [15:0]      short_block;
-  logic [15:0][8:0] short_beats;
+  logic [7:0][8:0]  short_beats;     // by staging slot, which a short block holds until it is sent
   logic [15:0]      raw_block_flag;
   logic [15:0]      finished;
   logic [15:0][8:0] total_beats;
@@ -78,16 +79,16 @@ module lzhc_drain (
       if (finish_valid)
         finished[finish_block] <= 1'b1;
       if (retire) begin
-        short_block[out_number[3:0]] <= 1'b0;
-        raw_block_flag[out_number[3:0]] <= 1'b0;
-        finished[out_number[3:0]] <= 1'b0;
+        short_block[block] <= 1'b0;
+        raw_block_flag[block] <= 1'b0;
+        finished[block] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (close_valid)
-      short_beats[close_block] <= close_beats;
+      short_beats[close_block[2:0]] <= close_beats;
     if (finish_valid) begin
       total_beats[finish_block] <= finish_beats;
       last_bytes[finish_block] <= finish_last_bytes;
@@ -115,14 +116,14 @@ module lzhc_drain (
   logic       finished_stay;
   logic       finished_move;
 
-  assign block_after = out_number[3:0] + 4'd1;
-  assign close_here = close_valid && (retire ? close_block == block_after : close_block == out_number[3:0]);
-  assign finish_here = finish_valid && (retire ? finish_block == block_after : finish_block == out_number[3:0]);
-  assign short_stay = short_block[out_number[3:0]];
+  assign block_after = block + 4'd1;
+  assign close_here = close_valid && (retire ? close_block == block_after : close_block == block);
+  assign finish_here = finish_valid && (retire ? finish_block == block_after : finish_block == block);
+  assign short_stay = short_block[block];
   assign short_move = short_block[block_after];
-  assign raw_stay = raw_block_flag[out_number[3:0]] || (raw_valid && raw_block == out_number[3:0]);
+  assign raw_stay = raw_block_flag[block] || (raw_valid && raw_block == block);
   assign raw_move = raw_block_flag[block_after] || (raw_valid && raw_block == block_after);
-  assign finished_stay = finished[out_number[3:0]];
+  assign finished_stay = finished[block];
   assign finished_move = finished[block_after];
 
   always_ff @(posedge clk) begin
@@ -141,18 +142,18 @@ module lzhc_drain (
     if (close_here)
       current_short_beats <= close_beats;
     else
-      current_short_beats <= retire ? short_beats[block_after] : short_beats[out_number[3:0]];
+      current_short_beats <= retire ? short_beats[block_after[2:0]] : short_beats[block[2:0]];
     if (finish_here) begin
       current_total_beats <= finish_beats;
       current_last_bytes <= finish_last_bytes;
     end else begin
-      current_total_beats <= retire ? total_beats[block_after] : total_beats[out_number[3:0]];
-      current_last_bytes <= retire ? last_bytes[block_after] : last_bytes[out_number[3:0]];
+      current_total_beats <= retire ? total_beats[block_after] : total_beats[block];
+      current_last_bytes <= retire ? last_bytes[block_after] : last_bytes[block];
     end
   end
 
   // OUTPUT FIFO
-  localparam int Depth = 6;
+  localparam int Depth = 5;
 
   logic [135:0] fifo [Depth];
   logic [2:0]   fifo_head;
@@ -286,7 +287,6 @@ module lzhc_drain (
   } mode_t;
 
   mode_t      mode;
-  logic [3:0] block;
   logic [1:0] part;
   logic [8:0] beat;            // next beat to request
   logic [8:0] beat_after;      // beat + 1, kept beside it so the compares below need no adder
@@ -306,7 +306,6 @@ module lzhc_drain (
   logic       tail_free;
   logic [4:0] tail_free_page;
 
-  assign block = out_number[3:0];
   assign part = block[1:0];
   assign raw_go = in_number != out_number && current_raw;
   assign compressed_go = in_number != out_number && !current_raw
@@ -340,6 +339,7 @@ module lzhc_drain (
     if (!rst_n) begin
       mode <= Wait;
       out_number <= '0;
+      block <= '0;
       beat <= '0;
       beat_after <= 9'd1;
       page_free <= 1'b0;
@@ -405,6 +405,7 @@ module lzhc_drain (
           end else if (pending == 3'd0) begin
             mode <= Wait;
             out_number <= out_number + 5'd1;
+            block <= block + 4'd1;
           end
         end
       endcase
@@ -414,9 +415,10 @@ module lzhc_drain (
   assign retire = mode == Settle && !tail_free && pending == 3'd0;
 
   // READ DATA
+  // The high half of a raw word goes out a cycle after the low half, from the staging read register,
+  // which holds it because raw words are read every other cycle.
   logic [8:0]   raw_beat;          // beat of the raw word arriving
   logic         high_pending;
-  logic [127:0] high_half;
   logic         high_last;
   logic [8:0]   data_beat;         // beat of the compressed data arriving
   logic         data_last;
@@ -430,7 +432,6 @@ module lzhc_drain (
       if (stage_data_valid) begin
         raw_beat <= raw_beat + 9'd2;
         high_pending <= raw_beat + 9'd1 < beats;
-        high_half <= stage_data[255:128];
         high_last <= raw_beat + 9'd2 == beats;
       end else
         high_pending <= 1'b0;
@@ -446,7 +447,7 @@ module lzhc_drain (
     push_entry = '0;
     if (high_pending) begin
       push = 1'b1;
-      push_entry = {1'b0, high_last, 1'b1, 5'd16, high_half};
+      push_entry = {1'b0, high_last, 1'b1, 5'd16, stage_data[255:128]};
     end else if (stage_data_valid) begin
       push = 1'b1;
       push_entry = {raw_beat == 9'd0, raw_beat + 9'd1 == beats, 1'b1, 5'd16, stage_data[127:0]};

@@ -13,7 +13,6 @@ module lzhc_formatter (
   input  logic [3:0][4:0]     head_lit_extra,
   input  logic [3:0][4:0]     head_match_extra,
   input  logic [3:0][13:0]    head_size,
-  input  logic [3:0][12:0]    head_span,
   input  logic [3:0][13:0]    head_padded,
   output logic [3:0]          pop,
   output logic                read_request,
@@ -144,8 +143,8 @@ module lzhc_formatter (
       credit_bytes = {credit[p][8:0], 4'd0} - 14'(partial_count[p]) + 14'd15;
       written_after[p] = 15'(written[p]) + 15'(head_size[p]);
       room_after[p] = room[p] - 13'(head_size[p]);
-      remaining_after[p] = head_end[p] ? 13'd0 : remaining[p] - head_span[p];
-      literal_after[p] = next_literal[p] + 12'(head_span[p]);
+      remaining_after[p] = head_end[p] ? 13'd0 : remaining[p] - head_lit_len[p] - 13'(head_match_len[p]);
+      literal_after[p] = next_literal[p] + 12'(head_lit_len[p]) + head_match_len[p];
       raw_next[p] = 14'(head_size[p]) >= 14'(room[p]);
       credit_enough[p] = head_padded[p] <= credit_bytes;
     end
@@ -170,17 +169,19 @@ module lzhc_formatter (
   logic [31:0][7:0] literal_rotated;
   logic [9:0]   literal_tag;
   logic [9:0]   wanted_tag;
+  logic [2:0]   literal_slot;  // partition and staging slot of the literals, set at the commit
   logic         literal_valid;
-  logic [255:0] literal_word;
+  logic [255:0] literal_word;   // the staging read register, which only the formatter's reads change
   logic         read_wait;
 
-  assign wanted_tag = {part, block[2], literal_position[11:5]};
+  assign wanted_tag = {literal_slot, literal_position[11:5]};
   assign literal_hit = literal_valid && literal_tag == wanted_tag;
   assign lane = literal_position[4:0];
   assign lane_room = 6'd32 - 6'(lane);
 
   // One rotation takes the literal bytes from their lane straight to their place in the beat.
   assign literal_rotation = lane - 5'(live_count);
+  assign literal_word = read_data;
   assign literal_rotated = 256'({literal_word, literal_word} >> {literal_rotation, 3'b000});
 
   always_comb begin
@@ -360,6 +361,7 @@ module lzhc_formatter (
             remaining[part] <= remaining_after[part];
             next_literal[part] <= literal_after[part];
             literal_position <= next_literal[part];
+            literal_slot <= {part, block[2]};
             literal_left <= lit_len;
             token <= {lit_len >= 13'd15 ? 4'd15 : lit_len[3:0],
                       head_end[part] ? 4'd0 : (match_len >= 12'd19 ? 4'd15 : 4'(match_len - 12'd4))};
@@ -489,12 +491,11 @@ module lzhc_formatter (
       end else if (phase == Literal && !literal_hit && !read_request && !read_wait) begin
         read_request <= 1'b1;
         read_part <= part;
-        read_addr <= {block[2], literal_position[11:5]};
+        read_addr <= {literal_slot[0], literal_position[11:5]};
         literal_tag <= wanted_tag;
       end
       if (read_data_valid) begin
         read_wait <= 1'b0;
-        literal_word <= read_data;
         literal_valid <= 1'b1;
       end
       if (phase == Literal && !literal_hit && !read_request && !read_wait)

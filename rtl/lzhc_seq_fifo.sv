@@ -1,4 +1,4 @@
-// Sequence FIFO of one partition, with the extra length byte counts worked out on entry.
+// Sequence FIFO of one partition, with the extra length bytes and the sequence size worked out ahead.
 module lzhc_seq_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,7 +19,6 @@ module lzhc_seq_fifo (
   output logic [4:0]  head_lit_extra,    // extra literal length bytes
   output logic [4:0]  head_match_extra,  // extra match length bytes
   output logic [13:0] head_size,         // bytes of the sequence in LZ4 form
-  output logic [12:0] head_span,         // input bytes that the sequence covers
   output logic [13:0] head_padded        // size, with a full beat more for the end marker's flush
 );
 
@@ -51,26 +50,31 @@ module lzhc_seq_fifo (
   assign push = pin_valid && ready_sent;
 
   // EXTRA BYTES
-  // Each extra byte carries up to 255, so the count is 1 + (length - 15) / 255 from 15 on.
-  // The division is exact for values below 8192 as (x + 1 + ((x + 1) >> 8)) >> 8.
-  logic [12:0] lit_excess;
-  logic [12:0] lit_step;
-  logic [4:0]  lit_extra;
-  logic [11:0] match_excess;
-  logic [11:0] match_step;
-  logic [4:0]  match_extra;
+  // A length needs no extra byte below its first step, then one more at each 255 above it. The steps
+  // are compared all at once and the count read from where they stop.
+  function automatic logic [4:0] extra_bytes(input logic [12:0] length, input logic [12:0] first);
+    logic [17:0] reached;
+    reached[17] = 1'b0;
+    for (int k = 0; k < 17; k++)
+      reached[k] = length >= first + 13'(255 * k);
+    extra_bytes = '0;
+    for (int k = 0; k < 17; k++)
+      extra_bytes = extra_bytes | (reached[k] && !reached[k + 1] ? 5'(k + 1) : 5'd0);
+  endfunction
 
-  assign lit_excess = pin_lit_len - 13'd15;
-  assign lit_step = lit_excess + 13'd1;
-  assign lit_extra = pin_lit_len < 13'd15 ? 5'd0 : 5'd1 + 5'((13'(lit_step + (lit_step >> 8))) >> 8);
-  assign match_excess = pin_match_len - 12'd19;
-  assign match_step = match_excess + 12'd1;
-  assign match_extra = (pin_end || pin_match_len < 12'd19) ? 5'd0 : 5'd1 + 5'((12'(match_step + (match_step >> 8))) >> 8);
+  logic [4:0] lit_extra;
+  logic [4:0] match_extra;
+
+  logic [5:0] framing;          // token, extra bytes and offset around the literals
+
+  assign lit_extra = extra_bytes(pin_lit_len, 13'd15);
+  assign match_extra = pin_end ? 5'd0 : extra_bytes(13'(pin_match_len), 13'd19);
+  assign framing = 6'd1 + 6'(lit_extra) + (pin_end ? 6'd0 : 6'd2 + 6'(match_extra));
 
   // STORAGE
   // Sequences enter the store and move to a head register, so the formatter starts its checks from flops.
   localparam int Depth = 8;
-  localparam int Width = 48;
+  localparam int Width = 54;
 
   logic [Width-1:0] entries [Depth-1];
   logic [2:0]       read_index;
@@ -80,7 +84,6 @@ module lzhc_seq_fifo (
   logic [3:0]       count_next;
   logic [Width-1:0] head;
   logic             present;       // the head register holds a sequence
-  logic             fresh;         // loaded at the last edge, size not yet worked out
   logic             load;
   logic             take_head;     // the head is free at this edge, taken or empty
   logic [2:0]       stored_kept;
@@ -98,16 +101,11 @@ module lzhc_seq_fifo (
   assign take_head = pop || !present;
   assign load = take_head && stored != 3'd0;
   assign count_next = count + 4'(push) - 4'(pop);
-  assign head_valid = present && !fresh;
+  assign head_valid = present;
 
   always_ff @(posedge clk) begin
     if (push)
-      entries[write_index] <= {match_extra, lit_extra, pin_end, pin_offset, pin_match_len, pin_lit_len};
-  end
-
-  always_ff @(posedge clk) begin
-    if (load)
-      head <= entries[read_index];
+      entries[write_index] <= {framing, match_extra, lit_extra, pin_end, pin_offset, pin_match_len, pin_lit_len};
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +115,6 @@ module lzhc_seq_fifo (
       stored <= '0;
       count <= '0;
       present <= 1'b0;
-      fresh <= 1'b0;
       seq_ready <= 1'b0;
     end else begin
       if (push)
@@ -126,7 +123,6 @@ module lzhc_seq_fifo (
         read_index <= read_index == 3'(Depth - 2) ? 3'd0 : read_index + 3'd1;
       if (take_head)
         present <= stored != 3'd0;
-      fresh <= load;
       count <= count_next;
 
       // The pop comes late in the cycle, so each count is ready for both cases before it.
@@ -142,14 +138,25 @@ module lzhc_seq_fifo (
 
   // SEQUENCE SIZE
   // Token, extra length bytes, literals, and the offset with its extra bytes unless it is the end
-  // marker. The span is the literals and the match. Both are taken from the head register a cycle
-  // after it loads, which the formatter's own steps between two sequences hide.
+  // marker, worked out as the head loads.
+  logic [Width-1:0] oldest;
+  logic [12:0]      oldest_lit_len;
+  logic [5:0]       oldest_framing;
+  logic [5:0]       oldest_padding;   // the end marker's framing with a full beat more for its flush
+
+  assign oldest = entries[read_index];
+  assign oldest_framing = oldest[53:48];
+  assign oldest_lit_len = oldest[12:0];
+  assign oldest_padding = oldest[37] ? 6'd16 + 6'(oldest[42:38]) : oldest_framing;
+
   always_ff @(posedge clk) begin
-    head_size <= 14'd1 + 14'(head_lit_extra) + 14'(head_lit_len) + (head_end ? 14'd0 : 14'd2 + 14'(head_match_extra));
-    head_span <= head_lit_len + 13'(head_match_len);
-    head_padded <= 14'd1 + 14'(head_lit_extra) + 14'(head_lit_len) + (head_end ? 14'd15 : 14'd2 + 14'(head_match_extra));
+    if (load) begin
+      head <= oldest;
+      head_size <= 14'(oldest_lit_len) + 14'(oldest_framing);
+      head_padded <= 14'(oldest_lit_len) + 14'(oldest_padding);
+    end
   end
 
-  assign {head_match_extra, head_lit_extra, head_end, head_offset, head_match_len, head_lit_len} = head;
+  assign {head_match_extra, head_lit_extra, head_end, head_offset, head_match_len, head_lit_len} = head[47:0];
 
 endmodule

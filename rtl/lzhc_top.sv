@@ -235,7 +235,6 @@ module lzhc_top (
   logic [3:0][4:0]   head_lit_extra;
   logic [3:0][4:0]   head_match_extra;
   logic [3:0][13:0]  head_size;
-  logic [3:0][12:0]  head_span;
   logic [3:0][13:0]  head_padded;
   logic [3:0]        head_pop;
 
@@ -360,7 +359,6 @@ module lzhc_top (
       .head_lit_extra   (head_lit_extra[part]),
       .head_match_extra (head_match_extra[part]),
       .head_size        (head_size[part]),
-      .head_span        (head_span[part]),
       .head_padded      (head_padded[part])
     );
   end
@@ -403,7 +401,6 @@ module lzhc_top (
     .head_lit_extra    (head_lit_extra),
     .head_match_extra  (head_match_extra),
     .head_size         (head_size),
-    .head_span         (head_span),
     .head_padded       (head_padded),
     .pop               (head_pop),
     .read_request      (format_read),
