@@ -23,19 +23,24 @@ foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
 }
 
 # HARDENED BLOCKS
-# No signal of this level crosses a block. Its abstract closes the layers
-# that it uses, and the one above is closed here, so that the block's pins
-# are reached from outside and no wire couples to the block's own unseen
-# wiring.
+# No signal of this level crosses a block, so that no wire couples to the
+# block's own wiring, which its abstract shows only in part. The global route
+# gets no capacity over a block but for a strip along its south edge, where
+# all its pins are.
 set block [ord::get_db_block]
+set pin_strip 1.0
+set lowest [[[ord::get_db_tech] findLayer $MIN_ROUTING_LAYER] getRoutingLevel]
+set highest [[[ord::get_db_tech] findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $BLOCKS} {
     continue
   }
   set box [$inst getBBox]
-  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+  set region [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] + $pin_strip}] \
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  set_global_routing_region_adjustment $region -layer $MAX_ROUTING_LAYER -adjustment 1.0
+  for {set level $lowest} {$level <= $highest} {incr level} {
+    set_global_routing_region_adjustment $region -layer M$level -adjustment 1.0
+  }
 }
 
 # GLOBAL ROUTE

@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${DESIGN}_$corner -cell_name $DESIGN $out/abstract/${DESIGN}_$corner.lib
 report_clock_latency -include_internal_latency -digits 1
 
+# The abstract keeps the block's own shapes, grown to their spacing. Closing
+# whole layers also closed the 42 nm below the south edge, and the top's wires
+# then reached the pins only through V5 patches on the block's M6.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/abstract/$DESIGN.lef
+  write_abstract_lef $out/abstract/$DESIGN.lef
 }

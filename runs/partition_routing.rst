@@ -60,6 +60,9 @@ Routing
    * - part-route-5
      - a buffer on every port
      - no overflow, no router violations
+   * - part-route-6
+     - pins six M5 tracks apart, for the top's wires (see the top's record)
+     - no overflow, no router violations, 3 slew misses and some hold mended by the ECO stage
 
 The head file violations were all the same. Their pins are 24 nm wide on M4, and their M4 supply rails begin 48 nm inside the file. Where the M3 and M5 tracks fall a little inside the pin edge, the router lands its via inside the file and the M4 patch around it meets the rail::
 
@@ -77,7 +80,7 @@ Final figures
     FAIL  electrical   12 of 13 items passed
             fail port_buffers: 5 ports meet logic with no buffer or pad between: abandon_valid, load_valid, scan_out[1], scan_out[2], seq_ready
 
-Placement now puts a buffer on every port (``buffer_ports``), and ``part-route-5`` was run again from the same netlist. From the stage reports (placement estimates before routing, extracted parasitics after it):
+Placement now puts a buffer on every port (``buffer_ports``), and ``part-route-5`` was run again from the same netlist and passed that item. ``part-route-6`` spreads the pins for the top and is the partition that the top now uses. From its stage reports (placement estimates before routing, extracted parasitics after it):
 
 .. list-table::
    :header-rows: 1
@@ -90,38 +93,45 @@ Placement now puts a buffer on every port (``buffer_ports``), and ``part-route-5
      - skew SS / FF (ps)
      - cells
    * - after the tree
-     - 69.0
-     - 23.5
-     - 7.5
-     - 295 / 173
-     - 53 / 32
-     - 21,385
+     - 57.3
+     - 19.5
+     - 7.6
+     - 286 / 167
+     - 61 / 39
+     - 22,073
    * - global route
-     - 46.7
-     - 25.5
+     - 48.5
+     - 23.0
      - 8.0
-     - 297 / 177
-     - 63 / 42
-     - 22,459
+     - 287 / 169
+     - 65 / 42
+     - 22,728
    * - routed, extracted
-     - 61.0
-     - 21.2
-     - 7.4
-     - 272 / 160
-     - 53 / 33
-     - 22,459
+     - 65.0
+     - 21.3
+     - 6.2
+     - 267 / 156
+     - 58 / 35
+     - 22,728
+   * - after the ECO stage
+     - 64.9
+     - 24.2
+     - 6.2
+     - 267 / 156
+     - 58 / 35
+     - 22,770
 
-TNS is zero at every stage. Utilization was 53.4% after placement and 55.4% at the end. The ECO stage found no setup end under the 30 ps margin, no hold miss and no slew, load or fanout miss, so it changed nothing. The GDS merge kept the SRAMs as empty cells.
+TNS is zero at every stage, and utilization was 53.4% after placement and 55.5% at the end. The ECO stage found three slew misses on the routed design. It resized those cells, added 42 hold buffers, unrouted the 15 nets whose pins had changed and routed them again without a violation. Its first version padded hold up to the 8 ps margin instead, which took 644 buffers and left an open on ``clk_core`` at its pin, so the ECO now mends only hold that fails. The GDS merge kept the SRAMs as empty cells.
 
-The sign-off command was run on this layout with ``--only slack,electrical,clocks,routing,placement``::
+The sign-off command was run on ``part-route-5`` and again on ``part-route-6`` with ``--only slack,electrical,clocks,routing,placement``. Both passed every item of those groups. On ``part-route-6``::
 
     PASS  placement    4 of 4 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  routing      6 of 6 items passed
     PASS  clocks       10 of 10 items passed
-    figures: cell_area_um2=3607.7 wire_length_um=1.4915e+05 period_ns=1.176 setup_slack_ns=0.073696 hold_slack_ns=0.007191
+    figures: cell_area_um2=3626.8 wire_length_um=1.4844e+05 period_ns=1.176 setup_slack_ns=0.085879 hold_slack_ns=0.006066
 
-Hold at FF is 7.2 ps by sign-off, just under the flow's 8 ps margin, and flat timing with the top may read it some picoseconds worse.
+Hold at FF is 6.1 ps by sign-off, under the flow's 8 ps margin, and flat timing with the top may read it some picoseconds worse.
 
 Not run on this layout: DRC, LVS, the power grid and IR drop, power, equivalence, and the flat timing and clock checks with the top. The scan chains were not reordered after the tree, which would save most of the 941 scan hold chains.

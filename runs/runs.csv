@@ -8,3 +8,4 @@ part-route-2,lzhc_part,global route,56.4,,0.0,8.0,4,not run,3568.5,55.1,109.30 x
 part-route-3,lzhc_part,detailed route,72.5 (global route),,0.0,8.2 (global route),0,4 router,3566.4,55.1,109.30 x 139.32,partition_routing.rst
 part-route-4,lzhc_part,GDS and views,65.1,,0.0,8.1,0,0 router (KLayout DRC not run),3586.5,55.2,109.30 x 139.32,partition_routing.rst
 part-route-5,lzhc_part,GDS and views,61.0,,0.0,7.4,0,0 router (KLayout DRC not run),3607.7,55.4,109.30 x 139.32,partition_routing.rst
+part-route-6,lzhc_part,GDS and views,64.9,,0.0,6.2,0,0 router (KLayout DRC not run),3626.8,55.5,109.30 x 139.32,partition_routing.rst

@@ -1,0 +1,145 @@
+Top: clock tree and routing
+===========================
+
+The top was placed from the synthesis of the RTL with port registers on both streams, with the timing views and LEF of the routed partition (``part-route-4``). Every timing figure rests on the typical-only SRAM views and on the partition's timing model, so all of them are estimates.
+
+Outline and placement
+---------------------
+
+The partition came out 109.30 um wide, 11 um more than the placement abstract, so four partitions and three 11.88 um channels left side margins of 15.2 um, too narrow for rows. We widened the band between the staging RAMs and the partitions from 24 to 30 um instead of narrowing the channels, because that band carries M2 and M4 past the RAMs. The outline is now 515.16 x 257.58 um. The last staging RAM still stands beside the output buffer, and its pins then faced only 9.7 um of rows, so each RAM now gives way westward until the RAM east of it faces a full row piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - reg to reg (ps)
+     - overflow at 0.25 (markers)
+   * - top-place-4
+     - RTL with port registers, earlier abstract
+     - -79.8
+     - 86.5
+     - 109
+   * - top-place-5
+     - routed partition's views, 30 um band
+     - -26.0
+     - 17.5
+     - 214
+   * - top-place-6
+     - stream pins only beside the strip, ports buffered
+     - -32.4
+     - 7.5
+     - 133
+
+At placement every failing path is still a stream port, for example ``in_data[116]`` into ``u_dispatch.pin_data[116]`` at -32.4 ps. Before the tree the constraints find no clock arrival and add the neighbours' whole 595 ps to the input budgets. We judge the top after the tree instead, where the constraints are read again with the real mean arrival.
+
+Clock tree
+----------
+
+The first tree of the top was built against the partition's placement abstract. That abstract was written before the partition had a tree, so its clock pin loaded as much as all 3,842 flops. The tree builder drove each partition pin from a leaf with a slew of 1,155 ps and then delayed every other sink through chains of up to 11 buffers to match, which gave 652 to 800 ps in the tree alone and 871 ps at the SRAMs. With the routed partition's views its clock pin loads 2.8 fF and its own tree adds 245 ps at SS (233 to 279 ps over the slew range of its table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks at SS (ps)
+     - placement abstract
+     - routed views, then pins beside the strip
+   * - partitions, with their own tree
+     - 685 to 695
+     - 444 to 457
+   * - top flops
+     - 818 to 854
+     - 437 to 467
+   * - SRAMs
+     - 843 to 871
+     - 458 to 475
+
+The top's flops and SRAMs are balanced to the partitions' pin-to-register latency, and the spread over every sink is 38 ps at SS and 32 ps at FF. The SRAMs hang on their own buffers as in the partition.
+
+After the tree the constraints give the streams the neighbours' shift against the real mean arrival (174 ps at SS with placement wires). Setup then met with 34.2 ps and hold with 6.5 ps at FF.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - WNS SS (ps)
+     - hold FF (ps)
+     - cells
+     - overflow
+   * - slew repair on global routes, output pins along the whole east edge
+     - -193.7
+     - -78.2
+     - 52,525
+     - 567 markers
+   * - no slew repair here, pins beside the strip, M6 at 0.15
+     - -27.8
+     - -153.1
+     - 42,230
+     - 98 markers
+   * - constraints read after the wire estimate
+     - 41.1
+     - 8.0
+     - 42,230
+     - 195 markers, 23 tracks
+   * - M6 at 0.05
+     - 51.3
+     - 8.0
+     - 41,347
+     - 1 marker, 1 track
+   * - M6 at 0.0
+     - 51.8
+     - 8.0
+     - 41,277
+     - none
+
+Three causes showed up in turn.
+
+- The router's slew repair on global routes buffered every net that crosses a macro for sharper edges (``RSZ-9972``, 8,188 nets, 11,334 buffers), which no limit asks for. The repair on global routes is now timing only. Slew and load are repaired behind the tree and again on the routed design.
+- The output pins were spread along the whole east edge, up to 130 um north of the strip, and ``out_first`` reached its pin through 38 fF of wire at a slew of 312 ps. Both stream groups now keep to the edge beside the strip.
+- The top's constraints compute the neighbours' shift from the mean clock arrival when they are read, and the stage read them before any wire was estimated. The shift came out at 348 ps rather than about 160, and hold repair put 1,774 buffers on the output ports. The routing stages now estimate or extract first.
+
+The overflow that remained is all on M6 over staging RAMs 2 and 3, where M6 is the only horizontal layer. The staging read registers (``u_staging.out_word``, four words of 256 bits) meet in one 4:1 selection for ``format_data`` and one for ``drain_data`` at the east end, so up to three read words and the write word cross each RAM. We let M6 keep all its tracks, which is what cleared the global route. The cure at the cause is in the RTL: a selection next to each RAM, passed east one word a hop, so that one read word crosses each RAM.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route WNS / hold FF (ps)
+     - router violations left
+   * - top-route-1
+     - M6 keeps all its tracks
+     - 51.8 / 8.0
+     - 2,312, nearly all M6 shorts and spacing and V6 cut spacing
+   * - top-route-2
+     - no top signal over a partition, partitions on the M5 strap pitch
+     - 30.1 / 8.0
+     - 3,500, the same kinds
+   * - top-route-3
+     - partition pins six tracks apart (``part-route-6``)
+     - 21.8 / 8.1
+     - 1,473, of them 1,105 M6 shorts
+
+In each run the count stopped falling after ten rounds, and the extraction refused the shorts. The markers of the second run sit in two places::
+
+    412 M6 markers at x 440-480 um, y 100-120 um
+    374 M6 markers at x 320-360 um, y 100-120 um
+    253 M6 markers at x 320-360 um, y 0-20 um
+    69 at ( 33.12 118.27 ) - ( 34.55 118.30 ): more nets than tracks
+
+Most lie along the south edge of each partition, at its pins. The partition's pins were placed two M5 tracks apart, and 159 of its 195 pins stood at that 96 nm pitch in clusters of up to 45. Below a partition the top's wires must turn from M5 onto M4 or M6, and at that pitch their vias cannot be staggered. Above the pins the partition's abstract closes M6, and in the first run, where M7 over the partitions was open, the router dropped onto the pins from M7 and broke the V6 spacing. The partition's pins are now six tracks apart. The rest lie over staging RAM 2, where M6 runs full.
+
+The third run halved the count, and its markers still lay along the partitions' south edges and over staging RAMs 2 and 3. At the partitions every short was between a top net and the partition itself, on M6, just inside its edge::
+
+    violation type: Short
+        srcs: net:_13534_ inst:u_part0
+        bbox = (80.1810, 118.2720) - (80.2500, 118.3040) on Layer M6
+
+The abstract written with whole layers closed (``-bloat_occupied_layers``) closes M1 to M6 from 42 nm below the partition's south edge, so no wire can reach a pin from below on M5, and the router climbed onto each pin through a V5 whose M6 patch lies in the closed area. The abstract now keeps the partition's own shapes, grown to their spacing, and the top's global route gets no capacity over a partition except a 1 um strip along its south edge.
