@@ -54,11 +54,12 @@ if {$setup_misses + $hold_misses + $electrical > 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $SETUP_MARGIN
   # Hold is mended only where it fails. Padding the routed design up to the
   # margin took 644 buffers on the partition and left an open to reroute.
+  # Setup comes last, so that it wins back what the hold buffers took.
+  repair_design
   repair_timing -hold -hold_margin 0
+  repair_timing -setup -setup_margin $SETUP_MARGIN
   # Repair may have removed some of them, so they are found again by name.
   set locked {}
   dict for {name master} $standing {

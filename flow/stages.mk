@@ -131,7 +131,7 @@ build/views/$(1)/done: build/$(1)/6_final.gds $(VIEWS_$(1)) constraints/$(1)_fun
 	cp build/$(1)/6_final.v $$(@D)/$(1).v
 	cp build/$(1)/6_final.spef $$(@D)/$(1).spef
 	cp $(VIEWS_$(1)) $$(@D)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(SDC_COMMON) $$(@D)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(SDC_COMMON) $$(@D)/
 	touch $$@
 endef
 $(eval $(call handoff,lzhc_part))

@@ -9,3 +9,9 @@ part-route-3,lzhc_part,detailed route,72.5 (global route),,0.0,8.2 (global route
 part-route-4,lzhc_part,GDS and views,65.1,,0.0,8.1,0,0 router (KLayout DRC not run),3586.5,55.2,109.30 x 139.32,partition_routing.rst
 part-route-5,lzhc_part,GDS and views,61.0,,0.0,7.4,0,0 router (KLayout DRC not run),3607.7,55.4,109.30 x 139.32,partition_routing.rst
 part-route-6,lzhc_part,GDS and views,64.9,,0.0,6.2,0,0 router (KLayout DRC not run),3626.8,55.5,109.30 x 139.32,partition_routing.rst
+top-place-4,lzhc_top,placement,-79.8,86.5,-2428.4,-510.0 (ideal clock),109,not run,6507.6,59.4,503.28 x 251.64,top_routing.rst
+top-place-5,lzhc_top,placement,-26.0,17.5,-2150.4,-510.2 (ideal clock),214,not run,6367.4,61.2,515.16 x 257.58,top_routing.rst
+top-place-6,lzhc_top,placement,-32.4,7.5,-4253.6,-487.6 (ideal clock),133,not run,6397.1,61.3,515.16 x 257.58,top_routing.rst
+top-route-1,lzhc_top,detailed route,51.8 (global route),,0.0,8.0 (global route),0,2312 router,6804.2,61.8,515.16 x 257.58,top_routing.rst
+top-route-2,lzhc_top,detailed route,30.1 (global route),,0.0,8.0 (global route),0,3500 router,6864.6,61.8,515.16 x 257.58,top_routing.rst
+top-route-3,lzhc_top,detailed route,21.8 (global route),,0.0,8.1 (global route),0,1473 router,6817.0,61.7,515.16 x 257.58,top_routing.rst

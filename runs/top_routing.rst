@@ -143,3 +143,49 @@ The third run halved the count, and its markers still lay along the partitions' 
         bbox = (80.1810, 118.2720) - (80.2500, 118.3040) on Layer M6
 
 The abstract written with whole layers closed (``-bloat_occupied_layers``) closes M1 to M6 from 42 nm below the partition's south edge, so no wire can reach a pin from below on M5, and the router climbed onto each pin through a V5 whose M6 patch lies in the closed area. The abstract now keeps the partition's own shapes, grown to their spacing, and the top's global route gets no capacity over a partition except a 1 um strip along its south edge.
+
+``top-route-4`` ran with that abstract from the floorplan on. The global route had no overflow, with 87.9 ps of setup slack at SS and 8.0 ps of hold at FF. The router went from 7,293 violations to none in five rounds, and the only markers left were twelve between the VDD and VSS straps on M8, which stood 0.4 um apart where straps of 0.5 um and wider need 0.5 um::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:VSS
+        bbox = (0.0000, 6.2000) - (515.1600, 6.6000) on Layer M8
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-route-4
+     - WNS SS (ps)
+     - hold FF (ps)
+     - insertion SS / FF (ps)
+     - skew SS / FF (ps)
+     - cells
+   * - after the tree
+     - 30.8
+     - 7.1
+     - 522 / 319
+     - 52 / 31
+     - 38,902
+   * - global route
+     - 87.9
+     - 8.0
+     - 567 / 359
+     - 92 / 63
+     - 41,124
+   * - routed, extracted
+     - 84.5
+     - 7.3
+     - 488 / 295
+     - 62 / 37
+     - 41,124
+   * - after the ECO stage
+     - -51.0
+     - -1.7
+     - 487 / 295
+     - 62 / 37
+     - 41,889
+
+Insertion counts from ``clk_core`` to every flop and SRAM of the top, and to the partitions' flops through their timing views, whose own tree takes 245 ps at SS. The global route's figure is an estimate on global routes, and the extracted one is 78 ps lower.
+
+The ECO stage made things worse. It reads the constraints after the extracted parasitics, so the neighbours' shift follows the extracted mean arrival, and 131 output ports then missed hold at FF by up to 19 ps. It also found 44 slew, load and fanout misses. Its hold buffers, its long-wire buffers and the 589 nets routed again cost ``out_bytes[0]`` 140 ps, on a 44 fF wire from ``u_drain.out_bytes[0]`` to its pin. The ECO now repairs hold before setup, and the grid's M8 straps stand 0.6 um apart.
+
+Note that in a session with both corners the constraints apply the slow corner's shift at FF too (about 100 ps against the 595 ps neighbours), where sign-off, one corner at a time, takes 0.6 of 595 ps at FF. The flow's hold at the output ports is therefore some 60 ps more pessimistic than sign-off's.
