@@ -30,7 +30,7 @@ set PDN_TOP_LAYER M9
 set M5_STRAP {0.12 0.072 4.32}
 set M6_STRAP {0.288 0.096 8.64}
 set M7_STRAP {0.544 0.2 10.8}
-set M8_STRAP {1.6 0.6 21.6}      ;# straps of 0.5 um and wider need 0.5 um beside a long run
+set M8_STRAP {1.6 1.0 21.6}      ;# straps of 1 um and wider need 1 um beside a long run
 set BUMP_PITCH 50.0
 set M9_STRAP_WIDTH 1.6
 
