@@ -15,3 +15,5 @@ top-place-6,lzhc_top,placement,-32.4,7.5,-4253.6,-487.6 (ideal clock),133,not ru
 top-route-1,lzhc_top,detailed route,51.8 (global route),,0.0,8.0 (global route),0,2312 router,6804.2,61.8,515.16 x 257.58,top_routing.rst
 top-route-2,lzhc_top,detailed route,30.1 (global route),,0.0,8.0 (global route),0,3500 router,6864.6,61.8,515.16 x 257.58,top_routing.rst
 top-route-3,lzhc_top,detailed route,21.8 (global route),,0.0,8.1 (global route),0,1473 router,6817.0,61.7,515.16 x 257.58,top_routing.rst
+top-route-4,lzhc_top,ECO and GDS,-51.0 (84.5 before the ECO),,-51.0,-1.7 (7.3 before the ECO),0,12 router (M8 supply spacing),6864.8,61.8,515.16 x 257.58,top_routing.rst
+top-route-5,lzhc_top,ECO and GDS,70.5,,0.0,-1.3 (output port; 7.3 before the ECO),0,0 router (KLayout DRC not run),6864.7,61.8,515.16 x 257.58,top_routing.rst

@@ -186,6 +186,48 @@ The abstract written with whole layers closed (``-bloat_occupied_layers``) close
 
 Insertion counts from ``clk_core`` to every flop and SRAM of the top, and to the partitions' flops through their timing views, whose own tree takes 245 ps at SS. The global route's figure is an estimate on global routes, and the extracted one is 78 ps lower.
 
-The ECO stage made things worse. It reads the constraints after the extracted parasitics, so the neighbours' shift follows the extracted mean arrival, and 131 output ports then missed hold at FF by up to 19 ps. It also found 44 slew, load and fanout misses. Its hold buffers, its long-wire buffers and the 589 nets routed again cost ``out_bytes[0]`` 140 ps, on a 44 fF wire from ``u_drain.out_bytes[0]`` to its pin. The ECO now repairs hold before setup, and the grid's M8 straps stand 0.6 um apart.
+The ECO stage made things worse. It reads the constraints after the extracted parasitics, so the neighbours' shift follows the extracted mean arrival, and 131 output ports then missed hold at FF by up to 19 ps. It also found 44 slew, load and fanout misses. Its hold buffers, its long-wire buffers and the 589 nets routed again cost ``out_bytes[0]`` 140 ps, on a 44 fF wire from ``u_drain.out_bytes[0]`` to its pin. Setup had been repaired before those routes existed, so nothing won it back.
+
+The ECO now works in rounds, each routed again and extracted: slew, load and hold first, then setup judged on the wires of the first round. The M8 straps first moved to 0.6 um apart, which still broke the rule (1.6 um straps need 1 um), and now stand 1 um apart.
+
+``top-route-5`` is ``top-route-4`` with both changes. Placement, tree and global route came out the same. The router left no violation at all, and the ECO went as follows::
+
+    ECO: 131 ends missing hold, 44 slew, load or fanout misses
+    ECO hold: 592 nets to route again
+    SUMMARY design=lzhc_top stage=6_eco_hold wns_slow=-44.9 hold_slow=23.7 wns_fast=285.1 hold_fast=-1.2 ...
+    ECO: 1 ends under the setup margin
+    ECO setup: 2 nets to route again
+    SUMMARY design=lzhc_top stage=6_eco_setup wns_slow=70.5 hold_slow=23.7 wns_fast=285.0 hold_fast=-1.3 ...
+    router violations: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-route-5
+     - WNS SS (ps)
+     - hold FF (ps)
+     - insertion SS / FF (ps)
+     - skew SS / FF (ps)
+     - cells
+   * - routed, extracted
+     - 84.6
+     - 7.3
+     - 487 / 295
+     - 62 / 37
+     - 41,124
+   * - after the ECO's first round
+     - -44.9
+     - -1.2
+     - 487 / 296
+     - 62 / 37
+     - 41,886
+   * - final, after the second round
+     - 70.5
+     - -1.3
+     - 487 / 296
+     - 62 / 37
+     - 41,886
+
+TNS at SS is zero at the end. The one hold miss left is an output port at FF, by 1.3 ps, against the flow's pessimistic shift described below. The GDS merge put the partition's GDS under its four instances and kept the SRAMs as empty cells. Utilization is 61.8%.
 
 Note that in a session with both corners the constraints apply the slow corner's shift at FF too (about 100 ps against the 595 ps neighbours), where sign-off, one corner at a time, takes 0.6 of 595 ps at FF. The flow's hold at the output ports is therefore some 60 ps more pessimistic than sign-off's.
