@@ -134,4 +134,14 @@ The sign-off command was run on ``part-route-5`` and again on ``part-route-6`` w
 
 Hold at FF is 6.1 ps by sign-off, under the flow's 8 ps margin, and flat timing with the top may read it some picoseconds worse.
 
-Not run on this layout: DRC, LVS, the power grid and IR drop, power, equivalence, and the flat timing and clock checks with the top. The scan chains were not reordered after the tree, which would save most of the 941 scan hold chains.
+The decks, the grid and the antenna check were then run on ``part-route-6`` with ``--only drc,lvs,grid,antenna``::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 154 windows; --seed draws others
+            note: 15021 markers lie in 15 rules that stock blocks break too, and are not judged
+
+That layout's ECO ran with the first, single-round version of the ECO script. Not run on it: IR drop, power, equivalence, and the flat timing and clock checks with the top. The scan chains were not reordered after the tree, which would save most of the 941 scan hold chains.
