@@ -218,6 +218,8 @@ Resets
 
 The minimum internal reset length is 48 cycles of the core clock and 4 cycles of the register clock. A shorter pulse at a pin is stretched to it.
 
+**Power-on.** The registers start in any state, so at power-on ``rst_core_n`` must be held low for at least 128 ``clk_core`` cycles and ``rst_reg_n`` for at least 8 ``clk_reg`` cycles, with both clocks running. After 94 low samples the reset logic is in its steady reset state whatever it started from. The port rules above hold from the end of the power-on reset.
+
 Partition ports
 ---------------
 

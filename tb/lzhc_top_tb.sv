@@ -851,11 +851,18 @@ module lzhc_top_tb;
     do @(negedge clk_core); while (core_quiet);
   endtask
 
+  // The registers start in any state, so both resets are held for the power-on minimum of the interface note.
   task automatic power_on();
-    repeat (6) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
+    fork
+      begin
+        repeat (8) @(posedge clk_reg);
+        rst_reg_n <= 1'b1;
+      end
+      begin
+        repeat (128) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
     wait_core_up();
     @(posedge clk_reg);
   endtask
