@@ -91,3 +91,13 @@ reason = "four-phase handshake bits and the pending notice of a core reset"
 scheme = "qualified"
 from = ["u_reg_bridge.held_write*", "u_reg_bridge.held_addr*", "u_reg_bridge.held_wdata*", "u_reg_bridge.reply_data*"]
 reason = "the handshake holds the word from the request until the acknowledge has fallen, and it is taken only behind the synchronized request or acknowledge"
+
+[[coverage.exclude]]
+module = "lzhc_part"
+text = ["depth <= depth_port > 4'd8"]
+reason = "the register file stores only 1 to 8 and the top passes that value to every partition, so inside the top the partition's own clamp never sees a larger depth"
+
+[[coverage.exclude]]
+module = "lzhc_formatter"
+text = ["phase <= literal_left != 13'd0 ? Literal"]
+reason = "an end marker of zero literals comes only from an abandoned block, whose sequences the formatter drops, so no formatted end marker goes straight from its head to the flush"
