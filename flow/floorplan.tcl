@@ -68,7 +68,7 @@ if {$DESIGN eq "lzhc_part"} {
   set width 100.0
   for {set pass 0} {$pass < 2} {incr pass} {
     set tap_area [expr {$rows * (2 + $width / 25.0) * $tap_width * $row_height}]
-    set area [expr {($cell_area + $tap_area + $macro_area) / ($TARGET_UTILIZATION / 100.0)}]
+    set area [expr {($cell_area * $CELL_GROWTH + $tap_area + $macro_area) / ($TARGET_UTILIZATION / 100.0)}]
     set width [expr {ceil($area / $height / 0.432) * 0.432}]
   }
   if {$height / $width > $MAX_ASPECT} {

@@ -7,6 +7,7 @@ set BLOCKS {}
 
 # FLOORPLAN
 set TARGET_UTILIZATION 53
+set CELL_GROWTH 1.11       ;# the tree, hold buffers and repair, routed against synthesized area with scan flops
 set PORT_BAND 5.3
 set MAX_ASPECT 1.6
 set MACRO_HALO 2.0
