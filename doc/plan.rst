@@ -339,3 +339,8 @@ The first synthesis of the partition gave these cell counts (synthesis at SS, sc
 Only three contexts meet 12,288 cycles, so ``CONTEXTS`` = 3, which is also the count nearest the planned 26,000 cells. The first schedule, with a four-cycle wheel shared by all contexts, was estimated at 16,613 cycles even with three contexts, because every match decision waited on a full chain walk. The two-cycle loop, the shared position buffer and the check bits came from that estimate.
 
 The top synthesized to about 27,000 cells of its own against the estimate of 14,000. Most of it is storage in flops: the four sequence FIFOs, the drain's FIFO and the formatter's state for each block.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bf19e3a``. From there on an RTL change needs a reason from a report, a review or a failing test, and it is recorded in ``runs/`` with that reason.
