@@ -8,7 +8,12 @@ set BLOCKS {}
 # FLOORPLAN
 set TARGET_UTILIZATION 53
 set CELL_GROWTH 1.11       ;# the tree, hold buffers and repair, routed against synthesized area with scan flops
-set PORT_BAND 5.3
+# The band of rows under the bank columns sets the height. At 5.3 um the
+# three-context partition came out 124.4 um wide, and four of them with
+# their channels no longer fitted the top's 2:1 outline. At 17.4 um it is
+# 151.5 um high and about 114 um wide, which leaves the top side margins of
+# about 22 um.
+set PORT_BAND 17.4
 set MAX_ASPECT 1.6
 set MACRO_HALO 2.0
 set MACRO_HALO_X 2.0
