@@ -104,21 +104,53 @@ proc setup_misses {} {
   return [llength [find_timing_paths -path_delay max -slack_max $::SETUP_MARGIN -group_path_count 100000 -endpoint_path_count 1]]
 }
 
+# PORT BUFFERS
+# Setup repair can take out a port's own buffer, which sign-off asks for.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_reg}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set load [lindex $iterms 0]
+    set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[$load getInst] getMaster] getName]]}]
+    if {!$buffered && [llength $iterms] > 0} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 # ELECTRICAL AND HOLD
 # Hold is mended only where it fails. Padding the routed design up to the
-# margin took 644 buffers on the partition and left an open to reroute.
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "ECO: $hold_misses ends missing hold, $electrical slew, load or fanout misses"
-if {$hold_misses + $electrical > 0} {
-  eco_round hold {
+# margin took 644 buffers on the partition and left an open to reroute. The
+# round is repeated while it leaves slew, load or fanout misses, up to three
+# times, because the wires that it routes again can bring new ones.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set electrical [electrical_misses]
+  set ports [unbuffered_ports]
+  puts "ECO: $hold_misses ends missing hold, $electrical slew, load or fanout misses, [llength $ports] ports without a buffer"
+  if {$hold_misses + $electrical + [llength $ports] == 0} {
+    break
+  }
+  eco_round hold_$round {
+    foreach port [unbuffered_ports] {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name port_buffer -net_name port_net
+    }
     repair_design
     repair_timing -hold -hold_margin 0
   }
 }
 
 # SETUP
-# Setup is judged again on the wires of the first round, because its new
+# Setup is judged again on the wires of the hold rounds, because their new
 # buffers and routes can cost the paths they touch.
 set misses [setup_misses]
 puts "ECO: $misses ends under the setup margin"
@@ -127,6 +159,7 @@ if {$misses > 0} {
     repair_timing -setup -setup_margin $SETUP_MARGIN
   }
 }
+puts "ECO: [electrical_misses] slew, load or fanout misses left"
 
 # OUTPUTS
 # The final database is the last round's, or the routed one where nothing

@@ -231,3 +231,14 @@ The ECO now works in rounds, each routed again and extracted: slew, load and hol
 TNS at SS is zero at the end. The one hold miss left is an output port at FF, by 1.3 ps, against the flow's pessimistic shift described below. The GDS merge put the partition's GDS under its four instances and kept the SRAMs as empty cells. Utilization is 61.8%.
 
 Note that in a session with both corners the constraints apply the slow corner's shift at FF too (about 100 ps against the 595 ps neighbours), where sign-off, one corner at a time, takes 0.6 of 595 ps at FF. The flow's hold at the output ports is therefore some 60 ps more pessimistic than sign-off's.
+
+The sign-off command was run on ``top-route-5`` with ``--only slack,electrical,clocks,routing,placement,macros``. Timing is read there one corner at a time, with the neighbours at 0.6 of 595 ps at FF, and the last hold miss of the flow is gone::
+
+    PASS  placement    4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+            note: timed by the project's Liberty views as given, not flat: lzhc_part
+    FAIL  electrical   8 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst load_slew15948/A 0.4107 ns (at most 0.32), load_slew15900/A 0.3518 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: out_ready
+
+The slew misses sit on buffers of the ECO's own first round, whose routes came out longer than planned, and setup repair had taken out the buffer of ``out_ready``. The ECO now repeats its first round while slew, load or fanout misses are left, up to three times, and puts a buffer back on any port that lost its own.
