@@ -242,3 +242,33 @@ The sign-off command was run on ``top-route-5`` with ``--only slack,electrical,c
             fail port_buffers: 1 ports meet logic with no buffer or pad between: out_ready
 
 The slew misses sit on buffers of the ECO's own first round, whose routes came out longer than planned, and setup repair had taken out the buffer of ``out_ready``. The ECO now repeats its first round while slew, load or fanout misses are left, up to three times, and puts a buffer back on any port that lost its own.
+
+The rest of that sign-off run::
+
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M5: 12 in .../routing/violations.txt: clknet_leaf_0_clk_core and inst:u_part0 at 71.904 118.323 um, ...
+    figures: cell_area_um2=6864.7 wire_length_um=7.1067e+05 setup_slack_ns=0.10321 hold_slack_ns=0.006974
+
+The twelve markers lie where the top's clock leaves reach the partitions' ``clk_core`` pins, against the partition's own M5 shapes in its abstract. The router's own check, run on the database, did not report them. They are open.
+
+``top-route-6`` runs the new ECO on the routed design of ``top-route-5``::
+
+    ECO: 131 ends missing hold, 44 slew, load or fanout misses, 1 ports without a buffer
+    ECO: 1 ends missing hold, 13 slew, load or fanout misses, 0 ports without a buffer
+    ECO: 0 ends missing hold, 1 slew, load or fanout misses, 0 ports without a buffer
+    ECO: 119 ends under the setup margin
+    SUMMARY design=lzhc_top stage=6_eco_setup wns_slow=15.2 hold_slow=23.1 wns_fast=285.1 hold_fast=4.0 tns=0.0 tns_hold=0.0 insertion_slow=486.8 skew_slow=61.4 ...
+    ECO: 0 slew, load or fanout misses left
+    router violations: 0
+
+Setup meets at SS with 15.2 ps, short of the 25 ps that the frozen design keeps for the kit update, and hold meets at FF with 4.0 ps. The three hold rounds added 1,463 cells (3.6%), most of them hold buffers on the output ports for the flow's pessimistic shift at FF, and they cost the setup margin.
+
+Open
+----
+
+- The staging read structure. Up to three read words and the write word cross each staging RAM on M6, the only horizontal layer there, and M6 keeps all its tracks only to let the global route through. A selection next to each RAM, passed east one word a hop, would leave one read word over each RAM and give the global route its usual reserve again.
+- The neighbours' shift in the constraints is one number for every corner of a session, taken from the slow corner, so the flow pads hold at the output ports at FF by some 60 ps more than sign-off asks. A shift for each corner would save most of the ECO's hold buffers and its setup cost.
+- The twelve M5 end-of-line markers at the partitions' clock pins.
+- Setup margin at SS after the ECO (15.2 ps against 25 ps).
+- Not run on the top: DRC, LVS, the power grid and IR drop, power, equivalence, and the flat timing and clock checks across the levels. Insertion and skew above count the partitions through their timing views, so they are estimates until the flat check runs.
