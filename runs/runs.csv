@@ -17,3 +17,4 @@ top-route-2,lzhc_top,detailed route,30.1 (global route),,0.0,8.0 (global route),
 top-route-3,lzhc_top,detailed route,21.8 (global route),,0.0,8.1 (global route),0,1473 router,6817.0,61.7,515.16 x 257.58,top_routing.rst
 top-route-4,lzhc_top,ECO and GDS,-51.0 (84.5 before the ECO),,-51.0,-1.7 (7.3 before the ECO),0,12 router (M8 supply spacing),6864.8,61.8,515.16 x 257.58,top_routing.rst
 top-route-5,lzhc_top,ECO and GDS,70.5,,0.0,-1.3 (output port; 7.3 before the ECO),0,0 router (KLayout DRC not run),6864.7,61.8,515.16 x 257.58,top_routing.rst
+top-route-6,lzhc_top,ECO GDS and views,15.2,,0.0,4.0,0,0 router (12 M5 end-of-line at the partition clock pins by sign-off on top-route-5),6942.1,61.8,515.16 x 257.58,top_routing.rst
