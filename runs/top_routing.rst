@@ -262,7 +262,12 @@ The twelve markers lie where the top's clock leaves reach the partitions' ``clk_
     ECO: 0 slew, load or fanout misses left
     router violations: 0
 
-Setup meets at SS with 15.2 ps, short of the 25 ps that the frozen design keeps for the kit update, and hold meets at FF with 4.0 ps. The three hold rounds added 1,463 cells (3.6%), most of them hold buffers on the output ports for the flow's pessimistic shift at FF, and they cost the setup margin.
+Setup meets at SS with 15.2 ps, short of the 25 ps that the frozen design keeps for the kit update, and hold meets at FF with 4.0 ps. The sign-off command, run on it with ``--only electrical,slack,routing``, passed the first two::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+            note: timed by the project's Liberty views as given, not flat: lzhc_part
+ The three hold rounds added 1,463 cells (3.6%), most of them hold buffers on the output ports for the flow's pessimistic shift at FF, and they cost the setup margin.
 
 Open
 ----
