@@ -267,6 +267,11 @@ Setup meets at SS with 15.2 ps, short of the 25 ps that the frozen design keeps 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
             note: timed by the project's Liberty views as given, not flat: lzhc_part
+    FAIL  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M5: 12 ... clknet_leaf_0_clk_core and inst:u_part0 at 71.904 118.323 um ...
+    figures: wire_length_um=7.1038e+05 period_ns=1.176 setup_slack_ns=0.066652 hold_slack_ns=0.004704
+
+Sign-off reads 66.7 ps of setup and 4.7 ps of hold. The routing item fails on the same twelve clock pin markers as before.
  The three hold rounds added 1,463 cells (3.6%), most of them hold buffers on the output ports for the flow's pessimistic shift at FF, and they cost the setup margin.
 
 Open
