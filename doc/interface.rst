@@ -286,4 +286,4 @@ Every started block ends with exactly one end marker. After the end marker the p
 - The partition registers ``rst_core_n`` once at its port, so its reset acts one cycle after the pin. While it acts, ``start_ready``, ``seq_valid`` and ``busy`` are low. ``start_ready`` rises within four cycles after the reset ends.
 - An abandon for the block in progress stops its searches. The partition emits an end marker of zero literals once they have stopped, within 1,000 cycles with ``seq_ready`` high, and after the block's last load beat if the load is still running, because the load beats of a started block always follow in full. A sequence already offered when the abandon arrives is completed first, and an end marker already offered stands as the block's end marker.
 - An abandon that arrives in the same cycle as a start is ignored, because it cannot name the block in progress.
-- ``scan_out`` is 0 in functional mode.
+- ``scan_out`` has no defined value in functional mode. Once the chains are stitched it carries the last flop of each chain.

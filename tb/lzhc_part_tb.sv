@@ -730,8 +730,6 @@ module lzhc_part_tb;
         fail("seq_valid is unknown");
       if (seq_valid === 1 && $isunknown({seq_end, seq_lit_len, seq_match_len, seq_offset}))
         fail("sequence fields unknown while seq_valid is high");
-      if (scan_out !== 0)
-        fail($sformatf("scan_out is %b in functional mode", scan_out));
       if (was_held) begin
         if (seq_valid !== 1)
           fail("seq_valid fell before the sequence was taken");
