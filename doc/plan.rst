@@ -311,6 +311,47 @@ IR drop
 
 The 2.5% static limit is shared between the levels, because their drops add. The partition allows 1.0% from its M6 pins inward, and the top 1.5% from the bumps to the partition pins and to its own cells. SRAM power follows the specification: 1.5 mW for each 256x64 or 128x64, and 3 mW for each 256x256 or 256x128. Each partition instance is loaded at the top with the power of its own sign-off run (design review S2).
 
+Floorplan
+---------
+
+Both outlines are derived by ``flow/floorplan.tcl`` from the synthesized netlist, so they follow the RTL. The figures below are those of the frozen RTL.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells after synthesis, flops counted as their scan versions
+     - 3,868
+   * - growth from the tree, hold buffers and repair, 11% (routed against synthesized area)
+     - 425
+   * - taps
+     - 108
+   * - six 256x64 and two 128x64
+     - 4,775
+   * - total
+     - 9,176
+
+At 53% this asks for 17,320 um2 of core. The height holds the two columns of three 42 um banks with their halos (134 um) and a band of rows along the south edge for the port registers and the pin logic. The band is 17.4 um, which makes the partition 151.47 um high and 114.48 um wide (aspect 1.32). A lower band would make the partition wider, and four of them with their channels would then no longer fit the top's 2:1 outline.
+
+- The window banks stand at the south end of the two columns, next to the port band where the load arrives, and the four chain banks above them, so the chain walker sits between the chain banks in the middle.
+- The two head files stand back to back at the north edge, each facing at least 14 um of rows, with the insert around them.
+- Every pin is on the south edge, six M5 tracks apart and off the power straps, so the top's wires can leave them. The clock pin is at the middle of the edge.
+- Signals use M2 to M6. The grid has M1 and M2 rails, M5 and M6 straps, and its pins on M6, where the top joins it.
+
+Top
+~~~
+
+The top's height holds a partition (151.47 um), a staging RAM (84 um), a band of 30 um between them for the partitions' port registers and the horizontal wires that pass the staging RAMs, and the halos. That gives 270 um, and the width is twice that, 540 um.
+
+- The four partitions stand in a row along the north edge, all R0. They step on the 4.32 um pitch of the M5 straps, which leaves channels of 10.8 um, below the 12 um limit, and side margins of about 22 um.
+- Each staging RAM stands under its partition, unrotated, with its pins facing west into the logic of its segment. The dispatcher is at the west end by the input pins, and the formatter, the output buffer and the drain at the east end by the output pins.
+- ``clk_core`` enters at the centre of the south edge, where the clock root stands, and the register port, the resets and the scan ports are on the south edge beside it.
+- Signals use M2 to M7, and no top signal crosses a partition. M7 straps run over the partitions, and M8 and M9 carry power only, with one M9 strap of each net under every bump column, 50 um apart.
+
 Size and ``CONTEXTS``
 ---------------------
 
