@@ -92,10 +92,10 @@ CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-p
 ci-model: model
 
 ci-bench-part:
-	signoff run signoff/lzhc_part.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench_part
+	signoff run signoff/lzhc_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_part
 
 ci-bench-top:
-	signoff run signoff/lzhc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench_top
+	signoff run signoff/lzhc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_top
 
 ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
 	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt
