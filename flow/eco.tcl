@@ -35,7 +35,7 @@ proc net_pins {net} {
 # One round of repairs on the routed design: the repairs run in an
 # incremental session, standing cells stay where they are, and the nets whose
 # pins changed or moved are routed again and extracted.
-proc eco_round {name repairs} {
+proc eco_round {name repairs {reroute {}}} {
   global block out MAX_ROUTING_LAYER FILL_CELLS
   set standing [dict create]
   foreach inst [$block getInsts] {
@@ -73,7 +73,8 @@ proc eco_round {name repairs} {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]
+        || [$net getName] in $reroute} {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
@@ -91,13 +92,23 @@ proc eco_round {name repairs} {
   write_db $out/6_eco_$name.odb
   write_def $out/6_eco_$name.def
   write_verilog $out/6_eco_$name.v
+  set ::last_round $name
+
+  # Extraction refuses a short, so a round that leaves one is not extracted
+  # and the next marker round takes it.
+  set report [open $out/reports/6_eco_${name}_check.rpt]
+  set shorts [regexp -all {violation type: Short} [read $report]]
+  close $report
+  if {$shorts > 0} {
+    puts "ECO $name: $shorts shorts left, not extracted"
+    return
+  }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $out/6_eco_$name.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $out/6_eco_$name.spef
   }
   report_stage 6_eco_$name
-  set ::last_round $name
 }
 
 proc setup_misses {} {
@@ -124,15 +135,14 @@ proc unbuffered_ports {} {
 }
 
 # ELECTRICAL AND HOLD
-# Hold is mended only where it fails. Padding the routed design up to the
-# margin took 644 buffers on the partition and left an open to reroute. The
-# round is repeated while it leaves slew, load or fanout misses, up to three
-# times, because the wires that it routes again can bring new ones.
+# Hold is mended only below the level's own ECO margin. The round is repeated
+# while it leaves slew, load or fanout misses, up to three times, because the
+# wires that it routes again can bring new ones.
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 for {set round 1} {$round <= 3} {incr round} {
-  set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set hold_misses [llength [find_timing_paths -path_delay min -slack_max $ECO_HOLD_MARGIN -group_path_count 100000 -endpoint_path_count 1]]
   set electrical [electrical_misses]
   set ports [unbuffered_ports]
   puts "ECO: $hold_misses ends missing hold, $electrical slew, load or fanout misses, [llength $ports] ports without a buffer"
@@ -145,7 +155,7 @@ for {set round 1} {$round <= 3} {incr round} {
         -buffer_name port_buffer -net_name port_net
     }
     repair_design
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
   }
 }
 
@@ -160,6 +170,49 @@ if {$misses > 0} {
   }
 }
 puts "ECO: [electrical_misses] slew, load or fanout misses left"
+
+# ROUTER MARKERS
+# The router can leave a marker at a pin that it reached in a tight spot, as
+# at the head files' edge pins. Rerouting only the marked net left an open
+# there, so every net with a pin within 1 um of a marker is routed again too.
+# The reroute can leave a marker of its own, which the next round takes.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    set box [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {ord::microns_to_dbu $value}]
+    foreach inst [$block getInsts] {
+      if {![overlaps [$inst getBBox] $box]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [overlaps [$iterm getBBox] $box]} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc overlaps {rect box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {[$rect xMin] <= $x1 && [$rect xMax] >= $x0 && [$rect yMin] <= $y1 && [$rect yMax] >= $y0}]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set check [expr {[info exists last_round] ? "$out/reports/6_eco_${last_round}_check.rpt" : "$out/reports/6_route_check.rpt"}]
+  set nets [marker_nets $check]
+  puts "ECO: [llength $nets] nets at router markers"
+  if {[llength $nets] == 0} {
+    break
+  }
+  eco_round markers_$round {} $nets
+}
 
 # OUTPUTS
 # The final database is the last round's, or the routed one where nothing

@@ -60,3 +60,9 @@ set HOLD_MARGIN 8
 # tracks over the third RAM, and at 0.05 by one.
 set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.0}
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The routed top mends hold only where it fails. In one session the output
+# ports' hold at FF is read against the slow corner's shift of the neighbours,
+# some 60 ps harder than sign-off, and padding those to a margin costs setup.
+set ECO_HOLD_MARGIN 0

@@ -48,7 +48,7 @@ $(call settings,$(1),place,PLACEMENT|SCAN)
 $(call settings,$(1),cts,CLOCK TREE|REPAIR)
 $(call settings,$(1),global_route,ROUTING|REPAIR)
 $(call settings,$(1),route,ROUTING)
-$(call settings,$(1),eco,ROUTING|REPAIR)
+$(call settings,$(1),eco,ROUTING|REPAIR|ECO)
 
 build/$(1)/1_floorplan.odb: build/$(1)/synth/$(1).v constraints/$(1)_func.sdc $(SDC_COMMON) flow/floorplan.tcl build/$(1)/settings/floorplan.txt $(LAYOUT_COMMON) $(2)
 	$$(call layout_step,$(1),flow/floorplan.tcl,1_floorplan)
@@ -116,7 +116,7 @@ VIEWS_$(1) := $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corn
 endef
 $(eval $(call level_views,lzhc_part))
 $(eval $(call level_views,lzhc_top))
-PART_VIEWS := build/lzhc_part/abstract/lzhc_part.lef build/lzhc_part/abstract/lzhc_part_slow.lib build/lzhc_part/abstract/lzhc_part_fast.lib
+PART_VIEWS := build/lzhc_part/abstract/lzhc_part.lef $(foreach corner,slow typical fast,build/lzhc_part/abstract/lzhc_part_$(corner).lib)
 
 $(eval $(call layout_level,lzhc_part))
 $(eval $(call layout_level,lzhc_top,$(PART_VIEWS),build/lzhc_part/6_final.gds))
