@@ -28,3 +28,67 @@ report_clock_latency -include_internal_latency -digits 1
 if {$corner eq "slow"} {
   write_abstract_lef $out/abstract/$DESIGN.lef
 }
+
+# PIN WIRES IN THE ABSTRACT
+# The block's own wire that runs on from a pin, on the pin's layer and at its
+# width, joins the pin's port. Left in the obstructions, it stands in the
+# end-of-line keep-out of the top's wire that ends on the pin, which sign-off
+# then marks at every partition's clk_core.
+proc pin_wires {lef} {
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set pin ""
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line - pin]} {
+      set section pin
+    } elseif {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER (\S+)} $line - layer]} {
+    } elseif {$section eq "pin" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - x0 y0 x1 y1]} {
+      lappend pins [list $pin $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  set moved [dict create]
+  set kept {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {[regexp {^\s*LAYER (\S+)} $line - layer]} {
+    } elseif {$section eq "obs" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - x0 y0 x1 y1]} {
+      set joined 0
+      foreach shape $pins {
+        lassign $shape name pin_layer px0 py0 px1 py1
+        if {$pin_layer eq $layer && $x0 == $px0 && $x1 == $px1 && $y0 <= $py1 && $y1 >= $py0} {
+          dict lappend moved $name "        RECT  $x0 $y0 $x1 $y1 ;"
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set result {}
+  set pin ""
+  foreach line $kept {
+    regexp {^  PIN (\S+)} $line - pin
+    lappend result $line
+    if {[regexp {^\s*LAYER } $line] && [dict exists $moved $pin]} {
+      lappend result {*}[dict get $moved $pin]
+      dict unset moved $pin
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $result "\n"]
+  close $file
+}
+if {$corner eq "slow"} {
+  pin_wires $out/abstract/$DESIGN.lef
+}
