@@ -53,6 +53,84 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Bumps stand 50 um apart for each net, VDD over the M9 straps at x = 36.7 + 50k
+# and VSS over those at 11.7 + 50k, in five rows across the die. A bump's
+# 16 um pad lands on its 1.6 um strap along its whole width, so each bump feeds
+# its strap at the pad's centre and both edges.
+[power]
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram_256x128 = 3.0
+sources.VDD = [
+  ["M9", 36.7, 27.0], ["M9", 36.7, 35.0], ["M9", 36.7, 43.0], ["M9", 36.7, 77.0], ["M9", 36.7, 85.0],
+  ["M9", 36.7, 93.0], ["M9", 36.7, 127.0], ["M9", 36.7, 135.0], ["M9", 36.7, 143.0], ["M9", 36.7, 177.0],
+  ["M9", 36.7, 185.0], ["M9", 36.7, 193.0], ["M9", 36.7, 227.0], ["M9", 36.7, 235.0], ["M9", 36.7, 243.0],
+  ["M9", 86.7, 27.0], ["M9", 86.7, 35.0], ["M9", 86.7, 43.0], ["M9", 86.7, 77.0], ["M9", 86.7, 85.0],
+  ["M9", 86.7, 93.0], ["M9", 86.7, 127.0], ["M9", 86.7, 135.0], ["M9", 86.7, 143.0], ["M9", 86.7, 177.0],
+  ["M9", 86.7, 185.0], ["M9", 86.7, 193.0], ["M9", 86.7, 227.0], ["M9", 86.7, 235.0], ["M9", 86.7, 243.0],
+  ["M9", 136.7, 27.0], ["M9", 136.7, 35.0], ["M9", 136.7, 43.0], ["M9", 136.7, 77.0], ["M9", 136.7, 85.0],
+  ["M9", 136.7, 93.0], ["M9", 136.7, 127.0], ["M9", 136.7, 135.0], ["M9", 136.7, 143.0], ["M9", 136.7, 177.0],
+  ["M9", 136.7, 185.0], ["M9", 136.7, 193.0], ["M9", 136.7, 227.0], ["M9", 136.7, 235.0], ["M9", 136.7, 243.0],
+  ["M9", 186.7, 27.0], ["M9", 186.7, 35.0], ["M9", 186.7, 43.0], ["M9", 186.7, 77.0], ["M9", 186.7, 85.0],
+  ["M9", 186.7, 93.0], ["M9", 186.7, 127.0], ["M9", 186.7, 135.0], ["M9", 186.7, 143.0], ["M9", 186.7, 177.0],
+  ["M9", 186.7, 185.0], ["M9", 186.7, 193.0], ["M9", 186.7, 227.0], ["M9", 186.7, 235.0], ["M9", 186.7, 243.0],
+  ["M9", 236.7, 27.0], ["M9", 236.7, 35.0], ["M9", 236.7, 43.0], ["M9", 236.7, 77.0], ["M9", 236.7, 85.0],
+  ["M9", 236.7, 93.0], ["M9", 236.7, 127.0], ["M9", 236.7, 135.0], ["M9", 236.7, 143.0], ["M9", 236.7, 177.0],
+  ["M9", 236.7, 185.0], ["M9", 236.7, 193.0], ["M9", 236.7, 227.0], ["M9", 236.7, 235.0], ["M9", 236.7, 243.0],
+  ["M9", 286.7, 27.0], ["M9", 286.7, 35.0], ["M9", 286.7, 43.0], ["M9", 286.7, 77.0], ["M9", 286.7, 85.0],
+  ["M9", 286.7, 93.0], ["M9", 286.7, 127.0], ["M9", 286.7, 135.0], ["M9", 286.7, 143.0], ["M9", 286.7, 177.0],
+  ["M9", 286.7, 185.0], ["M9", 286.7, 193.0], ["M9", 286.7, 227.0], ["M9", 286.7, 235.0], ["M9", 286.7, 243.0],
+  ["M9", 336.7, 27.0], ["M9", 336.7, 35.0], ["M9", 336.7, 43.0], ["M9", 336.7, 77.0], ["M9", 336.7, 85.0],
+  ["M9", 336.7, 93.0], ["M9", 336.7, 127.0], ["M9", 336.7, 135.0], ["M9", 336.7, 143.0], ["M9", 336.7, 177.0],
+  ["M9", 336.7, 185.0], ["M9", 336.7, 193.0], ["M9", 336.7, 227.0], ["M9", 336.7, 235.0], ["M9", 336.7, 243.0],
+  ["M9", 386.7, 27.0], ["M9", 386.7, 35.0], ["M9", 386.7, 43.0], ["M9", 386.7, 77.0], ["M9", 386.7, 85.0],
+  ["M9", 386.7, 93.0], ["M9", 386.7, 127.0], ["M9", 386.7, 135.0], ["M9", 386.7, 143.0], ["M9", 386.7, 177.0],
+  ["M9", 386.7, 185.0], ["M9", 386.7, 193.0], ["M9", 386.7, 227.0], ["M9", 386.7, 235.0], ["M9", 386.7, 243.0],
+  ["M9", 436.7, 27.0], ["M9", 436.7, 35.0], ["M9", 436.7, 43.0], ["M9", 436.7, 77.0], ["M9", 436.7, 85.0],
+  ["M9", 436.7, 93.0], ["M9", 436.7, 127.0], ["M9", 436.7, 135.0], ["M9", 436.7, 143.0], ["M9", 436.7, 177.0],
+  ["M9", 436.7, 185.0], ["M9", 436.7, 193.0], ["M9", 436.7, 227.0], ["M9", 436.7, 235.0], ["M9", 436.7, 243.0],
+  ["M9", 486.7, 27.0], ["M9", 486.7, 35.0], ["M9", 486.7, 43.0], ["M9", 486.7, 77.0], ["M9", 486.7, 85.0],
+  ["M9", 486.7, 93.0], ["M9", 486.7, 127.0], ["M9", 486.7, 135.0], ["M9", 486.7, 143.0], ["M9", 486.7, 177.0],
+  ["M9", 486.7, 185.0], ["M9", 486.7, 193.0], ["M9", 486.7, 227.0], ["M9", 486.7, 235.0], ["M9", 486.7, 243.0],
+  ["M9", 536.7, 27.0], ["M9", 536.7, 35.0], ["M9", 536.7, 43.0], ["M9", 536.7, 77.0], ["M9", 536.7, 85.0],
+  ["M9", 536.7, 93.0], ["M9", 536.7, 127.0], ["M9", 536.7, 135.0], ["M9", 536.7, 143.0], ["M9", 536.7, 177.0],
+  ["M9", 536.7, 185.0], ["M9", 536.7, 193.0], ["M9", 536.7, 227.0], ["M9", 536.7, 235.0], ["M9", 536.7, 243.0],
+]
+sources.VSS = [
+  ["M9", 11.7, 27.0], ["M9", 11.7, 35.0], ["M9", 11.7, 43.0], ["M9", 11.7, 77.0], ["M9", 11.7, 85.0],
+  ["M9", 11.7, 93.0], ["M9", 11.7, 127.0], ["M9", 11.7, 135.0], ["M9", 11.7, 143.0], ["M9", 11.7, 177.0],
+  ["M9", 11.7, 185.0], ["M9", 11.7, 193.0], ["M9", 11.7, 227.0], ["M9", 11.7, 235.0], ["M9", 11.7, 243.0],
+  ["M9", 61.7, 27.0], ["M9", 61.7, 35.0], ["M9", 61.7, 43.0], ["M9", 61.7, 77.0], ["M9", 61.7, 85.0],
+  ["M9", 61.7, 93.0], ["M9", 61.7, 127.0], ["M9", 61.7, 135.0], ["M9", 61.7, 143.0], ["M9", 61.7, 177.0],
+  ["M9", 61.7, 185.0], ["M9", 61.7, 193.0], ["M9", 61.7, 227.0], ["M9", 61.7, 235.0], ["M9", 61.7, 243.0],
+  ["M9", 111.7, 27.0], ["M9", 111.7, 35.0], ["M9", 111.7, 43.0], ["M9", 111.7, 77.0], ["M9", 111.7, 85.0],
+  ["M9", 111.7, 93.0], ["M9", 111.7, 127.0], ["M9", 111.7, 135.0], ["M9", 111.7, 143.0], ["M9", 111.7, 177.0],
+  ["M9", 111.7, 185.0], ["M9", 111.7, 193.0], ["M9", 111.7, 227.0], ["M9", 111.7, 235.0], ["M9", 111.7, 243.0],
+  ["M9", 161.7, 27.0], ["M9", 161.7, 35.0], ["M9", 161.7, 43.0], ["M9", 161.7, 77.0], ["M9", 161.7, 85.0],
+  ["M9", 161.7, 93.0], ["M9", 161.7, 127.0], ["M9", 161.7, 135.0], ["M9", 161.7, 143.0], ["M9", 161.7, 177.0],
+  ["M9", 161.7, 185.0], ["M9", 161.7, 193.0], ["M9", 161.7, 227.0], ["M9", 161.7, 235.0], ["M9", 161.7, 243.0],
+  ["M9", 211.7, 27.0], ["M9", 211.7, 35.0], ["M9", 211.7, 43.0], ["M9", 211.7, 77.0], ["M9", 211.7, 85.0],
+  ["M9", 211.7, 93.0], ["M9", 211.7, 127.0], ["M9", 211.7, 135.0], ["M9", 211.7, 143.0], ["M9", 211.7, 177.0],
+  ["M9", 211.7, 185.0], ["M9", 211.7, 193.0], ["M9", 211.7, 227.0], ["M9", 211.7, 235.0], ["M9", 211.7, 243.0],
+  ["M9", 261.7, 27.0], ["M9", 261.7, 35.0], ["M9", 261.7, 43.0], ["M9", 261.7, 77.0], ["M9", 261.7, 85.0],
+  ["M9", 261.7, 93.0], ["M9", 261.7, 127.0], ["M9", 261.7, 135.0], ["M9", 261.7, 143.0], ["M9", 261.7, 177.0],
+  ["M9", 261.7, 185.0], ["M9", 261.7, 193.0], ["M9", 261.7, 227.0], ["M9", 261.7, 235.0], ["M9", 261.7, 243.0],
+  ["M9", 311.7, 27.0], ["M9", 311.7, 35.0], ["M9", 311.7, 43.0], ["M9", 311.7, 77.0], ["M9", 311.7, 85.0],
+  ["M9", 311.7, 93.0], ["M9", 311.7, 127.0], ["M9", 311.7, 135.0], ["M9", 311.7, 143.0], ["M9", 311.7, 177.0],
+  ["M9", 311.7, 185.0], ["M9", 311.7, 193.0], ["M9", 311.7, 227.0], ["M9", 311.7, 235.0], ["M9", 311.7, 243.0],
+  ["M9", 361.7, 27.0], ["M9", 361.7, 35.0], ["M9", 361.7, 43.0], ["M9", 361.7, 77.0], ["M9", 361.7, 85.0],
+  ["M9", 361.7, 93.0], ["M9", 361.7, 127.0], ["M9", 361.7, 135.0], ["M9", 361.7, 143.0], ["M9", 361.7, 177.0],
+  ["M9", 361.7, 185.0], ["M9", 361.7, 193.0], ["M9", 361.7, 227.0], ["M9", 361.7, 235.0], ["M9", 361.7, 243.0],
+  ["M9", 411.7, 27.0], ["M9", 411.7, 35.0], ["M9", 411.7, 43.0], ["M9", 411.7, 77.0], ["M9", 411.7, 85.0],
+  ["M9", 411.7, 93.0], ["M9", 411.7, 127.0], ["M9", 411.7, 135.0], ["M9", 411.7, 143.0], ["M9", 411.7, 177.0],
+  ["M9", 411.7, 185.0], ["M9", 411.7, 193.0], ["M9", 411.7, 227.0], ["M9", 411.7, 235.0], ["M9", 411.7, 243.0],
+  ["M9", 461.7, 27.0], ["M9", 461.7, 35.0], ["M9", 461.7, 43.0], ["M9", 461.7, 77.0], ["M9", 461.7, 85.0],
+  ["M9", 461.7, 93.0], ["M9", 461.7, 127.0], ["M9", 461.7, 135.0], ["M9", 461.7, 143.0], ["M9", 461.7, 177.0],
+  ["M9", 461.7, 185.0], ["M9", 461.7, 193.0], ["M9", 461.7, 227.0], ["M9", 461.7, 235.0], ["M9", 461.7, 243.0],
+  ["M9", 511.7, 27.0], ["M9", 511.7, 35.0], ["M9", 511.7, 43.0], ["M9", 511.7, 77.0], ["M9", 511.7, 85.0],
+  ["M9", 511.7, 93.0], ["M9", 511.7, 127.0], ["M9", 511.7, 135.0], ["M9", 511.7, 143.0], ["M9", 511.7, 177.0],
+  ["M9", 511.7, 185.0], ["M9", 511.7, 193.0], ["M9", 511.7, 227.0], ["M9", 511.7, 235.0], ["M9", 511.7, 243.0],
+]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
