@@ -30,10 +30,10 @@ if {$corner eq "slow"} {
 }
 
 # PIN WIRES IN THE ABSTRACT
-# The block's own wire that runs on from a pin, on the pin's layer and at its
-# width, joins the pin's port. Left in the obstructions, it stands in the
-# end-of-line keep-out of the top's wire that ends on the pin, which sign-off
-# then marks at every partition's clk_core.
+# The block's own wire that lies on a pin or runs on from it, on the pin's
+# layer and at its width, joins the pin's port. Left in the obstructions, it
+# stands in the end-of-line keep-out of the top's wire that ends on the pin,
+# and sign-off marks it there.
 proc pin_wires {lef} {
   set file [open $lef]
   set lines [split [read $file] "\n"]
