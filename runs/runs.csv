@@ -18,3 +18,6 @@ top-route-3,lzhc_top,detailed route,21.8 (global route),,0.0,8.1 (global route),
 top-route-4,lzhc_top,ECO and GDS,-51.0 (84.5 before the ECO),,-51.0,-1.7 (7.3 before the ECO),0,12 router (M8 supply spacing),6864.8,61.8,515.16 x 257.58,top_routing.rst
 top-route-5,lzhc_top,ECO and GDS,70.5,,0.0,-1.3 (output port; 7.3 before the ECO),0,0 router (KLayout DRC not run),6864.7,61.8,515.16 x 257.58,top_routing.rst
 top-route-6,lzhc_top,ECO GDS and views,15.2,,0.0,4.0,0,0 router (12 M5 end-of-line at the partition clock pins by sign-off on top-route-5),6942.1,61.8,515.16 x 257.58,top_routing.rst
+part-route-7,lzhc_part,GDS and views,70.2,,0.0,2.2,0,1 router (V4 cut spacing at a head file pin),4359.0,53.0,114.48 x 151.47,partition_eco.rst
+part-eco-1,lzhc_part,ECO GDS and views,71.5 (sign-off 88.4),,0.0,9.8 (sign-off 9.4),0,0 router (sign-off routing passes),4415.5,53.4,114.48 x 151.47,partition_eco.rst
+top-route-7,lzhc_top,ECO and GDS,7.3,,0.0,-0.2 (output port; flow),0,32 sign-off M5 end-of-line at partition pins,7025.1,62.2,540.00 x 270.00,top_eco.rst
