@@ -21,3 +21,4 @@ top-route-6,lzhc_top,ECO GDS and views,15.2,,0.0,4.0,0,0 router (12 M5 end-of-li
 part-route-7,lzhc_part,GDS and views,70.2,,0.0,2.2,0,1 router (V4 cut spacing at a head file pin),4359.0,53.0,114.48 x 151.47,partition_eco.rst
 part-eco-1,lzhc_part,ECO GDS and views,71.5 (sign-off 88.4),,0.0,9.8 (sign-off 9.4),0,0 router (sign-off routing passes),4415.5,53.4,114.48 x 151.47,partition_eco.rst
 top-route-7,lzhc_top,ECO and GDS,7.3,,0.0,-0.2 (output port; flow),0,32 sign-off M5 end-of-line at partition pins,7025.1,62.2,540.00 x 270.00,top_eco.rst
+top-route-8,lzhc_top,detailed route,127.7 (global route),,0.0,8.5 (global route),0,4 router (V6 cut spacing and an M6 short over staging RAM 2),6950.1 (global route),62.1,540.00 x 270.00,top_eco.rst
