@@ -62,4 +62,10 @@ Detailed routing left four markers, all over staging RAM 2 near the south edge, 
       1 at ( 385.96 12.16 ) - ( 386.19 12.19 ): more nets than tracks
     [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
 
-Extraction refuses the short, so the routing stage stopped there and the ECO did not run. The database of ``top-route-7`` routed the same area clean. This is the staging read structure of the earlier record: up to three read words and the write word cross each staging RAM on M6. Not run on ``top-route-8``: the ECO, the GDS and every sign-off item. Whether the pin abstract clears the 32 end-of-line markers is therefore not yet shown.
+Extraction refuses the short, so the routing stage stopped there. We then tried the ECO's marker round by hand on that database, with the five nets named in the markers routed again before any extraction. The router could not route them at all::
+
+    ECO route_markers_1: 5 nets to route again
+    Violations left: 5 Open.
+    [ERROR RCX-0577] 5 faults of the layout; no parasitics are kept.
+
+Rerouting can't make tracks that M6 does not have there, so that trial was not kept in the flow. The database of ``top-route-7`` routed the same area clean. This is the staging read structure of the earlier record: up to three read words and the write word cross each staging RAM on M6. Not run on ``top-route-8``: the ECO stage, the GDS and every sign-off item. Whether the pin abstract clears the 32 end-of-line markers is therefore not yet shown.
