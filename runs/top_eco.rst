@@ -69,3 +69,11 @@ Extraction refuses the short, so the routing stage stopped there. We then tried 
     [ERROR RCX-0577] 5 faults of the layout; no parasitics are kept.
 
 Rerouting can't make tracks that M6 does not have there, so that trial was not kept in the flow. The database of ``top-route-7`` routed the same area clean. This is the staging read structure of the earlier record: up to three read words and the write word cross each staging RAM on M6. Not run on ``top-route-8``: the ECO stage, the GDS and every sign-off item. Whether the pin abstract clears the 32 end-of-line markers is therefore not yet shown.
+
+Open
+----
+
+- M6 over staging RAM 2, which decided ``top-route-8``. The cure is at the cause in the RTL: a read selection next to each staging RAM, passed east one word a hop, so that one read word crosses each RAM.
+- The pin abstract is not yet shown at the top. ``top-route-7`` holds the 32 markers, and ``top-route-8`` did not reach sign-off.
+- Setup margin at SS (7.3 ps in the flow against 25 ps), lost to the hold buffers on the output ports that the flow's shift at FF asks for. The next step is a hold round judged at FF alone.
+- IR drop from the bumps has not been run.
