@@ -1,0 +1,16 @@
+name,figure,value
+lzhc_part,bench_block_cycles_max,12242
+lzhc_part,bench_cycles,318989
+lzhc_part,bench_incompressible_block_cycles_max,10743
+lzhc_part,cell_area_um2,4415.52
+lzhc_part,core_area_um2,17340.3
+lzhc_part,die_area_um2,17340.3
+lzhc_part,excepted_endpoints,0
+lzhc_part,exceptions,2
+lzhc_part,hold_slack_ns,0.009357
+lzhc_part,period_ns,1.176
+lzhc_part,power_mw,40.6884
+lzhc_part,setup_slack_ns,0.088373
+lzhc_part,synth_cells,22496
+lzhc_part,timed_endpoints,23898
+lzhc_part,wire_length_um,208069
