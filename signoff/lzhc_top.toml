@@ -179,3 +179,8 @@ reason = "the register file stores only 1 to 8 and the top passes that value to 
 module = "lzhc_formatter"
 text = ["phase <= literal_left != 13'd0 ? Literal"]
 reason = "an end marker of zero literals comes only from an abandoned block, whose sequences the formatter drops, so no formatted end marker goes straight from its head to the flush"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, so bits 1:0 are ignored, as the interface note states"
