@@ -43,6 +43,6 @@ The flat timing at SS misses setup by 5.7 ps on paths that the top's own sign-of
     flat func_fast: output_min_arrival margin -269.6 ps at u_part2/output1855/Y
     flat func_fast: input_min_arrival margin -273.6 ps at u_part0/input1708/A
 
-The partition's ports are registered on both sides, so these budgets are checks of the budget split, not of a failing register path. The split in the plan assumes both sides' port registers sit next to the pin with matched clock arrivals. The misses say that the top's own registers for the partition ports sit further from the pins than that, and that the partitions' registers are clocked up to 40 ps apart from the top's. Both are open.
+The partition's ports are registered on both sides, so these lines check the split of the period between the levels, while the setup and hold lines above check the register paths themselves. The split in the plan assumes that both sides' port registers sit next to the pins. We have not traced these misses to their paths yet, and they are open.
 
 The banned-cell count of the kit update was not run, because no ECO database exists.
