@@ -22,3 +22,6 @@ part-route-7,lzhc_part,GDS and views,70.2,,0.0,2.2,0,1 router (V4 cut spacing at
 part-eco-1,lzhc_part,ECO GDS and views,71.5 (sign-off 88.4),,0.0,9.8 (sign-off 9.4),0,0 router (sign-off routing passes),4415.5,53.4,114.48 x 151.47,partition_eco.rst
 top-route-7,lzhc_top,ECO and GDS,7.3,,0.0,-0.2 (output port; flow),0,32 sign-off M5 end-of-line at partition pins,7025.1,62.2,540.00 x 270.00,top_eco.rst
 top-route-8,lzhc_top,detailed route,127.7 (global route),,0.0,8.5 (global route),0,4 router (V6 cut spacing and an M6 short over staging RAM 2),6950.1 (global route),62.1,540.00 x 270.00,top_eco.rst
+part-signoff-1,lzhc_part,whole sign-off,88.6,,0.0,6.8,0,1 sign-off router marker (V4),4359.0,53.0,114.48 x 151.47,signoff_part.rst
+part-signoff-2,lzhc_part,whole sign-off (SIGNOFF PASS),88.4,,0.0,9.4,0,0,4415.5,53.4,114.48 x 151.47,signoff_part.rst
+top-signoff-1,lzhc_top,whole sign-off on top-route-7,54.1,,0.0,7.9,0,see record,7025.1,62.2,540.00 x 270.00,signoff_top.rst
