@@ -6,7 +6,7 @@ The LZHC match selector is the LZ4 high-compression stage of a storage array con
 
 ## Targets and results
 
-Figures come from commit `bf19e3a` (RTL) laid out with the flow of `f13527b`, in the sign-off runs recorded in [runs/signoff_part.rst](runs/signoff_part.rst) and [runs/top_eco.rst](runs/top_eco.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+Figures come from commit `bf19e3a` (RTL) laid out with the flow of `f13527b`, in the sign-off runs recorded in [runs/signoff_part.rst](runs/signoff_part.rst) and [runs/signoff_top.rst](runs/signoff_top.rst), with the project checks in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
 
 | target | limit | `lzhc_part` | `lzhc_top` |
 |---|---|---|---|
