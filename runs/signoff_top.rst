@@ -29,7 +29,8 @@ The whole sign-off of ``lzhc_top`` ran on the frozen RTL (``bf19e3a``) with the 
 What failed, and what we know of each cause:
 
 - ``structure`` listed ``reg_addr[0]`` and ``reg_addr[1]`` as unread inputs. They are unread by design, because the register port takes byte addresses of 32-bit registers. The configuration now lists them under ``[[allow]]`` with that reason, after this run.
-- ``lvs`` found VSS joined to the inside of three partitions. The partitions' power pins are on M6 and the top's grid reaches them through M7, so the first suspect is a via from a top VSS strap onto a partition's VDD pin, but this has not been traced.
+- ``routing`` passes the router's rules but finds four shorts, VSS to the M6 obstruction of each partition at y = 192.24 um, one for each partition at the same place in it.
+- ``lvs`` found VSS joined to the inside of three partitions, most likely the same joint as the routing shorts. The partitions' power pins are on M6 and the top's grid reaches them through M7, so the first suspect is a via from a top VSS strap onto a partition's VDD pin, but this has not been traced.
 - ``ir`` reads 1.78% on VDD against 1.5%, at partition 1, fed from the bumps with each partition loaded by the power of its own run (design review S2). VSS passes.
 - ``electrical`` has one pin at 0.327 ns against the 0.32 ns slew limit, left by the ECO.
 - ``mutants`` caught 24 of 30 in this draw, below 85%.

@@ -16,11 +16,11 @@ Figures come from commit `bf19e3a` (RTL) laid out with the flow of `f13527b`, in
 | skew | within 100 ps | 23 ps (sign-off) | 84 ps flat (project check) |
 | SLVT share | at most 35% | 1.3% (project check) | 2.1% (project check) |
 | outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um, 1.32:1, 53.4% | 540 x 270 um, 2:1, channels 10.8 um |
-| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met (sign-off routing) | see the routing check in [runs/signoff_top.rst](runs/signoff_top.rst) |
+| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met (sign-off routing) | rules met, but four VSS shorts to the partitions on M6 (sign-off routing) |
 | static IR drop | partition 1.0%, top 1.5% | 0.41% (sign-off) | **1.78% on VDD**, VSS passes (sign-off) |
 | partition cycles per block (`block_cycles_max`) | at most 12,288 | 12,242 (partition bench) | |
 | throughput (`throughput_mbps`) | at least 1,100 MB/s | | 1,314 (top bench) |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: LVS short, IR drop, one slew pin, mutants |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: VSS shorts to the partitions (routing, LVS), IR drop, one slew pin, mutants |
 
 ## What is closed and what is open
 
@@ -37,7 +37,7 @@ Closed:
 
 Open (each listed with its figure in [signoff/pending](signoff/pending)):
 
-- `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but LVS finds VSS joined to the inside of three partitions, static IR drop on VDD is 1.78% against 1.5%, one pin misses the slew limit by 7 ps, and the bench catches 24 of 30 mutants against 85% ([runs/signoff_top.rst](runs/signoff_top.rst)).
+- `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but routing and LVS find VSS joined to an M6 obstruction inside each partition, static IR drop on VDD is 1.78% against 1.5%, one pin misses the slew limit by 7 ps, and the bench catches 24 of 30 mutants against 85% ([runs/signoff_top.rst](runs/signoff_top.rst)).
 - Flat timing across both levels misses setup by 5.7 ps at SS, and the partitions' port budgets do not hold in context ([runs/checks.rst](runs/checks.rst)).
 - The staging RAMs' read words fill M6, the only horizontal signal layer over those RAMs, so a fresh route of the top can leave markers there. A read selection next to each RAM would remove the cause, and needs an RTL change after the freeze.
 - On commit `34dc01e` the top bench hung in 8 of its 10 runs under the simulator's four-state mode, because an unknown reached a control path of the formatter at power-on. It was not run again after the longer power-on reset. The project's four-state reset check on the netlists passes.
