@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The whole sign-off of ``lzhc_top`` ran on the frozen RTL (``bf19e3a``) with the flow of ``f13527b``, on the routed top ``top-route-7`` of the run table, whose GDS was merged again with the signed-off partition. It was started after the partition's run passed, so the ``levels`` check could read that run. Its report lines are in ``signoff_lzhc_top.txt`` beside this record. Where the run had not ended when this record was written, the file says so by its missing lines.
+The whole sign-off of ``lzhc_top`` ran on the frozen RTL (``bf19e3a``) with the flow of ``f13527b``, on the routed top ``top-route-7`` of the run table, whose GDS was merged again with the signed-off partition. It was started after the partition's run passed, so the ``levels`` check could read that run. Its report lines are in ``signoff_lzhc_top.txt`` beside this record. The run had not ended when this record was written: ``drc`` was still working through its windows (about 265 of some 290 done, with no result yet), and ``levels``, ``goals`` and ``record`` had not reported, so the file has no lines for them and no verdict. These checks are unjudged, not passed.
 
 ::
 
