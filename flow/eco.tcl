@@ -20,6 +20,9 @@ set ::clock_tree_built 1
 set scan_en_free 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
+if {[info exists ECO_MAX_SLEW]} {
+  set_max_transition $ECO_MAX_SLEW [current_design]
+}
 report_stage 6_eco_before
 
 # Pins of a net with their cells' places, to find the nets that change
@@ -167,6 +170,13 @@ puts "ECO: $misses ends under the setup margin"
 if {$misses > 0} {
   eco_round setup {
     repair_timing -setup -setup_margin $SETUP_MARGIN
+  }
+}
+
+# Setup repair can leave slew misses of its own on the wires it changed.
+if {[electrical_misses] > 0} {
+  eco_round electrical {
+    repair_design
   }
 }
 puts "ECO: [electrical_misses] slew, load or fanout misses left"

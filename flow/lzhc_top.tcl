@@ -31,8 +31,11 @@ set M5_STRAP {0.12 0.072 4.32}
 set M6_STRAP {0.288 0.096 8.64}
 set M7_STRAP {0.544 0.2 10.8}
 set M8_STRAP {1.6 1.0 21.6}      ;# straps of 1 um and wider need 1 um beside a long run
+set PARTITION_M7_STRAP {0.544 0.2 5.4}
+set PARTITION_GRID_HALO 1.0
 set BUMP_PITCH 50.0
-set M9_STRAP_WIDTH 1.6
+set BUMP_OFFSET 11.7             ;# VSS bump column; VDD half a pitch east
+set M9_STRAP_WIDTH 4.0
 
 # PLACEMENT
 set MIN_ROUTING_LAYER M2
@@ -66,3 +69,7 @@ set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 # ports' hold at FF is read against the slow corner's shift of the neighbours,
 # some 60 ps harder than sign-off, and padding those to a margin costs setup.
 set ECO_HOLD_MARGIN 0
+
+# Sign-off's extraction read 0.327 ns on a load buffer's input that ours had
+# under the cells' 0.32 ns, so the routed top is repaired to a tighter limit.
+set ECO_MAX_SLEW 290

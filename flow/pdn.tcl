@@ -42,13 +42,16 @@ if {$PDN_TOP_LAYER eq "M9"} {
   # One M9 strap of each net under every bump column, the nets half a pitch apart
   set m9_spacing [expr {$BUMP_PITCH / 2 - $M9_STRAP_WIDTH}]
   add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -spacing $m9_spacing -pitch $BUMP_PITCH \
-    -offset [expr {$BUMP_PITCH / 4 - $M9_STRAP_WIDTH / 2}]
+    -offset $BUMP_OFFSET
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells lzhc_part
-  lassign $M7_STRAP width spacing pitch
+  # The partitions' abstracts block only the shapes they hold, so without a
+  # halo the core grid threaded its M6 straps into them, where one met a
+  # partition's own wire. The halo cuts the core grid at their edges.
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells lzhc_part -halo $PARTITION_GRID_HALO
+  lassign $PARTITION_M7_STRAP width spacing pitch
   add_pdn_stripe -grid partition -layer M7 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition -layers {M7 M8}

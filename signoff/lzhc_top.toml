@@ -55,7 +55,7 @@ load_ff = 10
 
 # Bumps stand 50 um apart for each net, VDD over the M9 straps at x = 36.7 + 50k
 # and VSS over those at 11.7 + 50k, in five rows across the die. A bump's
-# 16 um pad lands on its 1.6 um strap along its whole width, so each bump feeds
+# 16 um pad lands on its 4 um strap along its whole width, so each bump feeds
 # its strap at the pad's centre and both edges.
 [power]
 macro_mw.fakeram7_256x256 = 3.0
