@@ -29,8 +29,6 @@ set PIN_GROUPS {
 set PDN_TOP_LAYER M9
 set M5_STRAP {0.12 0.072 4.32}
 set M6_STRAP {0.288 0.096 8.64}
-set THIN_M6_MASTERS {fakeram7_256x256}
-set THIN_M6_PITCH 17.28
 set M7_STRAP {0.544 0.2 10.8}
 set M8_STRAP {1.6 1.0 21.6}      ;# straps of 1 um and wider need 1 um beside a long run
 set PARTITION_M7_STRAP {0.544 0.2 5.4}

@@ -59,26 +59,8 @@ if {$PDN_TOP_LAYER eq "M9"} {
 
 # SRAM GRIDS
 # The SRAM rails are M4; the M5 straps that cross them drop vias onto them.
-set thin_masters [expr {[info exists THIN_M6_MASTERS] ? $THIN_M6_MASTERS : {}}]
-set sram_masters [lmap master $SRAM_MASTERS {expr {$master in $thin_masters ? [continue] : $master}}]
-if {[llength $sram_masters] > 0} {
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [list $MACRO_HALO $MACRO_HALO]
-  add_pdn_connect -grid sram -layers {M4 M5}
-}
-
-# M6 is the only horizontal routing layer over these SRAMs, so their own grid
-# replaces the core grid there, with half as many M6 straps and none in the
-# bottom rows, where the wires turn round the SRAMs' corners.
-if {[llength $thin_masters] > 0} {
-  define_pdn_grid -name sram_thin -voltage_domains CORE -macro -cells $thin_masters -halo [list $MACRO_HALO $MACRO_HALO]
-  lassign $M5_STRAP width spacing pitch
-  add_pdn_stripe -grid sram_thin -layer M5 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
-  lassign $M6_STRAP width spacing
-  add_pdn_stripe -grid sram_thin -layer M6 -width $width -spacing $spacing -pitch $THIN_M6_PITCH -offset [expr {$THIN_M6_PITCH / 2}]
-  add_pdn_connect -grid sram_thin -layers {M4 M5}
-  add_pdn_connect -grid sram_thin -layers {M5 M6}
-  add_pdn_connect -grid sram_thin -layers {M6 M7} -cut_pitch 0.078
-}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $SRAM_MASTERS -halo [list $MACRO_HALO $MACRO_HALO]
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD
