@@ -329,6 +329,67 @@ def crafted_blocks():
     ]
 
 
+# BLOCKS AT THE LIMITS
+
+# Text and zeros, then a match A that ends exactly on the last match start, N - 12.
+# Eight nearer copies of the four bytes at p + 1 and at p + 2 keep B and C
+# short, so A alone reaches N - 12. The bytes at N - 11 repeat an earlier copy
+# and would match if that position were searched.
+def last_start_block(rng):
+    p = model.LAST_MATCH_START - 40
+    copies = [(0, 40, 1), (1, 4, 8), (2, 4, 8), (41, 4, 1)]
+    target = rng.randbytes(N - p + 1)
+    head = site_bytes(rng, copies, target)
+    text = text_block(rng)[:2400]
+    block = text + bytes(p - 1 - len(head) - len(text)) + head + target
+
+    check_sites(block, [(p, (40, 4, 4, 1))])
+    parser = model.Parser(block)
+    assert (model.LAST_MATCH_START, model.LAST_MATCH_START + 1) in parser.decisions
+    after = model.LAST_MATCH_START + 1
+    lengths = [model.match_length(block, candidate, after)
+               for candidate, compared in model.compared_candidates(block, parser.links, after, parser.depth)
+               if compared]
+    assert max(lengths, default=0) >= MIN_MATCH
+    return block
+
+
+# Literals, then zeros from byte 4,069 on. The sequence of the literals and the
+# zero run's match takes 4,090 bytes, and the end marker brings the LZ4 form to
+# exactly 4,096, so the block turns raw on its last sequence.
+def full_block(rng):
+    literals = 4069
+    block = bytes(rng.randrange(1, 256) for _ in range(literals)) + bytes(N - literals)
+
+    result = model.BlockResult(block)
+    assert len(result.compressed) == model.RAW_SIZE and result.raw
+    assert model.raw_sequence_index(result.sequences) == len(result.sequences) - 1
+    return block
+
+
+# Random bytes with a lone four-byte match every 256 bytes. Each sequence costs
+# as many bytes as it covers, so the block is written sequence by sequence and
+# turns raw only on its end marker.
+def late_raw_block(rng):
+    block = bytearray(rng.randbytes(N))
+    for k in range(1, 15):
+        at = 256 * k + 128
+        source = 256 * (k - 1) + 64
+        block[at:at + 4] = block[source:source + 4]
+        block[at + 4] = guard(block[source + 4])
+    block = bytes(block)
+
+    result = model.BlockResult(block)
+    assert result.raw and len(result.sequences) == 15
+    assert model.raw_sequence_index(result.sequences) == len(result.sequences) - 1
+    return block
+
+
+def limit_blocks():
+    rng = random.Random(SEED + 2)
+    return [("last", last_start_block(rng)), ("full", full_block(rng)), ("late", late_raw_block(rng))]
+
+
 # WORKLOAD MIX
 
 WORKLOAD_KINDS = ["text"] * 11 + ["log"] * 8 + ["record"] * 8 + ["sparse"] * 5
@@ -364,6 +425,7 @@ def make_sets():
         ("incompressible", incompressible, model.DEFAULT_DEPTH),
         ("depth2", workload[:8], 2),
         ("directed", directed, model.DEFAULT_DEPTH),
+        ("limits", limit_blocks(), model.DEFAULT_DEPTH),
     ]
 
 
