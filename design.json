@@ -47,7 +47,8 @@
       "tests/cases/workload_idx.hex", "tests/cases/workload_in.hex", "tests/cases/workload_out.hex",
       "tests/cases/depth2_idx.hex", "tests/cases/depth2_in.hex", "tests/cases/depth2_out.hex",
       "tests/cases/incompressible_idx.hex", "tests/cases/incompressible_in.hex", "tests/cases/incompressible_out.hex",
-      "tests/cases/directed_idx.hex", "tests/cases/directed_in.hex", "tests/cases/directed_out.hex"
+      "tests/cases/directed_idx.hex", "tests/cases/directed_in.hex", "tests/cases/directed_out.hex",
+      "tests/cases/limits_idx.hex", "tests/cases/limits_in.hex", "tests/cases/limits_out.hex"
     ],
     "seconds": 20,
     "plusargs": [
@@ -56,6 +57,7 @@
       "+test=backpressure +seed=1",
       "+test=pages",
       "+test=text_zero",
+      "+test=partitions",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reset_access",

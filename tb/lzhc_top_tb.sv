@@ -361,6 +361,7 @@ module lzhc_top_tb;
     bit raw_only;
     int want_raw;
     int want_bytes;
+    longint in_cycle;   // cycle of its first beat in
   } frame_t;
 
   logic [127:0] taken_log[$];
@@ -368,6 +369,7 @@ module lzhc_top_tb;
   int frame_first = 0;
   int frame_beats = 0;
   int frame_block = -1;
+  longint frame_in_cycle = 0;
   int frame_beat = 0;
   bit frame_tag_ok = 1'b0;
   bit dropping = 1'b0;
@@ -391,6 +393,7 @@ module lzhc_top_tb;
   longint in_bytes_total = 0;
   longint first_in_cycle = -1;
   longint last_out_cycle = -1;
+  longint latencies[$];   // first beat in to last beat out, by output block
 
   // core reset as seen at the ports
   bit core_quiet = 1'b0;
@@ -398,6 +401,7 @@ module lzhc_top_tb;
   int quiet_left = RESET_QUIET;
   int quiet_age = 0;
   int core_resets = 0;
+  longint up_cycle = 0;   // cycle in which the ports opened after the last core reset
   bit reg_ack_blocked = 1'b1;
   bit startup = 1'b1;
 
@@ -455,6 +459,7 @@ module lzhc_top_tb;
 
     if (frame_beats == 0) begin
       frame_first = taken_log.size() - 1;
+      frame_in_cycle = cycle;
       frame_block = item.block;
       frame_beat = item.beat;
       frame_tag_ok = item.block >= 0 && item.beat == 0;
@@ -471,6 +476,7 @@ module lzhc_top_tb;
       frame.raw_only = !full;
       frame.want_raw = full && item.last ? item.want_raw : -1;
       frame.want_bytes = full && item.last ? item.want_bytes : -1;
+      frame.in_cycle = frame_in_cycle;
       expected_q.push_back(frame);
       if (verbose)
         $display("%0d: block %0d in, %0d beats", cycle, blocks_in, frame_beats);
@@ -520,6 +526,7 @@ module lzhc_top_tb;
     end
     if (verbose)
       $display("%0d: block %0d out, %0d beats%s", cycle, blocks_out, col_beats, col_raw ? ", raw" : "");
+    latencies.push_back(cycle - col_frame.in_cycle);
     blocks_out++;
     if (col_raw)
       raw_out++;
@@ -663,6 +670,7 @@ module lzhc_top_tb;
       if (quiet_left == 0 && rst_core_n && core_quiet) begin
         core_quiet = 1'b0;
         startup = 1'b0;
+        up_cycle = cycle;
       end
     end
     reg_ack_blocked = (core_quiet || closing > 0) && quiet_age * period_ns > REG_ACK_BLOCKED_NS;
@@ -899,6 +907,7 @@ module lzhc_top_tb;
   int depth2_set = 0;
   int incompressible_set = 0;
   int directed_set = 0;
+  int limits_set = 0;
 
   task automatic run_workload();
     longint cycles;
@@ -1094,6 +1103,39 @@ module lzhc_top_tb;
     power_on();
     foreach (order[i])
       queue_block(directed_set + order[i]);
+    wait_quiet_end();
+  endtask
+
+  // The same block goes to each partition in turn, alone in the design, and every partition must take
+  // the same number of cycles over it. Context turns alternate from the core reset on, so each block
+  // is offered from an even cycle after it. The first block is not compared, because the formatter
+  // comes to it from reset and to the others from the partition before.
+  task automatic run_partitions();
+    longint first;
+
+    load_set("limits", limits_set);
+    power_on();
+    for (int i = 0; i < 5; i++) begin
+      wait_core_cycles(40);
+      do @(negedge clk_core); while ((cycle - up_cycle) % 2 != 0);
+      queue_block(limits_set + 0);
+      wait_done();
+    end
+    first = latencies[1];
+    for (int i = 1; i < 5; i++) begin
+      $display("partitions: block %0d on partition %0d, %0d cycles from first beat in to last beat out",
+               i, i % 4, latencies[i]);
+      if (latencies[i] != first)
+        fail($sformatf("partition %0d takes %0d cycles over the block, partition 1 takes %0d",
+                       i % 4, latencies[i], first));
+    end
+
+    // Blocks in flight together: an LZ4 form of exactly 4,096 bytes on partition 1, and on partition 0
+    // a block that turns raw on its end marker while the others finish.
+    queue_block(limits_set + 1);
+    queue_block(limits_set + 0);
+    queue_block(limits_set + 0);
+    queue_block(limits_set + 2);
     wait_quiet_end();
   endtask
 
@@ -1428,6 +1470,10 @@ module lzhc_top_tb;
       "text_zero": begin
         cycle_limit = 150000;
         run_text_zero();
+      end
+      "partitions": begin
+        cycle_limit = 100000;
+        run_partitions();
       end
       "core_reset": begin
         cycle_limit = 150000;
