@@ -20,7 +20,7 @@ Figures come from commit `bf19e3a` (RTL) laid out with the flow of `f13527b`, in
 | static IR drop | partition 1.0%, top 1.5% | 0.41% (sign-off) | **1.78% on VDD**, VSS passes (sign-off) |
 | partition cycles per block (`block_cycles_max`) | at most 12,288 | 12,242 (partition bench) | |
 | throughput (`throughput_mbps`) | at least 1,100 MB/s | | 1,314 (top bench) |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: VSS shorts to the partitions (routing, LVS), IR drop, one slew pin, mutants |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: VSS shorts to the partitions (routing, LVS), IR drop, one slew pin |
 
 ## What is closed and what is open
 
@@ -33,11 +33,12 @@ Closed:
 - Both testbenches pass every run. The partition meets its cycle goal (12,242 against 12,288) and the top its throughput goal (1,314 MB/s against 1,100).
 - `lzhc_part` signs off: **SIGNOFF PASS** in a whole run of the sign-off command on its routed database and GDS, and the project's own checks pass on its final netlist (scan shift, four-state reset, SLVT share, outline).
 - The top is routed to GDS at its outline, and its own checks on the final netlist pass (scan shift through 21 chains, four-state reset, SLVT share, outline and channels).
+- The top's mutant check catches 28 of 30 mutants (93%, against 85%) and 20 of 20 in control logic ([runs/mutants_top.rst](runs/mutants_top.rst)).
 - CI (`make test`) passes from a clean checkout in about 15 minutes.
 
 Open (each listed with its figure in [signoff/pending](signoff/pending)):
 
-- `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but routing and LVS find VSS joined to an M6 obstruction inside each partition, static IR drop on VDD is 1.78% against 1.5%, one pin misses the slew limit by 7 ps, and the bench catches 24 of 30 mutants against 85% ([runs/signoff_top.rst](runs/signoff_top.rst)).
+- `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but routing and LVS find VSS joined to an M6 obstruction inside each partition, static IR drop on VDD is 1.78% against 1.5%, and one pin misses the slew limit by 7 ps ([runs/signoff_top.rst](runs/signoff_top.rst)).
 - Flat timing across both levels misses setup by 5.7 ps at SS, and the partitions' port budgets do not hold in context ([runs/checks.rst](runs/checks.rst)).
 - The staging RAMs' read words fill M6, the only horizontal signal layer over those RAMs, so a fresh route of the top can leave markers there. A read selection next to each RAM would remove the cause, and needs an RTL change after the freeze.
 - On commit `34dc01e` the top bench hung in 8 of its 10 runs under the simulator's four-state mode, because an unknown reached a control path of the formatter at power-on. It was not run again after the longer power-on reset. The project's four-state reset check on the netlists passes.
