@@ -41,7 +41,7 @@ Open (each listed with its figure in [signoff/pending](signoff/pending)):
 - `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but routing and LVS find VSS joined to an M6 obstruction inside each partition, static IR drop on VDD is 1.78% against 1.5%, and one pin misses the slew limit by 7 ps ([runs/signoff_top.rst](runs/signoff_top.rst)).
 - Flat timing across both levels misses setup by 5.7 ps at SS, and the partitions' port budgets do not hold in context ([runs/checks.rst](runs/checks.rst)).
 - The staging RAMs' read words fill M6, the only horizontal signal layer over those RAMs, so a fresh route of the top can leave markers there. A read selection next to each RAM would remove the cause, and needs an RTL change after the freeze.
-- On commit `34dc01e` the top bench hung in 8 of its 10 runs under the simulator's four-state mode, because an unknown reached a control path of the formatter at power-on. It was not run again after the longer power-on reset. The project's four-state reset check on the netlists passes.
+- Under the simulator's four-state mode the top bench still fails 9 of its 11 runs on the RTL, 8 of them at the watchdog with blocks taken in and none sent. The formatter's `best` register has no reset, and while no partition is ready the formatter loads it into `part`, which then stays unknown, because the branch that would load it again tests an unknown `eligible`. The two runs with a core reset in mid-traffic pass, since `best` is known by then. A copy of the RTL with a reset on `best` passed the partitions, workload, pages and registers runs in four-state mode, but that is an RTL change after the freeze ([runs/fourstate_top.rst](runs/fourstate_top.rst)). The project's four-state reset check on the netlists passes, because it only asks that control outputs be known after reset.
 - The frozen design aims at 25 ps of setup slack at SS for the kit update. The partition keeps 88 ps, the top 54 ps by its own sign-off but not flat.
 
 Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started, and no hand-off views have been released.
