@@ -529,8 +529,11 @@ module lzhc_formatter (
   assign age_high = pick_high ? age[3] : age[2];
   assign pick_upper = (ready_part[2] || ready_part[3]) && (!(ready_part[0] || ready_part[1]) || age_high < age_low);
 
+  // Reset, because Start copies best into part while no partition is ready.
   always_ff @(posedge clk) begin
-    if (ready_part != 4'd0)
+    if (!rst_n)
+      best <= '0;
+    else if (ready_part != 4'd0)
       best <= pick_upper ? {1'b1, pick_high} : {1'b0, pick_low};
   end
 

@@ -118,13 +118,24 @@ module lzhc_staging (
     end
   end
 
+  // Each macro's word joins the drain and formatter chains beside it, so that
+  // one word of each crosses a macro on its way east, not all those from the
+  // west. The chain nets are kept so that synthesis leaves one step per macro.
+  (* keep *) logic [3:0][255:0] drain_chain;
+  (* keep *) logic [3:0][255:0] format_chain;
+
+  assign drain_chain[0] = out_word[0];
+  assign format_chain[0] = out_word[0];
+  for (genvar part = 1; part < 4; part++) begin : g_chain
+    assign drain_chain[part] = out_tag[part][1] ? out_word[part] : drain_chain[part - 1];
+    assign format_chain[part] = out_tag[part][0] ? out_word[part] : format_chain[part - 1];
+  end
+
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 4; part++) begin
-      if (out_tag[part][1])
-        drain_data <= out_word[part];
-      if (out_tag[part][0])
-        format_data <= out_word[part];
-    end
+    if (out_tag[0][1] || out_tag[1][1] || out_tag[2][1] || out_tag[3][1])
+      drain_data <= drain_chain[3];
+    if (out_tag[0][0] || out_tag[1][0] || out_tag[2][0] || out_tag[3][0])
+      format_data <= format_chain[3];
   end
 
   // LAUNCH AND LOAD
