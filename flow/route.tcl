@@ -18,8 +18,22 @@ set_propagated_clock [all_clocks]
 # DETAILED ROUTE
 # M1 serves only to reach the cells' pins.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+proc router_markers {report} {
+  set file [open $report]
+  set count [llength [regexp -all -inline {violation type} [read $file]]]
+  close $file
+  return $count
+}
 detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A second call starts from the wires of the first and works only round its
+# markers. At the top it is the rounds of the first call that run out over
+# the staging RAMs, with a few markers left.
+if {[router_markers $out/reports/6_2_route_drc.rpt] > 0} {
+  detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 write_db $out/6_2_route.odb
 
 # FILL
@@ -32,9 +46,7 @@ check_placement -verbose
 # CHECKS
 check_antennas
 detailed_route -check_only -output_drc $out/reports/6_route_check.rpt
-set report [open $out/reports/6_route_check.rpt]
-puts "router violations: [llength [regexp -all -inline {violation type} [read $report]]]"
-close $report
+puts "router violations: [router_markers $out/reports/6_route_check.rpt]"
 write_db $out/6_route.odb
 write_def $out/6_route.def
 
