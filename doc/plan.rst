@@ -385,3 +385,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``bf19e3a``. From there on an RTL change needs a reason from a report, a review or a failing test, and it is recorded in ``runs/`` with that reason.
+
+Changes after the freeze, all in the top (the partition is unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``2823316``
+     - The formatter's ``best`` register is reset to 0.
+     - Nine of the 11 top bench runs hung in four-state simulation, because the start phase copies ``best`` into ``part`` while no partition is ready (run record "Top bench in four-state mode"). All 11 pass after the change.
+   * - ``2823316``
+     - The staging read words reach the drain and formatter registers through a chain with one kept step beside each staging RAM, in place of one selection at the east end.
+     - The router left three or four markers over staging RAM 2, where M6 is the only horizontal layer and the staging read words crossed it (run record "Top of the frozen design: pin markers, setup margin and bumps", section "Rebuild on the new partition"). The function is unchanged, the highest RAM index still winning.
