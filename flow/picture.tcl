@@ -15,12 +15,16 @@ foreach block $BLOCKS {
 }
 read_def $out/$stage.def
 
-# Cells, macros and pins only, so that the floorplan reads
-set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref Tracks/Non\ Pref}
+# Cells, macros and pins, and the signal wires once routed, so that both
+# the floorplan and the crowded layers read
+set hidden {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref}
+if {![string match 6_* $stage]} {
+  lappend hidden Nets/Signal Nets/Clock
+}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 480.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}]
 save_image -resolution $resolution {*}$options $out/$stage.png
