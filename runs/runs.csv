@@ -24,4 +24,9 @@ top-route-7,lzhc_top,ECO and GDS,7.3,,0.0,-0.2 (output port; flow),0,32 sign-off
 top-route-8,lzhc_top,detailed route,127.7 (global route),,0.0,8.5 (global route),0,4 router (V6 cut spacing and an M6 short over staging RAM 2),6950.1 (global route),62.1,540.00 x 270.00,top_eco.rst
 part-signoff-1,lzhc_part,whole sign-off,88.6,,0.0,6.8,0,1 sign-off router marker (V4),4359.0,53.0,114.48 x 151.47,signoff_part.rst
 part-signoff-2,lzhc_part,whole sign-off (SIGNOFF PASS),88.4,,0.0,9.4,0,0,4415.5,53.4,114.48 x 151.47,signoff_part.rst
-top-signoff-1,lzhc_top,whole sign-off on top-route-7,54.1,,0.0,7.9,0,see record,7025.1,62.2,540.00 x 270.00,signoff_top.rst
+top-signoff-1,lzhc_top,whole sign-off on top-route-7 (SIGNOFF FAIL),54.1,,0.0,7.9,0,1 sign-off (V0.M1.AUX.3),7025.1,62.2,540.00 x 270.00,signoff_top.rst
+top-route-9a,lzhc_top,detailed route (new power grid),127.7 (global route),,0.0,8.5 (global route),0,4 router (V6 cut spacing and an M6 short at the east edge of staging RAM 2),6950.1 (global route),62.1,540.00 x 270.00,top_signoff_2.rst
+top-route-9b,lzhc_top,detailed route (thin SRAM grid),101.8 (global route),,0.0,8.5 (global route),0,68 router at the east edge of staging RAM 2,6971.5 (global route),62.1,540.00 x 270.00,top_signoff_2.rst
+top-route-9c,lzhc_top,global route (M6 capacity over the staging RAMs cut),66.6,,0.0,8.5,654 (1020 at a 35% cut),not run,6973.0,62.1,540.00 x 270.00,top_signoff_2.rst
+top-route-9d,lzhc_top,detailed route (second router call),127.7 (global route),,0.0,8.5 (global route),0,3 router at the east edge of staging RAM 2,6950.1 (global route),62.1,540.00 x 270.00,top_signoff_2.rst
+top-route-10,lzhc_top,ECO and GDS (RTL 2823316),124.7,,0.0,4.0 (FF; flow),0,0 router,6812.2,62.0,540.00 x 270.00,top_signoff_2.rst
