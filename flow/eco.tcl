@@ -181,6 +181,42 @@ if {[electrical_misses] > 0} {
 }
 puts "ECO: [electrical_misses] slew, load or fanout misses left"
 
+# SRAM CLOCKS
+# The SRAMs' clock pins hang on buffers of their own beside them, after the
+# tree. Where an SRAM's clock comes later than every flop's, its buffer is
+# upsized, because that arrival sets the flat skew against the partitions'
+# earliest flops.
+if {[info exists SRAM_CLOCK_STRONG]} {
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $SRAM_MASTERS} {
+      lappend sram_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set flop_latest 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[lsearch -exact [lmap sram $sram_pins {get_full_name $sram}] [get_full_name $pin]] < 0} {
+      set flop_latest [expr {max($flop_latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set late_buffers {}
+  foreach pin $sram_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {$arrival > $flop_latest && [get_property $driver ref_name] eq $SRAM_CLOCK_BUFFER} {
+      puts [format "ECO: %s clock at %.1f ps, latest flop at %.1f ps" [get_full_name $pin] $arrival $flop_latest]
+      lappend late_buffers $driver
+    }
+  }
+  if {[llength $late_buffers] > 0} {
+    eco_round sram_clocks {
+      foreach driver $::late_buffers {
+        replace_cell $driver $::SRAM_CLOCK_STRONG
+      }
+    }
+  }
+}
+
 # ROUTER MARKERS
 # The router can leave a marker at a pin that it reached in a tight spot, as
 # at the head files' edge pins. Rerouting only the marked net left an open

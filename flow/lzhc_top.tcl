@@ -73,3 +73,7 @@ set ECO_HOLD_MARGIN 0
 # Sign-off's extraction read 0.327 ns on a load buffer's input that ours had
 # under the cells' 0.32 ns, so the routed top is repaired to a tighter limit.
 set ECO_MAX_SLEW 290
+
+# A stronger buffer for the SRAM clocks that arrive after every flop's.
+# BUFx12f took 14 ps off the latest, on output buffer RAM 0.
+set SRAM_CLOCK_STRONG BUFx12f_ASAP7_75t_L
