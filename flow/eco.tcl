@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+if {![info exists ROUTER_BOTTOM_LAYER]} {
+  set ROUTER_BOTTOM_LAYER M1
+}
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # Parasitics come before the constraints, which take the top's port budgets
@@ -39,7 +42,7 @@ proc net_pins {net} {
 # incremental session, standing cells stay where they are, and the nets whose
 # pins changed or moved are routed again and extracted.
 proc eco_round {name repairs {reroute {}}} {
-  global block out MAX_ROUTING_LAYER FILL_CELLS
+  global block out MAX_ROUTING_LAYER FILL_CELLS ROUTER_BOTTOM_LAYER
   set standing [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -84,7 +87,7 @@ proc eco_round {name repairs {reroute {}}} {
   }
   puts "ECO $name: $touched nets to route again"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+  detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $out/reports/6_eco_${name}_drc.rpt -verbose 1
   filler_placement $FILL_CELLS
   global_connect

@@ -62,6 +62,10 @@ set HOLD_MARGIN 8
 # so it keeps all its tracks. At 0.15 the global route overflowed by 23
 # tracks over the third RAM, and at 0.05 by one.
 set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.0}
+# The router's own M1 wires over a cell's pin widened the pin's M1 over its V0
+# (V0.M1.AUX.3 at sign-off, once on each of two routes), so the top's wires
+# start on M2 and reach M1 pins only by vias.
+set ROUTER_BOTTOM_LAYER M2
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # ECO

@@ -16,7 +16,10 @@ read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-# M1 serves only to reach the cells' pins.
+# M1 serves only to reach the cells' pins, unless the level bars it.
+if {![info exists ROUTER_BOTTOM_LAYER]} {
+  set ROUTER_BOTTOM_LAYER M1
+}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 proc router_markers {report} {
   set file [open $report]
@@ -24,14 +27,14 @@ proc router_markers {report} {
   close $file
   return $count
 }
-detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # A second call starts from the wires of the first and works only round its
 # markers. At the top it is the rounds of the first call that run out over
 # the staging RAMs, with a few markers left.
 if {[router_markers $out/reports/6_2_route_drc.rpt] > 0} {
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER \
+  detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 write_db $out/6_2_route.odb
