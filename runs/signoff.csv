@@ -17,16 +17,16 @@ lzhc_part,wire_length_um,208069
 lzhc_top,bench_cycles,84785
 lzhc_top,bench_incompressible_mbps,1221
 lzhc_top,bench_throughput_mbps,1314
-lzhc_top,cell_area_um2,7025.05
+lzhc_top,cell_area_um2,6873.06
 lzhc_top,core_area_um2,145800
 lzhc_top,die_area_um2,145800
 lzhc_top,excepted_endpoints,328
 lzhc_top,exceptions,10
-lzhc_top,hold_slack_ns,0.007928
+lzhc_top,hold_slack_ns,0.007208
 lzhc_top,max_delays_ns,1.176
 lzhc_top,period_ns,1.176
-lzhc_top,power_mw,202.215
-lzhc_top,setup_slack_ns,0.05409
-lzhc_top,synth_cells,28712
+lzhc_top,power_mw,201.548
+lzhc_top,setup_slack_ns,0.135561
+lzhc_top,synth_cells,30227
 lzhc_top,timed_endpoints,43096
-lzhc_top,wire_length_um,729533
+lzhc_top,wire_length_um,738310
