@@ -30,3 +30,6 @@ top-route-9b,lzhc_top,detailed route (thin SRAM grid),101.8 (global route),,0.0,
 top-route-9c,lzhc_top,global route (M6 capacity over the staging RAMs cut),66.6,,0.0,8.5,654 (1020 at a 35% cut),not run,6973.0,62.1,540.00 x 270.00,top_signoff_2.rst
 top-route-9d,lzhc_top,detailed route (second router call),127.7 (global route),,0.0,8.5 (global route),0,3 router at the east edge of staging RAM 2,6950.1 (global route),62.1,540.00 x 270.00,top_signoff_2.rst
 top-route-10,lzhc_top,ECO and GDS (RTL 2823316),124.7,,0.0,4.0 (FF; flow),0,0 router,6812.2,62.0,540.00 x 270.00,top_signoff_2.rst
+top-signoff-2,lzhc_top,whole sign-off on top-route-10 (SIGNOFF FAIL: stale pending rows; DRC open),131.7,,0.0,7.0,0,1 sign-off (V0.M1.AUX.3),6812.2,62.0,540.00 x 270.00,top_signoff_2.rst
+top-route-11,lzhc_top,ECO and GDS (router from M2; SRAM clock buffers),125.5,,0.0,7.4 (FF; flow),0,0 router,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
+top-signoff-3,lzhc_top,whole sign-off on top-route-11 (SIGNOFF PASS),135.6,,0.0,7.2,0,0,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst

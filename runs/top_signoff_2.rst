@@ -86,3 +86,82 @@ The ECO's hold round added buffers on 22 hold ends and repaired 71 slew misses u
     SUMMARY design=lzhc_top stage=6_final wns_slow=124.7 hold_slow=24.7 wns_fast=301.3 hold_fast=4.0 tns=0.0 ...
 
 .. image:: lzhc_top_route.png
+
+Sign-off of top-route-10
+------------------------
+
+The whole sign-off ran on ``top-route-10`` with the pending list of ``top-route-7``. Every check passed on the design, and the four that failed did so only because their pending rows no longer had anything under them. The one open item was DRC::
+
+    FAIL  lvs          ... fail pending/shorts: nothing fails under the pending row lzhc_top:lvs:shorts: remove the row
+    FAIL  electrical   ... fail pending/slew/*: nothing fails under the pending row lzhc_top:electrical:slew/*: remove the row
+    FAIL  ir           ... fail pending/drop/VDD: nothing fails under the pending row lzhc_top:ir:drop/VDD: remove the row
+    FAIL  routing      ... fail pending/shorts: nothing fails under the pending row lzhc_top:routing:shorts: remove the row
+    OPEN  drc          ... fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (239.55, 106.25) in lzhc_top
+    PASS  mutants      2 of 2 items passed
+    figures: ... setup_slack_ns=0.13167 hold_slack_ns=0.00702 ... power_mw=201.52 ... synth_cells=30227
+
+Both V0.M1.AUX.3 markers, this one and that of ``top-route-7``, sit on an M1 pin of a cell (an OR2x2 and an OAI21x1) where the router ran a 36 nm M1 wire of its own between two M1-M2 vias of the same net, over the pin and its V0::
+
+    _21540_ NEW M1 ( 239553 106227 ) ( * 106245 )
+    _21540_ NEW M1 ( 239553 106245 ) ( * 106263 )
+    _21540_ NEW M1 ( 239553 106227 ) VIA12
+    _21540_ NEW M1 ( 239553 106263 ) VIA12
+
+The merged M1 is then wider than the V0 below it, which the rule forbids. The router does not know the V0 layer. The top's router calls now start at M2 (``ROUTER_BOTTOM_LAYER``), so the top's wires reach M1 pins only by vias. The partition was routed with M1 wires too, and its sign-off DRC drew 39 of its 192 windows and found no such marker, but the other windows are unchecked.
+
+The project's clock check on ``top-route-10`` read a flat skew of 100.7 ps at SS against 100 ps, from the partitions' earliest flop (417.4 ps) to output buffer RAM 0 (518.0 ps). Three SRAMs were clocked after every flop of the top (508.5 to 511.6 ps against 501.1 ps in the flow), each behind its own BUFx8. The ECO now upsizes such a buffer to BUFx12f, which took 14 ps off RAM 0 in a trial.
+
+Sign-off of top-route-11
+------------------------
+
+``top-route-11`` is ``top-route-10``'s global route, routed again with the router starting at M2 and finished by the ECO with the SRAM clock round. The router left no marker, and the routed top holds no M1 wire of the router. The ECO upsized the clock buffers of three SRAMs (output buffer RAM 0 and staging RAMs 2 and 3), which the flow then put at 477.9 to 498.3 ps against the flops' 455.6 to 502.0 ps at SS.
+
+With the four stale rows taken off the pending list, the whole sign-off passed (``signoff_lzhc_top.txt`` beside this record)::
+
+    PASS  mutants      2 of 2 items passed, 957 s
+    PASS  lvs          7 of 7 items passed, 1128 s
+    PASS  electrical   13 of 13 items passed, 1875 s
+    PASS  slack        36 of 36 items passed, 1885 s
+    PASS  ir           2 of 2 items passed, 2630 s
+    PASS  routing      6 of 6 items passed, 3331 s
+    PASS  drc          3 of 3 items passed, 3750 s
+    SIGNOFF PASS lzhc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-7``
+     - ``top-route-11``
+   * - setup slack, ``func``, SS / TT / FF
+     - +54.1 / +247.6 / +340.5 ps
+     - +135.6 / +278.6 / +359.0 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +25.8 / +14.2 / +7.9 ps
+     - +26.0 / +13.7 / +7.2 ps
+   * - shift mode, setup / hold (worst corner)
+     - +1,043 / +7.9 ps
+     - +1,045 / +7.2 ps
+   * - IR drop, VDD / VSS
+     - 1.78% / passed
+     - 1.13% / 1.16%
+   * - worst slew
+     - 0.327 ns (over)
+     - 0.254 ns
+   * - router and sign-off shorts
+     - 4 (VSS into the partitions)
+     - 0
+   * - DRC markers in the drawn windows
+     - 1 (V0.M1.AUX.3)
+     - 0 in 303 of 1,512 windows
+   * - mutants
+     - 24 of 30
+     - 28 of 30
+   * - power (workload, TT)
+     - 202.2 mW
+     - 201.5 mW
+   * - cells of the top after synthesis
+     - 28,712
+     - 30,227
+
+The DRC deck runs on a drawn 303 of the 1,512 windows, so most of the top's area is not checked by it. The mutant draw changed with the RTL; survivors 20 and 28 are those of the record "Top mutant check", which are believed unreachable from the ports but not proved so.
