@@ -6,43 +6,46 @@ The LZHC match selector is the LZ4 high-compression stage of a storage array con
 
 ## Targets and results
 
-Figures come from commit `bf19e3a` (RTL) laid out with the flow of `f13527b`, in the sign-off runs recorded in [runs/signoff_part.rst](runs/signoff_part.rst) and [runs/signoff_top.rst](runs/signoff_top.rst), with the project checks in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+Both levels are signed off. The partition's figures come from the frozen RTL (`bf19e3a`) laid out with the flow of `f13527b` ([runs/signoff_part.rst](runs/signoff_part.rst)). The top's come from RTL `2823316` (two top-only changes after the freeze, listed in the plan's section "RTL freeze") laid out with the flow of `043d61a` as `top-route-11` ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The project checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
 
 | target | limit | `lzhc_part` | `lzhc_top` |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) | met, setup +88.4 ps at SS (sign-off) | met by sign-off, setup +54.1 ps at SS with the partitions by their Liberty views; flat across the levels -5.7 ps (project check) |
-| hold, SS and FF | 0 ps, 8 ps uncertainty | +27.5 / +9.4 ps (sign-off) | +25.8 / +7.9 ps (sign-off) |
-| clock insertion, flat from `clk_core` | at most 595 ps (frozen aim 565) | 206 ps mean at SS (sign-off) | 454 ps latest at SS, flat to every flop and macro (project check) |
-| skew | within 100 ps | 23 ps (sign-off) | 84 ps flat (project check) |
-| SLVT share | at most 35% | 1.3% (project check) | 2.1% (project check) |
-| outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um, 1.32:1, 53.4% | 540 x 270 um, 2:1, channels 10.8 um |
-| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met (sign-off routing) | rules met, but four VSS shorts to the partitions on M6 (sign-off routing) |
-| static IR drop | partition 1.0%, top 1.5% | 0.41% (sign-off) | **1.78% on VDD**, VSS passes (sign-off) |
+| clock | 850 MHz (1.176 ns) | met, setup +88.4 ps at SS (sign-off) | met, setup +135.6 ps at SS (sign-off, partitions by their Liberty views); +68.9 ps flat across the levels (project check) |
+| hold, SS and FF | 0 ps, 8 ps uncertainty | +27.5 / +9.4 ps (sign-off) | +26.0 / +7.2 ps (sign-off) |
+| clock insertion, flat from `clk_core` | at most 595 ps (frozen aim 565) | 206 ps mean at SS (sign-off) | 509.6 ps latest at SS, flat to every flop and macro (project check) |
+| skew | within 100 ps | 23 ps (sign-off) | 90.7 ps flat at SS (project check) |
+| SLVT share | at most 35% | 1.3% (project check) | 1.8% (project check) |
+| outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um, 1.32:1, 53.4% | 540 x 270 um, 2:1, channels 10.8 um, 62.1% |
+| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met (sign-off routing) | met (sign-off routing) |
+| static IR drop | partition 1.0%, top 1.5% | 0.41% (sign-off) | 1.13% VDD, 1.16% VSS (sign-off) |
 | partition cycles per block (`block_cycles_max`) | at most 12,288 | 12,242 (partition bench) | |
 | throughput (`throughput_mbps`) | at least 1,100 MB/s | | 1,314 (top bench) |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **not signed off**: VSS shorts to the partitions (routing, LVS), IR drop, one slew pin |
+| power, workload at TT | | 40.7 mW | 201.5 mW with the partitions |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+
+![Top layout](runs/lzhc_top_route.png)
 
 ## What is closed and what is open
 
-The RTL is frozen at `bf19e3a` (see the plan, section "RTL freeze").
+The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"): the formatter's `best` register is reset, and the staging read words reach the drain and formatter through a chain with one step beside each staging RAM. The partition's RTL is unchanged.
 
 Closed:
 
 - The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes.
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
-- Both testbenches pass every run. The partition meets its cycle goal (12,242 against 12,288) and the top its throughput goal (1,314 MB/s against 1,100).
-- `lzhc_part` signs off: **SIGNOFF PASS** in a whole run of the sign-off command on its routed database and GDS, and the project's own checks pass on its final netlist (scan shift, four-state reset, SLVT share, outline).
-- The top is routed to GDS at its outline, and its own checks on the final netlist pass (scan shift through 21 chains, four-state reset, SLVT share, outline and channels).
-- The top's mutant check catches 28 of 30 mutants (93%, against 85%) and 20 of 20 in control logic ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- Both testbenches pass every run. The partition meets its cycle goal (12,242 against 12,288) and the top its throughput goal (1,314 MB/s against 1,100). All 11 top runs also pass in the simulator's four-state mode.
+- `lzhc_part` signs off: **SIGNOFF PASS** in a whole run of the sign-off command on its routed database and GDS.
+- `lzhc_top` signs off: **SIGNOFF PASS** in a whole run on `top-route-11`, with 29 checks passed and mutants at 28 of 30.
+- The project's own checks pass on both final netlists (scan shift through 4 and 21 chains, four-state reset, SLVT share, outline and channels, flat clock insertion and skew), but for the port-budget lines of flat timing below.
 - CI (`make test`) passes from a clean checkout in about 15 minutes.
 
-Open (each listed with its figure in [signoff/pending](signoff/pending)):
+Open:
 
-- `lzhc_top` is not signed off. Its whole sign-off run passes slack and clocks in every mode and corner, but routing and LVS find VSS joined to an M6 obstruction inside each partition, static IR drop on VDD is 1.78% against 1.5%, and one pin misses the slew limit by 7 ps ([runs/signoff_top.rst](runs/signoff_top.rst)).
-- Flat timing across both levels misses setup by 5.7 ps at SS, and the partitions' port budgets do not hold in context ([runs/checks.rst](runs/checks.rst)).
-- The staging RAMs' read words fill M6, the only horizontal signal layer over those RAMs, so a fresh route of the top can leave markers there. A read selection next to each RAM would remove the cause, and needs an RTL change after the freeze.
-- Under the simulator's four-state mode the top bench still fails 9 of its 11 runs on the RTL, 8 of them at the watchdog with blocks taken in and none sent. The formatter's `best` register has no reset, and while no partition is ready the formatter loads it into `part`, which then stays unknown, because the branch that would load it again tests an unknown `eligible`. The two runs with a core reset in mid-traffic pass, since `best` is known by then. A copy of the RTL with a reset on `best` passed the partitions, workload, pages and registers runs in four-state mode, but that is an RTL change after the freeze ([runs/fourstate_top.rst](runs/fourstate_top.rst)). The project's four-state reset check on the netlists passes, because it only asks that control outputs be known after reset.
-- The frozen design aims at 25 ps of setup slack at SS for the kit update. The partition keeps 88 ps, the top 54 ps by its own sign-off but not flat.
+- Flat timing across both levels meets setup and hold on every register path, but the partitions' port budgets do not hold in context (up to -268.9 ps at SS). This is the one item in [signoff/pending](signoff/pending). The misses have not been traced to their paths.
+- The sign-off DRC draws 303 of the top's 1,512 windows and 39 of the partition's 192, so most of the area is not checked by the deck. The partition is still routed with the router's own M1 wires, which caused two V0.M1.AUX.3 markers on earlier tops; none was found in its drawn windows.
+- Over staging RAM 2 about 900 wires share M6 with some 1,200 free tracks. The read chains did not lower that count, and `top-route-11` routed clean without our having shown why, so a change to the top's netlist can bring router markers back there.
+- Two top mutants survive (the head file's read enable and the formatter's `active` flag), believed unreachable from the ports but not proved ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- The flow's hold at FF is read against the slow corner's neighbour shift, which pads the output ports harder than sign-off does.
 
 Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started, and no hand-off views have been released.
 
