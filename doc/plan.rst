@@ -350,7 +350,7 @@ The top's height holds a partition (151.47 um), a staging RAM (84 um), a band of
 - The four partitions stand in a row along the north edge, all R0. They step on the 4.32 um pitch of the M5 straps, which leaves channels of 10.8 um, below the 12 um limit, and side margins of about 22 um.
 - Each staging RAM stands under its partition, unrotated, with its pins facing west into the logic of its segment. The dispatcher is at the west end by the input pins, and the formatter, the output buffer and the drain at the east end by the output pins.
 - ``clk_core`` enters at the centre of the south edge, where the clock root stands, and the register port, the resets and the scan ports are on the south edge beside it.
-- Signals use M2 to M7, and no top signal crosses a partition. M7 straps run over the partitions, and M8 and M9 carry power only, with one M9 strap of each net under every bump column, 50 um apart.
+- Signals use M2 to M7, and no top signal crosses a partition. M7 straps run over the partitions every 5.4 um, where they land on the partitions' M6 straps, and the core grid stops 1 um short of each partition. M8 and M9 carry power only, with one 4 um M9 strap of each net under every bump column, 50 um apart. The halved M7 pitch and the wider M9 straps took an estimate of the drop into the partitions from 1.63% to 1.00%, and sign-off then read 1.13% on VDD.
 
 Size and ``CONTEXTS``
 ---------------------
