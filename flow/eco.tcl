@@ -174,6 +174,14 @@ if {$misses > 0} {
   eco_round setup {
     repair_timing -setup -setup_margin $SETUP_MARGIN
   }
+
+  # Setup repair can take back hold that the hold rounds gave, as it did on a
+  # clean rebuild of the top (-0.7 ps at FF).
+  if {[llength [find_timing_paths -path_delay min -slack_max $ECO_HOLD_MARGIN -group_path_count 100000 -endpoint_path_count 1]] > 0} {
+    eco_round hold_after_setup {
+      repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+    }
+  }
 }
 
 # Setup repair can leave slew misses of its own on the wires it changed.
