@@ -165,3 +165,13 @@ With the four stale rows taken off the pending list, the whole sign-off passed (
      - 30,227
 
 The DRC deck runs on a drawn 303 of the 1,512 windows, so most of the top's area is not checked by it. The mutant draw changed with the RTL; survivors 20 and 28 are those of the record "Top mutant check", which are believed unreachable from the ports but not proved so.
+
+Clean rebuild
+-------------
+
+The signed-off databases were built on this machine stage by stage with the committed scripts, the partition in the last session and the top here. ``make gds-lzhc_top`` from a clean clone of ``e1eb014`` then rebuilt both levels to GDS in 1,281 s. The partition came out with the same 28,314 cells and 4,415.5 um2 as the signed-off one, but its flow slack differed by up to 1.8 ps (setup 70.2 against 71.5 ps at SS), so its views and the whole top that follows them differ from ours. That top ended its ECO with a hold slack of -0.7 ps at FF, left by its setup round. The ECO now repairs hold again after a setup round (``e8faf19``, which leaves the signed-off runs unchanged since they ran no setup round), and the second clean rebuild ended at::
+
+    SUMMARY design=lzhc_top stage=6_final wns_slow=12.1 hold_slow=23.1 wns_fast=261.5 hold_fast=0.4 tns=0.0 tns_hold=0.0 insertion_slow=461.0 skew_slow=54.5 ... cells=45781
+    router violations: 0
+
+Neither clean rebuild was signed off. Its setup slack at SS (12.1 ps in the flow) is below the 25 ps that the frozen design aims to keep for the kit update.
