@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The whole sign-off of ``lzhc_top`` ran on the frozen RTL (``bf19e3a``) with the flow of ``f13527b``, on the routed top ``top-route-7`` of the run table, whose GDS was merged again with the signed-off partition. It was started after the partition's run passed, so the ``levels`` check could read that run. The first run was stopped with its session before ``drc``, ``levels``, ``goals`` and ``record`` had reported. A second whole run on the same DEF and GDS, copied aside, finished with SIGNOFF FAIL, and its report lines are in ``signoff_lzhc_top.txt`` beside this record. It agreed with the first on every check that both reported, and added these::
+The whole sign-off of ``lzhc_top`` ran on the frozen RTL (``bf19e3a``) with the flow of ``f13527b``, on the routed top ``top-route-7`` of the run table, whose GDS was merged again with the signed-off partition. It was started after the partition's run passed, so the ``levels`` check could read that run. The first run was stopped with its session before ``drc``, ``levels``, ``goals`` and ``record`` had reported. A second whole run on the same DEF and GDS, copied aside, finished with SIGNOFF FAIL, and its report lines are in ``signoff_lzhc_top_route7.txt`` beside this record. It agreed with the first on every check that both reported, and added these::
 
     FAIL  drc          3 of 4 items passed, 4546 s
             fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (268.35, 73.04) in lzhc_top; stock blocks have none
