@@ -43,7 +43,14 @@ Flat timing meets setup and hold on every register path. The port-budget lines c
     flat func_fast: output_min_arrival margin -270.9 ps at u_part3/output1855/Y
     flat func_fast: input_min_arrival margin -274.8 ps at u_part1/input1813/A
 
-The partition's ports are registered on both sides, so these lines check the split of the period between the levels, while the setup and hold lines check the register paths themselves. The split in the plan assumes that both sides' port registers sit next to the pins. We have not traced these misses to their paths, and they are open, listed among the pending items.
+The partition's ports are registered on both sides, so these lines check the split of the period between the levels, while the setup and hold lines check the register paths themselves. We traced the four worst pins in flat sessions of their own (``report_checks -through`` each pin, with the check's loading script):
+
+- ``u_part0/output1824/Y`` (SS) lies on the path from the last flop of partition 0's chain 3 to the top's ``scan_out[3]`` port, slack +299.3 ps. The scan ports carry no data in ``func`` and have a budget of their own (a fifth of the period).
+- ``u_part1/input1814/A`` (SS) lies on the path from the top's ``g_fifo[1].u_seq_fifo.seq_ready`` to a clock gate's enable inside partition 1, slack +632.4 ps. A clock-gating check is due at the gate's clock, well before the flops'.
+- ``u_part1/input1813/A`` (FF) lies on the path from the top's ``scan_in[7]`` port, with a minimum input delay of 0, into partition 1's chain, hold slack +55.5 ps.
+- ``u_part3/output1855/Y`` (FF) has a worst hold path from ``u_part3/seq_offset[2]`` to the top's ``g_fifo[3].u_seq_fifo.pin_offset[2]`` with +59.9 ps of slack, so its early arrival, 270.9 ps before the partition's mean clock, comes from some other path through the pin that we have not found.
+
+So at least three of the four lines apply the data-port budget to scan ports and a clock-gate enable, which it was not meant for, and the register paths behind them meet their checks. The check still counts them, so it fails, and the item stays open, listed among the pending items, until the check leaves such pins out and is run again.
 
 Earlier tops
 ------------

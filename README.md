@@ -41,7 +41,7 @@ Closed:
 
 Open:
 
-- Flat timing across both levels meets setup and hold on every register path, but the partitions' port budgets do not hold in context (up to -268.9 ps at SS). This is the one item in [signoff/pending](signoff/pending). The misses have not been traced to their paths.
+- Flat timing across both levels meets setup and hold on every register path, but the partitions' port budgets do not hold in context (up to -268.9 ps at SS). This is the one item in [signoff/pending](signoff/pending). The worst of these lines lie on scan ports and a clock-gate enable, to which our check applies the data-port budget, so the check rather than the design looks wrong there, but it has not been changed and run again ([runs/checks.rst](runs/checks.rst)).
 - The sign-off DRC draws 303 of the top's 1,512 windows and 39 of the partition's 192, so most of the area is not checked by the deck. The partition is still routed with the router's own M1 wires, which caused two V0.M1.AUX.3 markers on earlier tops; none was found in its drawn windows.
 - Over staging RAM 2 about 900 wires share M6 with some 1,200 free tracks. The read chains did not lower that count, and `top-route-11` routed clean without our having shown why, so a change to the top's netlist can bring router markers back there.
 - The signed-off databases are not rebuilt exactly by a clean `make`. A clean `make gds-lzhc_top` (about 21 minutes) gives a partition with the same cells but slightly different slack, hence different views and a different top, which routed clean and ended at +12.1 ps setup at SS and +0.4 ps hold at FF in the flow's timing. It has not been signed off ([runs/top_signoff_2.rst](runs/top_signoff_2.rst), section "Clean rebuild").
