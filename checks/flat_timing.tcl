@@ -29,23 +29,28 @@ if {$mode eq "func" && $corner eq "slow" && $setup >= 0 && $setup < $setup_aim} 
 # Each partition was closed with 60% of the period outside its pins, counted
 # from the mean clock arrival at its own registers. The pins are read at the
 # cells on either side of each net that crosses a partition edge.
-proc pin_figure {pin property} {
-  set values {}
-  foreach edge {rise fall} {
-    set value [get_property $pin ${property}_$edge]
-    if {[string is double -strict $value] && abs($value) < 1e20} {
-      lappend values $value
+# The budgets are for functional data. A path that starts or ends at a scan
+# port, or ends at a clock gate, has a budget of its own and is passed over.
+# Gives the arrival at the pin and the slack of the worst data path through
+# it, or nothing.
+proc data_path {pin which} {
+  set name [get_full_name $pin]
+  foreach path [find_timing_paths -through $pin -path_delay $which -group_path_count 20 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[string match scan_* [get_full_name $start]] || [string match scan_* [get_full_name $end]]} {
+      continue
+    }
+    if {![get_property $end is_port] && [string match ICG* [get_property [$end instance] ref_name]]} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq $name} {
+        return [list [get_property $point arrival] [get_property $path slack]]
+      }
     }
   }
-  return $values
-}
-
-proc pin_slack {pin which} {
-  set value [get_property $pin slack_$which]
-  if {[string is double -strict $value] && abs($value) < 1e20} {
-    return $value
-  }
-  return ""
+  return {}
 }
 
 proc mean_register_arrival {partition} {
@@ -58,10 +63,12 @@ proc mean_register_arrival {partition} {
     if {[is_sram $cell] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
-    set early [pin_figure $pin arrival_min]
-    set late [pin_figure $pin arrival_max]
-    if {[llength $early] && [llength $late]} {
-      lappend times [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]
+    # Rising edges only, because every register takes the rising edge, and a
+    # clock pin's falling arrival comes half a period later.
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e20 && abs($late) < 1e20} {
+      lappend times [expr {($early + $late) / 2.0}]
     }
   }
   if {[llength $times] == 0} {
@@ -72,7 +79,9 @@ proc mean_register_arrival {partition} {
 
 if {$mode eq "func"} {
   set period 1176.0
-  set budget [expr {0.6 * $period}]
+  # BUDGET_SHARE stands in for the plan's 60% in a trial of the check itself
+  set share [expr {[info exists ::env(BUDGET_SHARE)] ? $::env(BUDGET_SHARE) : 0.6}]
+  set budget [expr {$share * $period}]
   set rest [expr {$period - $budget}]
   set block [ord::get_db_block]
   set worst [dict create]
@@ -111,12 +120,12 @@ if {$mode eq "func"} {
           continue
         }
         if {$corner eq "slow"} {
-          set late [pin_figure $pin arrival_max]
-          set slack [pin_slack $pin max]
-          if {[llength $late] == 0 || $slack eq ""} {
+          set data [data_path $pin max]
+          if {[llength $data] == 0} {
             continue
           }
-          set arrival [expr {[tcl::mathfunc::max {*}$late] - $mean}]
+          lassign $data late slack
+          set arrival [expr {$late - $mean}]
           set required [expr {$arrival + $slack}]
           if {$direction eq "input"} {
             set figures [list top_input_arrival [expr {$budget - $arrival}] part_input_required [expr {$required - $budget}]]
@@ -124,11 +133,11 @@ if {$mode eq "func"} {
             set figures [list part_output_arrival [expr {$rest - $arrival}] top_output_required [expr {$required - $rest}]]
           }
         } else {
-          set early [pin_figure $pin arrival_min]
-          if {[llength $early] == 0} {
+          set data [data_path $pin min]
+          if {[llength $data] == 0} {
             continue
           }
-          set figures [list ${direction}_min_arrival [expr {[tcl::mathfunc::min {*}$early] - $mean}]]
+          set figures [list ${direction}_min_arrival [expr {[lindex $data 0] - $mean}]]
         }
         foreach {name margin} $figures {
           if {![dict exists $worst $name] || $margin < [lindex [dict get $worst $name] 0]} {

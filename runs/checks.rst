@@ -26,31 +26,29 @@ The project's own checks (``make checks``, ``checks/``) ran on the final netlist
      - PASS, 509.6 / 301.8 ps, skew 90.7 / 51.9 ps over 30,981 sinks
    * - flat timing, ``func`` at SS
      - in the top's figure
-     - FAIL, setup +68.9 ps, hold +26.0 ps, partition port budgets missed
+     - PASS, setup +68.9 ps, hold +26.0 ps, partition port budgets held
    * - flat timing, ``func`` at FF
      - in the top's figure
-     - FAIL, setup +337.4 ps, hold +7.0 ps, minimum port arrivals missed
+     - PASS, setup +337.4 ps, hold +7.0 ps, minimum port arrivals held
    * - flat timing, ``shift`` at SS and FF
      - in the top's figure
      - PASS, setup +1,045 / +1,111 ps, hold +26.0 / +7.0 ps
 
 The flat clock check puts the partitions' flops at 418.9 to 452.3 ps, the top's at 462.2 to 509.6 ps and the macros at 444.7 to 507.0 ps at SS, so the whole design is inside the frozen design's aim of 565 ps.
 
-Flat timing meets setup and hold on every register path. The port-budget lines compare each boundary net with the partition's 706 ps budgets in context, and these still fail::
+Flat timing meets setup and hold on every register path, and the partitions' port budgets hold in context::
 
-    flat func_slow: top_output_required margin -268.9 ps at u_part0/output1824/Y
-    flat func_slow: part_input_required margin -152.3 ps at u_part1/input1814/A
-    flat func_fast: output_min_arrival margin -270.9 ps at u_part3/output1855/Y
-    flat func_fast: input_min_arrival margin -274.8 ps at u_part1/input1813/A
+    flat func_slow: u_part0 mean clock arrival 403.0 ps, 196 boundary nets
+    flat func_slow: part_output_arrival margin 280.6 ps at u_part3/output1820/Y
+    flat func_slow: top_output_required margin 471.4 ps at u_part2/output1837/Y
+    flat func_slow: top_input_arrival margin 331.7 ps at u_part3/input1815/A
+    flat func_slow: part_input_required margin 153.3 ps at u_part1/input1814/A
+    flat func_fast: output_min_arrival margin 29.7 ps at u_part3/output1855/Y
+    flat func_fast: input_min_arrival margin 43.3 ps at u_part1/input1787/A
 
-The partition's ports are registered on both sides, so these lines check the split of the period between the levels, while the setup and hold lines check the register paths themselves. We traced the four worst pins in flat sessions of their own (``report_checks -through`` each pin, with the check's loading script):
+The first runs of the check on this top failed these lines by up to 268.9 ps at SS and 274.8 ps at FF. We traced the four worst pins in flat sessions of their own (``report_checks -through`` each pin, with the check's loading script). Two lay on scan paths (partition 0's chain 3 to the top's ``scan_out[3]``, and ``scan_in[7]`` into partition 1), and one on the path to a clock gate's enable inside partition 1, none of which the data-port budget is meant for. The fourth, ``u_part3/output1855/Y`` at FF, had a worst hold path from the partition's own ``seq_offset[2]`` register that reached the pin at 278.7 ps, which the check put 269.6 ps before a mean clock arrival of about 548 ps. That mean was wrong: the check took both edges of each clock pin, and the falling edge comes half a period after the rising one (668.7 ps at SS, against 403.0 ps from the rising edges alone). The check now takes the rising edges only, and reads each pin's figures from the worst path through it that neither starts nor ends at a scan port nor ends at a clock gate. Run with a budget share of 95% in place of the plan's 60% (``BUDGET_SHARE=0.95``), it fails as it must::
 
-- ``u_part0/output1824/Y`` (SS) lies on the path from the last flop of partition 0's chain 3 to the top's ``scan_out[3]`` port, slack +299.3 ps. The scan ports carry no data in ``func`` and have a budget of their own (a fifth of the period).
-- ``u_part1/input1814/A`` (SS) lies on the path from the top's ``g_fifo[1].u_seq_fifo.seq_ready`` to a clock gate's enable inside partition 1, slack +632.4 ps. A clock-gating check is due at the gate's clock, well before the flops'.
-- ``u_part1/input1813/A`` (FF) lies on the path from the top's ``scan_in[7]`` port, with a minimum input delay of 0, into partition 1's chain, hold slack +55.5 ps.
-- ``u_part3/output1855/Y`` (FF) has a worst hold path from ``u_part3/seq_offset[2]`` to the top's ``g_fifo[3].u_seq_fifo.pin_offset[2]`` with +59.9 ps of slack, so its early arrival, 270.9 ps before the partition's mean clock, comes from some other path through the pin that we have not found.
-
-So at least three of the four lines apply the data-port budget to scan ports and a clock-gate enable, which it was not meant for, and the register paths behind them meet their checks. The check still counts them, so it fails, and the item stays open, listed among the pending items, until the check leaves such pins out and is run again.
+    FAIL flat timing func_slow setup 68.9 ps, hold 26.0 ps: part_output_arrival -131.0 ps at u_part3/output1820/Y; part_input_required -258.3 ps at u_part1/input1814/A
 
 Earlier tops
 ------------
