@@ -37,7 +37,7 @@ Closed:
 - `lzhc_part` signs off: **SIGNOFF PASS** in a whole run of the sign-off command on its routed database and GDS.
 - `lzhc_top` signs off: **SIGNOFF PASS** in a whole run on `top-route-11`, with 29 checks passed and mutants at 28 of 30.
 - The project's own checks pass on both final netlists: scan shift through 4 and 21 chains, four-state reset, SLVT share, outline and channels, flat clock insertion and skew, and flat timing across the levels with the partitions' port budgets. Nothing is pending.
-- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 691 s on `870a206`.
+- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 727 s on `173eaf7`.
 
 Open:
 
