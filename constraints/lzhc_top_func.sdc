@@ -35,18 +35,29 @@ source $constraints/lzhc_derate.sdc
 
 # NEIGHBOUR CLOCK
 # The neighbours' port registers sit at 595 ps at SS, and at 0.75 and 0.60 of that at TT and FF, where the kit's clock buffers are that much faster.
-# Where our port registers arrive earlier, the streams and rst_core_n lose the difference. With several corners loaded, the latest mean (the slow corner's) counts.
+# Where our port registers arrive earlier, the streams and rst_core_n lose the difference.
 source /opt/signoff/sdc.tcl
 set role [expr {[info exists ::SIGNOFF_ROLE] ? $::SIGNOFF_ROLE : "slow"}]
-set neighbour_arrival [expr {595.0 * [dict get {slow 1.0 typical 0.75 fast 0.60} $role]}]
-if {[catch {mean_clock_arrival clk_core} core_arrival]} {
-    set core_arrival [tcl::mathfunc::max {*}[lmap corner [sta::corners] {mean_clock_arrival clk_core [$corner name]}]]
+set corner_scale [dict create slow 1.0 typical 0.75 fast 0.60]
+if {![catch {mean_clock_arrival clk_core} core_arrival]} {
+    set core_arrivals [dict create $role $core_arrival]
+} else {
+    set core_arrivals [dict create]
+    foreach corner [sta::corners] {
+        dict set core_arrivals [$corner name] [mean_clock_arrival clk_core [$corner name]]
+    }
 }
 # Before the tree there is no arrival to measure. The flow may then give the insertion that the tree is built for, so that placement repairs the budgets that the tree will leave, not the full 595 ps.
 if {![info exists ::clock_tree_built] && [info exists ::planned_core_arrival]} {
-    set core_arrival [expr {$::planned_core_arrival * [dict get {slow 1.0 typical 0.75 fast 0.60} $role]}]
+    dict for {corner arrival} $core_arrivals {
+        dict set core_arrivals $corner [expr {$::planned_core_arrival * [dict get $corner_scale $corner]}]
+    }
 }
-set neighbour_shift [expr {max(0.0, $neighbour_arrival - $core_arrival)}]
+# A flow session with the slow and fast corners loaded takes the setup budgets from the slow corner's shift and the hold budgets from the fast one's, as sign-off reads them one corner at a time.
+set late_corner [expr {[dict exists $core_arrivals slow] ? "slow" : [lindex [dict keys $core_arrivals] 0]}]
+set early_corner [expr {[dict exists $core_arrivals fast] ? "fast" : [lindex [dict keys $core_arrivals] 0]}]
+set neighbour_shift [expr {max(0.0, 595.0 * [dict get $corner_scale $late_corner] - [dict get $core_arrivals $late_corner])}]
+set neighbour_shift_early [expr {max(0.0, 595.0 * [dict get $corner_scale $early_corner] - [dict get $core_arrivals $early_corner])}]
 
 # INPUT STREAM
 set core [at_mean_arrival clk_core]
@@ -54,12 +65,12 @@ set stream_in [get_ports {in_valid in_data[*] in_last}]
 set_input_delay {*}$core -max [expr {530 + $neighbour_shift}] $stream_in
 set_input_delay {*}$core -min 0 $stream_in
 set_output_delay {*}$core -max 530 [get_ports in_ready]
-set_output_delay {*}$core -min [expr {-$neighbour_shift}] [get_ports in_ready]
+set_output_delay {*}$core -min [expr {-$neighbour_shift_early}] [get_ports in_ready]
 
 # OUTPUT STREAM
 set stream_out [get_ports {out_valid out_data[*] out_first out_last out_bytes[*] out_raw}]
 set_output_delay {*}$core -max 470 $stream_out
-set_output_delay {*}$core -min [expr {-$neighbour_shift}] $stream_out
+set_output_delay {*}$core -min [expr {-$neighbour_shift_early}] $stream_out
 set_input_delay {*}$core -max [expr {470 + $neighbour_shift}] [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
