@@ -51,6 +51,9 @@ set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
 set CTS_BUFFERS {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set CTS_MAX_SKEW 50
 set SRAM_CLOCK_BUFFER BUFx8_ASAP7_75t_L
+set PARTITION_CLOCK_BUFFER BUFx4_ASAP7_75t_L
+set PARTITION_CLOCK_STEP 25       ;# ps of one buffer at SS, as the tree is estimated
+set PARTITION_CLOCK_MAX_BUFFERS 5
 
 # REPAIR
 set SETUP_MARGIN 30
@@ -69,9 +72,8 @@ set ROUTER_BOTTOM_LAYER M2
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # ECO
-# The routed top mends hold only where it fails. In one session the output
-# ports' hold at FF is read against the slow corner's shift of the neighbours,
-# some 60 ps harder than sign-off, and padding those to a margin costs setup.
+# The routed top mends hold only where it fails. Flat timing reads hold in
+# the top as the top alone does, so no margin is kept for it.
 set ECO_HOLD_MARGIN 0
 
 # Sign-off's extraction read 0.327 ns on a load buffer's input that ours had

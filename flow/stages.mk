@@ -106,17 +106,17 @@ endef
 # Each corner's Liberty is written in a session of its own, the LEF with the
 # slow one.
 define level_views
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib &: build/$(1)/6_final.odb flow/views.tcl
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib build/$(1)/abstract/$(1)_slow.latency &: build/$(1)/6_final.odb flow/views.tcl
 	$$(call layout_step,$(1),flow/views.tcl,views_slow,CORNER=slow)
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/6_final.odb flow/views.tcl
+build/$(1)/abstract/$(1)_%.lib build/$(1)/abstract/$(1)_%.latency: build/$(1)/6_final.odb flow/views.tcl
 	$$(call layout_step,$(1),flow/views.tcl,views_$$*,CORNER=$$*)
 
 VIEWS_$(1) := $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib) build/$(1)/abstract/$(1).lef
 endef
 $(eval $(call level_views,lzhc_part))
 $(eval $(call level_views,lzhc_top))
-PART_VIEWS := build/lzhc_part/abstract/lzhc_part.lef $(foreach corner,slow typical fast,build/lzhc_part/abstract/lzhc_part_$(corner).lib)
+PART_VIEWS := build/lzhc_part/abstract/lzhc_part.lef $(foreach corner,slow typical fast,build/lzhc_part/abstract/lzhc_part_$(corner).lib build/lzhc_part/abstract/lzhc_part_$(corner).latency)
 
 $(eval $(call layout_level,lzhc_part))
 $(eval $(call layout_level,lzhc_top,$(PART_VIEWS),build/lzhc_part/6_final.gds))

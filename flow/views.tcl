@@ -22,6 +22,34 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${DESIGN}_$corner -cell_name $DESIGN $out/abstract/${DESIGN}_$corner.lib
 report_clock_latency -include_internal_latency -digits 1
 
+# CLOCK LATENCY
+# The model's clock tree arcs run to the latest sink, an SRAM clock pin, so
+# the flops' own arrival is written beside it for the tree above to balance.
+set latency_file [open $out/abstract/${DESIGN}_$corner.latency w]
+foreach clock [all_clocks] {
+  set groups [dict create flops {} macros {}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [$pin instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set macro [expr {[get_property $cell ref_name] in [concat $SRAM_MASTERS $BLOCKS]}]
+    dict lappend groups [expr {$macro ? "macros" : "flops"}] $arrival
+  }
+  dict for {group times} $groups {
+    if {[llength $times]} {
+      puts $latency_file [format "%s %s mean %.1f earliest %.1f latest %.1f sinks %d" [get_name $clock] $group \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+  }
+}
+close $latency_file
+
 # The abstract keeps the block's own shapes, grown to their spacing. Closing
 # whole layers also closed the 42 nm below the south edge, and the top's wires
 # then reached the pins only through V5 patches on the block's M6.
