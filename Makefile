@@ -80,9 +80,46 @@ model:
 .PHONY: model
 
 # SIGN-OFF
+# Every level is built from the RTL and signed off, one level at a time while
+# the layouts go on beside them, and the project's checks then judge what was
+# signed off. Each verdict is printed, and the target fails once all have run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+VERDICTS := $(BUILD)/verdicts
+SIGNOFF_INPUTS_lzhc_part := $(BUILD)/lzhc_part/synth/lzhc_part.v $(BUILD)/lzhc_part/6_final.gds
+SIGNOFF_INPUTS_lzhc_top := $(BUILD)/lzhc_top/synth/lzhc_top.v $(BUILD)/lzhc_top/6_final.gds $(PART_VIEWS)
+
+# $(call signoff_level,CONFIGURATION,INPUTS,EARLIER)
+define signoff_level
+signoff-$(1): $(2) | $(3)
+	@mkdir -p $(VERDICTS)
+	@rm -f $(VERDICTS)/$(1).txt
+	-signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(VERDICTS)/$(1).log 2>&1
+	@tail -40 $(VERDICTS)/$(1).log | grep -E '^(PASS|FAIL|OPEN|N/A) ' || true
+	@verdict=$$$$(grep -E -o '^SIGNOFF [A-Z]+' $(VERDICTS)/$(1).log | tail -1); \
+	  echo "$(1): $$$${verdict:-no verdict}" | tee $(VERDICTS)/$(1).txt
+.PHONY: signoff-$(1)
+endef
+$(eval $(call signoff_level,lzhc_part,$(SIGNOFF_INPUTS_lzhc_part)))
+$(eval $(call signoff_level,lzhc_top,$(SIGNOFF_INPUTS_lzhc_top),signoff-lzhc_part))
+
+signoff-checks: | signoff-lzhc_top
+	@mkdir -p $(VERDICTS)
+	-$(MAKE) --no-print-directory -k checks > $(VERDICTS)/checks.log 2>&1; \
+	  echo "checks: $$(if [ $$? -eq 0 ]; then echo PASS; else echo FAIL; fi)" > $(VERDICTS)/checks.txt
+	@grep -E '^(PASS|FAIL)' $(VERDICTS)/checks.log || true
+	@cat $(VERDICTS)/checks.txt
+.PHONY: signoff-checks
+
+SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks
 signoff:
-	signoff run signoff/lzhc_part.toml
-	signoff run signoff/lzhc_top.toml
+	-@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	@echo "=== verdicts"
+	@failed=0; for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \
+	  if [ -f $(VERDICTS)/$$step.txt ]; then cat $(VERDICTS)/$$step.txt; else echo "$$step: not reached"; fi; \
+	  grep -q -E ': (SIGNOFF )?PASS$$' $(VERDICTS)/$$step.txt 2>/dev/null || failed=1; \
+	done; \
+	exit $$failed
 .PHONY: signoff
 
 # CONTINUOUS INTEGRATION

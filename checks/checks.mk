@@ -123,11 +123,12 @@ check-flat-timing-$(1)-$(2):
 .PHONY: check-flat-timing-$(1)-$(2)
 endef
 
-# The frozen design keeps 30 ps of the insertion limit for the kit update.
+# The frozen design keeps 30 ps of the insertion limit and 15 ps of the skew
+# limit at SS for the kit update.
 define clock_tree
 check-clock-tree-$(1):
 	$$(call judged,$(CHECKS)/clock_tree_$(1).log,env $(call flat_env,func,$(1)) LATENCY_LIMIT=595 LATENCY_AIM=565 \
-	  SKEW_LIMIT=100 $$(PNR) checks/clock_tree.tcl)
+	  SKEW_LIMIT=100 $(if $(filter slow,$(1)),SKEW_AIM=85) $$(PNR) checks/clock_tree.tcl)
 .PHONY: check-clock-tree-$(1)
 endef
 

@@ -2,6 +2,7 @@ source checks/flat_load.tcl
 set latency_limit $::env(LATENCY_LIMIT)
 set latency_aim [expr {[info exists ::env(LATENCY_AIM)] ? $::env(LATENCY_AIM) : ""}]
 set skew_limit $::env(SKEW_LIMIT)
+set skew_aim [expr {[info exists ::env(SKEW_AIM)] ? $::env(SKEW_AIM) : ""}]
 
 # SINKS
 # Every flop and macro clock pin of clk_core, at both levels. Clock gates are
@@ -56,6 +57,8 @@ if {$latest > $latency_limit} {
 }
 if {$skew > $skew_limit} {
   lappend problems [format "skew %.1f ps over %g" $skew $skew_limit]
+} elseif {$skew_aim ne "" && $skew > $skew_aim} {
+  lappend problems [format "skew %.1f ps over the frozen aim of %g" $skew $skew_aim]
 }
 set figure [format "insertion %.1f ps, skew %.1f ps over %d sinks" $latest $skew [llength $sinks]]
 if {[llength $problems]} {
