@@ -122,6 +122,19 @@ signoff:
 	exit $$failed
 .PHONY: signoff
 
+# FINGERPRINT
+# Checksums of each level's final DEF, GDS and netlist and the flow's summary
+# lines, to compare two builds of one commit.
+fingerprint:
+	@for level in lzhc_part lzhc_top; do \
+	  for suffix in def v gds; do \
+	    test -f $(BUILD)/$$level/6_final.$$suffix || { echo "missing $(BUILD)/$$level/6_final.$$suffix"; exit 1; }; \
+	    echo "$$(sha256sum < $(BUILD)/$$level/6_final.$$suffix | cut -c1-16) $$level/6_final.$$suffix"; \
+	  done; \
+	  grep -a -h '^SUMMARY' $(BUILD)/$$level/logs/*.log; \
+	done
+.PHONY: fingerprint
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, and every failure is counted before the run fails.
 CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-part early-top targets-part

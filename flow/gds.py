@@ -66,7 +66,9 @@ for gds in block_gds:
         if cell.name not in macros and cell.cell_index() != block_top.cell_index():
             cell.name = f"{block_top.name}_{cell.name}"
     renamed = f"{out}/gds_{block_top.name}.gds"
-    block_layout.write(renamed)
+    block_save = pya.SaveLayoutOptions()
+    block_save.gds2_write_timestamps = False
+    block_layout.write(renamed, block_save)
     layout.read(renamed, merge)
 
 # EMPTY CELLS
@@ -84,7 +86,9 @@ if missing:
     print(f"cells without layout: {' '.join(sorted(missing))}")
     sys.exit(1)
 
+# Without time stamps, two builds of one commit give the same bytes.
 save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(f"{out}/6_final.gds", save)
 print(f"wrote {out}/6_final.gds: {len(used)} cells under {design}")
