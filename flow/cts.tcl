@@ -111,42 +111,22 @@ dict for {sram pins} $srams {
 # PARTITION CLOCKS
 # The tree balances a partition's clock pin against the latest sink of its
 # timing model, a head file's clock pin, which left the partition's flops
-# some 40 ps ahead of the top's. Buffers on the pin centre the span of the
-# partition's sinks, from the latency that its views give, on the span of
-# the top's own sinks.
+# some 40 ps ahead of the top's. Buffers on the pin bring the centre of the
+# partition's sinks to the centre of the top's. The estimate here runs later
+# than the routed wires, so the ECO counts the buffers again.
 if {[llength $BLOCKS]} {
+  source flow/partition_clock.tcl
   estimate_parasitics -placement
-  set top_arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
-    set master [get_property [$pin instance] ref_name]
-    if {![string match ICG* $master] && $master ni $BLOCKS} {
-      lappend top_arrivals [get_property $pin arrival_max_rise]
+  dict for {inst_name offset} [partition_clock_offsets] {
+    set count 0
+    while {$offset < -$PARTITION_CLOCK_STEP / 2 && $count < $PARTITION_CLOCK_MAX_BUFFERS} {
+      insert_buffer -buffer_cell $PARTITION_CLOCK_BUFFER -load_pins [get_pins $inst_name/clk_core] \
+        -buffer_name partition_clock -net_name partition_clock
+      estimate_parasitics -placement
+      incr count
+      set offset [dict get [partition_clock_offsets] $inst_name]
     }
-  }
-  set top_centre [expr {([tcl::mathfunc::min {*}$top_arrivals] + [tcl::mathfunc::max {*}$top_arrivals]) / 2}]
-  foreach block $BLOCKS {
-    set latency_file [open build/$block/abstract/${block}_slow.latency]
-    set block_times {}
-    foreach line [split [read $latency_file] "\n"] {
-      if {[regexp {^clk_core \S+ mean \S+ earliest (\S+) latest (\S+)} $line - earliest latest]} {
-        lappend block_times $earliest $latest
-      }
-    }
-    close $latency_file
-    set block_centre [expr {([tcl::mathfunc::min {*}$block_times] + [tcl::mathfunc::max {*}$block_times]) / 2}]
-    foreach inst [get_cells -filter "ref_name == $block" *] {
-      set pin [get_pins [get_full_name $inst]/clk_core]
-      for {set count 0} {$count <= $PARTITION_CLOCK_MAX_BUFFERS} {incr count} {
-        set early [expr {$top_centre - [get_property $pin arrival_max_rise] - $block_centre}]
-        if {$early < $PARTITION_CLOCK_STEP / 2 || $count == $PARTITION_CLOCK_MAX_BUFFERS} {
-          break
-        }
-        insert_buffer -buffer_cell $PARTITION_CLOCK_BUFFER -load_pins $pin -buffer_name partition_clock -net_name partition_clock
-        estimate_parasitics -placement
-      }
-      puts [format "%s: %d clock buffers, sinks centred %.1f ps after the top's centre of %.1f ps" \
-        [get_full_name $inst] $count [expr {-$early}] $top_centre]
-    }
+    puts [format "%s: %d clock buffers, sinks centred %.1f ps from the top's" $inst_name $count $offset]
   }
 }
 

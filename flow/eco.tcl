@@ -140,6 +140,40 @@ proc unbuffered_ports {} {
   return $ports
 }
 
+# PARTITION CLOCKS
+# The tree's estimate ran some 40 ps later than the extracted wires at the
+# top's own sinks, against the partitions' latency from their views, so each
+# partition's balance buffers are counted again here, one up or down a round.
+if {[llength $BLOCKS]} {
+  source flow/partition_clock.tcl
+  for {set round 1} {$round <= 2} {incr round} {
+    set partition_clock_changes {}
+    dict for {inst_name offset} [partition_clock_offsets] {
+      set buffers [partition_clock_buffers $inst_name]
+      puts [format "ECO: %s sinks centred %.1f ps from the top's, %d balance buffers" $inst_name $offset [llength $buffers]]
+      if {$offset > $PARTITION_CLOCK_ECO_STEP / 2 && [llength $buffers] > 0} {
+        lappend partition_clock_changes [list remove [lindex $buffers 0]]
+      } elseif {$offset < -$PARTITION_CLOCK_ECO_STEP / 2} {
+        lappend partition_clock_changes [list add $inst_name]
+      }
+    }
+    if {[llength $partition_clock_changes] == 0} {
+      break
+    }
+    eco_round partition_clocks_$round {
+      foreach change $::partition_clock_changes {
+        lassign $change action name
+        if {$action eq "remove"} {
+          remove_buffers $name
+        } else {
+          insert_buffer -buffer_cell $::PARTITION_CLOCK_BUFFER -load_pins [get_pins $name/clk_core] \
+            -buffer_name partition_clock -net_name partition_clock
+        }
+      }
+    }
+  }
+}
+
 # ELECTRICAL AND HOLD
 # Hold is mended only below the level's own ECO margin. The round is repeated
 # while it leaves slew, load or fanout misses, up to three times, because the

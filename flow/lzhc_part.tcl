@@ -60,6 +60,7 @@ set ROUTE_ADJUSTMENTS {M2-M6 0.25 M6 0.15}
 # The router's own M1 wires widen a pin's M1 over its V0 (V0.M1.AUX.3), as
 # seen twice on the top, so the partition's wires also start on M2.
 set ROUTER_BOTTOM_LAYER M2
+set PIN_EDGE_BAND 1.0       ;# um along the south edge where only the pins' own M5 tracks are open
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # ECO

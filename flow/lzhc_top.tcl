@@ -83,3 +83,6 @@ set ECO_MAX_SLEW 290
 # A stronger buffer for the SRAM clocks that arrive after every flop's.
 # BUFx12f took 14 ps off the latest, on output buffer RAM 0.
 set SRAM_CLOCK_STRONG BUFx12f_ASAP7_75t_L
+
+# One balance buffer on a partition's clock pin, on routed wires at SS
+set PARTITION_CLOCK_ECO_STEP 18
