@@ -181,12 +181,15 @@ if {[llength $BLOCKS]} {
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
+if {![info exists ECO_ELECTRICAL_LEFT]} {
+  set ECO_ELECTRICAL_LEFT 0
+}
 for {set round 1} {$round <= 3} {incr round} {
   set hold_misses [llength [find_timing_paths -path_delay min -slack_max $ECO_HOLD_MARGIN -group_path_count 100000 -endpoint_path_count 1]]
   set electrical [electrical_misses]
   set ports [unbuffered_ports]
   puts "ECO: $hold_misses ends missing hold, $electrical slew, load or fanout misses, [llength $ports] ports without a buffer"
-  if {$hold_misses + $electrical + [llength $ports] == 0} {
+  if {$hold_misses + [llength $ports] == 0 && $electrical <= $ECO_ELECTRICAL_LEFT} {
     break
   }
   eco_round hold_$round {
@@ -219,7 +222,7 @@ if {$misses > 0} {
 }
 
 # Setup repair can leave slew misses of its own on the wires it changed.
-if {[electrical_misses] > 0} {
+if {[electrical_misses] > $ECO_ELECTRICAL_LEFT} {
   eco_round electrical {
     repair_design
   }

@@ -79,6 +79,11 @@ set ECO_HOLD_MARGIN 0
 # Sign-off's extraction read 0.327 ns on a load buffer's input that ours had
 # under the cells' 0.32 ns, so the routed top is repaired to a tighter limit.
 set ECO_MAX_SLEW 290
+# Each round of slew repair also buffers the nets into the staging RAMs and
+# partitions against their neighbours' noise, some 600 cells a round in the
+# strip, and a third round overflowed M6 over the staging RAMs. A few misses
+# of the tighter limit are left to stand.
+set ECO_ELECTRICAL_LEFT 10
 
 # A stronger buffer for the SRAM clocks that arrive after every flop's.
 # BUFx12f took 14 ps off the latest, on output buffer RAM 0.
