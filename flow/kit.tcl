@@ -1,6 +1,25 @@
 # KIT VIEWS
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# KIT UPDATE
+# KIT=update takes the Liberty without the banned cells and the wire
+# capacitance of the kit update, as make kit-update writes them.
+set kit [expr {[info exists ::env(KIT)] ? $::env(KIT) : ""}]
+if {$kit eq "update"} {
+  set lib_dir build/kit_update/lib
+  set rc_script build/kit_update/setRC.tcl
+  set rcx_rules build/kit_update/rcx_patterns.rules
+  foreach path [list $lib_dir $rc_script $rcx_rules] {
+    if {![file exists $path]} {
+      error "KIT=update: $path is missing, run make kit-update"
+    }
+  }
+} elseif {$kit ne ""} {
+  error "KIT=$kit: only KIT=update is known"
+}
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
