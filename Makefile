@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/stages.mk
 include checks/checks.mk
+include flow/kit_update.mk
 
 # SOURCES
 # The synthesis file list of a level is the RTL part of its design file, or all of rtl/ until that file exists.
