@@ -13,6 +13,7 @@ if {![info exists ROUTER_BOTTOM_LAYER]} {
   set ROUTER_BOTTOM_LAYER M1
 }
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source flow/pin_band.tcl
 
 # Parasitics come before the constraints, which take the top's port budgets
 # from the mean clock arrival.
@@ -87,8 +88,10 @@ proc eco_round {name repairs {reroute {}}} {
   }
   puts "ECO $name: $touched nets to route again"
   global_route -end_incremental
+  set band [add_pin_edge_band]
   detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $out/reports/6_eco_${name}_drc.rpt -verbose 1
+  remove_pin_edge_band $band
   filler_placement $FILL_CELLS
   global_connect
 

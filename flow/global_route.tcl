@@ -22,53 +22,7 @@ foreach {layers adjustment} $ROUTE_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# PIN EDGE BAND
-# A wire of this level on the M5 track beside a south pin broke the spacing of
-# the top's wire that ends on the pin (Metal Spacing on all four partitions of
-# a top). Along the edge, only the pins' and straps' own tracks stay open on
-# M5.
 set block [ord::get_db_block]
-if {[info exists PIN_EDGE_BAND]} {
-  set pin_layer [[ord::get_db_tech] findLayer $PIN_LAYER_VER]
-  # An obstruction counts as wide metal, so wires keep the wide spacing from it.
-  set spacing [$pin_layer getSpacing [ord::microns_to_dbu 1.0] 0]
-  set die [$block getDieArea]
-  set columns {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $pin_layer && [$box yMin] == [$die yMin]} {
-          lappend columns [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
-        }
-      }
-    }
-  }
-  set band_top [expr {[$die yMin] + [ord::microns_to_dbu $PIN_EDGE_BAND]}]
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $pin_layer && [$box yMin] < $band_top} {
-          lappend columns [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
-        }
-      }
-    }
-  }
-  set from [$die xMin]
-  set pieces 0
-  foreach column [lsort -integer -index 0 $columns] {
-    lassign $column left right
-    if {$left > $from} {
-      odb::dbObstruction_create $block $pin_layer $from [$die yMin] $left $band_top
-      incr pieces
-    }
-    set from [expr {max($from, $right)}]
-  }
-  if {$from < [$die xMax]} {
-    odb::dbObstruction_create $block $pin_layer $from [$die yMin] [$die xMax] $band_top
-    incr pieces
-  }
-  puts "pin edge band: [llength $columns] pin and strap tracks open, $pieces obstructions on $PIN_LAYER_VER"
-}
 
 # HARDENED BLOCKS
 # No signal of this level crosses a block, so that no wire couples to the

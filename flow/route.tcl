@@ -27,6 +27,8 @@ proc router_markers {report} {
   close $file
   return $count
 }
+source flow/pin_band.tcl
+set band [add_pin_edge_band]
 detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -37,6 +39,7 @@ if {[router_markers $out/reports/6_2_route_drc.rpt] > 0} {
   detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -output_drc $out/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+remove_pin_edge_band $band
 write_db $out/6_2_route.odb
 
 # FILL
