@@ -72,9 +72,10 @@ set ROUTER_BOTTOM_LAYER M2
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 # ECO
-# The routed top mends hold only where it fails. Flat timing reads hold in
-# the top as the top alone does, so no margin is kept for it.
-set ECO_HOLD_MARGIN 0
+# Flat timing read the output ports' hold at FF 3.7 ps worse than the flow's
+# extraction did (-3.1 ps on out_data[75]), so the routed top keeps the same
+# hold margin as the partition.
+set ECO_HOLD_MARGIN $HOLD_MARGIN
 
 # Sign-off's extraction read 0.327 ns on a load buffer's input that ours had
 # under the cells' 0.32 ns, so the routed top is repaired to a tighter limit.
