@@ -20,12 +20,13 @@ build/$(1)/settings/$(2).txt: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Runs a flow script for a level: $(call layout_step,LEVEL,SCRIPT,LOG,ENV)
+# Runs a flow script for a level, in build/LEVEL unless another folder is
+# given: $(call layout_step,LEVEL,SCRIPT,LOG,ENV[,FOLDER])
 define layout_step
 	@test -n "$(PNR)" || (echo "PNR is not set"; false)
-	@mkdir -p build/$(1)/logs build/$(1)/reports
-	DESIGN=$(1) $(4) timeout $(LAYOUT_TIMEOUT) $(PNR) $(2) > build/$(1)/logs/$(3).log 2>&1 \
-	  || (tail -40 build/$(1)/logs/$(3).log; false)
+	@mkdir -p $(or $(5),build/$(1))/logs $(or $(5),build/$(1))/reports
+	DESIGN=$(1) $(4) timeout $(LAYOUT_TIMEOUT) $(PNR) $(2) > $(or $(5),build/$(1))/logs/$(3).log 2>&1 \
+	  || (tail -40 $(or $(5),build/$(1))/logs/$(3).log; false)
 endef
 
 # Picture of a stage from its DEF: $(call picture,LEVEL,STAGE)
@@ -103,41 +104,96 @@ gds-$(1): build/$(1)/6_final.gds
 endef
 
 # TIMING AND LEF VIEWS
-# Each corner's Liberty is written in a session of its own, the LEF with the
-# slow one.
+# Each corner's Liberty is written in a session of its own, the LEF and the
+# pin order with the slow one. The ECO design's levels stand in build/LEVEL_eco
+# and are read with the updated kit: $(call level_views,LEVEL,SUFFIX,ENV,BLOCK_VIEWS)
+VIEW_CORNERS := slow typical fast
+views_of = $(foreach corner,$(VIEW_CORNERS),build/$(1)$(2)/abstract/$(1)_$(corner).lib) build/$(1)$(2)/abstract/$(1).lef
+
 define level_views
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_slow.lib &: build/$(1)/6_final.odb flow/views.tcl
-	$$(call layout_step,$(1),flow/views.tcl,views_slow,CORNER=slow)
+build/$(1)$(2)/abstract/inputs.sha: FORCE
+	$$(call stamp,flow/views.tcl $(LAYOUT_COMMON) constraints/$(1)_func.sdc $$(SDC_COMMON),$(3))
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/6_final.odb flow/views.tcl
-	$$(call layout_step,$(1),flow/views.tcl,views_$$*,CORNER=$$*)
+build/$(1)$(2)/abstract/$(1).lef build/$(1)$(2)/abstract/$(1).pins build/$(1)$(2)/abstract/$(1)_slow.lib &: \
+  build/$(1)$(2)/6_final.odb build/$(1)$(2)/abstract/inputs.sha $(4)
+	$$(call layout_step,$(1),flow/views.tcl,views_slow,CORNER=slow $(3),build/$(1)$(2))
 
-VIEWS_$(1) := $(foreach corner,slow typical fast,build/$(1)/abstract/$(1)_$(corner).lib) build/$(1)/abstract/$(1).lef
+build/$(1)$(2)/abstract/$(1)_%.lib: build/$(1)$(2)/6_final.odb build/$(1)$(2)/abstract/inputs.sha $(4)
+	$$(call layout_step,$(1),flow/views.tcl,views_$$*,CORNER=$$* $(3),build/$(1)$(2))
 endef
 $(eval $(call level_views,lzhc_part))
-$(eval $(call level_views,lzhc_top))
-PART_VIEWS := build/lzhc_part/abstract/lzhc_part.lef $(foreach corner,slow typical fast,build/lzhc_part/abstract/lzhc_part_$(corner).lib)
+$(eval $(call level_views,lzhc_top,,,$(call views_of,lzhc_part)))
+$(eval $(call level_views,lzhc_part,_eco,KIT=update FLOW_VARIANT=eco))
+$(eval $(call level_views,lzhc_top,_eco,KIT=update FLOW_VARIANT=eco,$(call views_of,lzhc_part,_eco)))
+PART_VIEWS := $(call views_of,lzhc_part)
+.SECONDARY: $(foreach level,lzhc_part lzhc_top,$(call views_of,$(level)) $(call views_of,$(level),_eco))
 
 $(eval $(call layout_level,lzhc_part))
 $(eval $(call layout_level,lzhc_top,$(PART_VIEWS),build/lzhc_part/6_final.gds))
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
-# both levels, gathered in one folder for each
-define handoff
-build/views/$(1)/done: build/$(1)/6_final.gds $(VIEWS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
-	rm -rf $$(@D) && mkdir -p $$(@D)
-	cp build/$(1)/6_final.gds $$(@D)/$(1).gds
-	cp build/$(1)/6_final.v $$(@D)/$(1).v
-	cp build/$(1)/6_final.spef $$(@D)/$(1).spef
-	cp $(VIEWS_$(1)) $$(@D)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(SDC_COMMON) $$(@D)/
-	touch $$@
-endef
-$(eval $(call handoff,lzhc_part))
-$(eval $(call handoff,lzhc_top))
+# The frozen and the ECO design are handed over side by side, each in
+# build/views/VARIANT: the top's merged GDS, LEF, pin order and Liberty at
+# three corners, both levels' netlists and SPEF, and the SDC of each mode for
+# each corner. ASAP7 has one set of extraction rules, so one SPEF serves every
+# corner. Logs stay in build/views/logs. $(call handoff,VARIANT,SUFFIX)
+VARIANTS := frozen eco
+SUFFIX_frozen :=
+SUFFIX_eco := _eco
+VARIANT_ENV_frozen :=
+VARIANT_ENV_eco := KIT=update FLOW_VARIANT=eco
+MODES := func shift
 
-views: build/views/lzhc_part/done build/views/lzhc_top/done
+# The stand-alone SDC is resolved in the timer that sign-off runs. The
+# place-and-route tool answers the arrival helper by another way, and on the
+# same layout its neighbour shift was 0.18 ps off the timer's.
+TIMER ?= openroad -no_splash -threads 4 -exit
+SDC_TIMEOUT ?= 1800
+
+define standalone_sdc
+build/views/$(1)/lzhc_top_$(2)_$(3).sdc: build/lzhc_top$(SUFFIX_$(1))/6_final.odb build/views/logs/$(1)/sdc_$(2).sha \
+  $(call views_of,lzhc_part,$(SUFFIX_$(1)))
+	@mkdir -p $$(@D)
+	DESIGN=lzhc_top $(VARIANT_ENV_$(1)) MODE=$(2) CORNER=$(3) MODE_SDC=constraints/lzhc_top_$(2).sdc \
+	  FIGURES=neighbour_shift OUTPUT=$$@ timeout $(SDC_TIMEOUT) $(TIMER) flow/standalone_sdc.tcl \
+	  > build/views/logs/$(1)/sdc_$(2)_$(3).log 2>&1 || (tail -30 build/views/logs/$(1)/sdc_$(2)_$(3).log; false)
+endef
+
+define handoff
+build/views/$(1)/lzhc_top.gds: build/lzhc_top$(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/lzhc_top.lef build/views/$(1)/lzhc_top.pins: build/views/$(1)/%: build/lzhc_top$(2)/abstract/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/lzhc_top_%.lib: build/lzhc_top$(2)/abstract/lzhc_top_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/%.v: build/%$(2)/6_final.odb
+	@mkdir -p $$(@D)
+	cp build/$$*$(2)/6_final.v $$@
+
+build/views/$(1)/%.spef: build/%$(2)/6_final.odb
+	@mkdir -p $$(@D)
+	cp build/$$*$(2)/6_final.spef $$@
+
+build/views/logs/$(1)/sdc_%.sha: FORCE
+	$$(call stamp,constraints/lzhc_top_$$*.sdc $$(SDC_COMMON) flow/standalone_sdc.tcl $(LAYOUT_COMMON),$(VARIANT_ENV_$(1)))
+
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_sdc,$(1),$(mode),$(corner)))))
+
+VIEWS_$(1) := $(addprefix build/views/$(1)/,lzhc_top.gds lzhc_top.lef lzhc_top.pins \
+  $(foreach corner,$(VIEW_CORNERS),lzhc_top_$(corner).lib) lzhc_top.v lzhc_part.v lzhc_top.spef lzhc_part.spef \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),lzhc_top_$(mode)_$(corner).sdc)))
+views-$(1): $$(VIEWS_$(1))
+.PHONY: views-$(1)
+endef
+$(foreach variant,$(VARIANTS),$(eval $(call handoff,$(variant),$(SUFFIX_$(variant)))))
+
+views: $(addprefix views-,$(VARIANTS))
 .PHONY: views
 
 # Floorplan and scan targets of both placed levels

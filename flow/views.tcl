@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
-set out build/$DESIGN
+set out [level_dir $DESIGN]
 set corner $::env(CORNER)
 file mkdir $out/abstract
 
@@ -91,4 +91,50 @@ proc pin_wires {lef} {
 }
 if {$corner eq "slow"} {
   pin_wires $out/abstract/$DESIGN.lef
+}
+
+# PIN ORDER
+# Each signal pin with its edge, layer and the centre of its shape in um. The
+# south and north edges run from west to east, the west and east edges from
+# south to north. Supply pins are the grid's straps and are left out.
+proc write_pin_order {file_name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rank [dict create south 0 east 1 north 2 west 3]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$box yMin] <= [$die yMin]} {
+          set edge south
+        } elseif {[$box yMax] >= [$die yMax]} {
+          set edge north
+        } elseif {[$box xMin] <= [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] >= [$die xMax]} {
+          set edge east
+        } else {
+          error "pin [$bterm getName] lies on no edge"
+        }
+        set along [expr {$edge in {south north} ? $x : $y}]
+        lappend rows [list [dict get $rank $edge] $along [$bterm getName] $edge [[$box getTechLayer] getName] $x $y]
+      }
+    }
+  }
+  set file [open $file_name w]
+  puts $file [format "%-20s %-6s %-6s %10s %10s" pin edge layer x y]
+  foreach row [lsort -index 0 -integer [lsort -index 1 -real $rows]] {
+    lassign $row - - name edge layer x y
+    puts $file [format "%-20s %-6s %-6s %10.3f %10.3f" $name $edge $layer $x $y]
+  }
+  close $file
+  puts "pin order: [llength $rows] pins in $file_name"
+}
+if {$corner eq "slow"} {
+  write_pin_order $out/abstract/$DESIGN.pins
 }
