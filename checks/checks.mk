@@ -131,11 +131,39 @@ check-clock-tree-$(1):
 .PHONY: check-clock-tree-$(1)
 endef
 
+# HAND-OFF SDC
+# The top is timed twice on the hand-off's own netlist and parasitics, once
+# under the mode's committed files and once under its stand-alone SDC, and
+# every endpoint must keep its slack. VIEWS_SDC_VARIANT names the folder of
+# the stand-alone files.
+VIEWS_SDC_frozen ?= build/views/frozen
+VIEWS_SDC_eco ?= build/views/eco
+
+# Times one SDC: $(call endpoint_slack,VARIANT,MODE,CORNER,SDC,RUN)
+define endpoint_slack
+	DESIGN=lzhc_top $(VARIANT_ENV_$(1)) MODE=$(2) CORNER=$(3) CONSTRAINTS=$(4) \
+	  OUTPUT=$(CHECKS)/views_sdc/$(1)_$(2)_$(3)_$(5) timeout $(CHECK_TIMEOUT) $(TIMER) checks/endpoint_slack.tcl \
+	  > $(CHECKS)/views_sdc/$(1)_$(2)_$(3)_$(5).log 2>&1 || (tail -20 $(CHECKS)/views_sdc/$(1)_$(2)_$(3)_$(5).log; false)
+endef
+
+define views_sdc
+check-views-sdc-$(1)-$(2)-$(3): $(VIEWS_SDC_$(1))/lzhc_top_$(2)_$(3).sdc
+	@mkdir -p $(CHECKS)/views_sdc
+	rm -f $(CHECKS)/views_sdc/$(1)_$(2)_$(3)_*
+	$$(call endpoint_slack,$(1),$(2),$(3),constraints/lzhc_top_$(2).sdc,committed)
+	$$(call endpoint_slack,$(1),$(2),$(3),$(VIEWS_SDC_$(1))/lzhc_top_$(2)_$(3).sdc,standalone)
+	$$(call judged,$(CHECKS)/views_sdc_$(1)_$(2)_$(3).log,python3 checks/same_slack.py \
+	  $(CHECKS)/views_sdc/$(1)_$(2)_$(3)_committed $(CHECKS)/views_sdc/$(1)_$(2)_$(3)_standalone --name $(1)-$(2)-$(3))
+.PHONY: check-views-sdc-$(1)-$(2)-$(3)
+endef
+
 $(foreach level,$(LEVELS),$(foreach stage,synth final,\
   $(eval $(call vt_share,$(level),$(stage)))$(eval $(call xprop,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call scan,$(level)))$(eval $(call outline,$(level)))$(eval $(call banned,$(level))))
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing,$(mode),$(corner)))))
 $(foreach corner,slow fast,$(eval $(call clock_tree,$(corner))))
+$(foreach variant,$(VARIANTS),$(foreach mode,$(MODES),$(foreach corner,slow fast,\
+  $(eval $(call views_sdc,$(variant),$(mode),$(corner))))))
 
 # GROUPS
 check-vt-share: $(foreach level,$(LEVELS),check-vt-share-$(level)-final)
@@ -145,13 +173,17 @@ check-outline: $(foreach level,$(LEVELS),check-outline-$(level))
 check-flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
 check-clock-tree: check-clock-tree-slow check-clock-tree-fast
 check-banned: $(foreach level,$(LEVELS),check-banned-$(level))
+check-views-sdc-frozen: $(foreach mode,$(MODES),$(foreach corner,slow fast,check-views-sdc-frozen-$(mode)-$(corner)))
+check-views-sdc-eco: $(foreach mode,$(MODES),$(foreach corner,slow fast,check-views-sdc-eco-$(mode)-$(corner)))
+check-views-sdc: check-views-sdc-frozen check-views-sdc-eco
 
 # Those that need only the synthesized netlists
 checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xprop-$(level)-synth)
 
 # Every check of the frozen design; make -k shows them all.
-checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree
+checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-views-sdc-frozen
 
 # The ECO database must also hold no banned cell.
-checks-eco: check-banned
+checks-eco: check-banned check-views-sdc-eco
 .PHONY: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-banned checks-synth checks checks-eco
+.PHONY: check-views-sdc check-views-sdc-frozen check-views-sdc-eco
