@@ -1,40 +1,215 @@
 Integration notes
 =================
 
-The controller carries two LZHC match selectors. Each is delivered as a hardened block with its GDS, LEF abstract, Liberty views for the slow and fast corners, netlist, SPEF and SDC. These notes give what chip integration must match around it.
+The controller carries two LZHC match selectors. Each is delivered as the hardened block ``lzhc_top``, a 540 x 270 um rectangle that holds four hardened partitions (``lzhc_part``) and its own top logic. We hand over two designs of it. The frozen design signed off on the original kit, and the ECO design re-closes it on the updated kit. These notes give what chip integration must match around either one.
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
 
-- The block is a 2:1 rectangle. The input stream (``in_*``) is on the west edge, the output stream (``out_*``) on the east edge, and the register port, scan, resets and both clocks on the south edge, with ``clk_core`` at its centre.
-- Signals use M1 to M7. M8 and M9 carry power only, and the block is fed from bumps on a 50 um pitch for each supply net.
-- The pin order is the one in the delivered LEF. It must not be changed at chip level, because the port registers sit next to their pins.
+   * - design
+     - layout
+     - state
+   * - frozen
+     - top ``top-route-11`` (RTL ``2823316``, flow ``043d61a``) on partitions from RTL ``bf19e3a`` and flow ``f13527b``
+     - SIGNOFF PASS at both levels
+   * - ECO
+     - ECO script on the frozen databases, with the updated kit
+     - not yet measured
+
+Kit update
+----------
+
+The kit update arrived after the RTL freeze and is taken as an ECO. It changes two things:
+
+- These cells are taken out of use: the drive-1 SLVT flops and latches, the SLVT clock gates, and the three-by-three-input AOI and OAI gates (``AOI333``, ``OAI333``) in every Vt.
+- Wire capacitance per unit length rises by 10% on M1 to M7, both in the placement estimates and in extraction.
+
+The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance (``checks/banned_cells.py`` on the partition and on ``top-route-11``). The ECO therefore has no cell to replace for the ban, and what it must close is the added capacitance. It may change at most 4% of the standard cells of each level, and it moves no partition, macro or pin, so the outline, the pins and the LEF are meant to be the same for both designs.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both designs into ``build/views/frozen`` and ``build/views/eco`` (``make views-frozen`` or ``make views-eco`` for one of them). The ECO part fails until the ECO databases exist. The frozen views below were built from ``top-route-11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corners
+   * - ``lzhc_top.gds``
+     - the layout, with the four partitions' GDS merged in
+     -
+   * - ``lzhc_top.lef``
+     - abstract with signal pins, supply pins and obstructions
+     -
+   * - ``lzhc_top.pins``
+     - pin order (section "Pins")
+     -
+   * - ``lzhc_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the block
+     - SS, TT, FF
+   * - ``lzhc_top.v``, ``lzhc_part.v``
+     - final netlists of both levels, for flat timing
+     -
+   * - ``lzhc_top.spef``, ``lzhc_part.spef``
+     - parasitics of both levels as the flow extracts them
+     - all three
+   * - ``lzhc_top_func_*.sdc``, ``lzhc_top_shift_*.sdc``
+     - constraints of each mode, one file for each corner
+     - SS, TT, FF
+
+Each Liberty view is written in a session that holds only its own corner, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at chip level. The views are written without the SDC's driving cells, so the clock port's driver is not counted into every arc. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. The ECO's SPEF is extracted with the updated kit's rules, which carry the 10% on M1 to M7.
+
+The SDC stands alone. It sources no helper and computes nothing, and every figure that the committed constraints derive in the session is written out for its corner. The port budgets count from a reference register (``-reference_pin``) whose clock arrival is nearest the mean of the block's registers, and the neighbours' shift (section "Clock") is added to the budgets as a figure. The header of each file gives the corner, the mean arrivals and the shift. The figures come from the delivered netlist and SPEF. Sign-off's own extraction of ``top-route-11`` differs slightly, and on it the same constraints read a shift of 137.4 ps at SS against 142.9 ps here.
+
+We check the stand-alone SDC against the committed constraints with ``make check-views-sdc``. The top is timed on the delivered netlist and SPEF twice, once under the mode's committed files as sign-off reads them and once under the stand-alone file, at SS and at FF in both modes. Every setup and hold endpoint must keep its slack, and the timer must hold the same constraints. On the frozen views every endpoint matched exactly (run record "Hand-off views of the frozen design").
+
+Pins
+----
+
+The block's signal pins lie on three edges. Their order is fixed, because the port registers sit next to their pins, and the ECO may not move them. ``lzhc_top.pins`` lists every signal pin with its edge, layer and the centre of its shape in um, along the south edge from west to east and along the west and east edges from south to north. It is written from the final database by the views step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span (frozen)
+   * - west
+     - input stream (``in_*``), 131 pins
+     - M4
+     - y = 47.4 to 67.0 um
+   * - east
+     - output stream (``out_*``), 138 pins
+     - M4
+     - y = 6.7 to 47.6 um
+   * - south
+     - register port, scan, resets and both clocks, 130 pins
+     - M5
+     - x = 263.4 to 350.8 um
+
+``clk_core`` is at the centre of the south edge (x = 270.0 um). Signals use M1 to M7, and M8 and M9 carry power only, so no chip signal can cross the block. In the LEF the supply pins are the grid's M1 and M2 rails and its M6 to M8 straps. The M9 straps, on which the bumps land, stand in the LEF as obstructions, so the bump connection must be taken from the GDS (section "Power").
 
 Timing
 ------
 
 - ``clk_core`` is 850 MHz and ``clk_reg`` 100 MHz, asynchronous to each other. No path is timed between them at chip level. The block synchronizes every bit that crosses.
 - Every stream port is registered next to its pin. The budgets are 530 ps on the input stream and 470 ps on the output stream, in both directions, counted from the mean clock arrival at the port registers.
-- The neighbours' port registers are expected at a core-clock insertion delay of 595 ps. Where the block's own port registers arrive earlier, its SDC already adds the difference to the maximum input delays and takes it from the minimum output delays, so the budgets hold at chip level without further margin.
 - ``rst_core_n`` is timed as data of ``clk_core`` (530 ps) and ``rst_reg_n`` as data of ``clk_reg`` (4.0 ns). A pulse of one cycle is enough.
 - The register port is a four-phase handshake on ``clk_reg`` with 4.0 ns budgets in both directions.
+- The uncertainty is 35 ps for setup and 8 ps for hold, and the SRAMs, which have only a typical view, carry 40% of late derate and 10% of early derate.
 
 Clock
 -----
 
-The core clock reaches every flop and macro of the block within 595 ps of the ``clk_core`` pin, and within 100 ps of each other. The delivered Liberty views give the latency to the port registers, which the chip's tree must balance against.
+The chip's tree must balance the block's ``clk_core`` pin with the clock pins of the neighbours whose port registers face the streams. The neighbours' port registers are taken to sit 595 ps after their pins at SS, and 0.75 and 0.60 of that at TT and FF. The block's own port registers arrive earlier. Its SDC adds the difference (the neighbour shift) to the maximum input delays of the streams and of ``rst_core_n`` and takes it from the minimum output delays, so the budgets hold at chip level without further margin. Any delay that the chip adds ahead of the block's pin must stay within that shift. A larger one would clock the block's port registers after the neighbours' and break the minimum input budgets.
+
+The insertion delay of the block, from its Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path`` at a 20 ps input transition), the mean arrival at its registers and the shift, as the views step measured them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design, corner
+     - ``clk_core`` insertion, min / max
+     - ``clk_core`` mean arrival at the top's registers
+     - neighbour shift
+     - ``clk_reg`` insertion, min / max
+   * - frozen, SS
+     - 353.9 / 453.0 ps
+     - 452.1 ps
+     - 142.9 ps
+     - 81.7 / 92.3 ps
+   * - frozen, TT
+     - 267.4 / 339.8 ps
+     - 333.2 ps
+     - 113.1 ps
+     - 61.9 / 69.7 ps
+   * - frozen, FF
+     - 216.4 / 273.6 ps
+     - 265.3 ps
+     - 91.7 ps
+     - 50.0 / 56.3 ps
+   * - ECO, SS, TT and FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 509.6 ps after ``clk_core`` at SS and 301.8 ps at FF, with a skew of 90.7 ps and 51.9 ps (project check on ``top-route-11``). The limits are 595 ps and 100 ps.
 
 Scan
 ----
 
-The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Chains 0 to 19 are clocked by ``clk_core`` and chain 20 by ``clk_reg``. Shift runs both clocks at 10 ns. The chains invert, because the scan flops give only an inverted output, so the test program must take the chain's length and inversion from the delivered scan description.
+The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below. The figures come from the project's scan shift check on the final netlists of ``top-route-11``, which shifted a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - inverts
+   * - 0, 2, 4, 6, 8, 10, 12, 14 (partitions)
+     - ``clk_core``
+     - 1,354
+     - no
+   * - 1, 3, 5, 7, 9, 11, 13, 15 (partitions)
+     - ``clk_core``
+     - 1,355
+     - yes
+   * - 16 (top)
+     - ``clk_core``
+     - 2,317
+     - yes
+   * - 17, 18, 19 (top)
+     - ``clk_core``
+     - 2,318
+     - no
+   * - 20 (top)
+     - ``clk_reg``
+     - 139
+     - yes
+   * - every chain of the ECO design
+     -
+     - not yet measured
+     - not yet measured
+
+Partition *k* holds chains 4 *k* to 4 *k* + 3. No chain mixes the clocks or ends on a synchronizer's first stage.
 
 Power
 -----
 
-The static IR drop inside the block stays within 1.5% of the supply from the bumps to its cells, and within 1.0% more inside each partition. Chip integration must hold its own share within the rest of the 2.5% budget. The SRAM views carry no power, so the block's power figures use the estimates of the specification (1.5 mW for each 256x64 or 128x64, 3 mW for each 256x256 or 256x128) and are estimates themselves.
+The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57%, and any share of the unused 0.93% that the chip takes must be agreed with us.
 
-Reset behaviour
----------------
+.. list-table::
+   :header-rows: 1
 
-A core reset takes effect at the streams at once and clears the block 48 cycles later. Every block in flight is lost, and an output block in progress is cut without ``out_last``. The DMA engine must discard an unfinished block when it sees ``out_first``. A register reset affects only the register port.
+   * - level
+     - budget
+     - frozen design
+     - ECO design
+   * - top, VDD / VSS
+     - 1.5%
+     - 1.13% / 1.16% (sign-off of ``top-route-11``)
+     - not yet measured
+   * - partition
+     - 1.0%
+     - 0.41% (sign-off of the partition)
+     - not yet measured
+   * - sum
+     - 2.5%
+     - at most 1.57%
+     - not yet measured
+
+The figures rest on bumps 50 um apart for each net, VSS over the 4 um M9 straps at x = 11.7 + 50 *k* um and VDD over those at x = 36.7 + 50 *k* um, in five rows centred at y = 35, 85, 135, 185 and 235 um, each with a 16 um pad. The chip's bump map must match it. The SRAM views carry no power, so the block's figures use the specification's estimates (1.5 mW for each 256x64 or 128x64, 3 mW for each 256x256 or 256x128) and are estimates themselves.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is sampled by a register at its pin. A low level of one cycle is enough, because the block stretches each internal reset to its minimum length.
+
+- A core reset stops the streams from the second clock edge after its pin register samples it low, and clears the block 48 ``clk_core`` cycles later, once the register side has learned of it. Every block in flight is lost, and an output block in progress is cut without ``out_last``. The DMA engine must discard an unfinished block when it sees ``out_first``.
+- A register reset affects only the register port. A request in progress is dropped, and the core is not affected.
+- At power-on, ``rst_core_n`` must be held low for at least 128 ``clk_core`` cycles and ``rst_reg_n`` for at least 8 ``clk_reg`` cycles, with both clocks running.

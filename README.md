@@ -47,7 +47,7 @@ Open:
 - Two top mutants survive (the head file's read enable and the formatter's `active` flag), believed unreachable from the ports but not proved ([runs/mutants_top.rst](runs/mutants_top.rst)).
 - The flow's hold at FF is read against the slow corner's neighbour shift, which pads the output ports harder than sign-off does.
 
-Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started, and no hand-off views have been released.
+Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started. Hand-off views have been built for the frozen design only, from `top-route-11` ([runs/handoff_views.rst](runs/handoff_views.rst)), and none has been released.
 
 ## Build and test
 
@@ -55,7 +55,7 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check. `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off and the project's own checks (`make checks`). `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check. `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off and the project's own checks (`make checks`). `make views` writes the hand-off views of the frozen and the ECO design (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make check-views-sdc` checks that the stand-alone SDC times the top exactly as the committed constraints do. What chip integration needs is in [doc/integration.rst](doc/integration.rst).
 
 The project needs the `signoff` command, the tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts, and Python 3 with the packages in `model/requirements.txt`.
 
