@@ -2,6 +2,9 @@ BUILD := build
 SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
+# Constraints that every mode of both levels sources, set ahead of the stage rules
+SDC_COMMON := constraints/lzhc_drive.sdc constraints/lzhc_derate.sdc
+
 include tools/tools.mk
 include flow/stages.mk
 include checks/checks.mk
@@ -14,7 +17,6 @@ RTL_lzhc_part := $(call rtl_of,designs/lzhc_part.json)
 RTL_lzhc_top := $(call rtl_of,design.json)
 MACROS_lzhc_part := fakeram_256x64 fakeregfile_128x64
 MACROS_lzhc_top := fakeram7_256x256 fakeram_256x128
-SDC_COMMON := constraints/lzhc_drive.sdc constraints/lzhc_derate.sdc
 
 # CONTENT STAMPS
 # A stamp file changes only when the content of its inputs changes, so a stage reruns on an edit and not on a touch.
