@@ -115,8 +115,9 @@ signoff-checks: | signoff-lzhc_top
 .PHONY: signoff-checks
 
 SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks
+SIGNOFF_PARALLEL ?= 2
 signoff:
-	-@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS)
 	@echo "=== verdicts"
 	@failed=0; for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \
 	  if [ -f $(VERDICTS)/$$step.txt ]; then cat $(VERDICTS)/$$step.txt; else echo "$$step: not reached"; fi; \
