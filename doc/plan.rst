@@ -245,7 +245,7 @@ The output buffer (512 beats) is kept as 32 pages of 16 beats, with a list of pa
 - its bound is *B* = min(*r* + ⌈*r* / 255⌉ + 16, 4,095 - *w*), the most that it can still write
 - it still needs *need* = ⌈(*w* + *B*) / 256⌉ - *taken* pages, where *taken* counts every page that it has been granted
 
-Every block in flight that is not raw and not fully formatted counts as unfinished, including a block that is still arriving or whose first sequence has not come yet (it needs 16 pages and holds none). Leaving those out can deadlock: younger blocks take every page, and an older block then begins with more need than is free. A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A testbench assertion checks the rule at every grant.
+Every block in flight that is not raw and not fully formatted counts as unfinished, including a block that is still arriving or whose first sequence has not come yet (it needs 16 pages and holds none). Leaving those out can deadlock: younger blocks take every page, and an older block then begins with more need than is free. A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A request is refused only when the rule fails. The grant logic works on figures up to a few cycles old, which can only have been less favourable than the present ones, and a refused block asks again once a page is freed or a block finishes. So while the output is stalled, blocks go on being written as long as the rule lets them in. A testbench assertion checks the rule at every grant.
 
 Drain
 ~~~~~
