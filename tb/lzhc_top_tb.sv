@@ -875,6 +875,23 @@ module lzhc_top_tb;
     @(posedge clk_reg);
   endtask
 
+  // Once every queued beat is in, STATUS must show all four partitions idle within the limit.
+  task automatic wait_partitions_idle(input string where, input int limit);
+    logic [31:0] status;
+    longint start;
+
+    do @(negedge clk_core); while (send_pos < send_q.size());
+    start = cycle;
+    do begin
+      @(posedge clk_reg);
+      reg_access(1'b0, STATUS, '0, status);
+    end while (status[3:0] != 4'h0 && cycle - start < limit);
+    if (status[3:0] != 4'h0)
+      fail($sformatf("STATUS reads 0x%02x %0d cycles after the last beat in, %s", status, cycle - start, where));
+    else
+      $display("partitions idle %0d cycles after the last beat in, %s", cycle - start, where);
+  endtask
+
   // Holds out_ready low before the given beat of the next block, until that beat is offered.
   task automatic hold_output_before(input int beat);
     stall_beat = beat;
@@ -1092,6 +1109,20 @@ module lzhc_top_tb;
     queue_literals_then_zeros(4068);
     queue_literals_then_zeros(1850);
     queue_literals_then_zeros(2150);
+    wait_done();
+
+    // With out_ready low, five blocks take 23 pages and are written in full. A sixth block of 7 pages
+    // then fits in the 9 pages left, with no unfinished block ahead of it, so it must be written too.
+    ready_mode = READY_LOW;
+    queue_literals_then_zeros(2500);
+    queue_literals_then_zeros(2500);
+    queue_literals_then_zeros(0);
+    queue_literals_then_zeros(0);
+    queue_literals_then_zeros(0);
+    wait_partitions_idle("with five blocks held", 30000);
+    queue_block(workload_set + 0);
+    wait_partitions_idle("with a sixth block that fits in the free pages", 30000);
+    ready_mode = READY_ALWAYS;
     wait_quiet_end();
   endtask
 
