@@ -79,6 +79,12 @@ model:
 	python3 -m pytest -q model
 .PHONY: model
 
+# MUTANT PROOF
+# Top mutant 20 against the RTL at the level of the insert unit
+mutant-proof:
+	tb/formal/head_read.sh $(BUILD)/formal/head_read
+.PHONY: mutant-proof
+
 # SIGN-OFF
 signoff:
 	signoff run signoff/lzhc_part.toml
