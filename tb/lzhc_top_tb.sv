@@ -1111,19 +1111,37 @@ module lzhc_top_tb;
     queue_literals_then_zeros(2150);
     wait_done();
 
-    // With out_ready low, five blocks take 23 pages and are written in full. A sixth block of 7 pages
-    // then fits in the 9 pages left, with no unfinished block ahead of it, so it must be written too.
+    // A round moves the partition of its first block on by two, so one short block before the third
+    // round gives that place to every partition in turn.
+    for (int round = 0; round < 4; round++) begin
+      if (round == 2) begin
+        queue_literals_then_zeros(0);
+        wait_done();
+      end
+      fill_behind_stalled_output();
+    end
+    wait_quiet_end();
+  endtask
+
+  // With out_ready low, five blocks take 23 pages and are written in full. A sixth block of 7 pages
+  // then fits in the 9 pages left, with no unfinished block ahead of it, so it must be written too.
+  // The partition of the first block takes the fifth as well and then has none.
+  task automatic fill_behind_stalled_output();
+    int first;
+
+    first = int'(blocks_in % 4);
     ready_mode = READY_LOW;
     queue_literals_then_zeros(2500);
     queue_literals_then_zeros(2500);
     queue_literals_then_zeros(0);
     queue_literals_then_zeros(0);
     queue_literals_then_zeros(0);
-    wait_partitions_idle("with five blocks held", 30000);
+    wait_partitions_idle($sformatf("with five blocks held from partition %0d on", first), 30000);
     queue_block(workload_set + 0);
-    wait_partitions_idle("with a sixth block that fits in the free pages", 30000);
+    wait_partitions_idle($sformatf("with a sixth block on partition %0d that fits in the free pages", (first + 1) % 4),
+                         30000);
     ready_mode = READY_ALWAYS;
-    wait_quiet_end();
+    wait_done();
   endtask
 
   // A zero block follows a text block on partition 0 with the input port kept busy.
@@ -1495,7 +1513,7 @@ module lzhc_top_tb;
         run_backpressure();
       end
       "pages": begin
-        cycle_limit = 250000;
+        cycle_limit = 400000;
         run_pages();
       end
       "text_zero": begin
