@@ -25,13 +25,13 @@ The mutant check of ``lzhc_top`` caught 24 of the 30 drawn mutants, against a ba
      - caught: 9,133 cycles against 9,131
    * - 20, ``ren`` of head file 0 held high, partition 2
      - The file reads in every cycle
-     - survives, see below
+     - proved equal to the RTL at the insert unit, see "Survivors"
    * - 22, bit 12 of partition 0's ``room`` set at every finish of any partition
      - A block on partition 0 that has written bytes when another partition finishes can no longer turn raw
      - caught: the late-raw block leaves compressed
-   * - 28, ``queue_count[p] != 0`` dropped from the formatter's ``active``
+   * - 28, ``queue_count[p] != 0`` dropped from the formatter's ``active``, partition 3
      - A partition with no block queued counts as active
-     - survives, see below
+     - caught by the pages run, see "Survivors"
    * - 29, entry 1 never counted free in ``free_count``, partition 1 context 1
      - The walker waits for compare entries more often
      - caught: 9,151 cycles against 9,131
@@ -51,13 +51,57 @@ The block is text, then a match that ends exactly on N - 12 while eight nearer c
 Survivors
 ---------
 
-Neither survivor was proved equivalent. The sign-off command's own analysis did not finish on the flattened top, and we ran no proof of our own. The reasons below are from reading the RTL.
+Both survivors are now settled, 28 by a test and 20 by a proof. The RTL and the draw are unchanged. We ran ``signoff run signoff/lzhc_top.toml --only bench,coverage,mutants -j 4`` twice on the branch, into ``build/signoff_mutants`` with the first version of the test and into ``build/signoff_mutants2`` with the final one::
 
-**20, head file read enable.** The insert loads both head words (``head_word``) only in the cycle after a read with ``hash_valid`` set, and uses the word of the entry's own file. When ``hash[9]`` is 0, the mutant reads the same address as the design does. When it is 1, file 0's word differs, but that entry takes file 1's word, and the next entry loads both words again. The writes are unchanged, so every output holds in every cycle. This is the class of reads that no output uses, which the command sets aside for kit RAMs when its analysis finishes.
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  coverage     5 of 5 items passed, 133 s
+    PASS  mutants      2 of 2 items passed, 510 s
+            note: survivor 20 (all): rtl/lzhc_rf_128x64.sv:14: u_part2.u_insert.g_head[0].u_head.ren stuck at 1 at pin ren_in of u_part2.u_insert.g_head[0].u_head.u_rf
 
-**28, formatter's active flag.** The mutant makes a partition count as active while its queue is empty, naming the block left in the queue's head entry. That block was formatted earlier (or is a power-on value), and its context has been cleared.
+.. list-table::
+   :header-rows: 1
 
-- In the drain, ``active`` is used only together with ``settled``, which falls within two cycles of a finish because the cleared bound is 4,096 or more. In those two cycles the drain's block on that partition is the finished block or an older one. Such a block is either marked finished, so it starts anyway, or raw, so it cannot start compressed.
-- In the output buffer, the extra candidate asks for 16 pages. The grant rule can only refuse more often with it, never grant more, and the oldest block is never refused because of it. So the blocks, their order, the raw decisions and the counters stay the same. Only the cycle at which a younger block gets a page can move, while pages are short and the named block is not yet sent.
+   * - figure
+     - signed-off top (``top-route-11``)
+     - ``signoff_mutants``
+     - ``signoff_mutants2``
+   * - mutants caught, all
+     - 28 of 30
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 99.8%
+     - 99.8%
+     - 99.8%
+   * - branches covered
+     - 99.6%
+     - 99.6%
+     - 99.6%
+   * - bench runs passed (run time of all 11)
+     - 11 of 11
+     - 11 of 11 (12.3 s)
+     - 11 of 11 (11.2 s)
 
-Every run of the bench, the page-exhaustion run with ``out_ready`` held low included, ends on the same cycle with and without this mutant. We found no stimulus that shows it at the ports.
+All 11 runs also pass in the simulator's four-state mode with seed 1, the pages run included (194,701 cycles there, 194,216 in two-state runs).
+
+**28, formatter's active flag.** The earlier reading missed a case. An idle partition's flag names the block in the head entry of its queue, and once the partition has formatted two blocks that entry holds the older of the two. While the output is stalled, that block is still in the output buffer. The buffer then counts it as a block in a context that needs all 16 pages and is older than every block behind it, so it refuses pages to younger blocks while fewer than 17 are free. A younger block that the grant rule lets in is stopped at its first page, its sequence FIFO fills and its partition stays busy.
+
+The plan said only when a page may be granted. We added that a request is refused only when the rule fails (plan, section "Output buffer and page grants"), which is what the RTL does, and the pages run now checks it. With ``out_ready`` low, five blocks of 2,527, 2,527, 26, 26 and 26 bytes are written into 23 pages, and a sixth block of 7 pages (workload block 0, 246 sequences) follows. Every partition must then read idle in ``STATUS`` within 30,000 cycles of the last beat in. The first and fifth blocks go to the same partition, which is left with an empty queue behind an unsent block. A round moves that place on by two partitions, so the run makes four rounds with one short block before the third, and every partition takes the place once. The original design reads idle 9,522 cycles after the sixth block's last beat, with 9 and then 2 pages free (read from a probe in a scratch copy of the bench).
+
+The sign-off draw puts the mutant in partition 3 alone. The first version of the test had a single round, on partition 1, and ``signoff_mutants`` still counted 28 as a survivor. In a scratch copy of the RTL that applies the mutant to one partition chosen at run time, each of the four fails the final run after 30,066 cycles, with ``STATUS`` reading 0x02, 0x04, 0x08 or 0x01 (the partition of the sixth block), from zero, all-ones and random starts. The original passes from the same starts. The pages run grew from 98,468 to 194,216 cycles.
+
+**20, head file read enable.** The argument from reading the RTL stands. The insert loads ``head_word`` only in the cycle after a read with ``hash_valid`` set and uses the word of the entry's own file, so file 0's extra reads land only in words that are never used. ``make mutant-proof`` proves it. It runs ``tb/formal/head_read.sh``, which writes a mutated copy of ``rtl/lzhc_insert.sv`` into ``build/formal/head_read`` with file 0's enable held high, and a second copy with it held low. SymbiYosys then compares each copy with the unchanged RTL in one miter, from a start of zeros in both.
+
+- Each head file is the macro's read register over an array left open (``tb/formal/regfile_read.v``). The array pins become ports of the miter, so both designs get the same word in each cycle. That stands for the real array because their write pins and read addresses are compared as outputs, and every read of one address in one cycle then sees the same contents.
+- Every output, every head file pin and every register is compared, except file 0's read register and ``head_word[0]``, which the mutant loads in other cycles.
+- The copy held high passes by k-induction in 4 steps, in about half a minute. The copy held low fails at step 136, once the head table has been cleared and an entry of file 0 is read. Both are run in every call, and the call passes only on that pair of results.
+
+The insert unit is the same module in every partition, and the proof covers any inputs, so it holds for the instance in partition 2. The sign-off command still lists 20 as a survivor, because its own analysis does not finish on the flattened top and it does not read our proof.
+
+We tried the equivalence checker of the flow first, on the same unit with the head files built from flops (17,630 registers in all). It gave no answer after 862 s and found no relation between the registers (``tools/mutant20_excerpt.txt``). A first proof by property-directed reachability, comparing only the outputs and the head file pins, passed in 26 minutes. Comparing the registers as well let induction close in half a minute.
+
+Two things are left unchecked. The proof starts both designs from zeros, as the sign-off command's own proofs do, and it takes the macro's read behaviour from its simulation model.
