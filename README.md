@@ -44,7 +44,7 @@ Open:
 - The sign-off DRC draws 303 of the top's 1,512 windows and 39 of the partition's 192, so most of the area is not checked by the deck. The partition is still routed with the router's own M1 wires, which caused two V0.M1.AUX.3 markers on earlier tops; none was found in its drawn windows.
 - Over staging RAM 2 about 900 wires share M6 with some 1,200 free tracks. The read chains did not lower that count, and `top-route-11` routed clean without our having shown why, so a change to the top's netlist can bring router markers back there.
 - The signed-off databases are not rebuilt exactly by a clean `make`. A clean `make gds-lzhc_top` (about 21 minutes) gives a partition with the same cells but slightly different slack, hence different views and a different top, which routed clean and ended at +12.1 ps setup at SS and +0.4 ps hold at FF in the flow's timing. It has not been signed off ([runs/top_signoff_2.rst](runs/top_signoff_2.rst), section "Clean rebuild").
-- Two top mutants survive (the head file's read enable and the formatter's `active` flag), believed unreachable from the ports but not proved ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- The two top mutants that survived on `top-route-11` are settled since ([runs/mutants_top.rst](runs/mutants_top.rst)). The pages run now catches the formatter's `active` flag, which raised the top to 29 of 30 in a bench, coverage and mutants run, and `make mutant-proof` proves the head file's read enable equal to the RTL. The sign-off command still counts the second as a survivor, and the longer bench has not been through a whole sign-off run.
 - The flow's hold at FF is read against the slow corner's neighbour shift, which pads the output ports harder than sign-off does.
 
 Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started, and no hand-off views have been released.
