@@ -82,6 +82,12 @@ model:
 	python3 -m pytest -q model
 .PHONY: model
 
+# MUTANT PROOF
+# Top mutant 20 against the RTL at the level of the insert unit
+mutant-proof:
+	tb/formal/head_read.sh $(BUILD)/formal/head_read
+.PHONY: mutant-proof
+
 # SIGN-OFF
 # Every level is built from the RTL and signed off, one level at a time while
 # the layouts go on beside them, and the project's checks then judge what was
