@@ -182,7 +182,7 @@ check-views-sdc: check-views-sdc-frozen check-views-sdc-eco
 checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xprop-$(level)-synth)
 
 # Every check of the frozen design; make -k shows them all.
-checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-views-sdc-frozen
+checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-views-sdc-frozen mutant-proof
 
 # The ECO database must also hold no banned cell.
 checks-eco: check-banned check-views-sdc-eco
