@@ -131,6 +131,23 @@ check-clock-tree-$(1):
 .PHONY: check-clock-tree-$(1)
 endef
 
+# M6 OVER THE STAGING RAMS
+# Usage against free tracks in every global-route cell over a staging RAM,
+# from the guides of the top's global route, and from the wires of its
+# routed database
+M6_GLOBAL_ROUTE ?= build/lzhc_top/6_1_global_route.odb
+M6_ROUTED ?= build/lzhc_top/6_final.odb
+M6_LIMIT ?= 85
+
+check-m6-demand:
+	$(call judged,$(CHECKS)/m6_demand_guides.log,env DATABASE=$(M6_GLOBAL_ROUTE) USAGE=guides LIMIT=$(M6_LIMIT) \
+	  $(PNR) checks/m6_demand.tcl)
+
+check-m6-demand-routed:
+	$(call judged,$(CHECKS)/m6_demand_wires.log,env DATABASE=$(M6_ROUTED) USAGE=wires LIMIT=$(M6_LIMIT) \
+	  $(PNR) checks/m6_demand.tcl)
+.PHONY: check-m6-demand check-m6-demand-routed
+
 $(foreach level,$(LEVELS),$(foreach stage,synth final,\
   $(eval $(call vt_share,$(level),$(stage)))$(eval $(call xprop,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call scan,$(level)))$(eval $(call outline,$(level)))$(eval $(call banned,$(level))))
