@@ -33,3 +33,5 @@ top-route-10,lzhc_top,ECO and GDS (RTL 2823316),124.7,,0.0,4.0 (FF; flow),0,0 ro
 top-signoff-2,lzhc_top,whole sign-off on top-route-10 (SIGNOFF FAIL: stale pending rows; DRC open),131.7,,0.0,7.0,0,1 sign-off (V0.M1.AUX.3),6812.2,62.0,540.00 x 270.00,top_signoff_2.rst
 top-route-11,lzhc_top,ECO and GDS (router from M2; SRAM clock buffers),125.5,,0.0,7.4 (FF; flow),0,0 router,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
 top-signoff-3,lzhc_top,whole sign-off on top-route-11 (SIGNOFF PASS),135.6,,0.0,7.2,0,0,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
+top-strip-0,lzhc_top,global route (frozen RTL through the committed flow),127.7,,0.0,8.5 (FF),0,not run,6950.1,62.1,540.00 x 270.00,m6_demand.rst
+top-strip-7,lzhc_top,ECO (M6 reserve over the staging RAMs; RAM 1 mirrored; RAMs 1 to 3 on channels),25.9,,0.0,0.4 (FF; flow),0,0 router,6981.8,62.1,540.00 x 270.00,m6_demand.rst
