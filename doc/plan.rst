@@ -345,11 +345,10 @@ At 53% this asks for 17,320 um2 of core. The height holds the two columns of thr
 Top
 ~~~
 
-The top's height holds a partition (151.47 um), a staging RAM (84 um), a band of 30 um for the partitions' port registers and the horizontal wires that pass the staging RAMs, and the halos. That gives 270 um, and the width is twice that, 540 um. Where a staging RAM is raised, part of the band lies under it.
+The top's height holds a partition (151.47 um), a staging RAM (84 um), a band of 30 um between them for the partitions' port registers and the horizontal wires that pass the staging RAMs, and the halos. That gives 270 um, and the width is twice that, 540 um.
 
 - The four partitions stand in a row along the north edge, all R0. They step on the 4.32 um pitch of the M5 straps, which leaves channels of 10.8 um, below the 12 um limit, and side margins of about 22 um.
-- Each staging RAM stands under its partition, unrotated. RAMs 0, 2 and 3 face west into the logic of their segment, and RAM 1 is mirrored to face east, into the gap before RAM 2 where the formatter and the ends of the read chains stand, so that only RAM 0's read word crosses it. The dispatcher is at the west end by the input pins, and the output buffer and the drain at the east end by the output pins.
-- RAMs 1, 2 and 3 stand 5.13, 10.8 and 9.45 um above the south edge on channels free of cells. Over a staging RAM, M6 is the only horizontal layer. It keeps a 15% reserve there, as M6 does everywhere, and gcell rows that the straps leave a single free track are closed to the global route, so that every global-route cell over a RAM stays at or below 85% of its free tracks (run record "M6 over the staging RAMs").
+- Each staging RAM stands under its partition, unrotated, with its pins facing west into the logic of its segment. The dispatcher is at the west end by the input pins, and the formatter, the output buffer and the drain at the east end by the output pins.
 - ``clk_core`` enters at the centre of the south edge, where the clock root stands, and the register port, the resets and the scan ports are on the south edge beside it.
 - Signals use M2 to M7, and no top signal crosses a partition. M7 straps run over the partitions every 5.4 um, where they land on the partitions' M6 straps, and the core grid stops 1 um short of each partition. M8 and M9 carry power only, with one 4 um M9 strap of each net under every bump column, 50 um apart. The halved M7 pitch and the wider M9 straps took an estimate of the drop into the partitions from 1.63% to 1.00%, and sign-off then read 1.13% on VDD.
 

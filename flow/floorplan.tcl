@@ -157,11 +157,6 @@ if {$DESIGN eq "lzhc_part"} {
 # strip under the east end of its partition with its pins facing west into
 # that segment's logic. The last one moves west to make room for the output
 # buffer halves, which face each other across the formatter and drain.
-# RAM 1 is mirrored to face east, into the gap before RAM 2 where the
-# formatter and the ends of the read chains stand, so that only RAM 0's read
-# word crosses it. RAMs 1 to 3 stand on a channel above the south edge, kept
-# free of cells in global placement, where the lowest bits of the words that
-# pass them run on every layer and not on M6 alone.
 if {$DESIGN eq "lzhc_top"} {
   set parts [macros_of lzhc_part *]
   set staging [macros_of fakeram7_256x256 *]
@@ -194,13 +189,8 @@ if {$DESIGN eq "lzhc_top"} {
     set limit [expr {[lindex $staging_x [expr {$k + 1}]] - 2 * $MACRO_HALO_X - $ROW_MIN_WIDTH - $staging_width - 1.0}]
     lset staging_x $k [expr {floor(min([lindex $staging_x $k], $limit) / 0.054) * 0.054}]
   }
-  foreach ram $staging x $staging_x orient $STAGING_ORIENT lift $STAGING_LIFT {
-    place_at $ram $x [expr {$core_yl + $lift}] $orient
-    if {$lift > 0} {
-      set box [$ram getBBox]
-      set channel [odb::dbBlockage_create $block [$box xMin] [ord::microns_to_dbu $core_yl] [$box xMax] [$box yMin]]
-      $channel setSoft
-    }
+  foreach ram $staging x $staging_x {
+    place_at $ram $x $core_yl R0
   }
 }
 
@@ -235,8 +225,7 @@ if {$DESIGN eq "lzhc_top"} {
   place_pin -pin_name clk_core -layer $PIN_LAYER_VER -location [list [m5_track $center] 0]
 
   # South pins take the free stretch of the south edge around the centre,
-  # between the macros that stand on that edge. A staging RAM on its channel
-  # does not bound it.
+  # between the macros that stand on that edge.
   set south_from $core_xl
   set south_to $core_xh
   foreach inst [$block getInsts] {

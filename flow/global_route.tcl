@@ -44,69 +44,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SINGLE TRACKS OVER THE STAGING RAMS
-# The router never holds back the last free track of a cell. Where the M6
-# straps leave a gcell row over a staging RAM a single free track, it would
-# fill that row's cells, which then keep no reserve, so those rows are closed
-# to the global route over the RAMs. A track counts as blocked within half a
-# wire and the strap's spacing of a strap. At an adjustment of 1.0 the router
-# leaves the first gcell row and column of a region as they are, so each
-# region starts one gcell further south and west.
-if {[info exists M6_ONLY_MACROS]} {
-  set m6 [[ord::get_db_tech] findLayer M6]
-  set tile [$block getGCellTileSize]
-  set tracks [[$block findTrackGrid $m6] getGridY]
-  set keepouts {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} {
-          continue
-        }
-        set reach [expr {[$m6 getWidth] / 2 + [$m6 findV55Spacing [expr {min([$sbox getDX], [$sbox getDY])}] 0]}]
-        lappend keepouts [list [$sbox xMin] [$sbox xMax] [expr {[$sbox yMin] - $reach}] [expr {[$sbox yMax] + $reach}]]
-      }
-    }
-  }
-  set closed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $M6_ONLY_MACROS} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {round(double([$box xMin]) / $tile) * $tile}]
-    set x1 [expr {round(double([$box xMax]) / $tile) * $tile}]
-    set middle [$box xCenter]
-    for {set row [expr {round(double([$box yMin]) / $tile)}]} {$row < round(double([$box yMax]) / $tile)} {incr row} {
-      set free 0
-      foreach y $tracks {
-        if {$y < $row * $tile || $y >= ($row + 1) * $tile} {
-          continue
-        }
-        set open 1
-        foreach keepout $keepouts {
-          lassign $keepout kx0 kx1 ky0 ky1
-          if {$kx0 <= $middle && $kx1 >= $middle && $ky0 < $y && $ky1 > $y} {
-            set open 0
-            break
-          }
-        }
-        incr free $open
-      }
-      if {$free == 1} {
-        set_global_routing_region_adjustment [list [ord::dbu_to_microns [expr {$x0 - $tile}]] \
-          [ord::dbu_to_microns [expr {($row - 1) * $tile}]] [ord::dbu_to_microns $x1] \
-          [ord::dbu_to_microns [expr {($row + 1) * $tile}]]] -layer M6 -adjustment 1.0
-        incr closed
-      }
-    }
-  }
-  puts "single-track rows closed over the staging RAMs: $closed"
-}
-
 # GLOBAL ROUTE
 file delete $out/reports/6_1_congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations 100 \

@@ -13,8 +13,6 @@ set MACRO_HALO_X 6.0        ;# room for the wires leaving the staging RAMs' dens
 set ROW_MIN_WIDTH 14.0
 set OUTBUF_GAP 24.0        ;# formatter and drain between the output buffer halves
 set OUTPUT_BAND 20.0       ;# output port registers east of the output buffer
-set STAGING_ORIENT {R0 MY R0 R0}   ;# RAM 1 faces east, into the gap where the read chains end
-set STAGING_LIFT {0 5.13 10.8 9.45}  ;# channel under each staging RAM, whole rows
 set PIN_LAYER_VER M5
 set PIN_LAYER_HOR M4
 set PIN_SPACING 2          ;# tracks
@@ -62,11 +60,11 @@ set SETUP_MARGIN 30
 set HOLD_MARGIN 8
 
 # ROUTING
-# M6 is the only horizontal layer across the staging RAMs. It keeps the usual
-# reserve there, which holds every global-route cell over a RAM to 85% of its
-# free tracks. At no reserve the global route had filled whole cells there.
-set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.15}
-set M6_ONLY_MACROS {fakeram7_256x256}
+# M6 is the only horizontal layer across the staging RAMs, and the staging
+# read words fill it there with straight runs that have no pins below them,
+# so it keeps all its tracks. At 0.15 the global route overflowed by 23
+# tracks over the third RAM, and at 0.05 by one.
+set ROUTE_ADJUSTMENTS {M2-M7 0.25 M6 0.0}
 # The router's own M1 wires over a cell's pin widened the pin's M1 over its V0
 # (V0.M1.AUX.3 at sign-off, once on each of two routes), so the top's wires
 # start on M2 and reach M1 pins only by vias.
