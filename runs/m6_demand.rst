@@ -207,6 +207,21 @@ Timing
 
 Every setup figure of ``top-strip-7`` is set by an output port, the worst after the ECO being ``out_data[86]`` behind 13 hold buffers that the flow put in for the slow corner's neighbour shift at FF. That is the output-port pessimism left open in the record "Top: clock tree and routing", and a clean rebuild of the committed flow ended at +12.1 ps (record "Top of the revised RTL: power grid, read chains and sign-off"), so the figure moves with each placement more than with the strip. It still stands at the frozen design's aim of 25 ps only just. The whole flow, floorplan to ECO, took 296 s in our build (placement 27 s, tree 46 s, global route 28 s, detailed route 44 s, ECO 144 s), and gave the same figures on a second run from the committed scripts.
 
+On the closure builds
+---------------------
+
+The strip of ``top-strip-7`` was taken onto the closure flow, where the partition is routed from M2 and the partitions' clock pins carry balance buffers (``n4``, a clean clone of ``3e1351a``). The top's netlist is the same, but its placement differs, and the global route overflowed by one track over a cell at RAM 2's east edge (x 385.9, y 15.4 um, capacity 7, usage 8 after the reserve). With RAM 2 raised to 13.5 um it overflowed by one track in each of two cells at the output buffer (x 456.0 and 472.5 um, y 3.4 and 6.3 um). The flow stops at global route on any overflow, so neither went further.
+
+Counting ``top-strip-1`` to ``11`` as the first attempt, these are the second and third. The strip was put back to the layout of ``top-route-11`` for the frozen design, and the target stands in ``signoff/pending`` as ``lzhc_top_m6_demand``. On the closure build ``n3`` (the strip of ``top-route-11``, RTL 2823316) the check reads::
+
+    m6 RAM 0: across the middle 566 tracks used of 1169 free (48.4%)
+    m6 RAM 1: across the middle 851 tracks used of 1169 free (72.8%)
+    m6 RAM 2: across the middle 958 tracks used of 1169 free (82.0%)
+    m6 RAM 3: across the middle 426 tracks used of 1169 free (36.4%)
+    FAIL m6 demand over the staging RAMs (guides): RAM 0 has 1394 cells over 85%, highest 100.0%; RAM 1 has 3539 cells over 85%, highest 100.0%; RAM 2 has 4580 cells over 85%, highest 100.0%; RAM 3 has 1091 cells over 85%, highest 100.0%
+
+The best figure stays that of ``top-strip-7``, 83.3% at most, on a top that this record describes but that was not signed off. The cause is the same in every run: M6 is the only horizontal layer over the RAMs, and the two read-chain words and the write word that cross RAMs 1 and 2 take most of it.
+
 Open
 ----
 
@@ -214,4 +229,4 @@ Open
 - The ECO's incremental routes keep M6's reserve, which the database holds as the layer's adjustment, but not the closed single-track rows. The check was not run on an ECO database.
 - In the routed database of ``top-strip-7`` the detailed router packs wires more tightly than the global route, and 58 to 675 cells per RAM count over 85% (against 1,013 to 3,593 on ``top-route-11``). The rule is judged at global route.
 - ``top-strip-7`` was not signed off: no DRC, LVS, IR drop or sign-off timing was run on it, and its timing rests on the typical-only SRAM views, so it is an estimate.
-- The check is not part of ``make checks``, since the signed-off ``top-route-11`` fails it.
+- ``make checks`` runs the check on the frozen design's global route, where it fails, and the miss stands in ``signoff/pending``.
