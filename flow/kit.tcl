@@ -63,9 +63,20 @@ proc block_views {corner} {
   global BLOCKS
   set views {}
   foreach block $BLOCKS {
-    lappend views build/$block/abstract/$block.lef build/$block/abstract/${block}_$corner.lib
+    set dir [level_dir $block]
+    lappend views $dir/abstract/$block.lef $dir/abstract/${block}_$corner.lib
   }
   return $views
+}
+
+# LEVEL FOLDERS
+# A flow variant (FLOW_VARIANT=eco for the kit-update ECO) writes each level
+# into build/LEVEL_VARIANT and reads its blocks' views from there too.
+proc level_dir {level} {
+  if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    return build/${level}_$::env(FLOW_VARIANT)
+  }
+  return build/$level
 }
 
 # Fractional drives, the flop without a scan twin, sequential cells off LVT,
