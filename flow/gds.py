@@ -1,3 +1,4 @@
+import glob
 import os
 import re
 import sys
@@ -5,7 +6,7 @@ import sys
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-out = f"build/{design}"
+out = globals().get("out", f"build/{design}")
 block_gds = blocks.split()
 
 # SRAMs have no layout in the kit: they stay empty cells, which the checks
@@ -20,8 +21,7 @@ with open(f"{out}/6_final.def") as def_file:
     masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", def_file.read(), re.M))
 lefs += [f"{platform}/lef/{master}.lef" for master in sorted(masters) if master.startswith("fake")]
 for gds in block_gds:
-    block = os.path.basename(os.path.dirname(gds))
-    lefs.append(f"build/{block}/abstract/{block}.lef")
+    lefs += sorted(glob.glob(f"{os.path.dirname(gds)}/abstract/*.lef"))
 
 macros = set()
 for lef in lefs:

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
-set out build/$DESIGN
+set out [level_dir $DESIGN]
 set stage $::env(STAGE)
 
 read_lef $tech_lef
@@ -11,7 +11,7 @@ foreach master $SRAM_MASTERS {
   read_lef $platform_dir/lef/$master.lef
 }
 foreach block $BLOCKS {
-  read_lef build/$block/abstract/$block.lef
+  read_lef [level_dir $block]/abstract/$block.lef
 }
 read_def $out/$stage.def
 

@@ -1,6 +1,6 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
-set out build/$DESIGN
+set out [level_dir $DESIGN]
 set corner $::env(CORNER)
 file mkdir $out/abstract
 
