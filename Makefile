@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/kit_eco.mk
 include checks/checks.mk
 
 # SOURCES
