@@ -119,14 +119,17 @@ flat_env = CORNER=$(2) MODE=$(1) TOP_NETLIST=$(FINAL_NETLIST_lzhc_top) PART_NETL
 define flat_timing
 check-flat-timing-$(1)-$(2):
 	$$(call judged,$(CHECKS)/flat_timing_$(1)_$(2).log,env $(call flat_env,$(1),$(2)) REPORT_DIR=$(CHECKS)/flat \
-	  SETUP_AIM=25 $$(PNR) checks/flat_timing.tcl)
+	  SETUP_AIM=$(FLAT_SETUP_AIM) $$(PNR) checks/flat_timing.tcl)
 .PHONY: check-flat-timing-$(1)-$(2)
 endef
 
-# The frozen design keeps 30 ps of the insertion limit for the kit update.
+# The frozen design keeps 30 ps of the insertion limit and 25 ps of setup at
+# SS for the kit update.
+CLOCK_LATENCY_AIM ?= 565
+FLAT_SETUP_AIM ?= 25
 define clock_tree
 check-clock-tree-$(1):
-	$$(call judged,$(CHECKS)/clock_tree_$(1).log,env $(call flat_env,func,$(1)) LATENCY_LIMIT=595 LATENCY_AIM=565 \
+	$$(call judged,$(CHECKS)/clock_tree_$(1).log,env $(call flat_env,func,$(1)) LATENCY_LIMIT=595 LATENCY_AIM=$(CLOCK_LATENCY_AIM) \
 	  SKEW_LIMIT=100 $$(PNR) checks/clock_tree.tcl)
 .PHONY: check-clock-tree-$(1)
 endef
@@ -152,6 +155,36 @@ checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xpro
 # Every check of the frozen design; make -k shows them all.
 checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree
 
-# The ECO database must also hold no banned cell.
-checks-eco: check-banned
-.PHONY: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-banned checks-synth checks checks-eco
+.PHONY: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-banned checks-synth checks
+
+# KIT-UPDATE ECO
+# The ECO levels hold no banned cell and change few cells against the frozen
+# DEF. The frozen design's checks then run again on the sign-off netlists and
+# parasitics of the ECO configurations, on the updated kit, into a folder of
+# their own, and without the margins that the frozen design kept for the
+# update. The outline is not judged again, because the change check finds
+# the die, every pin, macro and block where the frozen design has them.
+ECO_SIGNOFF_lzhc_part ?= $(SIGNOFF_OUT)/lzhc_part_eco
+ECO_SIGNOFF_lzhc_top ?= $(SIGNOFF_OUT)/lzhc_top_eco
+ECO_DEF_lzhc_part ?= build/lzhc_part_eco/6_final.def
+ECO_DEF_lzhc_top ?= build/lzhc_top_eco/6_final.def
+ECO_CHANGE_LIMIT := 4
+
+define eco_changes
+check-eco-changes-$(1):
+	$$(call judged,$(CHECKS)/eco_changes_$(1).log,python3 checks/eco_changes.py $(FINAL_DEF_$(1)) $(ECO_DEF_$(1)) \
+	  --name $(1) --limit $(ECO_CHANGE_LIMIT))
+.PHONY: check-eco-changes-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_changes,$(level))))
+
+ECO_OVERRIDES = CHECKS=$(CHECKS)/eco CLOCK_LATENCY_AIM= FLAT_SETUP_AIM= \
+  $(foreach level,$(LEVELS),FINAL_NETLIST_$(level)=$(ECO_NETLIST_$(level)) \
+    SPEF_$(level)_slow=$(ECO_SIGNOFF_$(level))/parasitics/SS.spef SPEF_$(level)_fast=$(ECO_SIGNOFF_$(level))/parasitics/FF.spef)
+ECO_RERUN := check-flat-timing check-clock-tree check-vt-share check-scan $(foreach level,$(LEVELS),check-xprop-$(level)-final)
+
+check-eco-frozen:
+	env KIT=update $(MAKE) --no-print-directory -k $(ECO_OVERRIDES) $(ECO_RERUN)
+
+checks-eco: check-banned $(foreach level,$(LEVELS),check-eco-changes-$(level)) check-eco-frozen
+.PHONY: check-eco-frozen checks-eco
