@@ -3,7 +3,7 @@
 # in a folder of its own (build/LEVEL_eco), the partition first. The frozen
 # stages are not run again here.
 KIT_ECO_ENV := KIT=update FLOW_VARIANT=eco
-KIT_BANNED := build/kit_update/banned.txt
+KIT_DONE := build/kit_update/done
 
 # Runs a flow script on a level's ECO folder: $(call kit_eco_step,LEVEL,SCRIPT,LOG,ENV)
 define kit_eco_step
@@ -16,7 +16,7 @@ endef
 # $(call kit_eco_level,LEVEL,BLOCK_VIEWS,BLOCK_GDS)
 define kit_eco_level
 build/$(1)_eco/6_final.odb build/$(1)_eco/6_final.def build/$(1)_eco/6_final.v build/$(1)_eco/6_final.spef &: \
-  build/$(1)/6_final.odb $(KIT_BANNED) flow/kit_eco.tcl $(STAGE_COMMON) build/$(1)/settings/eco.txt $(2)
+  build/$(1)/6_final.odb $(KIT_DONE) flow/kit_eco.tcl $(STAGE_COMMON) build/$(1)/settings/eco.txt $(2)
 	$$(call kit_eco_step,$(1),flow/kit_eco.tcl,6_final)
 	grep -E '^(kit update|kit ECO|router violations)' build/$(1)_eco/logs/6_final.log
 
@@ -63,7 +63,7 @@ $(KIT_TRIAL)/6_final.odb $(KIT_TRIAL)/6_final.def $(KIT_TRIAL)/6_final.v &: buil
 	DESIGN=lzhc_part FLOW_VARIANT=banned timeout $(LAYOUT_TIMEOUT) $(PNR) tests/cases/kit_banned_input.tcl \
 	  > $(KIT_TRIAL)/logs/banned_input.log 2>&1 || (tail -40 $(KIT_TRIAL)/logs/banned_input.log; false)
 
-$(KIT_TRIAL)_eco/6_final.def $(KIT_TRIAL)_eco/6_final.v &: $(KIT_TRIAL)/6_final.odb $(KIT_BANNED) flow/kit_eco.tcl $(STAGE_COMMON)
+$(KIT_TRIAL)_eco/6_final.def $(KIT_TRIAL)_eco/6_final.v &: $(KIT_TRIAL)/6_final.odb $(KIT_DONE) flow/kit_eco.tcl $(STAGE_COMMON)
 	@mkdir -p $(KIT_TRIAL)_eco/logs
 	DESIGN=lzhc_part KIT=update FLOW_VARIANT=banned_eco KIT_ECO_START=$(KIT_TRIAL) timeout $(LAYOUT_TIMEOUT) $(PNR) flow/kit_eco.tcl \
 	  > $(KIT_TRIAL)_eco/logs/6_final.log 2>&1 || (tail -40 $(KIT_TRIAL)_eco/logs/6_final.log; false)

@@ -69,10 +69,12 @@ close $file
 if {[llength $banned] == 0} {
   error "no banned cells in build/kit_update/banned.txt"
 }
-set dont_use $DONT_USE_CELLS
-foreach cell $banned {
-  if {[llength [get_lib_cells -quiet */$cell]]} {
-    lappend dont_use $cell
+# The updated Liberty has no banned cell, so the patterns that match nothing
+# there are left out.
+set dont_use {}
+foreach pattern [concat $DONT_USE_CELLS $banned] {
+  if {[llength [get_lib_cells -quiet */$pattern]]} {
+    lappend dont_use $pattern
   }
 }
 set_dont_use $dont_use

@@ -11,7 +11,7 @@ read_db $out/6_final.odb
 # The clock port's driving cell would be counted into every arc of the
 # model, so the views are read without the port drivers. scan_en is left free
 # so that the shift arcs are in the views too.
-source $platform_dir/setRC.tcl
+source $rc_script
 read_spef $out/6_final.spef
 set ::clock_tree_built 1
 set no_port_drivers 1
