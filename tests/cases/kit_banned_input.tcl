@@ -45,7 +45,16 @@ foreach net [$block getNets] {
 }
 
 # EDITS
+# Standing cells are locked through legalization, so that only the new gates
+# differ from the frozen level.
 remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
 global_route -start_incremental
 foreach {name master} $swaps {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
@@ -74,6 +83,12 @@ foreach {name master} $widened {
   puts "banned input: $name -> $master"
 }
 detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # ROUTING
 foreach net [$block getNets] {
