@@ -130,7 +130,7 @@ proc rebuild {inst} {
   [$inverter findITerm A] connect $inner
   odb::dbInst_destroy $inst
 
-  # Placed where the old gate stood; legalization finds them room.
+  # Both stand where the old gate stood, and legalization finds them room.
   $gate setOrient $orient
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
@@ -193,7 +193,7 @@ if {[info exists ECO_MAX_SLEW]} {
   set_max_transition $ECO_MAX_SLEW [current_design]
 }
 set banned_start [count_banned]
-puts "kit update: $banned_start banned instances in the frozen database"
+puts "kit update: $banned_start banned instances at the start"
 report_stage 6_kit_start
 
 # The frozen wires are checked against the ECO abstracts of the blocks too.
@@ -250,6 +250,17 @@ proc kit_round {name edits {reroute {}}} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # A net that a failed route left without wire is not routed again unless
+  # the session sees it change, so one of its pins is joined anew.
+  foreach net_name $reroute {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 0} {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 
   set touched 0
@@ -351,8 +362,12 @@ puts "kit ECO: [electrical_misses] slew, load or fanout misses left"
 
 # ROUTER MARKERS
 # A marker names its nets, and the nets with a pin within 1 um of it are
-# routed again too, as in the frozen ECO. A top wire that now crosses a
-# block's new obstruction is found by its name.
+# routed again too, as in the frozen ECO. Neighbouring clock nets are taken
+# only at a marker on a clock net, so that the tree keeps its wires. A top
+# wire that now crosses a block's new obstruction is found by its name. The
+# router can disturb a clock trunk far from the nets it was given (an open
+# on clk_core at the partition's south edge in one trial), so up to five
+# rounds are allowed.
 proc overlaps {rect box} {
   lassign $box x0 y0 x1 y1
   return [expr {[$rect xMin] <= $x1 && [$rect xMax] >= $x0 && [$rect yMin] <= $y1 && [$rect yMax] >= $y0}]
@@ -364,15 +379,22 @@ proc marker_nets {report} {
   set text [read $file]
   close $file
   set names {}
-  foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    foreach source $sources {
-      set net [$block findNet [string map {net: ""} $source]]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend names [$net getName]
+  foreach marker [lrange [split [regsub -all {violation type:} $text "\x01"] "\x01"] 1 end] {
+    set kinds {SIGNAL}
+    if {[regexp {srcs:([^\n]*)} $marker - sources]} {
+      foreach source $sources {
+        set net [$block findNet [string map {net: ""} $source]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
+          if {[$net getSigType] eq "CLOCK"} {
+            set kinds {SIGNAL CLOCK}
+          }
+        }
       }
     }
-  }
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $marker - x0 y0 x1 y1]} {
+      continue
+    }
     set box [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] {ord::microns_to_dbu $value}]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![overlaps [$inst getBBox] $box]} {
@@ -380,7 +402,7 @@ proc marker_nets {report} {
       }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [overlaps [$iterm getBBox] $box]} {
+        if {$net ne "NULL" && [$net getSigType] in $kinds && [overlaps [$iterm getBBox] $box]} {
           lappend names [$net getName]
         }
       }
@@ -389,7 +411,7 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set nets [marker_nets $last_check]
   puts "kit ECO: [llength $nets] nets at router markers"
   if {[llength $nets] == 0} {

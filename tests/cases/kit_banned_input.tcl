@@ -3,7 +3,6 @@ source flow/$::env(DESIGN).tcl
 set out [level_dir $DESIGN]
 file mkdir $out
 
-read_views slow
 read_db build/$DESIGN/6_final.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
@@ -100,7 +99,10 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+if {![info exists ROUTER_BOTTOM_LAYER]} {
+  set ROUTER_BOTTOM_LAYER M1
+}
+detailed_route -bottom_routing_layer $ROUTER_BOTTOM_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 filler_placement $FILL_CELLS
 global_connect
 
