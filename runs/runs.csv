@@ -33,3 +33,7 @@ top-route-10,lzhc_top,ECO and GDS (RTL 2823316),124.7,,0.0,4.0 (FF; flow),0,0 ro
 top-signoff-2,lzhc_top,whole sign-off on top-route-10 (SIGNOFF FAIL: stale pending rows; DRC open),131.7,,0.0,7.0,0,1 sign-off (V0.M1.AUX.3),6812.2,62.0,540.00 x 270.00,top_signoff_2.rst
 top-route-11,lzhc_top,ECO and GDS (router from M2; SRAM clock buffers),125.5,,0.0,7.4 (FF; flow),0,0 router,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
 top-signoff-3,lzhc_top,whole sign-off on top-route-11 (SIGNOFF PASS),135.6,,0.0,7.2,0,0,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
+part-kit-eco-1,lzhc_part,kit-update ECO on part-eco-1 (no round needed),83.4 (sign-off; flow 64.3),,0.0,9.4 (sign-off; flow 9.8),0,0 router,4415.5,53.4,114.48 x 151.47,kit_eco.rst
+top-kit-eco-1,lzhc_top,kit-update ECO on top-route-11 (no round needed),131.7 (sign-off; flow 88.8),,0.0,6.6 (sign-off; flow 7.4),0,0 router,6873.1,62.1,540.00 x 270.00,kit_eco.rst
+part-kit-trial-1,lzhc_part,kit-update ECO on a copy with 8 banned cells,17.3 (flow),,0.0,9.8 (flow),0,0 router,4415.8,53.4,114.48 x 151.47,kit_eco.rst
+top-kit-trial-1,lzhc_top,kit-update ECO on a copy with 8 banned cells,88.7 (flow),,0.0,7.4 (flow),0,0 router,6873.3,62.1,540.00 x 270.00,kit_eco.rst

@@ -1,0 +1,163 @@
+Kit update ECO on the frozen levels
+===================================
+
+The frozen partition (``part-eco-1``, signed off as ``part-signoff-2``) and the frozen top (``top-route-11``, signed off as ``top-signoff-3``) were taken onto the updated kit by ``make eco-kit`` (``flow/kit_eco.tcl``). The updated kit is the one that ``make kit-update`` writes: Liberty without the 23 banned cells, and 10% more wire capacitance on M1 to M7 in the wire estimates and the extraction rules. The ECO reads each frozen routed database, replaces the banned instances, extracts the frozen wires with the updated rules, times both corners on the updated Liberty and repairs only what then misses. The top reads the ECO partition's abstract and timing views.
+
+Frozen levels
+-------------
+
+Neither frozen level holds a banned instance, because the frozen flow already kept every banned cell out of use. On the updated kit nothing missed its margin, so the ECO ran no round at either level and wrote each database unchanged::
+
+    kit update: 0 banned instances at the start
+    kit update: 0 instances swapped to an allowed twin, 0 rebuilt, 0 banned instances left
+    kit ECO: 0 ends under the hold margin, 0 slew, load or fanout misses
+    kit ECO: 0 ends under the setup margin of 10 ps
+    kit ECO: 0 nets at router markers
+    kit ECO changes: 0 of 28314 standard cells (0.00%, limit 4%): 0 added, 0 removed, 0 resized, 0 moved; 0 macros or blocks moved
+
+The top printed the same lines with 0 of 43,878 cells. Both ECO DEFs are byte-equal to the frozen ones, and the ECO partition's LEF is equal to the frozen abstract. Its Liberty views differ by the new wire capacitance (the slow view's clock tree path at its fifth slew point went from 254.2 to 259.1 ps).
+
+The sign-off figures below come from ``signoff run --only slack,electrical,clocks`` on the ECO configurations (``signoff/lzhc_part_eco.toml`` and ``signoff/lzhc_top_eco.toml``), which time the updated kit's corners. The flat figures come from ``make checks-eco`` on those runs' netlists and parasitics. Every item passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen (``part-eco-1``, ``top-route-11``), installed kit
+     - ECO (``part-kit-eco-1``, ``top-kit-eco-1``), updated kit
+     - limit
+   * - partition setup at SS, sign-off (ps)
+     - 88.4
+     - 83.4
+     - 0
+   * - partition hold at FF, sign-off (ps)
+     - 9.4
+     - 9.4
+     - 0
+   * - partition clock latency and skew, sign-off (ps)
+     - 205.5 / 23.1
+     - 209.8 / 24.1
+     -
+   * - top setup at SS, sign-off (ps)
+     - 135.6
+     - 131.7
+     - 0
+   * - top hold at FF, sign-off (ps)
+     - 7.2
+     - 6.6
+     - 0
+   * - top clock latency and skew, sign-off (ps)
+     - 457.6 / 42.8
+     - 472.4 / 43.6
+     -
+   * - flat setup at SS, func (ps)
+     - 68.9
+     - 50.4
+     - 0
+   * - flat hold at FF, func (ps)
+     - 7.0
+     - 6.3
+     - 0
+   * - flat insertion at SS / FF (ps)
+     - 509.6 / 301.8
+     - 526.8 / 311.1
+     - 595
+   * - flat skew at SS / FF (ps)
+     - 90.7 / 51.9
+     - 94.5 / 53.6
+     - 100
+   * - SLVT share, partition / top
+     - 1.3% / 1.8%
+     - 1.3% / 1.8%
+     - 35%
+   * - banned instances, partition / top
+     - 0 / 0
+     - 0 / 0
+     - 0
+   * - changed standard cells, partition / top
+     -
+     - 0 / 0
+     - 4%
+
+The scan shift (4 and 21 chains, 5,418 and 31,082 scan flops) and the four-state reset runs pass on the ECO netlists too. The kit update costs 5 ps of setup in the partition, 4 ps at the top and 18.5 ps flat. The worst flat path is the same before and after, from the ``u_dispatch.in_ready`` register to the ``in_ready`` output port. Insertion grows by 17.2 ps at SS and skew by 3.8 ps. The frozen design kept 30 ps of insertion and 25 ps of flat setup for this update, and used 17.2 and 18.5 ps of them.
+
+Trial on banned cells
+---------------------
+
+Since the frozen levels gave the replacement nothing to do, ``make eco-kit-trial`` puts banned cells into a copy of each level (``tests/cases/kit_banned_input.tcl``): four scan flops become ``SDFHx1_ASAP7_75t_SL``, two clock gates their SLVT twins, a NOR2 becomes an ``AOI333xp33`` and a NAND2 an ``OAI333xp33``, each with its inputs tied in threes so that the function stays. Standing cells are locked, and the copy is routed clean. The copy fails the banned-cell check, and the ECO on it (``part-kit-trial-1``) replaces all eight::
+
+    FAIL lzhc_part banned instances 8 (limit 0)
+    kit update: clockgate$_1 ICGx4_ASAP7_75t_SL -> ICGx4_ASAP7_75t_L
+    kit update: abandon_block_port\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_SL -> SDFHx1_ASAP7_75t_L
+    kit update: _23328_ AOI333xp33_ASAP7_75t_R -> AO333x1_ASAP7_75t_R + INVx1_ASAP7_75t_R
+    kit update: _23403_ OAI333xp33_ASAP7_75t_R -> OA333x1_ASAP7_75t_R + INVx1_ASAP7_75t_R
+    kit update: 6 instances swapped to an allowed twin, 2 rebuilt, 0 banned instances left
+
+The flops and clock gates keep their footprint and place, so only their Vt changes. The AOI333 and OAI333 have no allowed twin in any Vt, and each becomes its non-inverting gate and an inverter, the smallest pair with the same function. The rebuilt NOR2 lay on a near-critical path, and the pair left 1.2 ps of setup at SS in the flow. The setup round sized one cell, and its routing left three M1 opens on the nets around the new gates::
+
+    kit ECO setup: 3 shorts or opens left, not extracted
+    kit ECO: 67 nets at router markers
+    kit ECO markers_1: 66 nets to route again
+    kit ECO markers_1: 1 shorts or opens left, not extracted
+    kit ECO: 2 nets at router markers
+    kit ECO markers_2: 1 nets to route again
+    kit ECO: 0 nets at router markers
+
+The first marker round cleared those opens but left one on ``clk_core`` at the root buffer by the south edge, a net that it had not been given. The router disturbs clock trunks on its own in an ECO. In an earlier run of the trial, the marker rounds also took every clock net with a pin near a marker, and the opens moved along the tree for three rounds before they ended. The rounds now take neighbouring clock nets only at a marker on a clock net, and up to five rounds are allowed. The partition trial ended at 17.1 ps of setup at SS in the flow, with insertion 1.1 ps later than at its start, and changed 13 of 28,314 standard cells (4 added, 2 removed, 7 resized, none moved).
+
+The top trial (``top-kit-trial-1``) ran on the trial partition's new views, whose abstract differs from the frozen one around the rebuilt gates and the root buffer. It replaced its own eight banned cells in one round, found no marker against the new abstract, and changed 12 of 43,878 cells. Sign-off's routing check passed on it with that abstract (6 of 6 items, no open, short or rule marker).
+
+We then ran the frozen check of the sign-off command on both trials, against the frozen DEFs. At each level it failed on exactly the two rebuilt instances, and every other item (ports, pins, pin order, outline, logic) passed::
+
+    FAIL  frozen       5 of 6 items passed
+            fail placement: 2 changes: _23328_ (removed), _23403_ (removed)
+
+With those two names under ``except`` in a scratch copy of the partition configuration, the check passed (``frozen.except allows 2 changes``). That is the use of ``except`` in the ECO configurations: it lists only instances that the kit update forces out, and it is empty now.
+
+Checks seen to fail
+-------------------
+
+Each new check failed once on a bad input, and the ECO configurations keep the proofs as faults, which ``signoff run --only faults`` passed at both levels:
+
+- ``check-banned-LEVEL``: one ``SDFHx1_ASAP7_75t_L`` of the ECO partition netlist made ``SDFHx1_ASAP7_75t_SL``, and one ``ICGx5_ASAP7_75t_L`` of the top made SLVT (``FAIL lzhc_part banned instances 1``).
+- ``check-eco-changes-LEVEL``: 5% of the partition's standard cells moved by one site (``5.00% of the standard cells changed, over 4%``), one partition SRAM moved, one partition block of the top moved, and the top's ``out_valid`` pin moved by one track.
+- A missing or cut-off DEF gives FAIL with exit code 2.
+
+The frozen design's own checks (flat timing, clock tree, SLVT share, scan, four-state) were shown to fail when they were written. The ECO runs them unchanged on the ECO netlists and parasitics, with the clock tree held to the limits of 595 and 100 ps in place of the frozen design's aim of 565 ps and without its 25 ps setup aim.
+
+Run times
+---------
+
+On this machine, with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - ``make kit-update``
+     - 1 min 46 s
+   * - ``make eco-kit`` (both ECOs, views, GDS, pictures)
+     - 2 min 53 s
+   * - ``make eco-kit-trial`` (both levels, from the frozen databases)
+     - 7 min 31 s
+   * - partition sign-off, ``--only slack,electrical,clocks,frozen``
+     - 6 min 21 s
+   * - top sign-off, ``--only slack,electrical,clocks,frozen``
+     - 20 min 38 s
+   * - ``make checks-eco``
+     - 2 min 33 s
+   * - frozen check on the partition trial / routing and frozen checks on the top trial
+     - 2 min 10 s / 18 min 41 s
+   * - ``--only faults``, partition / top
+     - 17 s / 1 min 37 s
+
+The ECO script itself took 12 s at the partition and 35 s at the top on the frozen levels, where it ran no round. The GDS streams, pictures and views take the rest of ``make eco-kit``. Each of the four rounds of the partition trial took about 40 s.
+
+Open
+----
+
+- The frozen check can't judge an ECO that changed nothing. Since both ECO DEFs are byte-equal to the frozen ones, it stops with ``error run: frozen.start is the final layout itself`` at both levels, so a whole run of either ECO configuration fails, and the top's levels check fails with the partition's. The project's change check stands in (0 cells changed, no macro, block or pin moved). Once the frozen databases are rebuilt, the ECO may have work to do and the check can run. Otherwise the row ``lzhc_*_eco:frozen`` belongs in the pending list as a fault of the command.
+- ``runs/signoff.csv`` has no figures for ``lzhc_part_eco`` and ``lzhc_top_eco`` yet, so their ``record`` check needs one whole run with ``--record``.
+- Not run on the ECO databases: equivalence, the testbench and gate-level runs, placement, grid, routing, antennas, power, IR drop, DRC and LVS. The ECO layouts are the frozen ones, so only power and IR drop can differ, through the higher switching power of the new wire capacitance.
+- Flat skew at SS is 94.5 ps against 100. A rebuilt frozen top that comes in with more skew has little room left.
