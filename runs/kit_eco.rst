@@ -79,7 +79,7 @@ The sign-off figures below come from ``signoff run --only slack,electrical,clock
      - 0 / 0
      - 4%
 
-The scan shift (4 and 21 chains, 5,418 and 31,082 scan flops) and the four-state reset runs pass on the ECO netlists too. The kit update costs 5 ps of setup in the partition, 4 ps at the top and 18.5 ps flat. The worst flat path is the same before and after, from the ``u_dispatch.in_ready`` register to the ``in_ready`` output port. Insertion grows by 17.2 ps at SS and skew by 3.8 ps. The frozen design kept 30 ps of insertion and 25 ps of flat setup for this update, and used 17.2 and 18.5 ps of them.
+The scan shift (4 and 21 chains, 5,418 and 31,082 scan flops) and the four-state reset runs pass on the ECO netlists too. The kit update costs 5 ps of setup in the partition, 4 ps at the top and 18.5 ps flat. The worst flat path is the same before and after, from the ``u_dispatch.in_ready`` register to the ``in_ready`` output port. Insertion grows by 17.2 ps at SS and skew by 3.8 ps. The frozen design kept 30 ps of insertion and 25 ps of flat setup for this update, and used 17.2 and 18.5 ps of them. The cost record of the update (``kit_update_cost.rst``) read the same databases with the flow's own extraction, which leaves out sign-off's via resistances, and found 59.4 ps flat, 518.4 ps of insertion and 91.3 ps of skew. The figures here use sign-off's parasitics.
 
 Trial on banned cells
 ---------------------
