@@ -7,6 +7,7 @@ SDC_COMMON := constraints/lzhc_drive.sdc constraints/lzhc_derate.sdc
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/kit_eco.mk
 include checks/checks.mk
 include flow/kit_update.mk
 

@@ -35,3 +35,7 @@ top-route-11,lzhc_top,ECO and GDS (router from M2; SRAM clock buffers),125.5,,0.
 top-signoff-3,lzhc_top,whole sign-off on top-route-11 (SIGNOFF PASS),135.6,,0.0,7.2,0,0,6873.1,62.1,540.00 x 270.00,top_signoff_2.rst
 top-strip-0,lzhc_top,global route (frozen RTL through the committed flow),127.7,,0.0,8.5 (FF),0,not run,6950.1,62.1,540.00 x 270.00,m6_demand.rst
 top-strip-7,lzhc_top,ECO (M6 reserve over the staging RAMs; RAM 1 mirrored; RAMs 1 to 3 on channels),25.9,,0.0,0.4 (FF; flow),0,0 router,6981.8,62.1,540.00 x 270.00,m6_demand.rst
+part-kit-eco-1,lzhc_part,kit-update ECO on part-eco-1 (no round needed),83.4 (sign-off; flow 64.3),,0.0,9.4 (sign-off; flow 9.8),0,0 router,4415.5,53.4,114.48 x 151.47,kit_eco.rst
+top-kit-eco-1,lzhc_top,kit-update ECO on top-route-11 (no round needed),131.7 (sign-off; flow 88.8),,0.0,6.6 (sign-off; flow 7.4),0,0 router,6873.1,62.1,540.00 x 270.00,kit_eco.rst
+part-kit-trial-1,lzhc_part,kit-update ECO on a copy with 8 banned cells,17.3 (flow),,0.0,9.8 (flow),0,0 router,4415.8,53.4,114.48 x 151.47,kit_eco.rst
+top-kit-trial-1,lzhc_top,kit-update ECO on a copy with 8 banned cells,88.7 (flow),,0.0,7.4 (flow),0,0 router,6873.3,62.1,540.00 x 270.00,kit_eco.rst
