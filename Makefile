@@ -98,6 +98,8 @@ SIGNOFF_ARGS ?=
 VERDICTS := $(BUILD)/verdicts
 SIGNOFF_INPUTS_lzhc_part := $(BUILD)/lzhc_part/synth/lzhc_part.v $(BUILD)/lzhc_part/6_final.gds
 SIGNOFF_INPUTS_lzhc_top := $(BUILD)/lzhc_top/synth/lzhc_top.v $(BUILD)/lzhc_top/6_final.gds $(PART_VIEWS)
+SIGNOFF_INPUTS_lzhc_part_eco := $(SIGNOFF_INPUTS_lzhc_part) $(BUILD)/lzhc_part_eco/6_final.gds $(KIT_DONE)
+SIGNOFF_INPUTS_lzhc_top_eco := $(SIGNOFF_INPUTS_lzhc_top) $(BUILD)/lzhc_top_eco/6_final.gds $(call views_of,lzhc_part,_eco)
 
 # $(call signoff_level,CONFIGURATION,INPUTS,EARLIER)
 define signoff_level
@@ -110,18 +112,28 @@ signoff-$(1): $(2) | $(3)
 	  echo "$(1): $$$${verdict:-no verdict}" | tee $(VERDICTS)/$(1).txt
 .PHONY: signoff-$(1)
 endef
+
+# The ECO of each level is signed off after the frozen levels, the partition
+# first, since the ECO top's levels check reads the partition's report.
 $(eval $(call signoff_level,lzhc_part,$(SIGNOFF_INPUTS_lzhc_part)))
 $(eval $(call signoff_level,lzhc_top,$(SIGNOFF_INPUTS_lzhc_top),signoff-lzhc_part))
+$(eval $(call signoff_level,lzhc_part_eco,$(SIGNOFF_INPUTS_lzhc_part_eco),signoff-lzhc_top))
+$(eval $(call signoff_level,lzhc_top_eco,$(SIGNOFF_INPUTS_lzhc_top_eco),signoff-lzhc_part_eco))
 
-signoff-checks: | signoff-lzhc_top
+# $(call signoff_checks,TARGET,AFTER)
+define signoff_checks
+signoff-$(1): | $(2)
 	@mkdir -p $(VERDICTS)
-	-$(MAKE) --no-print-directory -k checks > $(VERDICTS)/checks.log 2>&1; \
-	  echo "checks: $$(if [ $$? -eq 0 ]; then echo PASS; else echo FAIL; fi)" > $(VERDICTS)/checks.txt
-	@grep -E '^(PASS|FAIL)' $(VERDICTS)/checks.log || true
-	@cat $(VERDICTS)/checks.txt
-.PHONY: signoff-checks
+	-$$(MAKE) --no-print-directory -k $(1) > $(VERDICTS)/$(1).log 2>&1; \
+	  echo "$(1): $$$$(if [ $$$$? -eq 0 ]; then echo PASS; else echo FAIL; fi)" > $(VERDICTS)/$(1).txt
+	@grep -E '^(PASS|FAIL)' $(VERDICTS)/$(1).log || true
+	@cat $(VERDICTS)/$(1).txt
+.PHONY: signoff-$(1)
+endef
+$(eval $(call signoff_checks,checks,signoff-lzhc_top))
+$(eval $(call signoff_checks,checks-eco,signoff-lzhc_top_eco))
 
-SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks
+SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks signoff-lzhc_part_eco signoff-lzhc_top_eco signoff-checks-eco
 SIGNOFF_PARALLEL ?= 2
 signoff:
 	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS)

@@ -27,7 +27,12 @@ build/$(1)_$(2)/6_final.png: build/$(1)_$(2)/6_final.def flow/picture.tcl $(4)
 	DESIGN=$(1) STAGE=6_final KIT=update FLOW_VARIANT=$(2) QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) flow/picture.tcl \
 	  > build/$(1)_$(2)/logs/6_final_picture.log 2>&1 || (tail -20 build/$(1)_$(2)/logs/6_final_picture.log; false)
 
-# Each corner's Liberty in a session of its own, the LEF with the slow one
+endef
+
+# Views of a trial variant, each corner's Liberty in a session of its own and
+# the LEF with the slow one. The ECO design's own views are made by the view
+# rules of the layout stages: $(call kit_trial_views,LEVEL,VARIANT)
+define kit_trial_views
 build/$(1)_$(2)/abstract/$(1).lef build/$(1)_$(2)/abstract/$(1)_slow.lib &: build/$(1)_$(2)/6_final.odb flow/views.tcl
 	$$(call kit_eco_step,$(1),$(2),flow/views.tcl,views_slow,CORNER=slow)
 
@@ -37,6 +42,7 @@ build/$(1)_$(2)/abstract/$(1)_%.lib: build/$(1)_$(2)/6_final.odb flow/views.tcl
 KIT_VIEWS_$(1)_$(2) := build/$(1)_$(2)/abstract/$(1).lef $(foreach corner,slow typical fast,build/$(1)_$(2)/abstract/$(1)_$(corner).lib)
 endef
 
+KIT_VIEWS_lzhc_part_eco := $(call views_of,lzhc_part,_eco)
 $(eval $(call kit_eco_level,lzhc_part,eco,build/lzhc_part))
 $(eval $(call kit_eco_level,lzhc_top,eco,build/lzhc_top,$(KIT_VIEWS_lzhc_part_eco),build/lzhc_part_eco/6_final.gds))
 
@@ -74,6 +80,7 @@ endef
 $(eval $(call kit_trial_input,lzhc_part))
 $(eval $(call kit_trial_input,lzhc_top))
 $(eval $(call kit_eco_level,lzhc_part,banned_eco,build/lzhc_part_banned))
+$(eval $(call kit_trial_views,lzhc_part,banned_eco))
 $(eval $(call kit_eco_level,lzhc_top,banned_eco,build/lzhc_top_banned,$(KIT_VIEWS_lzhc_part_banned_eco)))
 
 eco-kit-trial: check-kit-trial-lzhc_part check-kit-trial-lzhc_top
