@@ -325,11 +325,17 @@ proc hold_misses {} {
 proc setup_misses {} {
   return [llength [find_timing_paths -path_delay max -slack_max $::KIT_SETUP_MARGIN -group_path_count 100000 -endpoint_path_count 1]]
 }
+# A level may leave a few misses of its own tighter slew limit, as in the
+# frozen ECO, because each slew round also buffers the nets into blocks
+# against noise and a third round overflowed M6 over the staging RAMs.
+if {![info exists ECO_ELECTRICAL_LEFT]} {
+  set ECO_ELECTRICAL_LEFT 0
+}
 for {set round 1} {$round <= 3} {incr round} {
   set hold [hold_misses]
   set electrical [electrical_misses]
   puts "kit ECO: $hold ends under the hold margin, $electrical slew, load or fanout misses"
-  if {$hold + $electrical == 0} {
+  if {$hold == 0 && $electrical <= $ECO_ELECTRICAL_LEFT} {
     break
   }
   kit_round hold_$round {
@@ -353,7 +359,7 @@ if {$misses > 0} {
     }
   }
 }
-if {[electrical_misses] > 0} {
+if {[electrical_misses] > $ECO_ELECTRICAL_LEFT} {
   kit_round electrical {
     repair_design
   }
