@@ -245,6 +245,61 @@ What it means for the ECO
 - Skew has the least room: 91.3 ps flat at SS against 100 ps. On the signed-off top, sign-off's own parasitics read 3.0 ps more skew than this extraction (90.7 against 87.7 ps). Any repair that touches the top's clock tree or the staging registers' leaves (latest at ``u_staging.part_load_data[458]``) should keep that margin in view.
 - The top was timed against the partition's signed-off views, which were written with the installed kit. The flat figures include the update inside the partitions. Once the partition changes, the views must be written again with ``KIT=update`` before the top is signed off.
 
+On the clean frozen build
+-------------------------
+
+The frozen design was then closed again on a clean build (record "Closure of the frozen design", build ``n3``, flow ``3405a51``), and ``make kit-cost`` measured that database with the same scripts. The figures in ps are the flow's extraction; "flat" runs both levels' netlists with their SPEFs of each kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS
+     - installed kit
+     - updated kit
+     - change
+   * - partition setup
+     - +73.2
+     - +65.2
+     - -8.0
+   * - partition hold (FF)
+     - +10.0
+     - +10.0
+     - 0.0
+   * - top setup
+     - +63.7
+     - +62.7
+     - -1.0
+   * - top hold (FF)
+     - +11.3
+     - +11.7
+     - +0.4
+   * - top slew misses (290 ps limit of the top's ECO)
+     - 3
+     - 7
+     - +4
+   * - flat setup
+     - +67.5
+     - +61.1
+     - -6.4
+   * - flat hold (FF)
+     - +10.0
+     - +10.0
+     - 0.0
+   * - flat insertion
+     - 488.9
+     - 499.4
+     - +10.5
+   * - flat skew
+     - 76.7
+     - 75.1
+     - -1.6
+   * - banned instances, partition and top
+     - 0 and 0
+     - 0 and 0
+     -
+
+Wire capacitance rose by exactly 10% on both levels (33.316 to 36.648 pF in the partition, 129.631 to 142.594 pF at the top), with the same resistance. Setup stays above the 25 ps aim, insertion below 565 ps and skew below 85 ps. The top's own slew limit for its ECO (290 ps, tighter than the cells' 320 ps) is the only figure the update breaks, and the kit ECO mends it (record "Kit update ECO on the frozen levels").
+
 Not run
 -------
 
