@@ -81,6 +81,20 @@ The sign-off figures below come from ``signoff run --only slack,electrical,clock
 
 The scan shift (4 and 21 chains, 5,418 and 31,082 scan flops) and the four-state reset runs pass on the ECO netlists too. The kit update costs 5 ps of setup in the partition, 4 ps at the top and 18.5 ps flat. The worst flat path is the same before and after, from the ``u_dispatch.in_ready`` register to the ``in_ready`` output port. Insertion grows by 17.2 ps at SS and skew by 3.8 ps. The frozen design kept 30 ps of insertion and 25 ps of flat setup for this update, and used 17.2 and 18.5 ps of them. The cost record of the update (``kit_update_cost.rst``) read the same databases with the flow's own extraction, which leaves out sign-off's via resistances, and found 59.4 ps flat, 518.4 ps of insertion and 91.3 ps of skew. The figures here use sign-off's parasitics.
 
+On the clean frozen build
+-------------------------
+
+The ECO was then run on the frozen databases of the clean build ``n3`` (record "Closure of the frozen design"). The partition again needed nothing (0 of 28,306 cells changed). At the top, the extracted wires of the updated kit left 17 misses of the top's own 290 ps slew limit, which the frozen ECO keeps tighter than the cells' 320 ps because sign-off's extraction reads a few per cent higher. One round of slew repair mended 16 of them::
+
+    kit ECO: 0 ends under the hold margin, 17 slew, load or fanout misses
+    kit ECO hold_1: 604 nets to route again
+    kit ECO: 0 ends under the hold margin, 1 slew, load or fanout misses
+    kit ECO: 0 ends under the setup margin of 10 ps
+    kit ECO: 0 nets at router markers
+    kit ECO changes: 1278 of 46645 standard cells (2.74%, limit 4%): 795 added, 0 removed, 483 resized, 0 moved; 0 macros or blocks moved
+
+Most of the 795 new cells are buffers that the slew repair puts on nets into the staging RAMs and partitions against their neighbours' noise. In the first run the loop went on for the last miss, and its second and third rounds left 968 and 1,249 shorts over the staging strip, as the frozen ECO had done. The rounds now stop, as the frozen ECO's do, once no more than ten misses of the tighter limit remain.
+
 Trial on banned cells
 ---------------------
 
