@@ -39,3 +39,10 @@ part-kit-eco-1,lzhc_part,kit-update ECO on part-eco-1 (no round needed),83.4 (si
 top-kit-eco-1,lzhc_top,kit-update ECO on top-route-11 (no round needed),131.7 (sign-off; flow 88.8),,0.0,6.6 (sign-off; flow 7.4),0,0 router,6873.1,62.1,540.00 x 270.00,kit_eco.rst
 part-kit-trial-1,lzhc_part,kit-update ECO on a copy with 8 banned cells,17.3 (flow),,0.0,9.8 (flow),0,0 router,4415.8,53.4,114.48 x 151.47,kit_eco.rst
 top-kit-trial-1,lzhc_top,kit-update ECO on a copy with 8 banned cells,88.7 (flow),,0.0,7.4 (flow),0,0 router,6873.3,62.1,540.00 x 270.00,kit_eco.rst
+closure-n1,lzhc_top,ECO (partition from M2; clock balance at the tree only),101.4 (flow),,0.0,8.6 (FF; flow),0,12 router (M5 spacing at the partitions' pins),7085.5,62.2,540.00 x 270.00,closure.rst
+closure-n2,lzhc_top,ECO (pin edge band in the partition; balance counted again on routed wires),54.5 (flow),,0.0,6.6 (FF; flow),0,4 router (scan_out[2] of each partition),6974.0,62.2,540.00 x 270.00,closure.rst
+closure-n3,lzhc_top,ECO and GDS (band only while routing; hold margin 8 ps),68.7 (flow),,0.0,11.3 (FF; flow),0,0 router,7041.4,62.2,540.00 x 270.00,closure.rst
+closure-n3-signoff,lzhc_top,whole sign-off of closure-n3 (SIGNOFF FAIL on record only),82.2,,0.0,11.4,0,0,7041.4,62.2,540.00 x 270.00,closure.rst
+closure-n3-part-signoff,lzhc_part,whole sign-off of the partition of closure-n3 (SIGNOFF PASS),90.2,,0.0,9.5,0,0,4414.8,53.4,114.48 x 151.47,closure.rst
+closure-n4,lzhc_top,global route (strip of top-strip-7 on the closure flow),85.5 (global route),,0.0,8.0 (global route),1,not run,,62.2,540.00 x 270.00,m6_demand.rst
+closure-n4b,lzhc_top,global route (as closure-n4; RAM 2 at 13.5 um),84.7 (global route),,0.0,7.4 (global route),2,not run,,62.2,540.00 x 270.00,m6_demand.rst
