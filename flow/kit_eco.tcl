@@ -211,8 +211,8 @@ proc net_pins {net} {
 }
 
 # One round of edits on the routed level. Standing cells go back to where
-# they stood, because repair may move them, and those that kept their master
-# stay locked through legalization. Nets whose pins changed or moved are
+# they stood, because repair may move them, and stay locked through
+# legalization, resized ones too, since sizing takes no larger cell. Nets whose pins changed or moved are
 # routed again, then the level is filled, checked and extracted.
 proc kit_round {name edits {reroute {}}} {
   global block out MAX_ROUTING_LAYER FILL_CELLS ROUTER_BOTTOM_LAYER rcx_rules last_check
@@ -242,7 +242,8 @@ proc kit_round {name edits {reroute {}}} {
     lassign $state master location orient
     $inst setOrient $orient
     $inst setLocation {*}$location
-    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getWidth] <= $width} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -316,6 +317,10 @@ puts "kit update: [dict get $replaced swapped] instances swapped to an allowed t
   [dict get $replaced rebuilt] rebuilt, [count_banned] banned instances left"
 
 # HOLD AND ELECTRICAL
+# Sizing may take a cell of the same or a smaller area only, so that a
+# resized cell keeps its place. On the closure top, upsized cells had moved
+# in legalization (89 start cells, which the frozen check refuses).
+set_opt_config -limit_sizing_area 1.0
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
