@@ -84,16 +84,19 @@ The scan shift (4 and 21 chains, 5,418 and 31,082 scan flops) and the four-state
 On the clean frozen build
 -------------------------
 
-The ECO was then run on the frozen databases of the clean build ``n3`` (record "Closure of the frozen design"). The partition again needed nothing (0 of 28,306 cells changed). At the top, the extracted wires of the updated kit left 17 misses of the top's own 290 ps slew limit, which the frozen ECO keeps tighter than the cells' 320 ps because sign-off's extraction reads a few per cent higher. One round of slew repair mended 16 of them::
+The ECO was then run on the frozen databases of the clean build ``n3`` (record "Closure of the frozen design"). The partition again needed nothing (0 of 28,306 cells changed). At the top, the extracted wires of the updated kit left 17 misses of the top's own 290 ps slew limit, which the frozen ECO keeps tighter than the cells' 320 ps because sign-off's extraction reads a few per cent higher. One round of slew repair mended 14 of them::
 
     kit ECO: 0 ends under the hold margin, 17 slew, load or fanout misses
     kit ECO hold_1: 604 nets to route again
-    kit ECO: 0 ends under the hold margin, 1 slew, load or fanout misses
+    kit ECO: 0 ends under the hold margin, 3 slew, load or fanout misses
     kit ECO: 0 ends under the setup margin of 10 ps
     kit ECO: 0 nets at router markers
-    kit ECO changes: 1278 of 46645 standard cells (2.74%, limit 4%): 795 added, 0 removed, 483 resized, 0 moved; 0 macros or blocks moved
+    kit ECO changes: 1231 of 46645 standard cells (2.64%, limit 4%): 757 added, 0 removed, 474 resized, 0 moved; 0 macros or blocks moved
 
-Most of the 795 new cells are buffers that the slew repair puts on nets into the staging RAMs and partitions against their neighbours' noise. In the first run the loop went on for the last miss, and its second and third rounds left 968 and 1,249 shorts over the staging strip, as the frozen ECO had done. The rounds now stop, as the frozen ECO's do, once no more than ten misses of the tighter limit remain.
+Most of the 757 new cells are buffers that the slew repair puts on nets into the staging RAMs and partitions against their neighbours' noise. Two earlier runs on the same database went wrong and led to the present script:
+
+- The loop went on for the last miss, and its second and third rounds left 968 and 1,249 shorts over the staging strip, as the frozen ECO had done. The rounds now stop, as the frozen ECO's do, once no more than ten misses of the tighter limit remain.
+- With one round, 1,278 cells changed and the project's change check found none moved, but the sign-off command's frozen check failed on placement (89 start cells moved, such as ``_43025_`` from 343.656, 0.81 to 342.9, 0.54 um). Those were cells that repair had upsized and legalization had then moved, which our check counted as resized only. Sizing now takes no cell larger than the one it replaces, and every standing cell stays locked in its place, so a resized cell keeps its site. The frozen check then passed (``--only frozen``: 6 of 6 items, 342 s).
 
 Trial on banned cells
 ---------------------
