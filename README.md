@@ -1,53 +1,52 @@
 # LZHC match selector
 
-The LZHC match selector is the LZ4 high-compression stage of a storage array controller. It takes 4 KiB logical blocks on a 128-bit stream, compresses each one to the LZ4 block format with a hash-chain search and an overlap resolver, and returns the blocks in arrival order, raw where they don't shrink. Four identical hardened partitions (`lzhc_part`, three search contexts each) parse one block each, under a top (`lzhc_top`) that stages the input, formats the sequences and buffers the output. It is built in ASAP7 at 850 MHz.
-
-![Partition layout](runs/lzhc_part_route.png)
-
-## Targets and results
-
-Both levels are signed off. The partition's figures come from the frozen RTL (`bf19e3a`) laid out with the flow of `f13527b` ([runs/signoff_part.rst](runs/signoff_part.rst)). The top's come from RTL `2823316` (two top-only changes after the freeze, listed in the plan's section "RTL freeze") laid out with the flow of `043d61a` as `top-route-11` ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The project checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
-
-| target | limit | `lzhc_part` | `lzhc_top` |
-|---|---|---|---|
-| clock | 850 MHz (1.176 ns) | met, setup +88.4 ps at SS (sign-off) | met, setup +135.6 ps at SS (sign-off, partitions by their Liberty views); +68.9 ps flat across the levels (project check) |
-| hold, SS and FF | 0 ps, 8 ps uncertainty | +27.5 / +9.4 ps (sign-off) | +26.0 / +7.2 ps (sign-off) |
-| clock insertion, flat from `clk_core` | at most 595 ps (frozen aim 565) | 206 ps mean at SS (sign-off) | 509.6 ps latest at SS, flat to every flop and macro (project check) |
-| skew | within 100 ps | 23 ps (sign-off) | 90.7 ps flat at SS (project check) |
-| SLVT share | at most 35% | 1.3% (project check) | 1.8% (project check) |
-| outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um, 1.32:1, 53.4% | 540 x 270 um, 2:1, channels 10.8 um, 62.1% |
-| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met (sign-off routing) | met (sign-off routing) |
-| static IR drop | partition 1.0%, top 1.5% | 0.41% (sign-off) | 1.13% VDD, 1.16% VSS (sign-off) |
-| partition cycles per block (`block_cycles_max`) | at most 12,288 | 12,242 (partition bench) | |
-| throughput (`throughput_mbps`) | at least 1,100 MB/s | | 1,314 (top bench) |
-| power, workload at TT | | 40.7 mW | 201.5 mW with the partitions |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+The LZHC match selector is the LZ4 high-compression stage of a storage array controller. It takes 4 KiB logical blocks on a 128-bit stream, compresses each one to the LZ4 block format with a hash-chain search and an overlap resolver, and returns the blocks in arrival order, raw where they don't shrink. Four identical hardened partitions (`lzhc_part`, three search contexts each) parse one block each, under a top (`lzhc_top`) that stages the input, formats the sequences and buffers the output. It is built in ASAP7 at 850 MHz, and re-closed by ECO on a later kit update that takes some cells out of use and adds 10% of wire capacitance on M1 to M7.
 
 ![Top layout](runs/lzhc_top_route.png)
 
+## Targets and results
+
+The frozen design's figures come from one `make signoff` from a clean checkout of `71847a2` (record [runs/closure.rst](runs/closure.rst)). Its databases are built by `make` and repeat exactly on a second clean build of that commit ([runs/reproducibility.rst](runs/reproducibility.rst)). The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+
+| target | limit | `lzhc_part` | `lzhc_top` |
+|---|---|---|---|
+| clock, setup at SS | 850 MHz (1.176 ns) | +90.2 ps (sign-off) | +82.2 ps (sign-off, partitions by their views); +68.3 ps flat (project check) |
+| hold, SS and FF | 0 ps, 8 ps uncertainty | +28.1 / +9.5 ps (sign-off) | +32.8 / +11.4 ps (sign-off); +28.1 / +9.4 ps flat |
+| clock insertion, flat from `clk_core` | at most 595 ps (frozen aim 565) | 206 ps mean at SS (sign-off) | 492.7 ps latest at SS, to every flop and macro (project check) |
+| skew, flat | within 100 ps (frozen aim 85 at SS) | 25 ps (sign-off) | 77.8 ps at SS, 47.9 ps at FF (project check) |
+| SLVT share | at most 35% | 1.3% | 2.3% |
+| outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um (17,340 um2), 1.32:1, 53.4% | 540 x 270 um (145,800 um2), 2:1, channels 10.8 um, 62.2% |
+| layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met, router from M2 | met, router from M2 |
+| static IR drop | partition 1.0%, top 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
+| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass |
+| partition cycles per block | at most 12,288 | 12,242 | |
+| throughput | at least 1,100 MB/s | | 1,314 |
+| power, workload at TT | | 40.7 mW | 201.9 mW with the partitions |
+| M6 over the staging RAMs (global route) | at most 85% of free tracks in any cell | | **missed**: cells at 100% over every RAM ([runs/m6_demand.rst](runs/m6_demand.rst)) |
+
+The kit-update ECO runs on those frozen databases with the updated kit ([runs/kit_eco.rst](runs/kit_eco.rst)). The cost of the update before any ECO is in [runs/kit_update_cost.rst](runs/kit_update_cost.rst): no banned instance at either level, flat setup -6.4 ps, insertion +10.5 ps and skew -1.6 ps at SS, and 3 to 7 misses of the top's own tighter slew limit. The ECO changes nothing in the partition and 1,231 of 46,645 standard cells at the top (2.64% against 4%), moving none.
+
 ## What is closed and what is open
 
-The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"): the formatter's `best` register is reset, and the staging read words reach the drain and formatter through a chain with one step beside each staging RAM. The partition's RTL is unchanged.
+The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"). The partition's RTL is unchanged.
 
 Closed:
 
-- The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes.
+- The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)).
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
-- Both testbenches pass every run. The partition meets its cycle goal (12,242 against 12,288) and the top its throughput goal (1,314 MB/s against 1,100). All 11 top runs also pass in the simulator's four-state mode.
-- `lzhc_part` signs off: **SIGNOFF PASS** in a whole run of the sign-off command on its routed database and GDS.
-- `lzhc_top` signs off: **SIGNOFF PASS** in a whole run on `top-route-11`, with 29 checks passed and mutants at 28 of 30.
-- The project's own checks pass on both final netlists: scan shift through 4 and 21 chains, four-state reset, SLVT share, outline and channels, flat clock insertion and skew, and flat timing across the levels with the partitions' port budgets. Nothing is pending.
-- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 727 s on `173eaf7`.
+- Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. Top mutant 28 is caught by the stalled-output round of the pages run, and mutant 20 is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- `lzhc_part` and `lzhc_top` sign off from the databases that a clean `make` builds, with the margins that the kit update draws on: setup above 25 ps flat, insertion below 565 ps and skew below 85 ps at SS. The partition is routed from M2 like the top. The flow's FF hold budgets of the output ports now follow sign-off's.
+- Two clean builds of one commit give identical DEFs, netlists and parasitics at both levels.
+- The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`, with sign-off configurations of their own and the project's ECO checks (`make checks-eco`).
+- `make views` writes the hand-off views of the frozen and the ECO design, with stand-alone SDC checked against the committed constraints ([runs/handoff_views.rst](runs/handoff_views.rst)).
 
-Open:
+Open, each in `signoff/pending`:
 
-- The sign-off DRC draws 303 of the top's 1,512 windows and 39 of the partition's 192, so most of the area is not checked by the deck. The partition is still routed with the router's own M1 wires, which caused two V0.M1.AUX.3 markers on earlier tops; none was found in its drawn windows.
-- Over staging RAM 2 about 900 wires share M6 with some 1,200 free tracks. The read chains did not lower that count, and `top-route-11` routed clean without our having shown why, so a change to the top's netlist can bring router markers back there.
-- The signed-off databases are not rebuilt exactly by a clean `make`. A clean `make gds-lzhc_top` (about 21 minutes) gives a partition with the same cells but slightly different slack, hence different views and a different top, which routed clean and ended at +12.1 ps setup at SS and +0.4 ps hold at FF in the flow's timing. It has not been signed off ([runs/top_signoff_2.rst](runs/top_signoff_2.rst), section "Clean rebuild").
-- The two top mutants that survived on `top-route-11` are settled since ([runs/mutants_top.rst](runs/mutants_top.rst)). The pages run now catches the formatter's `active` flag, which raised the top to 29 of 30 in a bench, coverage and mutants run, and `make mutant-proof` proves the head file's read enable equal to the RTL. The sign-off command still counts the second as a survivor, and the longer bench has not been through a whole sign-off run.
-- The flow's hold at FF is read against the slow corner's neighbour shift, which pads the output ports harder than sign-off does.
+- M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
+- The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. The project's change check stands in (0 cells changed), and the ECO top's levels check is left open by it.
+- The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
 
-Not done: the kit-update ECO (banned cells, 10% more wire capacitance) has not been started. Hand-off views have been built for the frozen design only, from `top-route-11` ([runs/handoff_views.rst](runs/handoff_views.rst)), and none has been released.
+Release 1.0 has not been made.
 
 ## Build and test
 
@@ -55,9 +54,11 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check. `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off and the project's own checks (`make checks`). `make views` writes the hand-off views of the frozen and the ECO design (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make check-views-sdc` checks that the stand-alone SDC times the top exactly as the committed constraints do. What chip integration needs is in [doc/integration.rst](doc/integration.rst).
+It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
 
-The project needs the `signoff` command, the tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts, and Python 3 with the packages in `model/requirements.txt`.
+`make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO included, runs the sign-off command on the four configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`), and prints every verdict. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit.
+
+The project needs the `signoff` command, the tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts, SymbiYosys with yices for the mutant proof, and Python 3 with the packages in `model/requirements.txt`.
 
 ## Layout of the repository
 
@@ -66,11 +67,11 @@ The project needs the `signoff` command, the tools named in [tools/README.rst](t
 | `doc/` | the plan (specification, floorplan and clocking), the interface, integration notes and the design review |
 | `rtl/`, `sim/` | the RTL, one module per file, and simulation models of the SRAM macros |
 | `model/` | the reference model and its cycle estimate |
-| `tests/cases/` | the workload generator and the case files it writes |
-| `tb/` | the testbenches of both levels |
+| `tests/cases/`, `tests/faults/` | the workload generator and the case files it writes; the faults that the ECO's own checks must catch |
+| `tb/` | the testbenches of both levels and the mutant proof |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts, one per stage |
-| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, clock tree, SLVT share, outline |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, kit update and view scripts, one per stage |
+| `checks/` | the project's own checks: scan shift, four-state reset, flat timing, clock tree, SLVT share, outline, M6 demand, banned cells, ECO changes, hand-off SDC |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
