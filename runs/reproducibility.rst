@@ -75,4 +75,4 @@ The sign-off run of the closure (record "Closure of the frozen design") was one 
      - ``fd54c814b7db164b``
      - ``fd54c814b7db164b``
 
-The flow's 27 summary lines of both levels matched too. The partition's ECO DEF equals its frozen DEF because the kit update needed no change there (record "Kit update ECO on the frozen levels"). The frozen databases are also those of the closure build ``n3``, which was signed off first and built from the flow of ``3405a51``.
+The flow's 19 summary lines of both levels matched too. The partition's ECO DEF equals its frozen DEF because the kit update needed no change there (record "Kit update ECO on the frozen levels"). The frozen databases are also those of the closure build ``n3``, which was signed off first and built from the flow of ``3405a51``.
