@@ -10,11 +10,11 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - layout
      - state
    * - frozen
-     - top ``top-route-11`` (RTL ``2823316``, flow ``043d61a``) on partitions from RTL ``bf19e3a`` and flow ``f13527b``
+     - both levels built by one ``make signoff`` from a clean checkout of ``71847a2`` (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions)
      - SIGNOFF PASS at both levels
    * - ECO
-     - ECO script on the frozen databases, with the updated kit
-     - not yet measured
+     - the kit-update ECO of that run, on the updated kit
+     - see the README for the sign-off verdicts
 
 Kit update
 ----------
@@ -24,7 +24,7 @@ The kit update arrived after the RTL freeze and is taken as an ECO. It changes t
 - These cells are taken out of use: the drive-1 SLVT flops and latches, the SLVT clock gates, and the three-by-three-input AOI and OAI gates (``AOI333``, ``OAI333``) in every Vt.
 - Wire capacitance per unit length rises by 10% on M1 to M7, both in the placement estimates and in extraction.
 
-The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance (``checks/banned_cells.py`` on the partition and on ``top-route-11``). The ECO therefore has no cell to replace for the ban, and what it must close is the added capacitance. It may change at most 4% of the standard cells of each level, and it moves no partition, macro or pin, so the outline, the pins and the LEF are meant to be the same for both designs.
+The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance. The ECO therefore had no cell to replace for the ban, and what it closed is the added capacitance. The partition needed no change. At the top, one round of slew repair on the updated kit added 757 buffers and swapped 474 cells for cells of the same or a smaller size (1,231 of 46,645 standard cells, 2.64%). No partition, macro, pin or standing cell moved, so the outline, the pins and the LEF are the same for both designs.
 
 Hand-off views
 --------------
