@@ -98,3 +98,59 @@ Result on the flow
      -
 
 Both levels are built from a clean checkout in under 8 minutes on four threads.
+
+Sign-off
+--------
+
+``n3`` was signed off first (partition PASS; top FAIL only on ``record``, whose figures had moved from ``top-route-11``). The staging strip's M6 trial and the kit ECO's fixes followed, neither of which changes the frozen stages, and then one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``71847a2`` built both levels again, byte for byte as ``n3``, and signed them off. Its excerpts are in ``signoff_lzhc_part.txt`` and ``signoff_lzhc_top.txt``::
+
+    SIGNOFF PASS lzhc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lzhc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, ``71847a2``
+     - ``lzhc_part``
+     - ``lzhc_top``
+   * - setup, func, SS / FF
+     - +90.2 / +282.1 ps
+     - +82.2 / +336.4 ps
+   * - hold, func, SS / FF
+     - +28.1 / +9.5 ps
+     - +32.8 / +11.4 ps
+   * - setup, shift, SS / FF
+     - +5,677 / +5,812 ps
+     - +1,048 / +1,114 ps
+   * - TNS
+     - 0
+     - 0
+   * - clock arrival at the registers, skew (level alone, SS)
+     - 206.3 ps, 25.4 ps
+     - 410.5 ps, 46.3 ps
+   * - worst slew at SS (limit 320 ps)
+     - 278.4 ps
+     - 319.8 ps
+   * - IR drop (budget)
+     - 0.41% (1.0%)
+     - 1.13% VDD, 1.16% VSS (1.5%)
+   * - DRC windows drawn, errors
+     - 39 of 192, 0
+     - 303 of 1,512, 0
+   * - router violations, LVS
+     - 0, pass
+     - 0, pass
+   * - power, workload at TT
+     - 40.7 mW
+     - 201.9 mW
+   * - die area (goal)
+     - 17,340 um2 (17,341)
+     - 145,800 um2 (145,800)
+
+The run recorded its figures in ``runs/signoff.csv``, so its ``record`` check stood N/A. The top's worst slew at SS (319.8 ps on a load buffer's input) passes the cells' 320 ps with almost nothing to spare. It was read after the flow's ECO had repaired the top to 290 ps on its own extraction, and the kit ECO repairs it on the updated kit.
+
+Not closed
+----------
+
+- M6 over the staging RAMs stays above 85% in some global-route cells (record "M6 over the staging RAMs"), listed in ``signoff/pending``.
+- The DRC deck draws a fifth of each level's windows.

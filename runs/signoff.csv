@@ -2,31 +2,31 @@ name,figure,value
 lzhc_part,bench_block_cycles_max,12242
 lzhc_part,bench_cycles,318989
 lzhc_part,bench_incompressible_block_cycles_max,10743
-lzhc_part,cell_area_um2,4415.52
+lzhc_part,cell_area_um2,4414.77
 lzhc_part,core_area_um2,17340.3
 lzhc_part,die_area_um2,17340.3
 lzhc_part,excepted_endpoints,0
 lzhc_part,exceptions,2
-lzhc_part,hold_slack_ns,0.009357
+lzhc_part,hold_slack_ns,0.009458
 lzhc_part,period_ns,1.176
-lzhc_part,power_mw,40.6884
-lzhc_part,setup_slack_ns,0.088373
+lzhc_part,power_mw,40.6957
+lzhc_part,setup_slack_ns,0.090221
 lzhc_part,synth_cells,22496
 lzhc_part,timed_endpoints,23898
-lzhc_part,wire_length_um,208069
+lzhc_part,wire_length_um,208260
 lzhc_top,bench_cycles,84785
 lzhc_top,bench_incompressible_mbps,1221
 lzhc_top,bench_throughput_mbps,1314
-lzhc_top,cell_area_um2,6873.06
+lzhc_top,cell_area_um2,7041.44
 lzhc_top,core_area_um2,145800
 lzhc_top,die_area_um2,145800
 lzhc_top,excepted_endpoints,328
 lzhc_top,exceptions,10
-lzhc_top,hold_slack_ns,0.007208
+lzhc_top,hold_slack_ns,0.011373
 lzhc_top,max_delays_ns,1.176
 lzhc_top,period_ns,1.176
-lzhc_top,power_mw,201.548
-lzhc_top,setup_slack_ns,0.135561
+lzhc_top,power_mw,201.898
+lzhc_top,setup_slack_ns,0.082153
 lzhc_top,synth_cells,30227
 lzhc_top,timed_endpoints,43096
-lzhc_top,wire_length_um,738310
+lzhc_top,wire_length_um,753810
