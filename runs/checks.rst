@@ -1,7 +1,7 @@
 Project checks on the final netlists
 ====================================
 
-The project's own checks (``make checks``, ``checks/``) ran on the final netlists and parasitics that the whole sign-off runs wrote: the partition's passing run on the frozen RTL (``bf19e3a``) and the top's passing run on ``top-route-11`` (RTL ``2823316``). Each check prints one PASS or FAIL line.
+The project's own checks (``make checks``, ``checks/``) ran in the same ``make signoff`` from a clean checkout of ``71847a2`` that signed off both levels, on the final netlists and parasitics that the two sign-off runs wrote. Each check prints one PASS or FAIL line.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ The project's own checks (``make checks``, ``checks/``) ran on the final netlist
      - ``lzhc_top``
    * - SLVT share (at most 35%)
      - PASS, 1.3%
-     - PASS, 1.8%
+     - PASS, 2.3%
    * - four-state reset, control outputs known after reset
      - PASS, all 304 samples
      - PASS, 808 core and 95 register cycles
@@ -20,33 +20,36 @@ The project's own checks (``make checks``, ``checks/``) ran on the final netlist
      - PASS, 21 chains, 31,082 scan flops
    * - outline
      - PASS, 1.32:1, 50.9% placed and 53.4% final
-     - PASS, 2:1, 61.6% placed and 62.1% final, channels 10.8 um
-   * - clock insertion and skew, flat from ``clk_core`` (SS / FF)
+     - PASS, 2:1, 61.6% placed and 62.2% final, channels 10.8 um
+   * - clock insertion and skew, flat from ``clk_core`` (SS / FF; aims 565 ps and 85 ps at SS)
      - in the top's figure
-     - PASS, 509.6 / 301.8 ps, skew 90.7 / 51.9 ps over 30,981 sinks
-   * - flat timing, ``func`` at SS
+     - PASS, 492.7 / 299.1 ps, skew 77.8 / 47.9 ps over 30,981 sinks
+   * - flat timing, ``func`` at SS (aim +25 ps)
      - in the top's figure
-     - PASS, setup +68.9 ps, hold +26.0 ps, partition port budgets held
+     - PASS, setup +68.3 ps, hold +28.1 ps, partition port budgets held
    * - flat timing, ``func`` at FF
      - in the top's figure
-     - PASS, setup +337.4 ps, hold +7.0 ps, minimum port arrivals held
+     - PASS, setup +335.4 ps, hold +9.4 ps, minimum port arrivals held
    * - flat timing, ``shift`` at SS and FF
      - in the top's figure
-     - PASS, setup +1,045 / +1,111 ps, hold +26.0 / +7.0 ps
+     - PASS, setup +1,048 / +1,114 ps, hold +28.1 / +9.4 ps
+   * - M6 over the staging RAMs, global route (at most 85%)
+     -
+     - FAIL, cells at 100% over every RAM (``signoff/pending``)
 
-The flat clock check puts the partitions' flops at 418.9 to 452.3 ps, the top's at 462.2 to 509.6 ps and the macros at 444.7 to 507.0 ps at SS, so the whole design is inside the frozen design's aim of 565 ps.
+The flat clock check puts the top's own flops at 412.2 to 461.0 ps, the partitions' at 417.4 to 455.2 ps and the macros at 443.5 to 492.7 ps at SS. On ``top-route-11`` the partitions' flops had come 40 ps ahead of the top's (record "Closure of the frozen design").
 
 Flat timing meets setup and hold on every register path, and the partitions' port budgets hold in context::
 
-    flat func_slow: u_part0 mean clock arrival 403.0 ps, 196 boundary nets
-    flat func_slow: part_output_arrival margin 280.6 ps at u_part3/output1820/Y
-    flat func_slow: top_output_required margin 471.4 ps at u_part2/output1837/Y
-    flat func_slow: top_input_arrival margin 331.7 ps at u_part3/input1815/A
-    flat func_slow: part_input_required margin 153.3 ps at u_part1/input1814/A
-    flat func_fast: output_min_arrival margin 29.7 ps at u_part3/output1855/Y
-    flat func_fast: input_min_arrival margin 43.3 ps at u_part1/input1787/A
+    flat func_slow: u_part0 mean clock arrival 406.3 ps, 196 boundary nets
+    flat func_slow: part_output_arrival margin 275.7 ps at u_part0/output1847/Y
+    flat func_slow: top_output_required margin 450.1 ps at u_part3/output1820/Y
+    flat func_slow: top_input_arrival margin 377.6 ps at u_part3/input1674/A
+    flat func_slow: part_input_required margin 156.9 ps at u_part0/input1814/A
+    flat func_fast: output_min_arrival margin 28.8 ps at u_part2/output1830/Y
+    flat func_fast: input_min_arrival margin 20.0 ps at u_part2/input1673/A
 
-The first runs of the check on this top failed these lines by up to 268.9 ps at SS and 274.8 ps at FF. We traced the four worst pins in flat sessions of their own (``report_checks -through`` each pin, with the check's loading script). Two lay on scan paths (partition 0's chain 3 to the top's ``scan_out[3]``, and ``scan_in[7]`` into partition 1), and one on the path to a clock gate's enable inside partition 1, none of which the data-port budget is meant for. The fourth, ``u_part3/output1855/Y`` at FF, had a worst hold path from the partition's own ``seq_offset[2]`` register that reached the pin at 278.7 ps, which the check put 269.6 ps before a mean clock arrival of about 548 ps. That mean was wrong: the check took both edges of each clock pin, and the falling edge comes half a period after the rising one (668.7 ps at SS, against 403.0 ps from the rising edges alone). The check now takes the rising edges only, and reads each pin's figures from the worst path through it that neither starts nor ends at a scan port nor ends at a clock gate. Run with a budget share of 95% in place of the plan's 60% (``BUDGET_SHARE=0.95``), it fails as it must::
+The flat checks were each seen to fail when they were written. The budget check fails with a budget share of 95% in place of the plan's 60% (``BUDGET_SHARE=0.95``), and the clock check failed on ``top-route-11``'s 90.7 ps against the 85 ps aim::
 
     FAIL flat timing func_slow setup 68.9 ps, hold 26.0 ps: part_output_arrival -131.0 ps at u_part3/output1820/Y; part_input_required -258.3 ps at u_part1/input1814/A
 
@@ -68,7 +71,10 @@ Earlier tops
    * - ``top-route-11``
      - +68.9 ps / +26.0 ps
      - 509.6 / 90.7 ps
+   * - ``71847a2`` (clean sign-off run)
+     - +68.3 ps / +28.1 ps
+     - 492.7 / 77.8 ps
 
 On ``top-route-7`` the flat setup miss lay on the output stream ports behind 13 hold buffers, which the flow's hold at FF, read against the slow corner's neighbour shift, had asked for.
 
-The banned-cell count of the kit update was not run, because no ECO database exists.
+The kit ECO's own checks (``make checks-eco``) are recorded in "Kit update ECO on the frozen levels".
