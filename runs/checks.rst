@@ -37,7 +37,7 @@ The project's own checks (``make checks``, ``checks/``) ran in the same ``make s
      -
      - FAIL, cells at 100% over every RAM (``signoff/pending``)
 
-The flat clock check puts the top's own flops at 412.2 to 461.0 ps, the partitions' at 417.4 to 455.2 ps and the macros at 443.5 to 492.7 ps at SS. On ``top-route-11`` the partitions' flops had come 40 ps ahead of the top's (record "Closure of the frozen design").
+The flat clock check puts the top's own flops at 414.8 to 463.7 ps, the partitions' at 423.7 to 458.6 ps and the macros at 449.7 to 492.7 ps at SS. On ``top-route-11`` the partitions' flops had come 40 ps ahead of the top's (record "Closure of the frozen design").
 
 Flat timing meets setup and hold on every register path, and the partitions' port budgets hold in context::
 
