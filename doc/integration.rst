@@ -29,7 +29,7 @@ The frozen flow already kept those cells out of use. Its list of cells not to us
 Hand-off views
 --------------
 
-``make views`` writes the views of both designs into ``build/views/frozen`` and ``build/views/eco`` (``make views-frozen`` or ``make views-eco`` for one of them). The ECO part fails until the ECO databases exist. The frozen views below were built from ``top-route-11``.
+``make views`` writes the views of both designs into ``build/views/frozen`` and ``build/views/eco`` (``make views-frozen`` or ``make views-eco`` for one of them). The views below are those of the clean sign-off run of ``71847a2``.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,9 @@ Hand-off views
 
 Each Liberty view is written in a session that holds only its own corner, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at chip level. The views are written without the SDC's driving cells, so the clock port's driver is not counted into every arc. ASAP7 has one set of extraction rules, so one SPEF serves all three corners. The ECO's SPEF is extracted with the updated kit's rules, which carry the 10% on M1 to M7.
 
-The SDC stands alone. It sources no helper and computes nothing, and every figure that the committed constraints derive in the session is written out for its corner. The port budgets count from a reference register (``-reference_pin``) whose clock arrival is nearest the mean of the block's registers, and the neighbours' shift (section "Clock") is added to the budgets as a figure. The header of each file gives the corner, the mean arrivals and the shift. The figures come from the delivered netlist and SPEF. Sign-off's own extraction of ``top-route-11`` differs slightly, and on it the same constraints read a shift of 137.4 ps at SS against 142.9 ps here.
+The SDC stands alone. It sources no helper and computes nothing, and every figure that the committed constraints derive in the session is written out for its corner. The port budgets count from a reference register (``-reference_pin``) whose clock arrival is nearest the mean of the block's registers, and the neighbours' shift (section "Clock") is added to the budgets as a figure. The header of each file gives the corner, the mean arrivals and the shift. The figures come from the delivered netlist and SPEF, whose extraction differs slightly from sign-off's own.
 
-We check the stand-alone SDC against the committed constraints with ``make check-views-sdc``. The top is timed on the delivered netlist and SPEF twice, once under the mode's committed files as sign-off reads them and once under the stand-alone file, at SS and at FF in both modes. Every setup and hold endpoint must keep its slack, and the timer must hold the same constraints. On the frozen views every endpoint matched exactly (run record "Hand-off views of the frozen design").
+We check the stand-alone SDC against the committed constraints with ``make check-views-sdc``. The top is timed on the delivered netlist and SPEF twice, once under the mode's committed files as sign-off reads them and once under the stand-alone file, at SS and at FF in both modes. Every setup and hold endpoint must keep its slack, and the timer must hold the same constraints. On the views of ``top-route-11`` every endpoint matched exactly (run record "Hand-off views of the frozen design"), and the check runs in every ``make signoff``.
 
 Pins
 ----
@@ -117,32 +117,27 @@ The insertion delay of the block, from its Liberty views (``min_clock_tree_path`
      - neighbour shift
      - ``clk_reg`` insertion, min / max
    * - frozen, SS
-     - 353.9 / 453.0 ps
-     - 452.1 ps
-     - 142.9 ps
-     - 81.7 / 92.3 ps
+     - 371.0 / 455.4 ps
+     - 405.4 ps
+     - 189.6 ps
+     - 83.0 / 91.9 ps
    * - frozen, TT
-     - 267.4 / 339.8 ps
-     - 333.2 ps
-     - 113.1 ps
-     - 61.9 / 69.7 ps
+     - 280.1 / 341.0 ps
+     - not written
+     - not written
+     - 63.1 / 69.7 ps
    * - frozen, FF
-     - 216.4 / 273.6 ps
-     - 265.3 ps
-     - 91.7 ps
-     - 50.0 / 56.3 ps
-   * - ECO, SS, TT and FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 226.3 / 275.7 ps
+     - 242.3 ps
+     - 114.7 ps
+     - 51.1 / 56.9 ps
 
-Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 509.6 ps after ``clk_core`` at SS and 301.8 ps at FF, with a skew of 90.7 ps and 51.9 ps (project check on ``top-route-11``). The limits are 595 ps and 100 ps.
+The figures are those of the clean sign-off run of ``71847a2``: the insertion from its views at a 20 ps input transition, the mean arrival and the shift from the headers of its stand-alone SDC. Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 492.7 ps after ``clk_core`` at SS and 299.1 ps at FF, with a skew of 77.8 ps and 47.9 ps (project check on the same run). The limits are 595 ps and 100 ps. Each partition's clock pin carries balance buffers that put the centre of its sinks on the centre of the top's own (record "Closure of the frozen design").
 
 Scan
 ----
 
-The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below. The figures come from the project's scan shift check on the final netlists of ``top-route-11``, which shifted a pattern through every chain.
+The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below. The figures come from the project's scan shift check on the final netlists of the clean sign-off run of ``71847a2``, which shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +176,7 @@ Partition *k* holds chains 4 *k* to 4 *k* + 3. No chain mixes the clocks or ends
 Power
 -----
 
-The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57%, and any share of the unused 0.93% that the chip takes must be agreed with us.
+The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57% (1.16% at the top on VSS and 0.41% in a partition), and any share of the unused 0.93% that the chip takes must be agreed with us.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +187,11 @@ The specification's 2.5% of static IR drop is shared inside the block, from the 
      - ECO design
    * - top, VDD / VSS
      - 1.5%
-     - 1.13% / 1.16% (sign-off of ``top-route-11``)
+     - 1.13% / 1.16% (sign-off of ``71847a2``)
      - not yet measured
    * - partition
      - 1.0%
-     - 0.41% (sign-off of the partition)
+     - 0.41% (sign-off of ``71847a2``)
      - not yet measured
    * - sum
      - 2.5%
