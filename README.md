@@ -44,7 +44,9 @@ Closed:
 Open, each in `signoff/pending`:
 
 - M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
-- The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. The project's change check stands in (0 cells changed), and the ECO top's levels check is left open by it.
+- The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
+- The sign-off of `lzhc_top_eco` and the ECO's own checks were still running in that `make signoff` when these figures were written.
+- The `record` check of each configuration stood N/A in the clean run, which wrote `runs/signoff.csv`; no later whole run has yet shown it passing.
 - The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
 
 Release 1.0 has not been made.
