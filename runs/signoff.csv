@@ -14,6 +14,21 @@ lzhc_part,setup_slack_ns,0.090221
 lzhc_part,synth_cells,22496
 lzhc_part,timed_endpoints,23898
 lzhc_part,wire_length_um,208260
+lzhc_part_eco,bench_block_cycles_max,12242
+lzhc_part_eco,bench_cycles,318989
+lzhc_part_eco,bench_incompressible_block_cycles_max,10743
+lzhc_part_eco,cell_area_um2,4414.77
+lzhc_part_eco,core_area_um2,17340.3
+lzhc_part_eco,die_area_um2,17340.3
+lzhc_part_eco,excepted_endpoints,0
+lzhc_part_eco,exceptions,2
+lzhc_part_eco,hold_slack_ns,0.009571
+lzhc_part_eco,period_ns,1.176
+lzhc_part_eco,power_mw,40.7633
+lzhc_part_eco,setup_slack_ns,0.085073
+lzhc_part_eco,synth_cells,22496
+lzhc_part_eco,timed_endpoints,23898
+lzhc_part_eco,wire_length_um,208260
 lzhc_top,bench_cycles,84785
 lzhc_top,bench_incompressible_mbps,1221
 lzhc_top,bench_throughput_mbps,1314
