@@ -174,7 +174,6 @@ The ECO script itself took 12 s at the partition and 35 s at the top on the froz
 Open
 ----
 
-- The frozen check can't judge an ECO that changed nothing. Since both ECO DEFs are byte-equal to the frozen ones, it stops with ``error run: frozen.start is the final layout itself`` at both levels, so a whole run of either ECO configuration fails, and the top's levels check fails with the partition's. The project's change check stands in (0 cells changed, no macro, block or pin moved). Once the frozen databases are rebuilt, the ECO may have work to do and the check can run. Otherwise the row ``lzhc_*_eco:frozen`` belongs in the pending list as a fault of the command.
-- ``runs/signoff.csv`` has no figures for ``lzhc_part_eco`` and ``lzhc_top_eco`` yet, so their ``record`` check needs one whole run with ``--record``.
-- Not run on the ECO databases: equivalence, the testbench and gate-level runs, placement, grid, routing, antennas, power, IR drop, DRC and LVS. The ECO layouts are the frozen ones, so only power and IR drop can differ, through the higher switching power of the new wire capacitance.
-- Flat skew at SS is 94.5 ps against 100. A rebuilt frozen top that comes in with more skew has little room left.
+- The frozen check can't judge an ECO that changed nothing. The partition's ECO DEF equals the frozen DEF byte for byte, so the check stops with ``error run: frozen.start is the final layout itself``. It stands in ``signoff/pending`` on a row that starts with 'tool:', the project's change check stands in (0 cells changed, no macro or pin moved), and the partition's ECO configuration gives SIGNOFF OPEN. The top's ECO changes cells, and its frozen check passed.
+- The top's levels check needs the partition's ECO run to say PASS, so the open frozen item there leaves the top open too.
+- In the first runs on the frozen levels of ``top-route-11`` equivalence, the testbench and gate-level runs, placement, grid, routing, antennas, power, IR drop, DRC and LVS were not run on the ECO databases. The clean ``make signoff`` of ``71847a2`` ran every check on both ECO configurations.
