@@ -371,6 +371,47 @@ if {[electrical_misses] > $ECO_ELECTRICAL_LEFT} {
 }
 puts "kit ECO: [electrical_misses] slew, load or fanout misses left"
 
+# SLEW PINS
+# The rounds may leave a few misses of the tighter slew limit. On the closure
+# top one read 343 ps, over the cells' own 320 ps, at the end of a 53 um wire
+# that a BUFx2 drove across a staging RAM, where no repeater can stand. Each
+# net that still misses gets a strong buffer beside its driver, a few cells in
+# all, where a further slew round would buffer hundreds of nets into blocks.
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+if {![info exists SLEW_DRIVER]} {
+  set SLEW_DRIVER BUFx12f_ASAP7_75t_L
+}
+set slew_nets {}
+foreach pin [slew_violators] {
+  lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set slew_nets [lsort -unique $slew_nets]
+puts "kit ECO: [llength $slew_nets] nets over the slew limit"
+if {[llength $slew_nets] > 0} {
+  kit_round slew_nets {
+    foreach name $::slew_nets {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::SLEW_DRIVER -net [get_nets $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_drive -net_name slew_drive
+    }
+  }
+  puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
+}
+
 # ROUTER MARKERS
 # A marker names its nets, and the nets with a pin within 1 um of it are
 # routed again too, as in the frozen ECO. Neighbouring clock nets are taken
