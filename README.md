@@ -24,7 +24,19 @@ The frozen design's figures come from one `make signoff` from a clean checkout o
 | power, workload at TT | | 40.7 mW | 201.9 mW with the partitions |
 | M6 over the staging RAMs (global route) | at most 85% of free tracks in any cell | | **missed**: cells at 100% over every RAM ([runs/m6_demand.rst](runs/m6_demand.rst)) |
 
-The kit-update ECO runs on those frozen databases with the updated kit ([runs/kit_eco.rst](runs/kit_eco.rst)). The cost of the update before any ECO is in [runs/kit_update_cost.rst](runs/kit_update_cost.rst): no banned instance at either level, flat setup -6.4 ps, insertion +10.5 ps and skew -1.6 ps at SS, and 3 to 7 misses of the top's own tighter slew limit. The ECO changes nothing in the partition and 1,231 of 46,645 standard cells at the top (2.64% against 4%), moving none.
+The kit-update ECO runs on those frozen databases with the updated kit ([runs/kit_eco.rst](runs/kit_eco.rst)). The cost of the update before any ECO is in [runs/kit_update_cost.rst](runs/kit_update_cost.rst): no banned instance at either level, flat setup -6.4 ps, insertion +10.5 ps and skew -1.6 ps at SS, and 3 to 7 misses of the top's own tighter slew limit. The ECO design's figures below come from the same clean run of `71847a2`, on the updated kit's corners.
+
+| target | limit | `lzhc_part_eco` | `lzhc_top_eco` |
+|---|---|---|---|
+| banned instances | 0 | 0 | 0 |
+| changed standard cells | at most 4%, none moved | 0 of 28,306 | 1,231 of 46,645 (2.64%), none moved |
+| setup at SS / FF | 0 ps | +85.1 / +281.0 ps | +67.1 / +343.0 ps |
+| hold at SS / FF | 0 ps | +28.4 / +9.6 ps | +32.8 / +11.8 ps |
+| clock arrival, skew (level alone, SS) | | | 423.8 ps, 50.1 ps |
+| slew at SS | at most 320 ps | met | **missed**: 336 ps on one pin (`_43009_/C2`) |
+| static IR drop | 1.0% / 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
+| power, workload at TT | | 40.8 mW | 202.3 mW |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN** (frozen check, a fault of the command) | **SIGNOFF FAIL** (slew; levels open) |
 
 ## What is closed and what is open
 
@@ -45,7 +57,7 @@ Open, each in `signoff/pending`:
 
 - M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
 - The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
-- The sign-off of `lzhc_top_eco` and the ECO's own checks were still running in that `make signoff` when these figures were written.
+- `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases and its sign-off was still running when these lines were written; it is not a clean `make signoff`.
 - The `record` check of each configuration stood N/A in the clean run, which wrote `runs/signoff.csv`; no later whole run has yet shown it passing.
 - The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
 
