@@ -98,6 +98,40 @@ Most of the 757 new cells are buffers that the slew repair puts on nets into the
 - The loop went on for the last miss, and its second and third rounds left 968 and 1,249 shorts over the staging strip, as the frozen ECO had done. The rounds now stop, as the frozen ECO's do, once no more than ten misses of the tighter limit remain.
 - With one round, 1,278 cells changed and the project's change check found none moved, but the sign-off command's frozen check failed on placement (89 start cells moved, such as ``_43025_`` from 343.656, 0.81 to 342.9, 0.54 um). Those were cells that repair had upsized and legalization had then moved, which our check counted as resized only. Sizing now takes no cell larger than the one it replaces, and every standing cell stays locked in its place, so a resized cell keeps its site. The frozen check then passed (``--only frozen``: 6 of 6 items, 342 s).
 
+Sign-off in the clean run
+-------------------------
+
+The clean ``make signoff`` of ``71847a2`` built and signed off both ECO configurations after the frozen ones, on the updated kit's corners. Excerpts are in ``signoff_lzhc_part_eco.txt`` and ``signoff_lzhc_top_eco.txt``::
+
+    SIGNOFF OPEN lzhc_part_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+    FAIL  electrical   11 of 13 items passed, 1646 s
+            fail slew/func/SS: 1 pins over; worst _43009_/C2 0.336 ns (at most 0.32)
+    SIGNOFF FAIL lzhc_top_eco (not signed off): 29 passed; failed: electrical; open: levels; not applicable: antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, updated kit
+     - ``lzhc_part_eco``
+     - ``lzhc_top_eco``
+   * - setup at SS / FF
+     - +85.1 / +281.0 ps
+     - +67.1 / +343.0 ps
+   * - hold at SS / FF
+     - +28.4 / +9.6 ps
+     - +32.8 / +11.8 ps
+   * - IR drop
+     - 0.41%
+     - 1.13% VDD, 1.16% VSS
+   * - power, workload at TT
+     - 40.8 mW
+     - 202.3 mW
+   * - faults of the ECO's own checks
+     - 3 of 3 caught
+     - 3 of 3 caught
+
+The top's frozen check passed (6 of 6 items). The one slew miss lies at the end of a 53 um wire that a BUFx2 (``load_slew14880``) drives along the south edge across staging RAM 2, where no repeater can stand. Our extraction read it at 343 ps against the ECO's 290 ps limit, one of the three misses that the rounds are allowed to leave. The kit ECO now gives each net that still misses a BUFx12f beside its driver (``4dada30``). On the same frozen databases the ECO stage then left two misses of the tighter limit, at 311 and 315 ps on wires that strong buffers already drive, and 1,234 cells changed. That ECO was signed off on its own, outside a clean ``make signoff``.
+
 Trial on banned cells
 ---------------------
 

@@ -48,3 +48,5 @@ closure-n4,lzhc_top,global route (strip of top-strip-7 on the closure flow),85.5
 closure-n4b,lzhc_top,global route (as closure-n4; RAM 2 at 13.5 um),84.7 (global route),,0.0,7.4 (global route),2,not run,,62.2,540.00 x 270.00,m6_demand.rst
 signoff-71847a2-part,lzhc_part,whole sign-off in one clean make signoff of 71847a2 (SIGNOFF PASS),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,closure.rst
 signoff-71847a2-top,lzhc_top,whole sign-off in one clean make signoff of 71847a2 (SIGNOFF PASS),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,closure.rst
+signoff-71847a2-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 71847a2 (SIGNOFF OPEN: frozen check on its tool row),85.1,,0.0,9.6,0,0,4414.8,53.4,114.48 x 151.47,kit_eco.rst
+signoff-71847a2-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 71847a2 (SIGNOFF FAIL: one slew pin at 336 ps; levels open),67.1,,0.0,11.8,0,0,,62.3,540.00 x 270.00,kit_eco.rst
