@@ -33,6 +33,7 @@ The kit-update ECO runs on those frozen databases with the updated kit ([runs/ki
 | setup at SS / FF | 0 ps | +85.1 / +281.0 ps | +67.1 / +343.0 ps |
 | hold at SS / FF | 0 ps | +28.4 / +9.6 ps | +32.8 / +11.8 ps |
 | clock arrival, skew (level alone, SS) | | | 423.8 ps, 50.1 ps |
+| flat insertion, skew (SS / FF) | at most 595 ps, within 100 ps | in the top's figure | 504.2 / 307.7 ps, 76.2 / 48.3 ps (project check); flat setup +66.7 ps, hold +28.4 / +9.6 ps |
 | slew at SS | at most 320 ps | met | **missed**: 336 ps on one pin (`_43009_/C2`) |
 | static IR drop | 1.0% / 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
 | power, workload at TT | | 40.8 mW | 202.3 mW |
@@ -58,6 +59,7 @@ Open, each in `signoff/pending`:
 - M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
 - The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
 - `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases and its sign-off was still running when these lines were written; it is not a clean `make signoff`.
+- The ECO's own checks (`make checks-eco`) all passed in the clean run but one: the stand-alone SDC of the ECO views timed 5 endpoints at FF in `func` 0.0006 ps away from the committed constraints (`check-views-sdc-eco`), which asks for equality. The cause was not traced.
 - The `record` check of each configuration stood N/A in the clean run, which wrote `runs/signoff.csv`; no later whole run has yet shown it passing.
 - The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
 
