@@ -149,6 +149,18 @@ Sign-off
 
 The run recorded its figures in ``runs/signoff.csv``, so its ``record`` check stood N/A. The top's worst slew at SS (319.8 ps on a load buffer's input) passes the cells' 320 ps with almost nothing to spare. It was read after the flow's ECO had repaired the top to 290 ps on its own extraction, and the kit ECO repairs it on the updated kit.
 
+The whole ``make signoff`` took 172.5 minutes on the shared machine and ended::
+
+    === verdicts
+    lzhc_part: SIGNOFF PASS
+    lzhc_top: SIGNOFF PASS
+    checks: FAIL
+    lzhc_part_eco: SIGNOFF OPEN
+    lzhc_top_eco: SIGNOFF FAIL
+    checks-eco: FAIL
+
+``checks`` failed only on the M6 demand over the staging RAMs, and ``checks-eco`` only on the stand-alone SDC of the ECO views at FF (5 endpoints 0.0006 ps away). The ECO verdicts are taken up in "Kit update ECO on the frozen levels".
+
 Not closed
 ----------
 
