@@ -60,7 +60,7 @@ Open, each in `signoff/pending`:
 - The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
 - `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases and its sign-off was still running when these lines were written; it is not a clean `make signoff`.
 - The ECO's own checks (`make checks-eco`) all passed in the clean run but one: the stand-alone SDC of the ECO views timed 5 endpoints at FF in `func` 0.0006 ps away from the committed constraints (`check-views-sdc-eco`), which asks for equality. The cause was not traced.
-- The `record` check of each configuration stood N/A in the clean run, which wrote `runs/signoff.csv`; no later whole run has yet shown it passing.
+- The `record` check stood N/A in the clean run, which wrote `runs/signoff.csv`. A second whole run of `lzhc_part` on the same databases passed it (17 of 17 figures, SIGNOFF PASS, `runs/signoff_lzhc_part_record.txt`); no second whole run of the other three configurations was made.
 - The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
 
 Release 1.0 has not been made.
