@@ -58,7 +58,7 @@ Open, each in `signoff/pending`:
 
 - M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
 - The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
-- `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases and its sign-off was still running when these lines were written; it is not a clean `make signoff`.
+- `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases (1,234 cells changed, two misses of the 290 ps limit left at 311 and 315 ps). Its sign-off passed electrical, slack, frozen, routing, IR and every other check that had finished, but DRC had not finished when these lines were written, so it has no verdict ([runs/signoff_lzhc_top_eco_fix.txt](runs/signoff_lzhc_top_eco_fix.txt)). It is not a clean `make signoff`, and its levels check stays open with the partition's ECO.
 - The ECO's own checks (`make checks-eco`) all passed in the clean run but one: the stand-alone SDC of the ECO views timed 5 endpoints at FF in `func` 0.0006 ps away from the committed constraints (`check-views-sdc-eco`), which asks for equality. The cause was not traced.
 - The `record` check stood N/A in the clean run, which wrote `runs/signoff.csv`. A second whole run of `lzhc_part` on the same databases passed it (17 of 17 figures, SIGNOFF PASS, `runs/signoff_lzhc_part_record.txt`); no second whole run of the other three configurations was made.
 - The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
