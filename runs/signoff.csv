@@ -48,7 +48,7 @@ lzhc_top,wire_length_um,753810
 lzhc_top_eco,bench_cycles,84785
 lzhc_top_eco,bench_incompressible_mbps,1221
 lzhc_top_eco,bench_throughput_mbps,1314
-lzhc_top_eco,cell_area_um2,7125.44
+lzhc_top_eco,cell_area_um2,7126.22
 lzhc_top_eco,core_area_um2,145800
 lzhc_top_eco,die_area_um2,145800
 lzhc_top_eco,excepted_endpoints,328
@@ -57,7 +57,7 @@ lzhc_top_eco,hold_slack_ns,0.011818
 lzhc_top_eco,max_delays_ns,1.176
 lzhc_top_eco,period_ns,1.176
 lzhc_top_eco,power_mw,202.274
-lzhc_top_eco,setup_slack_ns,0.067074
+lzhc_top_eco,setup_slack_ns,0.067545
 lzhc_top_eco,synth_cells,30227
 lzhc_top_eco,timed_endpoints,43096
-lzhc_top_eco,wire_length_um,756700
+lzhc_top_eco,wire_length_um,756693
