@@ -10,11 +10,11 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - layout
      - state
    * - frozen
-     - both levels built by one ``make signoff`` from a clean checkout of ``71847a2`` (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions)
+     - both levels built by one ``make signoff`` from a clean checkout of ``99970e2``, release 1.0 (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions); the same databases, byte for byte, as the earlier clean run of ``71847a2``
      - SIGNOFF PASS at both levels
    * - ECO
      - the kit-update ECO of that run, on the updated kit
-     - see the README for the sign-off verdicts
+     - SIGNOFF OPEN at both levels: every check passed but the partition's frozen check, which the sign-off command cannot run on an ECO that changed nothing, and the top's levels check, which follows it (README, section "What is closed and what is open")
 
 Kit update
 ----------
@@ -24,12 +24,12 @@ The kit update arrived after the RTL freeze and is taken as an ECO. It changes t
 - These cells are taken out of use: the drive-1 SLVT flops and latches, the SLVT clock gates, and the three-by-three-input AOI and OAI gates (``AOI333``, ``OAI333``) in every Vt.
 - Wire capacitance per unit length rises by 10% on M1 to M7, both in the placement estimates and in extraction.
 
-The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance. The ECO therefore had no cell to replace for the ban, and what it closed is the added capacitance. The partition needed no change. At the top, one round of slew repair on the updated kit added 757 buffers and swapped 474 cells for cells of the same or a smaller size (1,231 of 46,645 standard cells, 2.64%). No partition, macro, pin or standing cell moved, so the outline, the pins and the LEF are the same for both designs.
+The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance. The ECO therefore had no cell to replace for the ban, and what it closed is the added capacitance. The partition needed no change. At the top, one round of slew repair on the updated kit added 760 buffers and swapped 474 cells for cells of the same or a smaller size (1,234 of 46,645 standard cells, 2.65%), with a strong buffer beside the driver of each net still over the slew limit. No partition, macro, pin or standing cell moved, so the outline, the pins and the LEF are the same for both designs.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both designs into ``build/views/frozen`` and ``build/views/eco`` (``make views-frozen`` or ``make views-eco`` for one of them). The views below are those of the clean sign-off run of ``71847a2``.
+``make views`` writes the views of both designs into ``build/views/frozen`` and ``build/views/eco`` (``make views-frozen`` or ``make views-eco`` for one of them). The views below are those of the clean sign-off run of ``99970e2``.
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +131,28 @@ The insertion delay of the block, from its Liberty views (``min_clock_tree_path`
      - 242.3 ps
      - 114.7 ps
      - 51.1 / 56.9 ps
+   * - ECO, SS
+     - 381.2 / 465.7 ps
+     - 418.1 ps
+     - 176.9 ps
+     - 83.7 / 92.8 ps
+   * - ECO, TT
+     - 288.6 / 348.8 ps
+     - not written
+     - not written
+     - 63.6 / 70.2 ps
+   * - ECO, FF
+     - 233.1 / 282.9 ps
+     - 249.8 ps
+     - 107.3 ps
+     - 51.5 / 57.3 ps
 
-The figures are those of the clean sign-off run of ``71847a2``: the insertion from its views at a 20 ps input transition, the mean arrival and the shift from the headers of its stand-alone SDC. Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 492.7 ps after ``clk_core`` at SS and 299.1 ps at FF, with a skew of 77.8 ps and 47.9 ps (project check on the same run). The limits are 595 ps and 100 ps. Each partition's clock pin carries balance buffers that put the centre of its sinks on the centre of the top's own (record "Closure of the frozen design").
+The figures are those of the clean sign-off run of ``99970e2`` (``make views`` on its databases): the insertion from its views at a 20 ps input transition, the mean arrival and the shift from the headers of its stand-alone SDC. In the ECO design the clock reaches the block's registers 7 to 13 ps later (the ECO's buffers and the 10% of added wire capacitance), and its SDC's neighbour shift is smaller by the same amount, so any delay that the chip adds ahead of the pin has that much less room. Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 492.7 ps after ``clk_core`` at SS and 299.1 ps at FF, with a skew of 77.8 ps and 47.9 ps, and that of the ECO design 504.2 ps and 307.7 ps, with a skew of 76.2 ps and 48.3 ps (project checks on the same run). The limits are 595 ps and 100 ps. Each partition's clock pin carries balance buffers that put the centre of its sinks on the centre of the top's own (record "Closure of the frozen design").
 
 Scan
 ----
 
-The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below. The figures come from the project's scan shift check on the final netlists of the clean sign-off run of ``71847a2``, which shifted a pattern through every chain.
+The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below. The figures come from the project's scan shift check on the final netlists of the clean sign-off run of ``99970e2``, which shifted a pattern through every chain of the frozen and of the ECO design.
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +183,15 @@ The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_e
      - yes
    * - every chain of the ECO design
      -
-     - not yet measured
-     - not yet measured
+     - as the frozen design
+     - as the frozen design
 
 Partition *k* holds chains 4 *k* to 4 *k* + 3. No chain mixes the clocks or ends on a synchronizer's first stage.
 
 Power
 -----
 
-The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57% (1.16% at the top on VSS and 0.41% in a partition), and any share of the unused 0.93% that the chip takes must be agreed with us.
+The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57% (1.16% at the top on VSS and 0.41% in a partition), the ECO design the same to the second decimal, and any share of the unused 0.93% that the chip takes must be agreed with us.
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +202,16 @@ The specification's 2.5% of static IR drop is shared inside the block, from the 
      - ECO design
    * - top, VDD / VSS
      - 1.5%
-     - 1.13% / 1.16% (sign-off of ``71847a2``)
-     - not yet measured
+     - 1.13% / 1.16% (sign-off of ``99970e2``)
+     - 1.13% / 1.16% (sign-off of ``99970e2``)
    * - partition
      - 1.0%
-     - 0.41% (sign-off of ``71847a2``)
-     - not yet measured
+     - 0.41% (sign-off of ``99970e2``)
+     - 0.41% (sign-off of ``99970e2``)
    * - sum
      - 2.5%
      - at most 1.57%
-     - not yet measured
+     - at most 1.57%
 
 The figures rest on bumps 50 um apart for each net, VSS over the 4 um M9 straps at x = 11.7 + 50 *k* um and VDD over those at x = 36.7 + 50 *k* um, in five rows centred at y = 35, 85, 135, 185 and 235 um, each with a 16 um pad. The chip's bump map must match it. The SRAM views carry no power, so the block's figures use the specification's estimates (1.5 mW for each 256x64 or 128x64, 3 mW for each 256x256 or 256x128) and are estimates themselves.
 
