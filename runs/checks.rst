@@ -1,7 +1,7 @@
 Project checks on the final netlists
 ====================================
 
-The project's own checks (``make checks``, ``checks/``) ran in the same ``make signoff`` from a clean checkout of ``71847a2`` that signed off both levels, on the final netlists and parasitics that the two sign-off runs wrote. Each check prints one PASS or FAIL line.
+The project's own checks (``make checks``, ``checks/``) ran in the same ``make signoff`` from a clean checkout of ``71847a2`` that signed off both levels, on the final netlists and parasitics that the two sign-off runs wrote. Each check prints one PASS or FAIL line. The clean ``make signoff`` of ``99970e2`` built the same databases byte for byte and gave every figure below again, the M6 miss included (``checks_99970e2.txt``, record "Release 1.0: clean sign-off of 99970e2").
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,9 @@ Earlier tops
      - +68.9 ps / +26.0 ps
      - 509.6 / 90.7 ps
    * - ``71847a2`` (clean sign-off run)
+     - +68.3 ps / +28.1 ps
+     - 492.7 / 77.8 ps
+   * - ``99970e2`` (clean sign-off run of release 1.0, same databases)
      - +68.3 ps / +28.1 ps
      - 492.7 / 77.8 ps
 

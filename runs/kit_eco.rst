@@ -132,6 +132,60 @@ The clean ``make signoff`` of ``71847a2`` built and signed off both ECO configur
 
 The top's frozen check passed (6 of 6 items). The one slew miss lies at the end of a 53 um wire that a BUFx2 (``load_slew14880``) drives along the south edge across staging RAM 2, where no repeater can stand. Our extraction read it at 343 ps against the ECO's 290 ps limit, one of the three misses that the rounds are allowed to leave. The kit ECO now gives each net that still misses a BUFx12f beside its driver (``4dada30``). On the same frozen databases the ECO stage then left two misses of the tighter limit, at 311 and 315 ps on wires that strong buffers already drive, and 1,234 cells changed. That ECO was signed off on its own, outside a clean ``make signoff``.
 
+Sign-off in the clean run of 99970e2
+------------------------------------
+
+The clean ``make signoff`` of ``99970e2`` (record "Release 1.0: clean sign-off of 99970e2") built the same frozen databases and ran the ECO stage with the slew fix of ``4dada30``. Excerpts are in ``signoff_99970e2_lzhc_part_eco.txt`` and ``signoff_99970e2_lzhc_top_eco.txt``::
+
+    SIGNOFF OPEN lzhc_part_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+    PASS  electrical   13 of 13 items passed, 1885 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail lzhc_part: build/signoff/lzhc_part_eco/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN lzhc_top_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, record
+
+The ECO stage changed 1,234 of 46,645 standard cells at the top (760 added, 474 resized, none moved; 2.65%) and none at the partition, and left two load pins over the top's own 290 ps slew limit, both within the cells' 320 ps. The top's frozen check passed 6 of 6 items. Side by side with the frozen design in the same run (sign-off figures, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lzhc_part``
+     - ``lzhc_part_eco``
+     - ``lzhc_top``
+     - ``lzhc_top_eco``
+   * - setup ``func`` SS / FF
+     - +90.2 / +282.1
+     - +85.1 / +281.0
+     - +82.2 / +336.4
+     - +67.5 / +343.4
+   * - hold SS / FF
+     - +28.1 / +9.5
+     - +28.4 / +9.6
+     - +32.8 / +11.4
+     - +32.8 / +11.8
+   * - flat insertion / skew at SS (project check)
+     - 
+     - 
+     - 492.7 / 77.8
+     - 504.2 / 76.2
+   * - IR drop, worst net
+     - 0.41%
+     - 0.41%
+     - 1.16%
+     - 1.16%
+   * - power, workload at TT
+     - 40.7 mW
+     - 40.8 mW
+     - 201.9 mW
+     - 202.3 mW
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN
+     - SIGNOFF PASS
+     - SIGNOFF OPEN
+
+``make checks-eco`` passed every check in that run (``checks_99970e2.txt``): 0 banned instances at both levels, the changes above, flat timing (setup +67.2 ps at SS, hold +9.6 ps at FF), the clock tree (504.2 / 307.7 ps, skew 76.2 / 48.3 ps), SLVT 1.3% and 2.3%, scan shift through all 4 and 21 chains, four-state reset, and the stand-alone SDC of the ECO views with a largest difference of 0.000000 ps on every endpoint.
+
 Trial on banned cells
 ---------------------
 
@@ -209,5 +263,5 @@ Open
 ----
 
 - The frozen check can't judge an ECO that changed nothing. The partition's ECO DEF equals the frozen DEF byte for byte, so the check stops with ``error run: frozen.start is the final layout itself``. It stands in ``signoff/pending`` on a row that starts with 'tool:', the project's change check stands in (0 cells changed, no macro or pin moved), and the partition's ECO configuration gives SIGNOFF OPEN. The top's ECO changes cells, and its frozen check passed.
-- The top's levels check needs the partition's ECO run to say PASS, so the open frozen item there leaves the top open too.
+- The top's levels check needs the partition's ECO run to say PASS, so the open frozen item there leaves the top open too. In the clean run of ``99970e2`` it is the top's only item that is not passed.
 - In the first runs on the frozen levels of ``top-route-11`` equivalence, the testbench and gate-level runs, placement, grid, routing, antennas, power, IR drop, DRC and LVS were not run on the ECO databases. The clean ``make signoff`` of ``71847a2`` ran every check on both ECO configurations.

@@ -50,3 +50,8 @@ signoff-71847a2-part,lzhc_part,whole sign-off in one clean make signoff of 71847
 signoff-71847a2-top,lzhc_top,whole sign-off in one clean make signoff of 71847a2 (SIGNOFF PASS),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,closure.rst
 signoff-71847a2-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 71847a2 (SIGNOFF OPEN: frozen check on its tool row),85.1,,0.0,9.6,0,0,4414.8,53.4,114.48 x 151.47,kit_eco.rst
 signoff-71847a2-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 71847a2 (SIGNOFF FAIL: one slew pin at 336 ps; levels open),67.1,,0.0,11.8,0,0,,62.3,540.00 x 270.00,kit_eco.rst
+signoff-99970e2-part,lzhc_part,whole sign-off in one clean make signoff of 99970e2 (SIGNOFF PASS; same database as signoff-71847a2-part),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
+signoff-99970e2-top,lzhc_top,whole sign-off in one clean make signoff of 99970e2 (SIGNOFF PASS; same database as signoff-71847a2-top),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.rst
+signoff-99970e2-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 99970e2 (SIGNOFF OPEN: frozen check on its tool row),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
+signoff-99970e2-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 99970e2 (SIGNOFF OPEN: levels open with the partition's ECO; slew met),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.rst
+drc-draws-part,lzhc_part,sign-off DRC alone with seeds 1 to 4 on the partition of the clean run of 99970e2 (PASS each; 102 of 192 windows with the clean run's draw),,,,,,0,,,,release_1.0.rst
