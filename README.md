@@ -6,7 +6,7 @@ The LZHC match selector is the LZ4 high-compression stage of a storage array con
 
 ## Targets and results
 
-The frozen design's figures come from one `make signoff` from a clean checkout of `71847a2` (record [runs/closure.rst](runs/closure.rst)). Its databases are built by `make` and repeat exactly on a second clean build of that commit ([runs/reproducibility.rst](runs/reproducibility.rst)). The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+The figures come from one `make signoff` from a clean checkout of `99970e2`, release 1.0 (record [runs/release_1.0.rst](runs/release_1.0.rst)). Its frozen databases are byte for byte those of the earlier clean run of `71847a2` (record [runs/closure.rst](runs/closure.rst)) and of a second clean build of that commit ([runs/reproducibility.rst](runs/reproducibility.rst)), so the frozen design's figures are the same in both runs. The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
 
 | target | limit | `lzhc_part` | `lzhc_top` |
 |---|---|---|---|
@@ -18,52 +18,53 @@ The frozen design's figures come from one `make signoff` from a clean checkout o
 | outline | partition at most 1.6:1 at 53%; top 2:1, channels at most 12 um | 114.48 x 151.47 um (17,340 um2), 1.32:1, 53.4% | 540 x 270 um (145,800 um2), 2:1, channels 10.8 um, 62.2% |
 | layers | partition M1 to M6; top M1 to M7, M8 and M9 power | met, router from M2 | met, router from M2 |
 | static IR drop | partition 1.0%, top 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
-| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass |
+| DRC, LVS | no error beyond a stock block's | 0 (39 of 192 windows; 102 in five draws), pass | 0 (303 of 1,512 windows), pass |
 | partition cycles per block | at most 12,288 | 12,242 | |
 | throughput | at least 1,100 MB/s | | 1,314 |
 | power, workload at TT | | 40.7 mW | 201.9 mW with the partitions |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | M6 over the staging RAMs (global route) | at most 85% of free tracks in any cell | | **missed**: cells at 100% over every RAM ([runs/m6_demand.rst](runs/m6_demand.rst)) |
 
-The kit-update ECO runs on those frozen databases with the updated kit ([runs/kit_eco.rst](runs/kit_eco.rst)). The cost of the update before any ECO is in [runs/kit_update_cost.rst](runs/kit_update_cost.rst): no banned instance at either level, flat setup -6.4 ps, insertion +10.5 ps and skew -1.6 ps at SS, and 3 to 7 misses of the top's own tighter slew limit. The ECO design's figures below come from the same clean run of `71847a2`, on the updated kit's corners.
+The kit-update ECO runs on those frozen databases with the updated kit ([runs/kit_eco.rst](runs/kit_eco.rst)). The cost of the update before any ECO is in [runs/kit_update_cost.rst](runs/kit_update_cost.rst): no banned instance at either level, flat setup -6.4 ps, insertion +10.5 ps and skew -1.6 ps at SS, and 3 to 7 misses of the top's own tighter slew limit. The ECO design's figures below come from the same clean run of `99970e2`, on the updated kit's corners.
 
 | target | limit | `lzhc_part_eco` | `lzhc_top_eco` |
 |---|---|---|---|
 | banned instances | 0 | 0 | 0 |
-| changed standard cells | at most 4%, none moved | 0 of 28,306 | 1,231 of 46,645 (2.64%), none moved |
-| setup at SS / FF | 0 ps | +85.1 / +281.0 ps | +67.1 / +343.0 ps |
+| changed standard cells | at most 4%, none moved | 0 of 28,306 | 1,234 of 46,645 (2.65%), none moved |
+| setup at SS / FF | 0 ps | +85.1 / +281.0 ps | +67.5 / +343.4 ps |
 | hold at SS / FF | 0 ps | +28.4 / +9.6 ps | +32.8 / +11.8 ps |
-| clock arrival, skew (level alone, SS) | | | 423.8 ps, 50.1 ps |
-| flat insertion, skew (SS / FF) | at most 595 ps, within 100 ps | in the top's figure | 504.2 / 307.7 ps, 76.2 / 48.3 ps (project check); flat setup +66.7 ps, hold +28.4 / +9.6 ps |
-| slew at SS | at most 320 ps | met | **missed**: 336 ps on one pin (`_43009_/C2`) |
+| clock arrival, skew (level alone, SS) | | 210.6 ps, 26.7 ps | 423.8 ps, 50.0 ps |
+| flat insertion, skew (SS / FF) | at most 595 ps, within 100 ps | in the top's figure | 504.2 / 307.7 ps, 76.2 / 48.3 ps (project check); flat setup +67.2 ps, hold +28.4 / +9.6 ps |
+| slew at SS | at most 320 ps | met | met |
 | static IR drop | 1.0% / 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
 | power, workload at TT | | 40.8 mW | 202.3 mW |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN** (frozen check, a fault of the command) | **SIGNOFF FAIL** (slew; levels open) |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN** (frozen check, a fault of the command) | **SIGNOFF OPEN** (levels, open with the partition's ECO) |
 
 ## What is closed and what is open
 
-The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"). The partition's RTL is unchanged.
+The figures of this README come from the clean `make signoff` of `99970e2` and its release runs (record [runs/release_1.0.rst](runs/release_1.0.rst)). The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"). The partition's RTL is unchanged.
+
+**Release 1.0** is `73807ea`: the commit `99970e2` with the recorded figures of its own clean run. It is **not signed off**: `lzhc_part` and `lzhc_top` pass, but both ECO configurations stay SIGNOFF OPEN on a fault of the sign-off command, and the M6 target over the staging RAMs is missed (both below). The release runs (`signoff run --release`, a second whole run on the clean run's databases) gave SIGNOFF PASS for `lzhc_part` and `lzhc_top`, whose `record` checks passed 17 of 17 and 18 of 18 figures; the release runs of the two ECO configurations had not finished when this was written.
 
 Closed:
 
-- The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)).
+- The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes of both designs ([doc/integration.rst](doc/integration.rst)).
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
 - Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. Top mutant 28 is caught by the stalled-output round of the pages run, and mutant 20 is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
-- `lzhc_part` and `lzhc_top` sign off from the databases that a clean `make` builds, with the margins that the kit update draws on: setup above 25 ps flat, insertion below 565 ps and skew below 85 ps at SS. The partition is routed from M2 like the top. The flow's FF hold budgets of the output ports now follow sign-off's.
-- Two clean builds of one commit give identical DEFs, netlists and parasitics at both levels.
-- The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`, with sign-off configurations of their own and the project's ECO checks (`make checks-eco`).
-- `make views` writes the hand-off views of the frozen and the ECO design, with stand-alone SDC checked against the committed constraints ([runs/handoff_views.rst](runs/handoff_views.rst)).
-- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 946 s on `afc18a0`.
+- `lzhc_part` and `lzhc_top` give SIGNOFF PASS in one `make signoff` from a clean checkout, with the margins that the kit update draws on: setup +68.3 ps flat at SS (aim 25), insertion 492.7 ps (aim 565) and skew 77.8 ps (aim 85) at SS. The partition is routed from M2 like the top.
+- Three clean builds, on two machines, gave the same final DEFs, netlists and GDS of both levels ([runs/reproducibility.rst](runs/reproducibility.rst), [runs/release_1.0.rst](runs/release_1.0.rst)).
+- The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the ECO design meets every target of the frozen design in the clean run: 0 banned instances, 0 and 2.65% of the standard cells changed with none moved, setup, hold and slew met at SS and FF, flat insertion 504.2 ps and skew 76.2 ps. Every check of both ECO configurations passed but the two open items below, and the project's ECO checks (`make checks-eco`) all passed, the stand-alone SDC of the ECO views included.
+- `make views` writes the hand-off views of the frozen and the ECO design, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- The sign-off command's `record` check passed in the release runs of `lzhc_part` and `lzhc_top`, the second whole run on the clean run's databases.
+- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 15 min 4 s on `f1d86b7`, with a release run beside it.
 
-Open, each in `signoff/pending`:
+Open:
 
-- M6 over the staging RAMs. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
-- The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one. In the clean run `lzhc_part_eco` gave **SIGNOFF OPEN**: 29 checks passed, its three faults included, and only `frozen` is open, on a row that starts with 'tool:'. The project's change check stands in (0 cells changed).
-- `lzhc_top_eco` failed sign-off in the clean run on one slew pin at SS (336 ps against 320 ps, at the end of a 53 um wire that a BUFx2 drove across staging RAM 2). The kit ECO now gives a net still over the slew limit a strong buffer beside its driver (`4dada30`). That ECO stage was run again on the same frozen databases (1,234 cells changed, two misses of the 290 ps limit left at 311 and 315 ps). Its sign-off passed electrical, slack, frozen, routing, IR and every other check that had finished, but DRC had not finished when these lines were written, so it has no verdict ([runs/signoff_lzhc_top_eco_fix.txt](runs/signoff_lzhc_top_eco_fix.txt)). It is not a clean `make signoff`, and its levels check stays open with the partition's ECO.
-- The ECO's own checks (`make checks-eco`) all passed in the clean run but one: the stand-alone SDC of the ECO views timed 5 endpoints at FF in `func` 0.0006 ps away from the committed constraints (`check-views-sdc-eco`), which asks for equality. The cause was not traced.
-- The `record` check stood N/A in the clean run, which wrote `runs/signoff.csv`. A second whole run of `lzhc_part` on the same databases passed it (17 of 17 figures, SIGNOFF PASS, `runs/signoff_lzhc_part_record.txt`); no second whole run of the other three configurations was made.
-- The sign-off DRC draws about a fifth of the windows of each level, so most of the area is not checked by the deck.
-
-Release 1.0 has not been made.
+- M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`). A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100% ([runs/m6_demand.rst](runs/m6_demand.rst)). `make checks` fails on it alone, so `make signoff` exits non-zero.
+- The sign-off command's frozen check stops on the partition's ECO ("frozen.start is the final layout itself"), because the kit update needs no change there and the ECO database equals the frozen one, and it cannot read the frozen routed database (schema revision 0.139 against its 0.129). It stands in `signoff/pending` on a row that starts with 'tool:', and the project's change check stands in (0 cells changed, no macro or pin moved). `lzhc_part_eco` gives **SIGNOFF OPEN**, 29 checks passed.
+- The ECO top's `levels` check reads the ECO partition's OPEN and stays open with it, so `lzhc_top_eco` gives **SIGNOFF OPEN** although its 30 other checks passed. With `--release` an open item fails, so neither ECO configuration can pass a release run while the tool row stands.
+- The sign-off DRC draws a fifth of the windows of each level. Four more draws on the partition (seeds 1 to 4) found no marker and brought its checked windows to 102 of 192; the top's other four fifths were not checked by the deck.
+- Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
 ## Build and test
 
