@@ -6,7 +6,7 @@ The LZHC match selector is the LZ4 high-compression stage of a storage array con
 
 ## Targets and results
 
-The figures come from one `make signoff` from a clean checkout of `99970e2`, release 1.0 (record [runs/release_1.0.rst](runs/release_1.0.rst)). Its frozen databases are byte for byte those of the earlier clean run of `71847a2` (record [runs/closure.rst](runs/closure.rst)) and of a second clean build of that commit ([runs/reproducibility.rst](runs/reproducibility.rst)), so the frozen design's figures are the same in both runs. The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+The figures come from one `make signoff` from a clean checkout of `99970e2`, whose recorded figures make release 1.0 (`73807ea`; record [runs/release_1.0.rst](runs/release_1.0.rst)). Its frozen databases are byte for byte those of the earlier clean run of `71847a2` (record [runs/closure.rst](runs/closure.rst)) and of a second clean build of that commit ([runs/reproducibility.rst](runs/reproducibility.rst)), so the frozen design's figures are the same in both runs. The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
 
 | target | limit | `lzhc_part` | `lzhc_top` |
 |---|---|---|---|
