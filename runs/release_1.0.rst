@@ -156,7 +156,14 @@ After the clean run, ``73807ea`` committed the recorded figures, and ``signoff r
 
 The release runs drew the same DRC windows as the clean run.
 
-The release runs of ``lzhc_part_eco`` and ``lzhc_top_eco`` had not finished when this was written.
+``lzhc_part_eco`` gave SIGNOFF FAIL under the release bars, as expected: its frozen check stops as in the clean run, and a release counts an open item as failed. Its 30 other checks passed, ``record`` among them (``release_lzhc_part_eco.txt``)::
+
+    ERROR frozen       0 of 1 items passed, 16 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL lzhc_part_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, levels
+
+The release run of ``lzhc_top_eco`` had not finished when this was written.
 
 More draws of the DRC
 ---------------------

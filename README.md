@@ -44,7 +44,7 @@ The kit-update ECO runs on those frozen databases with the updated kit ([runs/ki
 
 The figures of this README come from the clean `make signoff` of `99970e2` and its release runs (record [runs/release_1.0.rst](runs/release_1.0.rst)). The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"). The partition's RTL is unchanged.
 
-**Release 1.0** is `73807ea`: the commit `99970e2` with the recorded figures of its own clean run. It is **not signed off**: `lzhc_part` and `lzhc_top` pass, but both ECO configurations stay SIGNOFF OPEN on a fault of the sign-off command, and the M6 target over the staging RAMs is missed (both below). The release runs (`signoff run --release`, a second whole run on the clean run's databases) gave SIGNOFF PASS for `lzhc_part` and `lzhc_top`, whose `record` checks passed 17 of 17 and 18 of 18 figures; the release runs of the two ECO configurations had not finished when this was written.
+**Release 1.0** is `73807ea`: the commit `99970e2` with the recorded figures of its own clean run. It is **not signed off**: `lzhc_part` and `lzhc_top` pass, but both ECO configurations stay SIGNOFF OPEN on a fault of the sign-off command, and the M6 target over the staging RAMs is missed (both below). The release runs (`signoff run --release`, a second whole run on the clean run's databases) gave SIGNOFF PASS for `lzhc_part` and `lzhc_top`, whose `record` checks passed 17 of 17 and 18 of 18 figures; `lzhc_part_eco` gave SIGNOFF FAIL on the open frozen item alone (30 passed, `record` 17 of 17), and the release run of `lzhc_top_eco` had not finished when this was written.
 
 Closed:
 
