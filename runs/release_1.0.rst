@@ -29,6 +29,8 @@ A fresh clone of ``99970e2`` with an empty build folder ran ``make signoff SIGNO
 
 The frozen databases and their sign-off figures are therefore those of ``71847a2`` to the last digit, and ``--record`` rewrote none of the frozen figures in ``runs/signoff.csv``. It rewrote three of ``lzhc_top_eco`` (cell area, wire length and setup slack), because the kit ECO's slew fix of ``4dada30`` came after ``71847a2``.
 
+After the run, ``make views`` wrote the hand-off views of both designs from the same build (10 minutes, beside the first release run), and ``make build/lzhc_top_eco/6_final.png`` the ECO top's picture (``lzhc_top_eco_route.png``). The frozen top's picture (``lzhc_top_route.png``) is of the same layout, from the run of ``71847a2``.
+
 Figures of the run
 ------------------
 
