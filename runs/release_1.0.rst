@@ -165,7 +165,14 @@ The release runs drew the same DRC windows as the clean run.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL lzhc_part_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, levels
 
-The release run of ``lzhc_top_eco`` had not finished when this was written.
+``lzhc_top_eco`` gave SIGNOFF FAIL on ``levels`` alone, which reads the ECO partition's OPEN report of the clean run; its 31 other checks passed, ``electrical``, ``frozen`` and ``record`` among them (``release_lzhc_top_eco.txt``)::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lzhc_part: build/signoff/lzhc_part_eco/report.json says OPEN [open: listed at the block's level]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL lzhc_top_eco (not signed off): 31 passed; failed: levels; not applicable: antenna, rebuilt
+
+The four release runs took 2 h 47 min (15:12 to 17:59).
 
 More draws of the DRC
 ---------------------

@@ -44,7 +44,7 @@ The kit-update ECO runs on those frozen databases with the updated kit ([runs/ki
 
 The figures of this README come from the clean `make signoff` of `99970e2` and its release runs (record [runs/release_1.0.rst](runs/release_1.0.rst)). The RTL was frozen at `bf19e3a`. Two changes to the top followed, each with its reason, in `2823316` (plan, section "RTL freeze"). The partition's RTL is unchanged.
 
-**Release 1.0** is `73807ea`: the commit `99970e2` with the recorded figures of its own clean run. It is **not signed off**: `lzhc_part` and `lzhc_top` pass, but both ECO configurations stay SIGNOFF OPEN on a fault of the sign-off command, and the M6 target over the staging RAMs is missed (both below). The release runs (`signoff run --release`, a second whole run on the clean run's databases) gave SIGNOFF PASS for `lzhc_part` and `lzhc_top`, whose `record` checks passed 17 of 17 and 18 of 18 figures; `lzhc_part_eco` gave SIGNOFF FAIL on the open frozen item alone (30 passed, `record` 17 of 17), and the release run of `lzhc_top_eco` had not finished when this was written.
+**Release 1.0** is `73807ea`: the commit `99970e2` with the recorded figures of its own clean run. It is **not signed off**: `lzhc_part` and `lzhc_top` pass, but both ECO configurations stay SIGNOFF OPEN on a fault of the sign-off command, and the M6 target over the staging RAMs is missed (both below). The release runs (`signoff run --release`, a second whole run on the clean run's databases) gave SIGNOFF PASS for `lzhc_part` and `lzhc_top`, whose `record` checks passed 17 of 17 and 18 of 18 figures; `lzhc_part_eco` gave SIGNOFF FAIL on the open frozen item alone (30 passed, `record` 17 of 17), and `lzhc_top_eco` SIGNOFF FAIL on `levels` alone, which follows the partition's ECO (31 passed, `record` 18 of 18).
 
 Closed:
 
@@ -55,7 +55,7 @@ Closed:
 - Three clean builds, on two machines, gave the same final DEFs, netlists and GDS of both levels ([runs/reproducibility.rst](runs/reproducibility.rst), [runs/release_1.0.rst](runs/release_1.0.rst)).
 - The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the ECO design meets every target of the frozen design in the clean run: 0 banned instances, 0 and 2.65% of the standard cells changed with none moved, setup, hold and slew met at SS and FF, flat insertion 504.2 ps and skew 76.2 ps. Every check of both ECO configurations passed but the two open items below, and the project's ECO checks (`make checks-eco`) all passed, the stand-alone SDC of the ECO views included.
 - `make views` writes the hand-off views of the frozen and the ECO design, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
-- The sign-off command's `record` check passed in the release runs of `lzhc_part` and `lzhc_top`, the second whole run on the clean run's databases.
+- The sign-off command's `record` check passed in the release runs of all four configurations, the second whole run on the clean run's databases.
 - CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 15 min 4 s on `f1d86b7`, with a release run beside it.
 
 Open:
