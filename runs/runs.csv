@@ -55,3 +55,7 @@ signoff-99970e2-top,lzhc_top,whole sign-off in one clean make signoff of 99970e2
 signoff-99970e2-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 99970e2 (SIGNOFF OPEN: frozen check on its tool row),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
 signoff-99970e2-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 99970e2 (SIGNOFF OPEN: levels open with the partition's ECO; slew met),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.rst
 drc-draws-part,lzhc_part,sign-off DRC alone with seeds 1 to 4 on the partition of the clean run of 99970e2 (PASS each; 102 of 192 windows with the clean run's draw),,,,,,0,,,,release_1.0.rst
+release-1.0-part,lzhc_part,signoff --release on the databases of signoff-99970e2 (SIGNOFF PASS; record 17 of 17),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
+release-1.0-top,lzhc_top,signoff --release on the databases of signoff-99970e2 (SIGNOFF PASS; record 18 of 18),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.rst
+release-1.0-part-eco,lzhc_part,signoff --release of the kit ECO (SIGNOFF FAIL: frozen check on its tool row; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
+release-1.0-top-eco,lzhc_top,signoff --release of the kit ECO (SIGNOFF FAIL: levels from the partition's ECO; record 18 of 18),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.rst
