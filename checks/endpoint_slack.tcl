@@ -36,14 +36,6 @@ set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 
-# Arrivals asked for by the constraints keep each net's reduced model, which
-# a later load does not reach, so the parasitics are read again, and every
-# delay is computed afresh. Without the second step the committed files,
-# which ask for arrivals part-way, left 5 endpoints of the ECO top 0.0006 ps
-# off at FF in func; with it both sessions agree to the last digit.
-read_spef $level/6_final.spef
-sta::delays_invalid
-
 # ENDPOINT SLACK
 # One line per endpoint, check and capture clock, with the worst slack in ps.
 set file [open $output.tsv w]

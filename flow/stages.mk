@@ -150,7 +150,13 @@ MODES := func shift
 # The stand-alone SDC is resolved in the timer that sign-off runs. The
 # place-and-route tool answers the arrival helper by another way, and on the
 # same layout its neighbour shift was 0.18 ps off the timer's.
-TIMER ?= openroad -no_splash -threads 4 -exit
+# The timer runs on one thread. With four, the same session on the same files
+# gave different slacks from run to run: at the ECO top's AND4 ahead of
+# u_outbuf.candidate_need[5] to [9], two arrivals 0.0006 ps apart meet, and
+# which of them the threads carried on varied, so the hand-off SDC check
+# passed on one build and failed on another (runs/handoff_views.rst, section
+# "One thread"). With one thread, seven sessions agreed to the last digit.
+TIMER ?= openroad -no_splash -threads 1 -exit
 SDC_TIMEOUT ?= 1800
 
 define standalone_sdc
