@@ -10,10 +10,17 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # The ECO starts from the frozen routed partition. No instance is excepted,
-# because the frozen partition holds no banned cell.
+# because the frozen partition holds no banned cell. The kit update needs no
+# change at this level, so the ECO's final DEF is the frozen DEF byte for
+# byte, and the command does not take it as its own start. The start is the
+# frozen partition's final netlist instead, against which the command holds
+# ports, netlist (every cell and connection, stricter than logic) and
+# clock_tree. Placement, pins, pin order and outline rest on the project's
+# change check (make checks-eco: the DEFs are compared cell by cell, and no
+# cell, macro or pin may move).
 [frozen]
-start = "build/lzhc_part/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+start = "build/lzhc_part/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 
 [[mode]]
 name = "func"
