@@ -133,15 +133,29 @@ endef
 $(eval $(call signoff_checks,checks,signoff-lzhc_top))
 $(eval $(call signoff_checks,checks-eco,signoff-lzhc_top_eco))
 
+# M6 over the staging RAMs is a routability aim of the closure review, not a
+# target of the specification: it runs on the frozen and the ECO top once
+# both are built, and is printed on its own line, apart from the verdicts and
+# outside the exit status.
+signoff-m6-demand: | signoff-lzhc_top_eco
+	@mkdir -p $(VERDICTS)
+	-$(MAKE) --no-print-directory -k m6-demand > $(VERDICTS)/m6-demand.log 2>&1; \
+	  echo "m6-demand (routability aim, not a sign-off target): $$(if [ $$? -eq 0 ]; then echo MET; else echo MISSED; fi)" \
+	  > $(VERDICTS)/m6-demand.txt
+	@grep -E '^(PASS|FAIL)' $(VERDICTS)/m6-demand.log || true
+.PHONY: signoff-m6-demand
+
 SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks signoff-lzhc_part_eco signoff-lzhc_top_eco signoff-checks-eco
 SIGNOFF_PARALLEL ?= 2
 signoff:
-	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS)
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS) signoff-m6-demand
 	@echo "=== verdicts"
 	@failed=0; for step in $(patsubst signoff-%,%,$(SIGNOFF_STEPS)); do \
 	  if [ -f $(VERDICTS)/$$step.txt ]; then cat $(VERDICTS)/$$step.txt; else echo "$$step: not reached"; fi; \
 	  grep -q -E ': (SIGNOFF )?PASS$$' $(VERDICTS)/$$step.txt 2>/dev/null || failed=1; \
 	done; \
+	echo "=== routability aim"; \
+	if [ -f $(VERDICTS)/m6-demand.txt ]; then cat $(VERDICTS)/m6-demand.txt; else echo "m6-demand: not reached"; fi; \
 	exit $$failed
 .PHONY: signoff
 

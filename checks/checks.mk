@@ -164,10 +164,30 @@ endef
 # M6 OVER THE STAGING RAMS
 # Usage against free tracks in every global-route cell over a staging RAM,
 # from the guides of the top's global route, and from the wires of its
-# routed database
+# routed database, for the frozen top and for the ECO top. The 85% figure is
+# a routability aim of the closure review, which keeps room over the RAMs for
+# an ECO's reroutes; it is not a target of the specification, so it stands
+# apart from make checks, and make signoff prints it apart from the verdicts.
+# The ECO routes its changed nets in incremental sessions whose saved grid
+# does not hold the other nets, so the ECO top's global route is made for the
+# count: its final netlist and placement routed globally, whole, with the
+# global route stage's settings (checks/m6_global_route.tcl). The frozen
+# top's final database is routed the same way, for a like-for-like figure
+# beside the closure flow's own global route.
 M6_GLOBAL_ROUTE ?= build/lzhc_top/6_1_global_route.odb
 M6_ROUTED ?= build/lzhc_top/6_final.odb
+M6_GLOBAL_ROUTE_FINAL ?= build/lzhc_top/6_m6_global_route.odb
+M6_GLOBAL_ROUTE_ECO ?= build/lzhc_top_eco/6_m6_global_route.odb
+M6_ROUTED_ECO ?= build/lzhc_top_eco/6_final.odb
 M6_LIMIT ?= 85
+
+build/lzhc_top/6_m6_global_route.odb: build/lzhc_top/6_final.odb checks/m6_global_route.tcl
+	DESIGN=lzhc_top DATABASE=$< OUTPUT=$@ timeout $(CHECK_TIMEOUT) $(PNR) checks/m6_global_route.tcl \
+	  > build/lzhc_top/logs/6_m6_global_route.log 2>&1 || (tail -20 build/lzhc_top/logs/6_m6_global_route.log; false)
+
+build/lzhc_top_eco/6_m6_global_route.odb: build/lzhc_top_eco/6_final.odb checks/m6_global_route.tcl
+	DESIGN=lzhc_top KIT=update FLOW_VARIANT=eco DATABASE=$< OUTPUT=$@ timeout $(CHECK_TIMEOUT) $(PNR) checks/m6_global_route.tcl \
+	  > build/lzhc_top_eco/logs/6_m6_global_route.log 2>&1 || (tail -20 build/lzhc_top_eco/logs/6_m6_global_route.log; false)
 
 check-m6-demand:
 	$(call judged,$(CHECKS)/m6_demand_guides.log,env DATABASE=$(M6_GLOBAL_ROUTE) USAGE=guides LIMIT=$(M6_LIMIT) \
@@ -176,7 +196,21 @@ check-m6-demand:
 check-m6-demand-routed:
 	$(call judged,$(CHECKS)/m6_demand_wires.log,env DATABASE=$(M6_ROUTED) USAGE=wires LIMIT=$(M6_LIMIT) \
 	  $(PNR) checks/m6_demand.tcl)
-.PHONY: check-m6-demand check-m6-demand-routed
+
+check-m6-demand-final: $(M6_GLOBAL_ROUTE_FINAL)
+	$(call judged,$(CHECKS)/m6_demand_final_guides.log,env DATABASE=$(M6_GLOBAL_ROUTE_FINAL) USAGE=guides LIMIT=$(M6_LIMIT) \
+	  $(PNR) checks/m6_demand.tcl)
+
+check-m6-demand-eco: $(M6_GLOBAL_ROUTE_ECO)
+	$(call judged,$(CHECKS)/m6_demand_eco_guides.log,env DATABASE=$(M6_GLOBAL_ROUTE_ECO) USAGE=guides LIMIT=$(M6_LIMIT) \
+	  $(PNR) checks/m6_demand.tcl)
+
+check-m6-demand-eco-routed:
+	$(call judged,$(CHECKS)/m6_demand_eco_wires.log,env DATABASE=$(M6_ROUTED_ECO) USAGE=wires LIMIT=$(M6_LIMIT) \
+	  $(PNR) checks/m6_demand.tcl)
+
+m6-demand: check-m6-demand check-m6-demand-routed check-m6-demand-final check-m6-demand-eco check-m6-demand-eco-routed
+.PHONY: check-m6-demand check-m6-demand-routed check-m6-demand-final check-m6-demand-eco check-m6-demand-eco-routed m6-demand
 
 $(foreach level,$(LEVELS),$(foreach stage,synth final,\
   $(eval $(call vt_share,$(level),$(stage)))$(eval $(call xprop,$(level),$(stage)))))
@@ -202,7 +236,7 @@ check-views-sdc: check-views-sdc-frozen check-views-sdc-eco
 checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xprop-$(level)-synth)
 
 # Every check of the frozen design; make -k shows them all.
-checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-views-sdc-frozen mutant-proof check-m6-demand
+checks: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-views-sdc-frozen mutant-proof
 
 .PHONY: check-vt-share check-xprop check-scan check-outline check-flat-timing check-clock-tree check-banned checks-synth checks
 
