@@ -37,3 +37,16 @@ $(METAL_ECO)/sources.done: $(METAL_ECO)/sources.sha
 
 eco-sources: $(METAL_ECO)/sources.done
 .PHONY: eco-sources
+
+# SYNTHESIS OF THE PATCHED TOP
+# The file list comes from the patched copy's own design file, read once the copy is made.
+$(METAL_ECO)/synth/done: $(METAL_ECO)/sources.done tools/synth.tcl constraints/lzhc_top_func.sdc $(SDC_COMMON)
+	rm -rf $(METAL_ECO)/synth && mkdir -p $(METAL_ECO)/synth
+	printf '%s\n' $(addprefix $(METAL_ECO)/src/,$(call rtl_of,$(METAL_ECO)/src/design.json)) > $(METAL_ECO)/synth/files.f
+	$(SYNTH) lzhc_top $(METAL_ECO)/synth $(METAL_ECO)/synth/files.f > $(METAL_ECO)/synth/synth.log 2>&1 \
+	  || (tail -30 $(METAL_ECO)/synth/synth.log; false)
+	$(SYNTH_SUMMARY) $(METAL_ECO)/synth/synth.log
+	touch $@
+
+eco-synth: $(METAL_ECO)/synth/done
+.PHONY: eco-synth
