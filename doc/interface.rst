@@ -154,7 +154,7 @@ Unmapped addresses read as zero and ignore writes. Writes to read-only registers
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0, partition *k* busy with a block; bit 4, an input block is open (its first beat taken, its last not yet); bit 5, an output block is open (its first beat taken, its last not yet)
+     - bits 3:0, partition *k* busy with a block; bit 4, an input block is open (its first beat taken, its last not yet); bit 5, an output block is open (its first beat taken, its last not yet); bit 6, the output stream is stalled (``out_valid`` high and ``out_ready`` low), from release 1.1. Releases 1.0 and 1.0.1 read 0 in bit 6. Bits 31:7 read 0.
    * - 0x000C
      - ``BLOCKS_IN``
      - RO
@@ -187,6 +187,8 @@ Unmapped addresses read as zero and ignore writes. Writes to read-only registers
      - bytes sent, counted at each beat taken
 
 Requests on the register port are served one at a time, so two accesses never meet. A counter read while it steps gives either the old or the new value.
+
+Every ``STATUS`` bit is registered in each ``clk_core`` cycle, so a read returns the state of the cycle before the one in which the core side serves it. That cycle cannot be seen at the port, and a read of bit 6 while ``out_ready`` changes may give either value. With a beat offered and ``out_ready`` held low across the whole access, bit 6 reads 1, also while the first beat of a block waits and bit 5 is still 0. With ``out_ready`` held high, or ``out_valid`` low, across the whole access, it reads 0.
 
 Scan
 ----

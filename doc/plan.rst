@@ -252,6 +252,32 @@ Drain
 
 The drain sends blocks strictly in block order. A raw block goes from its staging slot. A compressed block goes from its pages, and a page is freed when its last beat is sent. The drain starts the oldest block as soon as *w* + *r* + ⌈*r* / 255⌉ + 16 < 4,096, because it can then no longer turn raw, so a compressible block streams out while it is still being formatted. The first beat carries ``out_first`` and the last ``out_last``, ``out_bytes`` and ``out_raw``.
 
+Status register
+~~~~~~~~~~~~~~~
+
+``lzhc_regs`` registers the ``STATUS`` bits in every core cycle from the signals below, and resets them to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - source
+     - release
+   * - 3:0
+     - ``part_busy``, one bit for each partition
+     - 1.0
+   * - 4
+     - ``input_open`` from the dispatcher
+     - 1.0
+   * - 5
+     - ``output_open`` from the drain
+     - 1.0
+   * - 6
+     - ``out_valid`` and not ``out_ready``, at the top's ports
+     - 1.1 (releases 1.0 and 1.0.1 read 0)
+
+Bit 6 came after the freeze, so it is not in the frozen RTL. It is kept as a patch on that RTL in ``eco/``, which ``make eco-sources`` applies to a copy, and a metal-only ECO will build it from spare cells: one flop, an AND with an inverter on ``out_ready``, and the bit's term in the read selection.
+
 Resets
 ------
 
