@@ -74,7 +74,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
 
-`make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO included, runs the sign-off command on the four configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`), and prints every verdict. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit.
+`make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO included, runs the sign-off command on the four configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`), and prints every verdict. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit. `make eco-sources` copies the frozen sources to `build/metal_eco/src` and applies the patches of `eco/` there (release 1.1, `STATUS` bit 6), and `make eco-synth` synthesizes the patched top.
 
 The project needs the `signoff` command, the tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts, SymbiYosys with yices for the mutant proof, and Python 3 with the packages in `model/requirements.txt`.
 
@@ -91,5 +91,6 @@ The project needs the `signoff` command, the tools named in [tools/README.rst](t
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, kit update and view scripts, one per stage |
 | `checks/` | the project's own checks: scan shift, four-state reset, flat timing, clock tree, SLVT share, outline, M6 demand, banned cells, ECO changes, hand-off SDC |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
+| `eco/` | functional changes after the freeze, as patches on the frozen sources, and the make rules that apply them to a copy |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
