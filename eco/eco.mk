@@ -27,7 +27,7 @@ $(METAL_ECO)/sources.done: $(METAL_ECO)/sources.sha
 	  patch -d $(METAL_ECO)/src -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 --reject-file=- \
 	    < $$patch > $(METAL_ECO)/patch.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -ne 0 ] || grep -q -E 'offset|fuzz' $(METAL_ECO)/patch.log; then \
+	  if [ $$status -ne 0 ] || grep -q -E '^Hunk #[0-9]+ succeeded at .*(offset|fuzz)' $(METAL_ECO)/patch.log; then \
 	    cat $(METAL_ECO)/patch.log; \
 	    echo "eco-sources: $$patch does not apply cleanly to the frozen sources"; \
 	    exit 1; \
