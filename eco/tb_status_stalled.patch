@@ -1,8 +1,8 @@
 diff --git a/tb/lzhc_top_tb.sv b/tb/lzhc_top_tb.sv
-index 2164280..e4d3686 100644
+index 2164280..e28eab0 100644
 --- a/tb/lzhc_top_tb.sv
 +++ b/tb/lzhc_top_tb.sv
-@@ -409,6 +409,21 @@ module lzhc_top_tb;
+@@ -409,6 +409,23 @@ module lzhc_top_tb;
    logic prev_ready = 1'b0;
    logic [135:0] prev_beat = '0;
  
@@ -11,32 +11,34 @@ index 2164280..e4d3686 100644
 +
 +  bit stalled = 1'b0;              // out_valid high and out_ready low, taken every core cycle
 +  bit stalled_log[STALL_LOG];      // by core cycle
-+  longint edge_log_ps[STALL_LOG];
++  longint reg_edge_log[STALL_LOG]; // clk_reg edges seen by each core edge
++  longint reg_edges = 0;
 +  longint reset_seen_cycle = 0;    // last cycle with the core reset pending or active
 +  int stall_clear_reads = 0;
 +  int stall_set_reads = 0;
 +  bit stall_reads_wanted = 1'b0;
 +
-+  function automatic longint now_ps();
-+    return longint'($realtime * 1000.0);
-+  endfunction
++  // The count is a flop, so a core edge at the same instant as a clk_reg edge sees the old count, as the
++  // bridge's synchronizer sees the old request.
++  always @(posedge clk_reg)
++    reg_edges <= reg_edges + 1;
 +
    function automatic logic [135:0] expected_beat(input frame_t frame, input int k);
      if (frame.block >= 0 && !frame.raw_only)
        return case_out[case_blocks[frame.block].out_first + k];
-@@ -649,6 +664,11 @@ module lzhc_top_tb;
+@@ -649,6 +666,11 @@ module lzhc_top_tb;
      if (out_valid === 1'b1 && out_ready && !core_quiet && !startup)
        take_output();
  
 +    // stalled output
 +    stalled = !core_quiet && !startup && out_valid === 1'b1 && out_ready === 1'b0;
 +    stalled_log[cycle % STALL_LOG] = stalled;
-+    edge_log_ps[cycle % STALL_LOG] = now_ps();
++    reg_edge_log[cycle % STALL_LOG] = reg_edges;
 +
      // core reset pin
      // The ports may still take a beat on the first and second edges after the sampling edge,
      // and must be closed from the edge after that.
-@@ -674,6 +694,8 @@ module lzhc_top_tb;
+@@ -674,6 +696,8 @@ module lzhc_top_tb;
        end
      end
      reg_ack_blocked = (core_quiet || closing > 0) && quiet_age * period_ns > REG_ACK_BLOCKED_NS;
@@ -45,11 +47,10 @@ index 2164280..e4d3686 100644
  
      // input source
      if (send_pos < send_q.size() && send_pos < stop_at && random_below(100) >= gap_percent) begin
-@@ -770,13 +792,22 @@ module lzhc_top_tb;
+@@ -770,13 +794,18 @@ module lzhc_top_tb;
    // Drives one access from a clk_reg edge and returns at the edge where reg_ack is seen low.
    task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata);
-+    longint edges_ps[$];
 +    longint request_cycle;
 +
      reg_write <= write;
@@ -57,47 +58,41 @@ index 2164280..e4d3686 100644
      reg_wdata <= wdata;
      reg_req <= 1'b1;
      request_snapshot = snapshot();
--    do @(posedge clk_reg); while (reg_ack !== 1'b1);
 +    request_cycle = cycle;
-+    do begin
-+      @(posedge clk_reg);
-+      edges_ps.push_back(now_ps());
-+    end while (reg_ack !== 1'b1);
+     do @(posedge clk_reg); while (reg_ack !== 1'b1);
      rdata = reg_rdata;
 +    if (!write && addr[15:2] == STATUS[15:2])
-+      check_status(rdata, edges_ps[edges_ps.size() - 5], request_cycle);
++      check_status(rdata, reg_edges - 3, request_cycle);
      ack_snapshot = snapshot();
      ack_cycle = cycle;
      reg_req <= 1'b0;
-@@ -786,6 +817,51 @@ module lzhc_top_tb;
+@@ -786,6 +815,49 @@ module lzhc_top_tb;
      do @(posedge clk_reg); while (reg_ack !== 1'b0);
    endtask
  
-+  // A read of STATUS returns what the register loaded on the third clk_core edge after the clk_reg edge
-+  // on which the bridge raised its request (two synchronizer edges, then the edge that issues the access),
-+  // and the reply is taken on the edge after that. A clk_core edge at the same instant as that clk_reg
-+  // edge does not count, because the synchronizer still samples the old request there. The acknowledge
-+  // returns over two synchronizer edges and one for reg_ack, which the bench sees an edge later, so the
-+  // request rose four clk_reg edges before the one on which reg_ack is seen high, whatever held it on the
-+  // register side. This holds only if no core reset was pending or active during the read, because the
-+  // core side otherwise waits for its end.
-+  function automatic bit stalled_after(input longint crossed_ps);
++  // A read of STATUS returns what the register loaded on the third clk_core edge that sees the bridge's
++  // request (two synchronizer edges, then the edge that issues the access), and the reply is taken on the
++  // edge after that. The acknowledge returns over two synchronizer edges and one for reg_ack, which the
++  // bench sees an edge later, so the request rose four clk_reg edges before the one on which reg_ack is
++  // seen high, whatever held it on the register side. This holds only if no core reset was pending or
++  // active during the read, because the core side otherwise waits for its end.
++  function automatic bit stalled_after(input longint request_edge);
 +    longint first;
 +
 +    first = cycle;
-+    while (first > cycle - STALL_LOG + 3 && edge_log_ps[(first - 1) % STALL_LOG] > crossed_ps)
++    while (first > cycle - STALL_LOG + 3 && reg_edge_log[(first - 1) % STALL_LOG] >= request_edge)
 +      first--;
 +    return stalled_log[(first + 2) % STALL_LOG];
 +  endfunction
 +
-+  task automatic check_status(input logic [31:0] value, input longint crossed_ps, input longint request_cycle);
++  task automatic check_status(input logic [31:0] value, input longint request_edge, input longint request_cycle);
 +    bit want;
 +
 +    if (reset_seen_cycle >= request_cycle) begin
 +      fail("bench: STATUS read across a core reset, whose sampling cycle is not known");
 +      return;
 +    end
-+    want = stalled_after(crossed_ps);
++    want = stalled_after(request_edge);
 +    if (value[31:7] !== '0)
 +      fail($sformatf("STATUS reads 0x%08x, with bits 31:7 not zero", value));
 +    if (value[6] !== want)
@@ -121,7 +116,7 @@ index 2164280..e4d3686 100644
    task automatic reg_write_value(input logic [15:0] addr, input logic [31:0] wdata);
      logic [31:0] unused;
  
-@@ -873,6 +949,7 @@ module lzhc_top_tb;
+@@ -873,6 +945,7 @@ module lzhc_top_tb;
      join
      wait_core_up();
      @(posedge clk_reg);
@@ -129,7 +124,7 @@ index 2164280..e4d3686 100644
    endtask
  
    // Once every queued beat is in, STATUS must show all four partitions idle within the limit.
-@@ -909,7 +986,7 @@ module lzhc_top_tb;
+@@ -909,7 +982,7 @@ module lzhc_top_tb;
      input_open = frame_beats != 0;
      output_open = col_open && !col_cut;
      reg_access(1'b0, STATUS, '0, status);
@@ -138,7 +133,7 @@ index 2164280..e4d3686 100644
        fail($sformatf("STATUS reads 0x%02x %s, with the input block %s and the output block %s", status, where,
                       input_open ? "open" : "closed", output_open ? "open" : "closed"));
    endtask
-@@ -951,6 +1028,7 @@ module lzhc_top_tb;
+@@ -951,6 +1024,7 @@ module lzhc_top_tb;
  
    task automatic counter_reader();
      logic [15:0] order[6] = '{BLOCKS_IN, BLOCKS_OUT, RAW_BLOCKS, BYTES_OUT, SHORT_BLOCKS, CUT_BLOCKS};
@@ -146,7 +141,7 @@ index 2164280..e4d3686 100644
      int index = 0;
  
      reader_done = 1'b0;
-@@ -958,8 +1036,10 @@ module lzhc_top_tb;
+@@ -958,8 +1032,10 @@ module lzhc_top_tb;
        reg_expect_counter(order[index]);
        index = (index + 1) % 6;
        reader_reads++;
@@ -158,7 +153,7 @@ index 2164280..e4d3686 100644
      end
      reader_done = 1'b1;
    endtask
-@@ -1060,8 +1140,10 @@ module lzhc_top_tb;
+@@ -1060,8 +1136,10 @@ module lzhc_top_tb;
      power_on();
      gap_percent = 30;
      ready_mode = READY_BURSTS;
@@ -169,7 +164,7 @@ index 2164280..e4d3686 100644
      ready_mode = READY_ALWAYS;
      gap_percent = 0;
      wait_quiet_end();
-@@ -1092,7 +1174,9 @@ module lzhc_top_tb;
+@@ -1092,7 +1170,9 @@ module lzhc_top_tb;
      expect_open_status("with out_ready held low");
      ready_mode = READY_RANDOM;
      ready_percent = 70;
@@ -179,7 +174,7 @@ index 2164280..e4d3686 100644
  
      // a block refused pages turns raw once it gets them, with its later sequences already waiting
      ready_mode = READY_LOW;
-@@ -1140,6 +1224,7 @@ module lzhc_top_tb;
+@@ -1140,6 +1220,7 @@ module lzhc_top_tb;
      queue_block(workload_set + 0);
      wait_partitions_idle($sformatf("with a sixth block on partition %0d that fits in the free pages", (first + 1) % 4),
                           30000);
@@ -187,7 +182,7 @@ index 2164280..e4d3686 100644
      ready_mode = READY_ALWAYS;
      wait_done();
    endtask
-@@ -1203,6 +1288,8 @@ module lzhc_top_tb;
+@@ -1203,6 +1284,8 @@ module lzhc_top_tb;
  
      // rest of that block comes out raw as a short block, then whole blocks
      send_set_blocks(workload_set, 5, 4);
@@ -196,7 +191,7 @@ index 2164280..e4d3686 100644
      do @(negedge clk_core); while (!(blocks_out >= 1 && col_open && !col_raw && col_beats >= 4));
      if (raw_out != 1 || short_in != 1)
        fail($sformatf("beats 101 to 256 gave %0d raw and %0d short blocks", raw_out, short_in));
-@@ -1211,6 +1298,12 @@ module lzhc_top_tb;
+@@ -1211,6 +1294,12 @@ module lzhc_top_tb;
      pulse_core_reset(1);
      wait_core_up();
      send_set_blocks(workload_set, 9, 3);
@@ -209,7 +204,7 @@ index 2164280..e4d3686 100644
      wait_quiet_end();
    endtask
  
-@@ -1238,6 +1331,16 @@ module lzhc_top_tb;
+@@ -1238,6 +1327,16 @@ module lzhc_top_tb;
      reg_expect(DEPTH, 32'd8);
      reg_expect(ID, ID_VALUE);
  
@@ -226,7 +221,7 @@ index 2164280..e4d3686 100644
      // longer reset with the request raised as it ends
      wait_core_cycles(2000);
      @(posedge clk_reg);
-@@ -1441,7 +1544,7 @@ module lzhc_top_tb;
+@@ -1441,7 +1540,7 @@ module lzhc_top_tb;
      wait_core_cycles(400);
      @(posedge clk_reg);
      reg_access(1'b0, STATUS, '0, status);
@@ -235,7 +230,7 @@ index 2164280..e4d3686 100644
        fail($sformatf("STATUS reads 0x%02x with only partition 0 busy", status));
      reg_expect(BLOCKS_IN, 32'd1);
      stop_at = BLOCK_BEATS + 1;
-@@ -1505,14 +1608,17 @@ module lzhc_top_tb;
+@@ -1505,14 +1604,17 @@ module lzhc_top_tb;
          run_workload();
        end
        "incompressible": begin
@@ -253,7 +248,7 @@ index 2164280..e4d3686 100644
          cycle_limit = 400000;
          run_pages();
        end
-@@ -1529,6 +1635,7 @@ module lzhc_top_tb;
+@@ -1529,6 +1631,7 @@ module lzhc_top_tb;
          run_core_reset();
        end
        "reg_reset": begin
@@ -261,7 +256,7 @@ index 2164280..e4d3686 100644
          cycle_limit = 150000;
          run_reg_reset();
        end
-@@ -1537,6 +1644,7 @@ module lzhc_top_tb;
+@@ -1537,6 +1640,7 @@ module lzhc_top_tb;
          run_reset_access();
        end
        "registers": begin
@@ -269,7 +264,7 @@ index 2164280..e4d3686 100644
          cycle_limit = 200000;
          run_registers();
        end
-@@ -1547,6 +1655,12 @@ module lzhc_top_tb;
+@@ -1547,6 +1651,12 @@ module lzhc_top_tb;
        default: fail($sformatf("unknown run %s", test_name));
      endcase
  
