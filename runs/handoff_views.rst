@@ -87,6 +87,41 @@ To see the check fail, we raised one figure of a copy of ``lzhc_top_func_slow.sd
 
 The timer keeps each delay in single precision, and it held 471 ps as 471.000031 ps. The first version of the generator wrote each figure to six decimals, and such a figure can round to a neighbouring stored value, so the generator now writes every figure in full, as the timer got it.
 
+One thread
+----------
+
+A clean build of release 1.0 (``e405708``, whose databases are byte for byte those of the clean run of ``99970e2``) failed the check of the ECO views at FF in ``func``, where the clean run of ``99970e2`` had passed it::
+
+    FAIL eco-func-fast: 5 endpoints differ, by up to 0.000611 ps (21548 setup and 21466 hold endpoints, largest difference 0.000611 ps)
+      max setup u_outbuf.candidate_need[7]$_DFF_P_/D (clk_core): 820.138013 ps committed, 820.137402 ps stand-alone
+
+We timed the committed constraints alone three times in the same way, on the same files of the build of ``99970e2``, with the four threads that the check then used. Two of the three sessions gave these five endpoints (``candidate_need[5]`` to ``[9]`` of the output buffer) 0.0006 ps more slack than the third. So the difference does not come from the constraints or from the order in which they ask for arrivals. It comes from the timer's threads. The path report of the two outcomes shows where. At the AND4 ``_37990_`` two arrivals meet, from ``u_formatter.limit[16]`` on pin A at 327.075287 ps and from ``limit[18]`` on pin C at 327.075897 ps, with the same output slew. Some sessions carry the earlier one on, and the endpoint then has 0.0006 ps more slack than the later, correct one gives.
+
+With one thread the outcome does not change. Seven sessions on one thread, the committed constraints and the stand-alone SDC, each twice with and once without the second read of the parasitics that ``99970e2`` had added, gave the same slack on every endpoint, the later arrival among them. The timer, both in the check and when it writes the stand-alone SDC, now runs on one thread (``TIMER`` in the layout's make include), and the second read of the parasitics is gone, since it did not cause the pass. The check keeps its exact comparison. Given a one-thread session as the committed run and one of the four-thread sessions as the stand-alone run, it fails as it did in the clean build, on the same five endpoints by 0.000611 ps.
+
+The check then ran with one thread on both clean builds, the build of ``99970e2`` and the clean run of ``35d378b`` (record "Release 1.0.1"), each with its own views and stand-alone SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - views
+     - endpoints and checks
+     - largest difference
+     - verdict
+   * - ``99970e2``, the clean run's databases
+     - frozen and ECO, ``func`` and ``shift``, SS and FF
+     - 8 checks, 21,548 / 21,466 setup / hold endpoints in ``func``, 4,453 / 4,450 in ``shift``
+     - 0.000000 ps in each
+     - 8 PASS
+   * - ``35d378b``, clean run
+     - the same
+     - the same counts
+     - 0.000000 ps in each
+     - 8 PASS
+
+On the build of ``99970e2`` the stand-alone SDC written on one thread came out byte for byte the same as the one written on four threads, in all eight files.
+
 Not checked
 -----------
 

@@ -142,7 +142,9 @@ Sign-off figures are the sign-off command's; "flat" figures are the project's ch
 
 The top's power includes the four partitions. The timing, power and IR figures rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
-The ECO top passes the slew limit in this run: the one pin that failed it in the run of ``71847a2`` (``_43009_/C2``, 336 ps against 320 ps) is now driven by the strong buffer that ``4dada30`` puts beside the driver of a net still over the limit. Its ``electrical`` check passed 13 of 13 items. Its ``frozen`` check passed 6 of 6 items against the frozen routed database. The ECO's own checks passed, the stand-alone SDC of the ECO views included: every endpoint of both modes at SS and FF timed with a largest difference of 0.000000 ps against the committed constraints, since ``99970e2`` computes every delay afresh after the constraints are read.
+The ECO top passes the slew limit in this run: the one pin that failed it in the run of ``71847a2`` (``_43009_/C2``, 336 ps against 320 ps) is now driven by the strong buffer that ``4dada30`` puts beside the driver of a net still over the limit. Its ``electrical`` check passed 13 of 13 items. Its ``frozen`` check passed 6 of 6 items against the frozen routed database. The ECO's own checks passed in this run, the stand-alone SDC of the ECO views included: every endpoint of both modes at SS and FF timed with a largest difference of 0.000000 ps against the committed constraints.
+
+Correction: the pass of the stand-alone SDC check did not hold. A later clean build of release 1.0 (``e405708``, the same databases) failed ``make checks-eco`` on the ECO views at FF in ``func``, on five ``candidate_need`` endpoints by up to 0.000611 ps. The cause was not the one that ``99970e2`` had addressed (the second read of the parasitics) but the timer's threads, which made the same session on the same files give either of two slacks. The pass above was one of those outcomes, so release 1.0 does not pass ``make checks-eco`` on every build. ``8a36c4c`` runs the check on one thread (record "Hand-off views of the frozen design", section "One thread"), and release 1.0.1 carries it.
 
 Release runs
 ------------
