@@ -6,7 +6,7 @@ The four staging RAMs (``fakeram7_256x256``) stand in the strip under the partit
 The check
 ---------
 
-``make check-m6-demand`` reads a global route (``M6_GLOBAL_ROUTE``, by default ``build/lzhc_top/6_1_global_route.odb``) and ``make check-m6-demand-routed`` a routed database (``M6_ROUTED``, by default ``build/lzhc_top/6_final.odb``). Both run ``checks/m6_demand.tcl`` in the place-and-route tool and judge against ``M6_LIMIT`` (85).
+``make check-m6-demand`` reads a global route (``M6_GLOBAL_ROUTE``, by default ``build/lzhc_top/6_1_global_route.odb``) and ``make check-m6-demand-routed`` a routed database (``M6_ROUTED``, by default ``build/lzhc_top/6_final.odb``). ``make m6-demand`` runs these and the ECO top's (section "The ECO top"). All run ``checks/m6_demand.tcl`` in the place-and-route tool and judge against ``M6_LIMIT`` (85).
 
 - The cells are the router's own gcells, 0.57 um square with 8 or 9 M6 tracks, taken over a RAM where their centre lies over it.
 - A cell's capacity is its M6 tracks less those that a strap or an obstruction closes, that is, within half a wire and the spacing that the strap's width asks for (0.072 um beside a 0.288 um strap in the LEF's spacing table, against 0.032 um between wires).
@@ -222,11 +222,54 @@ Counting ``top-strip-1`` to ``11`` as the first attempt, these are the second an
 
 The best figure stays that of ``top-strip-7``, 83.3% at most, on a top that this record describes but that was not signed off. The cause is the same in every run: M6 is the only horizontal layer over the RAMs, and the two read-chain words and the write word that cross RAMs 1 and 2 take most of it.
 
+The ECO top
+-----------
+
+The 85% figure is an aim of the closure review, not a target of the specification. Since ``35d378b`` it runs as ``make m6-demand``, apart from ``make checks``, on the frozen top and on the ECO top, and ``make signoff`` prints its result apart from the verdicts. The row stays in ``signoff/pending``.
+
+The ECO's incremental routes start from the loaded database, and the grid that they save does not hold the usage of the nets that they did not route: the count and the router's figures differed in 15,953 cells of the ECO top's final database, and in 21,991 after one more incremental route on it, and the check refused both. ``checks/m6_global_route.tcl`` routes a final database globally once more, whole, with the global route stage's settings, and ``make check-m6-demand-eco`` reads that for the ECO top, ``make check-m6-demand-final`` for the frozen top. In the clean run of ``35d378b`` (record "Release 1.0.1"), giving the tracks used across each RAM's middle and the cells over 85%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - RAM 0
+     - RAM 1
+     - RAM 2
+     - RAM 3
+   * - frozen top, the flow's global route
+     - 48.4%, 1,394
+     - 72.8%, 3,539
+     - 82.0%, 4,580
+     - 36.4%, 1,091
+   * - frozen top, final database routed again
+     - 48.5%, 1,288
+     - 72.6%, 3,385
+     - 82.1%, 4,710
+     - 36.5%, 1,276
+   * - ECO top, final database routed again
+     - 48.4%, 1,340
+     - 72.7%, 3,384
+     - 81.1%, 3,983
+     - 36.6%, 1,087
+   * - frozen top, routed wires
+     - 47.4%, 1,384
+     - 71.9%, 3,319
+     - 79.7%, 4,132
+     - 34.4%, 939
+   * - ECO top, routed wires
+     - 47.4%, 1,366
+     - 71.8%, 3,256
+     - 79.7%, 4,045
+     - 34.4%, 936
+
+The kit ECO did not raise M6 demand over the strip. Its wires cross each RAM's middle on the same number of tracks but for RAM 1 (two read-chain wires fewer), and fewer of its cells are over 85%. Every source still has cells at 100% over every RAM.
+
 Open
 ----
 
-- The margin is thin. Neighbouring channel heights and the old pin stretch left 1 to 3 tracks of overflow, so a change of the netlist, such as the kit-update ECO, can bring overflow back. The flow then stops at global route instead of filling cells.
-- The ECO's incremental routes keep M6's reserve, which the database holds as the layer's adjustment, but not the closed single-track rows. The check was not run on an ECO database.
-- In the routed database of ``top-strip-7`` the detailed router packs wires more tightly than the global route, and 58 to 675 cells per RAM count over 85% (against 1,013 to 3,593 on ``top-route-11``). The rule is judged at global route.
+- The margin is thin. Neighbouring channel heights and the old pin stretch left 1 to 3 tracks of overflow, so a change of the netlist can bring overflow back. The flow then stops at global route instead of filling cells.
+- The ECO top is counted on a global route made for the check, not on the ECO's own incremental routes, whose saved grid the check cannot confirm.
+- In the routed database of ``top-strip-7`` the detailed router packs wires more tightly than the global route, and 58 to 675 cells per RAM count over 85% (against 1,013 to 3,593 on ``top-route-11``). The aim is judged at global route.
 - ``top-strip-7`` was not signed off: no DRC, LVS, IR drop or sign-off timing was run on it, and its timing rests on the typical-only SRAM views, so it is an estimate.
-- ``make checks`` runs the check on the frozen design's global route, where it fails, and the miss stands in ``signoff/pending``.
+- The aim is missed on the frozen and the ECO top, and the miss stands in ``signoff/pending``.
