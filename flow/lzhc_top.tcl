@@ -46,6 +46,33 @@ set PLACE_DENSITY 0.45
 set SCAN_CHAINS {clk_core {16 17 18 19} clk_reg {20}}
 set PARTITION_CHAINS 4
 
+# SPARES
+# Spare clusters for metal-only fixes, placed only with SPARES=1. The flops
+# are the design's own scan flop, the logic RVT like most of its gates, and
+# the strong buffer the one that the kit ECO puts on a slow net. It comes
+# first, so that it stands nearest a cluster's anchor, at a RAM's edge where
+# one is. Each cell takes the tie of the level given beside it.
+set SPARE_CELLS {
+  BUFx12f_ASAP7_75t_L 1 low
+  SDFHx1_ASAP7_75t_L  2 low
+  NAND2x1_ASAP7_75t_R 2 low
+  NOR2x1_ASAP7_75t_R  2 high
+  INVx1_ASAP7_75t_R   2 low
+  AOI22x1_ASAP7_75t_R 1 low
+  OAI22x1_ASAP7_75t_R 1 high
+  BUFx2_ASAP7_75t_R   1 low
+}
+set SPARE_TIES {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
+set SPARE_STAGING_MASTER fakeram7_256x256
+set SPARE_GAP_RAM 2               ;# staging RAM beside the formatter's gap
+set SPARE_KEEPOUT_RAMS {2 3}      ;# staging RAMs with no spares in the bottom rows beside them
+set SPARE_KEEPOUT_HEIGHT 8.0
+set SPARE_UNITS {u_regs u_drain}
+set SPARE_BAND_PITCH 54.0
+set SPARE_FLOP_REACH 40.0
+set SPARE_MERGE_DISTANCE 8.0
+set SPARE_PAD_SITES 1
+
 # CLOCK TREE
 set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_L
 set CTS_BUFFERS {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
