@@ -21,6 +21,16 @@ set_wire_rc -clock -layer M5
 global_placement -density $PLACE_DENSITY -pad_left 1 -pad_right 1
 write_db $out/4_1_global.odb
 
+# SPARE CELLS
+# SPARES=1 puts spare clusters into the top for metal-only fixes, a trial for
+# release 1.1. They stand fixed through global placement, and the flops are
+# placed ahead of the stitch so that they join the chains.
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
+if {$spares} {
+  source flow/spares.tcl
+  write_db $out/4_1_spares.odb
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -28,6 +38,13 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven \
   -density $PLACE_DENSITY -pad_left 1 -pad_right 1
 write_db $out/4_2_global.odb
+
+# From here on a spare flop may be sized and legalized like any other flop.
+if {$spares} {
+  foreach flop $spare_flops {
+    $flop setPlacementStatus PLACED
+  }
+}
 
 # REPAIR
 # Every port that switches gets a buffer of its own, so that no port net

@@ -42,6 +42,27 @@ define stream
 	  > build/$(1)/logs/6_final_gds.log 2>&1 || (tail -20 build/$(1)/logs/6_final_gds.log; false)
 endef
 
+# SPARE CELLS
+# SPARES=1 runs the spare-cell stage in the placement of the levels in
+# SPARE_LEVELS, a trial for release 1.1. With the default of 0 the stage is
+# skipped and every database is byte for byte that of the frozen flow. A
+# level's switch stamp reruns its placement when the switch changes and,
+# with the switch on, when the stage or its settings change.
+SPARES ?= 0
+SPARE_LEVELS := lzhc_top
+
+define spare_switch
+$(call settings,$(1),spares,SPARES)
+
+build/$(1)/settings/spare_switch.txt: build/$(1)/settings/spares.txt FORCE
+	@mkdir -p $$(@D)
+	@{ echo "SPARES=$$(SPARES)"; if [ "$$(SPARES)" = 1 ]; then sha256sum flow/spares.tcl $$<; fi; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_switch,$(level))))
+spare_inputs = $(if $(filter $(1),$(SPARE_LEVELS)),build/$(1)/settings/spare_switch.txt)
+spare_env = $(if $(filter $(1),$(SPARE_LEVELS)),SPARES=$(SPARES))
+
 define layout_level
 $(call settings,$(1),floorplan,DESIGN|FLOORPLAN|POWER GRID)
 $(call settings,$(1),pdn,POWER GRID)
@@ -60,8 +81,9 @@ build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb flow/pdn.tcl build/$(1)/setting
 build/$(1)/3_scan_swap.odb: build/$(1)/2_pdn.odb flow/scan_swap.tcl
 	$$(call layout_step,$(1),flow/scan_swap.tcl,3_scan_swap)
 
-build/$(1)/4_place.odb: build/$(1)/3_scan_swap.odb flow/place.tcl flow/scan_stitch.tcl build/$(1)/settings/place.txt
-	$$(call layout_step,$(1),flow/place.tcl,4_place)
+build/$(1)/4_place.odb: build/$(1)/3_scan_swap.odb flow/place.tcl flow/scan_stitch.tcl build/$(1)/settings/place.txt \
+  $(call spare_inputs,$(1))
+	$$(call layout_step,$(1),flow/place.tcl,4_place,$(call spare_env,$(1)))
 
 build/$(1)/reports/4_place.rpt: build/$(1)/4_place.odb flow/report.tcl
 	$$(call layout_step,$(1),flow/report.tcl,4_place_report,STAGE=4_place)
