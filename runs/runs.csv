@@ -59,3 +59,8 @@ release-1.0-part,lzhc_part,signoff --release on the databases of signoff-99970e2
 release-1.0-top,lzhc_top,signoff --release on the databases of signoff-99970e2 (SIGNOFF PASS; record 18 of 18),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.rst
 release-1.0-part-eco,lzhc_part,signoff --release of the kit ECO (SIGNOFF FAIL: frozen check on its tool row; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.rst
 release-1.0-top-eco,lzhc_top,signoff --release of the kit ECO (SIGNOFF FAIL: levels from the partition's ECO; record 18 of 18),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.rst
+top-spares-0,lzhc_top,global route (frozen flow in the spare trial's build),134.2 (global route),,0.0,8.0 (FF; global route),0,not run,6763.3,62.0,540.00 x 270.00,spares_trial.rst
+top-spares-1,lzhc_top,global route (spare stage: 510 spares in 34 clusters),136.0 (global route),,0.0,8.0 (FF; global route),0,not run,6830.9,62.0,540.00 x 270.00,spares_trial.rst
+top-spares-2,lzhc_top,global route (as top-spares-1; band clusters every 60 um),120.6 (global route),,0.0,8.1 (FF; global route),0,not run,6961.9,62.1,540.00 x 270.00,spares_trial.rst
+top-spares-3,lzhc_top,global route (as top-spares-1; ends beside RAMs 2 and 3 in the band),141.1 (global route),,0.0,8.0 (FF; global route),0,not run,6851.8,62.0,540.00 x 270.00,spares_trial.rst
+top-spares-4,lzhc_top,global route (committed spare stage: 490 spares in 35 clusters),142.2 (global route),,0.0,8.0 (FF; global route),0,not run,6860.8,62.0,540.00 x 270.00,spares_trial.rst
