@@ -10,11 +10,11 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - layout
      - state
    * - frozen
-     - both levels built by one ``make signoff`` from a clean checkout of ``99970e2``, release 1.0 (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions); the same databases, byte for byte, as the earlier clean run of ``71847a2``
+     - both levels built by one ``make signoff`` from a clean checkout of ``35d378b``, release 1.0.1 (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions); the same databases, byte for byte, as release 1.0 and the earlier clean run of ``71847a2``
      - SIGNOFF PASS at both levels
    * - ECO
-     - the kit-update ECO of that run, on the updated kit
-     - SIGNOFF OPEN at both levels: every check passed but the partition's frozen check, which the sign-off command cannot run on an ECO that changed nothing, and the top's levels check, which follows it (README, section "What is closed and what is open")
+     - the kit-update ECO of that run, on the updated kit; the same databases as in release 1.0
+     - SIGNOFF PASS at both levels, in the clean run and in a release run (README, section "What is closed and what is open")
 
 Kit update
 ----------

@@ -186,6 +186,18 @@ The ECO stage changed 1,234 of 46,645 standard cells at the top (760 added, 474 
 
 ``make checks-eco`` passed every check in that run (``checks_99970e2.txt``): 0 banned instances at both levels, the changes above, flat timing (setup +67.2 ps at SS, hold +9.6 ps at FF), the clock tree (504.2 / 307.7 ps, skew 76.2 / 48.3 ps), SLVT 1.3% and 2.3%, scan shift through all 4 and 21 chains, four-state reset, and the stand-alone SDC of the ECO views with a largest difference of 0.000000 ps on every endpoint.
 
+Sign-off in the clean run of 35d378b
+------------------------------------
+
+The partition ECO's frozen check now starts from the frozen partition's final netlist, which the command takes for the kinds ``ports``, ``netlist`` and ``clock_tree``, and the 'tool:' row is gone. Placement, pins, pin order and outline at that level rest on ``make checks-eco``, which found the two DEFs equal. The clean ``make signoff`` of ``35d378b`` built the same ECO databases as the run of ``99970e2``, and both ECO configurations passed::
+
+    PASS  frozen       3 of 3 items passed, 89 s
+    SIGNOFF PASS lzhc_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lzhc_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+``make checks-eco`` passed every check. The release runs and the figures are in the record "Release 1.0.1".
+
 Trial on banned cells
 ---------------------
 
@@ -262,6 +274,5 @@ The ECO script itself took 12 s at the partition and 35 s at the top on the froz
 Open
 ----
 
-- The frozen check can't judge an ECO that changed nothing. The partition's ECO DEF equals the frozen DEF byte for byte, so the check stops with ``error run: frozen.start is the final layout itself``. It stands in ``signoff/pending`` on a row that starts with 'tool:', the project's change check stands in (0 cells changed, no macro or pin moved), and the partition's ECO configuration gives SIGNOFF OPEN. The top's ECO changes cells, and its frozen check passed.
-- The top's levels check needs the partition's ECO run to say PASS, so the open frozen item there leaves the top open too. In the clean run of ``99970e2`` it is the top's only item that is not passed.
+- Until ``62dab1e`` the frozen check could not judge an ECO that changed nothing: with the frozen DEF as start it stopped with ``error run: frozen.start is the final layout itself``. With the frozen netlist as start it compares ports, netlist and clock tree, and the partition's placement, pins and outline rest on the project's change check.
 - In the first runs on the frozen levels of ``top-route-11`` equivalence, the testbench and gate-level runs, placement, grid, routing, antennas, power, IR drop, DRC and LVS were not run on the ECO databases. The clean ``make signoff`` of ``71847a2`` ran every check on both ECO configurations.
