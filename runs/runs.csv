@@ -64,3 +64,11 @@ top-spares-1,lzhc_top,global route (spare stage: 510 spares in 34 clusters),136.
 top-spares-2,lzhc_top,global route (as top-spares-1; band clusters every 60 um),120.6 (global route),,0.0,8.1 (FF; global route),0,not run,6961.9,62.1,540.00 x 270.00,spares_trial.rst
 top-spares-3,lzhc_top,global route (as top-spares-1; ends beside RAMs 2 and 3 in the band),141.1 (global route),,0.0,8.0 (FF; global route),0,not run,6851.8,62.0,540.00 x 270.00,spares_trial.rst
 top-spares-4,lzhc_top,global route (committed spare stage: 490 spares in 35 clusters),142.2 (global route),,0.0,8.0 (FF; global route),0,not run,6860.8,62.0,540.00 x 270.00,spares_trial.rst
+frozen-netlist-start,lzhc_part,sign-off frozen check alone of the partition ECO with the frozen final netlist as start on the build of 99970e2 (PASS 3 of 3; ports; netlist and clock tree unchanged),,,,,,,,,,release_1.0.1.rst
+sdc-check-threads,lzhc_top,hand-off SDC check of the ECO views at FF in func on the build of 99970e2: four-thread timer sessions differ by 0.000611 ps on 5 endpoints in 2 of 3; one-thread sessions agree in 7 of 7,,,,,,,,,,handoff_views.rst
+signoff-35d378b-part,lzhc_part,whole sign-off in one clean make signoff of 35d378b (SIGNOFF PASS; same database as signoff-99970e2-part),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.1.rst
+signoff-35d378b-top,lzhc_top,whole sign-off in one clean make signoff of 35d378b (SIGNOFF PASS; same database as signoff-99970e2-top),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.1.rst
+signoff-35d378b-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 35d378b (SIGNOFF PASS; frozen check on the frozen netlist),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.1.rst
+signoff-35d378b-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 35d378b (SIGNOFF PASS; levels passed),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.1.rst
+release-1.0.1-part-eco,lzhc_part,signoff --release of the kit ECO on the databases of signoff-35d378b (SIGNOFF PASS; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.1.rst
+release-1.0.1-top-eco,lzhc_top,signoff --release of the kit ECO on the databases of signoff-35d378b (SIGNOFF PASS; record 18 of 18),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.1.rst
