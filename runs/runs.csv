@@ -72,3 +72,7 @@ signoff-35d378b-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean ma
 signoff-35d378b-top-eco,lzhc_top,whole sign-off of the kit ECO in the clean make signoff of 35d378b (SIGNOFF PASS; levels passed),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.1.rst
 release-1.0.1-part-eco,lzhc_part,signoff --release of the kit ECO on the databases of signoff-35d378b (SIGNOFF PASS; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.1.rst
 release-1.0.1-top-eco,lzhc_top,signoff --release of the kit ECO on the databases of signoff-35d378b (SIGNOFF PASS; record 18 of 18),67.5,,0.0,11.8,0,0 (303 of 1512 windows),7126.2,62.2,540.00 x 270.00,release_1.0.1.rst
+release-1.0.1-part,lzhc_part,signoff --release on the databases of signoff-35d378b (SIGNOFF PASS; record 17 of 17),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.0.1.rst
+release-1.0.1-top,lzhc_top,signoff --release on the databases of signoff-35d378b (SIGNOFF PASS; record 18 of 18),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.1.rst
+drc-draws-part-2,lzhc_part,sign-off DRC alone with seeds 5 to 12 on the partition ECO of the clean run of 99970e2 (PASS each; 128 of 192 windows over all draws),,,,,,0,,,,release_1.0.1.rst
+drc-draws-top-eco,lzhc_top,sign-off DRC alone with seeds 1 and 2 on the ECO top of the clean run of 99970e2 (PASS each; 558 of 1512 windows with the sign-off draw; seeds 3 and 4 stopped unfinished),,,,,,0,,,,release_1.0.1.rst
