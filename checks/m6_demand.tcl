@@ -532,6 +532,28 @@ foreach ram $rams {
   puts [format "m6 RAM %d: highest cell %d of %d free tracks (%.1f%%) at x %s to %s, y %s to %s um; %d cells over %g%%" \
     $ram_index $used $open $share [um [lindex $grid_x $i]] [um [lindex $grid_x [expr {$i + 1}]]] \
     [um [lindex $grid_y $j]] [um [lindex $grid_y [expr {$j + 1}]]] $over $limit]
+  # EDGE COLUMNS
+  # The first and last column over the RAM, summed over its bottom 8 um and
+  # over its whole height: the bottom rows at RAM 2's edges are where the
+  # strip's detailed routing closed on a margin of a few tracks.
+  set columns [dict get $ram_columns $ram_index]
+  foreach {side column} [list west [lindex $columns 0] east [lindex $columns end]] {
+    set counts {}
+    foreach height [list 8.0 {}] {
+      set used_sum 0
+      set free_sum 0
+      foreach j $rows {
+        if {$height ne {} && [lindex $grid_y $j] - [lindex $grid_y [lindex $rows 0]] >= $height * $dbu} {
+          continue
+        }
+        incr free_sum [dict get $free $column,$j]
+        incr used_sum [expr {[dict exists $demand $column,$j] ? [dict get $demand $column,$j] : 0}]
+      }
+      lappend counts $used_sum $free_sum
+    }
+    puts [format "m6 RAM %d: %s edge column at x %s um: bottom 8 um %d tracks used of %d free; whole column %d of %d" \
+      $ram_index $side [um [lindex $grid_x $column]] {*}$counts]
+  }
   lappend summary [format "RAM %d %.1f%%" $ram_index $share]
   if {$over > 0} {
     lappend failed [format "RAM %d has %d cells over %g%%, highest %.1f%%" $ram_index $over $limit $share]

@@ -47,7 +47,7 @@ set SCAN_CHAINS {clk_core {16 17 18 19} clk_reg {20}}
 set PARTITION_CHAINS 4
 
 # SPARES
-# Spare clusters for metal-only fixes, placed only with SPARES=1. The flops
+# Spare clusters for metal-only fixes, left out with SPARES=0. The flops
 # are the design's own scan flop, the logic RVT like most of its gates, and
 # the strong buffer the one that the kit ECO puts on a slow net. It comes
 # first, so that it stands nearest a cluster's anchor, at a RAM's edge where

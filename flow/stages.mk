@@ -43,12 +43,12 @@ define stream
 endef
 
 # SPARE CELLS
-# SPARES=1 runs the spare-cell stage in the placement of the levels in
-# SPARE_LEVELS, a trial for release 1.1. With the default of 0 the stage is
-# skipped and every database is byte for byte that of the frozen flow. A
-# level's switch stamp reruns its placement when the switch changes and,
-# with the switch on, when the stage or its settings change.
-SPARES ?= 0
+# The levels in SPARE_LEVELS carry spare cells for metal-only fixes, placed
+# by the spare stage within placement. SPARES=0 leaves them out and builds
+# the layout of release 1.0.1. A level's switch stamp reruns its placement
+# when the switch changes and, with the switch on, when the stage or its
+# settings change.
+SPARES ?= 1
 SPARE_LEVELS := lzhc_top
 
 define spare_switch
