@@ -378,14 +378,16 @@ The top's height holds a partition (151.47 um), a staging RAM (84 um), a band of
 - ``clk_core`` enters at the centre of the south edge, where the clock root stands, and the register port, the resets and the scan ports are on the south edge beside it.
 - Signals use M2 to M7, and no top signal crosses a partition. M7 straps run over the partitions every 5.4 um, where they land on the partitions' M6 straps, and the core grid stops 1 um short of each partition. M8 and M9 carry power only, with one 4 um M9 strap of each net under every bump column, 50 um apart. The halved M7 pitch and the wider M9 straps took an estimate of the drop into the partitions from 1.63% to 1.00%, and sign-off then read 1.13% on VDD.
 
-From release 1.1 the top carries spare cells for metal-only fixes (draft, from a trial at global route). They are placed after the first global placement, only when the flow is run with ``SPARES=1``, so the databases of release 1.0.1 are unchanged. We place 35 clusters, 490 cells or about 1% of the top's cells. Each cluster holds a ``BUFx12f``, two ``SDFHx1`` scan flops, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, a ``BUFx2`` and its own tie cells.
+From release 1.1 the top carries spare cells for metal-only fixes. A stage within placement puts them in after the first global placement (``flow/spares.tcl``). ``SPARES=0`` leaves the stage out and builds the layout of release 1.0.1. We place 35 clusters, 490 cells or about 1% of the top's cells. Each cluster holds a ``BUFx12f``, two ``SDFHx1`` scan flops, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, a ``BUFx2`` and its own tie cells.
 
 - A cluster stands at both ends of every run across a staging RAM or the output buffer, 7 um from the RAM's edge, because no repeater can stand over a RAM. RAM 2's west end takes the band above its corner.
 - Clusters stand every 54 um along the band above the RAMs, at the register block, at the drain and at both stream edges, and wherever a strip row would otherwise lie more than 40 um from a spare flop.
 - No cluster stands in the half of the formatter's gap next to RAM 2 or in the bottom 8 um beside RAMs 2 and 3, where M6 closed on a local margin. The far side of these keep-outs lies up to 42.5 um from a spare flop.
-- The spare flops are clocked by the core tree, take ``scan_en`` and sit on the core chains with D tied low. The logic and the ties are dont_touch, and no spare is a banned cell of the kit update.
+- The spare flops are clocked by the core tree, take ``scan_en`` and sit on the core chains with D tied low. They are placed ahead of the scan stitch and stand fixed through the timing-driven placement. The logic spares and the ties sit that placement out and go back on their sites after it. The logic and the ties are dont_touch, and no spare is a banned cell of the kit update.
 
-In the trial the global route had no overflow, setup and hold stayed within 8 ps of the frozen top's, and RAM 2 read 81.1% across the middle with 3,846 cells over 85% (frozen top 82.0% and 4,580). The bottom 8 um at RAM 2's edges lost their free M6 tracks, so the stage is not yet taken into the flow (record "Spare cells at the top: trial at global route").
+The partition keeps no spares. Its outline is set by its 53% utilization, so spare area would come out of its logic.
+
+At global route the stage leaves no overflow, with setup +134.1 ps at SS and hold +8.2 ps at FF (frozen top +134.2 and +8.0). RAM 2's bottom 8 um at its west and east edges use 113 and 117 of 120 M6 tracks, against 104 and 105 in the frozen top of release 1.0.1, so the aim of no more than the frozen top's is missed after four attempts (record "Spare cells at the top: trial at global route", section "The edge rows").
 
 Size and ``CONTEXTS``
 ---------------------

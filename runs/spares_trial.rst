@@ -209,3 +209,66 @@ Each make call also set ``PNR`` on its command line, for three threads of the pl
     make global-route-lzhc_top
 
 The last call, with the stage off again, reran the top's placement, clock tree and global route, and their databases and the placement DEF were byte for byte those of ``top-spares-0``. The whole build, both levels through global route with the partition's views, took 7 minutes, and each trial about 3.
+
+The edge rows
+-------------
+
+Four further attempts went after the bottom rows at RAM 2's edges, each from the floorplan to global route in our own build, on the synthesis of the committed RTL and the partition's views of release 1.0.1. The figures come from ``checks/m6_demand.tcl``, which now prints each RAM's first and last column, summed over the bottom 8 um and over the whole height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against ``top-spares-4``
+     - bottom 8 um, west / east edge (of 120)
+     - global route
+   * - ``top-spares-0``
+     - frozen flow, no spares
+     - 104 / 105
+     - clean
+   * - ``top-spares-4``
+     - none
+     - 118 / 120
+     - clean
+   * - ``top-spares-5``
+     - logic spares and ties out of the timing-driven placement, back on their sites after it
+     - 113 / 117
+     - clean
+   * - ``top-spares-6``
+     - as 5, with a 50% placement blockage over the bottom 8 um of the gaps beside RAM 2 until legalization
+     - 116 / 112
+     - clean
+   * - ``top-spares-7``
+     - a global-route adjustment of M6 over RAM 2's bottom rows (five forms, below)
+     - none written
+     - 66 to 599 overflow markers
+
+The rows fill from the placement of the design's own cells, and the spares shift that placement a little however they are placed. With the spares out of the timing-driven placement (``top-spares-5``) both edges came 5 and 3 tracks nearer the frozen top, and that form is now the stage in the flow. The blockage of ``top-spares-6`` traded one edge for the other.
+
+The router reserve was the direct way to hold the count down. It failed in every form, always with the same pattern: the first row and the first column of the adjusted region were left with one track each and overflowed, while the rest of the region took the reduction as asked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region over RAM 2 (um from its south-west corner)
+     - adjustment
+     - overflow markers
+   * - bottom 8 um, full width
+     - 0.15
+     - 72 (column x 352.83 west of the RAM, row y 0)
+   * - y 0.6 to 8, 0.1 inside each edge
+     - 0.15
+     - 72 (column x 353.40, row y 0.57)
+   * - same
+     - 0.85
+     - 599
+   * - y 2.9 to 8, on ``top-spares-5``
+     - 0.10
+     - 67 (column x 353.40, row y 2.85)
+   * - y 3.5 to 8, 0.2 inside each edge, on ``top-spares-4`` and ``-5``
+     - 0.05
+     - 66 on both (column x 353.40, row y 3.42)
+
+A probe of the router's resource report on ``top-spares-5``'s clock-tree database, with no other region set, showed that 0.02, 0.05 and 0.10 over the last region all took the same 1,048 M6 tracks, about two for each router cell, against the one that 0.05 of nine tracks would give. We found no setting of the adjustment that keeps one track in each cell.
+
+The aim of no more than the frozen top's tracks at RAM 2's edges is missed: the best form, ``top-spares-5``, leaves 7 and 3 tracks of 120 free in the bottom 8 um, against 16 and 15 in the frozen top. Whether the detailed router closes there is settled by the routed top of the clean build and its sign-off.
