@@ -1,7 +1,9 @@
 # METAL ECO SOURCES
 # A functional change after the freeze is kept as a patch in eco/. Make copies
 # the frozen sources to build/metal_eco/src and applies every patch there in
-# name order, so rtl/ stays byte-equal to the frozen RTL.
+# name order, so rtl/ stays byte-equal to the frozen RTL. The sign-off command
+# reads the patched copy through build/metal_eco/design.json, which names the
+# copy's files from the project's root.
 METAL_ECO := $(BUILD)/metal_eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
@@ -13,12 +15,12 @@ named_files = $(shell python3 -c 'import json, os, sys; \
 ECO_SOURCES = $(sort $(shell find rtl sim tb designs -type f) design.json $(call named_files,design.json designs/*.json) $(SDC_COMMON))
 
 $(METAL_ECO)/sources.sha: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_PATCHES))
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/design_from_root.py,$(ECO_PATCHES))
 
 # A patch must apply exactly. An offset or a fuzzy match would mean that it was
 # written against other sources, so either one fails the target as well.
 $(METAL_ECO)/sources.done: $(METAL_ECO)/sources.sha
-	rm -rf $@ $(METAL_ECO)/src && mkdir -p $(METAL_ECO)/src
+	rm -rf $@ $(METAL_ECO)/src $(METAL_ECO)/design.json && mkdir -p $(METAL_ECO)/src
 	@echo "copying $(words $(ECO_SOURCES)) frozen files to $(METAL_ECO)/src"
 	@cp --parents $(ECO_SOURCES) $(METAL_ECO)/src
 	@rm -f $(METAL_ECO)/patch.log
@@ -33,6 +35,7 @@ $(METAL_ECO)/sources.done: $(METAL_ECO)/sources.sha
 	    exit 1; \
 	  fi; \
 	done
+	python3 eco/design_from_root.py $(METAL_ECO)/src $(METAL_ECO)/design.json
 	touch $@
 
 eco-sources: $(METAL_ECO)/sources.done
