@@ -71,4 +71,4 @@ To see that the check is exact to the cycle, we took the sampling edge one core 
 
 The sign-off bench runs in Verilator, so we built the patched bench there too, against the ECO RTL. A first form of the patch took the sampling edge from ``$realtime``, which Verilator gives in whole nanoseconds, and one read of the register reset run fell on the wrong core edge. The edge count replaced it. With it, the instrumented copy matched the access strobe on every read in Verilator as well (1,427 reads), and all 11 runs of the committed patch pass there against the ECO RTL. The register reset run sees bit 6 at 1 there only on its read after the reset with the output held back, which is why that read holds the output.
 
-Not run: the sign-off bench, coverage and mutant checks on the ECO configuration, and the bench on a netlist of the ECO.
+The sign-off bench, coverage and mutant checks of the metal ECO's configuration later passed on the patched copy, and the bench caught three of four hand mutants of bit 6. The fourth changes only the reset value, which no read can see (record "Metal-only ECO: configuration and checks ahead of the stage"). Not run: the bench on a netlist of the ECO.
