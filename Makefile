@@ -11,6 +11,7 @@ include flow/kit_eco.mk
 include checks/checks.mk
 include flow/kit_update.mk
 include eco/eco.mk
+include flow/metal_eco.mk
 
 # SOURCES
 # The synthesis file list of a level is the RTL part of its design file, or all of rtl/ until that file exists.

@@ -119,3 +119,13 @@ set SRAM_CLOCK_STRONG BUFx12f_ASAP7_75t_L
 
 # One balance buffer on a partition's clock pin, on routed wires at SS
 set PARTITION_CLOCK_ECO_STEP 18
+
+# METAL ECO
+# The fix taps the nearest copies of its terms, and one more spare gate is
+# worth this much tap wire. The spare flop's QN drives only to a strong
+# buffer nearby, and a strong buffer drives a run across the widest gap
+# without rows, RAM 3 and the output buffer's west half (66 um), and on to
+# the next spare.
+set METAL_ECO_GATE_COST 5.0
+set METAL_ECO_FIRST_HOP 20.0
+set METAL_ECO_HOP 120.0

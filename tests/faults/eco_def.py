@@ -8,10 +8,12 @@ parser.add_argument("output")
 parser.add_argument("--move-cells", type=float, default=0.0, help="percent of the standard cells moved by one site")
 parser.add_argument("--move-macro", help="master of a macro or block, whose first instance moves by one site")
 parser.add_argument("--move-pin", help="pin moved along x by one track")
+parser.add_argument("--move-wire", help="net whose first straight wire moves across by one track of its layer")
 args = parser.parse_args()
 
 SITE = 54    # database units at 1000 a micron
 TRACK = 96
+LAYER_PITCH = {"M2": 39, "M3": 36, "M4": 48, "M5": 48, "M6": 64, "M7": 64}
 
 
 def shift(line, amount):
@@ -49,6 +51,28 @@ if args.move_pin:
     i = find(r"\s*\+ (PLACED|FIXED) \(", i, len(lines))
     lines[i] = shift(lines[i], TRACK)
     print(f"pin {args.move_pin} moved: {lines[i].strip()}")
+
+# NETS
+if args.move_wire:
+    first = find(r"NETS ", end, len(lines))
+    i = find(rf"\s*-\s+{re.escape(args.move_wire)}\s", first, len(lines))
+    segment = re.compile(r"(.*(?:\+ ROUTED|NEW) (M\d+)(?: TAPER)? \( )(-?\d+) (-?\d+)( \) \( )(\*|-?\d+) (\*|-?\d+)( \).*)")
+    while True:
+        i += 1
+        if re.match(r"\s*-\s", lines[i]) or lines[i].startswith("END NETS"):
+            raise SystemExit(f"net {args.move_wire} has no straight wire")
+        match = segment.match(lines[i])
+        if match:
+            break
+    head, layer, x, y, middle, x2, y2, rest = match.groups()
+    pitch = LAYER_PITCH[layer]
+    if x2 == "*":
+        x = str(int(x) + pitch)
+    else:
+        y = str(int(y) + pitch)
+        y2 = y2 if y2 == "*" else str(int(y2) + pitch)
+    lines[i] = f"{head}{x} {y}{middle}{x2} {y2}{rest}"
+    print(f"wire of {args.move_wire} moved: {lines[i].strip()}")
 
 with open(args.output, "w") as handle:
     handle.write("\n".join(lines))
