@@ -52,6 +52,7 @@ $(METAL_ECO_OUT)/6_final.odb $(METAL_ECO_OUT)/6_final.def $(METAL_ECO_OUT)/6_fin
   $(METAL_ECO_OUT)/6_spliced.def $(METAL_ECO_START)/6_final.def flow/metal_eco_final.tcl flow/summary.tcl $(METAL_ECO_COMMON)
 	$(call metal_eco_step,flow/metal_eco_final.tcl,6_final)
 	grep -E '^(metal ECO wiring|router violations|SUMMARY)' $(METAL_ECO_OUT)/logs/6_final.log
+	cat $(METAL_ECO_OUT)/reports/changed_nets.rpt
 
 $(METAL_ECO_OUT)/6_final.gds: $(METAL_ECO_OUT)/6_final.def flow/gds.py build/lzhc_part_eco/6_final.gds
 	timeout 1800 $(KLAYOUT) -zz -r flow/gds.py -rd design=lzhc_top -rd out=$(METAL_ECO_OUT) -rd blocks='build/lzhc_part_eco/6_final.gds' \
@@ -69,13 +70,13 @@ eco-metal: $(addprefix $(METAL_ECO_OUT)/6_final.,odb def v spef gds png)
 # The start and the fixed top in both modes, at SS and FF
 define metal_eco_timing
 $(METAL_ECO_OUT)/reports/timing_$(1)_$(2).txt: $(if $(filter start,$(1)),$(METAL_ECO_START),$(METAL_ECO_OUT))/6_final.spef \
-  flow/metal_eco_timing.tcl constraints/lzhc_top_$(2).sdc $(SDC_COMMON)
+  $(METAL_ECO_OUT)/changed_nets.txt flow/metal_eco_timing.tcl flow/metal_eco_wires.tcl constraints/lzhc_top_$(2).sdc $(SDC_COMMON)
 	$$(call metal_eco_step,flow/metal_eco_timing.tcl,timing_$(1)_$(2),METAL_ECO_TIMING=$(1) MODE=$(2))
 endef
 $(foreach which,start final,$(foreach mode,func shift,$(eval $(call metal_eco_timing,$(which),$(mode)))))
 
 eco-metal-timing: $(foreach which,start final,$(foreach mode,func shift,$(METAL_ECO_OUT)/reports/timing_$(which)_$(mode).txt))
-	@cat $^
+	@cat $^ $(METAL_ECO_OUT)/reports/changed_nets_start.rpt $(METAL_ECO_OUT)/reports/changed_nets_final.rpt
 .PHONY: eco-metal-timing
 
 # WIRING CHECK ON A FAULT

@@ -100,3 +100,4 @@ if {[info exists ECO_MAX_SLEW]} {
   set_max_transition $ECO_MAX_SLEW [current_design]
 }
 report_stage 6_final
+report_changed_nets $changed -detailed_route $out/reports/changed_nets.rpt

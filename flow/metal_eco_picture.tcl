@@ -55,11 +55,17 @@ gui::clear_selections
 foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Tracks/Pref {Tracks/Non Pref}} {
   gui::set_display_controls $control visible false
 }
+# The view takes everything listed and 15 um round it, and is at least a
+# third as high as it is wide.
 set die [$block getDieArea]
 set margin 15.0
-set area [list [expr {max([ord::dbu_to_microns [$die xMin]], [tcl::mathfunc::min {*}$xs] - $margin)}] \
-  [expr {max([ord::dbu_to_microns [$die yMin]], [tcl::mathfunc::min {*}$ys] - $margin)}] \
-  [expr {min([ord::dbu_to_microns [$die xMax]], [tcl::mathfunc::max {*}$xs] + $margin)}] \
-  [expr {min([ord::dbu_to_microns [$die yMax]], [tcl::mathfunc::max {*}$ys] + $margin)}]]
-set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 1600.0}]
+set x0 [expr {max([ord::dbu_to_microns [$die xMin]], [tcl::mathfunc::min {*}$xs] - $margin)}]
+set x1 [expr {min([ord::dbu_to_microns [$die xMax]], [tcl::mathfunc::max {*}$xs] + $margin)}]
+set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+set grow [expr {max(0.0, (($x1 - $x0) / 3.0 - ($y1 - $y0)) / 2.0)}]
+set y0 [expr {max([ord::dbu_to_microns [$die yMin]], $y0 - $grow)}]
+set y1 [expr {min([ord::dbu_to_microns [$die yMax]], $y1 + $grow)}]
+set area [list $x0 $y0 $x1 $y1]
+set resolution [expr {($x1 - $x0) / 1600.0}]
 save_image -area $area -resolution $resolution $::env(PICTURE_OUT)

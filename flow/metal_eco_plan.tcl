@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
 source flow/summary.tcl
+source flow/metal_eco_wires.tcl
 set start_dir [level_dir $DESIGN]
 set out $::env(METAL_ECO_OUT)/plan
 file mkdir $out
@@ -57,33 +58,7 @@ estimate_parasitics -global_routing
 report_stage 6_plan_fixed
 
 # NETS
-# For each changed net: its global route, the latest slew at its loads and
-# the worst setup slack through it at SS, and hold at FF.
-set lines [list [format "%-34s %5s %9s %9s %9s %9s  %s" net pins route_um slew_ps setup_ps hold_ps layers_um]]
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  sta::with_output_to_variable text {report_wire_length -net [get_nets $name] -global_route -verbose}
-  set length 0.0
-  regexp {wire length: ([0-9.]+) *um} $text - length
-  set layers {}
-  foreach {- layer layer_length} [regexp -all -inline {Layer (M[0-9]+)\s*:\s*([0-9.]+)} $text] {
-    lappend layers "$layer $layer_length"
-  }
-  set slew 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  set setup [lindex [find_timing_paths -through [get_nets $name] -path_delay max -scenes slow -group_path_count 1] 0]
-  set hold [lindex [find_timing_paths -through [get_nets $name] -path_delay min -scenes fast -group_path_count 1] 0]
-  set setup_slack [expr {$setup eq "" ? "-" : [format %.1f [get_property $setup slack]]}]
-  set hold_slack [expr {$hold eq "" ? "-" : [format %.1f [get_property $hold slack]]}]
-  lappend lines [format "%-34s %5d %9.1f %9.1f %9s %9s  %s" $name [llength [$net getITerms]] $length $slew $setup_slack $hold_slack \
-    [join $layers ", "]]
-}
-set file [open $out/plan.rpt w]
-puts $file [join $lines "\n"]
-close $file
-puts [join $lines "\n"]
+report_changed_nets $changed_nets -global_route $out/plan.rpt
 
 # PICTURE
 # The spares, the tapped nets and each hop of the new wiring, for the viewer

@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
+source flow/metal_eco_wires.tcl
 set mode $::env(MODE)
 set which $::env(METAL_ECO_TIMING)
 set out $::env(METAL_ECO_OUT)
@@ -30,3 +31,14 @@ set file [open $out/reports/timing_${which}_${mode}.txt w]
 puts $file [join $lines "\n"]
 close $file
 puts "metal ECO timing: [join $lines "\nmetal ECO timing: "]"
+
+# The changed nets that the layout holds, in the functional mode
+if {$mode eq "func"} {
+  set names {}
+  foreach name [split [string trim [read_text $out/changed_nets.txt]] "\n"] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  report_changed_nets $names -detailed_route $out/reports/changed_nets_$which.rpt
+}

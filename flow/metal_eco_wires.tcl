@@ -33,6 +33,38 @@ proc write_layer_lengths {names path} {
   close $file
 }
 
+# For each net: its route, the latest slew at its loads and the worst setup
+# slack through it at SS, and hold at FF
+proc report_changed_nets {names route path} {
+  set block [ord::get_db_block]
+  set lines [list [format "%-34s %5s %9s %9s %9s %9s  %s" net pins route_um slew_ps setup_ps hold_ps layers_um]]
+  foreach name $names {
+    set net [$block findNet $name]
+    sta::with_output_to_variable text {report_wire_length -net [get_nets $name] $route -verbose}
+    set length 0.0
+    regexp {wire length: ([0-9.]+) *um} $text - length
+    set layers {}
+    foreach {- layer layer_length} [regexp -all -inline {Layer (M[0-9]+)\s*:\s*([0-9.]+)} $text] {
+      lappend layers "$layer $layer_length"
+    }
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set slacks {}
+    foreach {side scene} {max slow min fast} {
+      set found [lindex [find_timing_paths -through [get_nets $name] -path_delay $side -scenes $scene -group_path_count 1] 0]
+      lappend slacks [expr {$found eq "" ? "-" : [format %.1f [get_property $found slack]]}]
+    }
+    lappend lines [format "%-34s %5d %9.1f %9.1f %9s %9s  %s" $name [llength [$net getITerms]] $length $slew {*}$slacks \
+      [join $layers ", "]]
+  }
+  set file [open $path w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
 # DEF TEXT
 # The flow compares and splices wiring in the DEF text itself, so that what
 # it checks is exactly what sign-off reads.
