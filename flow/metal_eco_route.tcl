@@ -112,4 +112,5 @@ if {[dict get $rerouted VIAS] ne [dict get $patched VIAS]} {
   dict set patched VIAS [dict get $rerouted VIAS]
 }
 write_text $out/6_spliced.def [join_parts $patched]
+file delete $out/6_rerouted.def
 puts "metal ECO route: [llength $changed] nets spliced into the patched DEF"

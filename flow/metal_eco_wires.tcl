@@ -28,7 +28,7 @@ proc write_layer_lengths {names path} {
   }
   set file [open $path w]
   foreach key [lsort [dict keys $totals]] {
-    puts $file [format "%-10s %10.1f" $key [dict get $totals $key]]
+    puts $file [format [expr {[string match "* vias" $key] ? "%-10s %8d" : "%-10s %10.1f"}] $key [dict get $totals $key]]
   }
   close $file
 }
