@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Spare cells and metal-only ECO
 ------------------------------
 
-The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. None of the runs in the last column has been made yet but the first part of M1's, so these findings stay open.
+The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. Of the runs in the last column, the first part of M1's has been made, and for M2 and M3 the route plan and the stage's own wiring comparison, seen to fail once, with sign-off's ``nets_rerouted`` beside it (records "Route plan of the metal-only ECO" and "Metal-only ECO of STATUS bit 6"). The metal ECO's own sign-off has not been run, so these findings stay open.
 
 .. list-table::
    :header-rows: 1

@@ -276,7 +276,7 @@ Status register
      - ``out_valid`` and not ``out_ready``, at the top's ports
      - 1.1 (releases 1.0 and 1.0.1 read 0)
 
-Bit 6 came after the freeze, so it is not in the frozen RTL. It is kept as a patch on that RTL in ``eco/``, which ``make eco-sources`` applies to a copy, and a metal-only ECO will build it from spare cells: one flop, an AND with an inverter on ``out_ready``, and the bit's term in the read selection.
+Bit 6 came after the freeze, so it is not in the frozen RTL. It is kept as a patch on that RTL in ``eco/``, which ``make eco-sources`` applies to a copy, and a metal-only ECO builds it from spare cells: a flop, a NAND2 and a NOR2 for its next state, four strong buffers across the output buffer and RAMs 3 and 2, and an OAI22 that takes the place of the inverter on the read word's bit 6 (record "Route plan of the metal-only ECO").
 
 Resets
 ------

@@ -76,3 +76,5 @@ release-1.0.1-part,lzhc_part,signoff --release on the databases of signoff-35d37
 release-1.0.1-top,lzhc_top,signoff --release on the databases of signoff-35d378b (SIGNOFF PASS; record 18 of 18),82.2,,0.0,11.4,0,0 (303 of 1512 windows),7041.4,62.2,540.00 x 270.00,release_1.0.1.rst
 drc-draws-part-2,lzhc_part,sign-off DRC alone with seeds 5 to 12 on the partition ECO of the clean run of 99970e2 (PASS each; 128 of 192 windows over all draws),,,,,,0,,,,release_1.0.1.rst
 drc-draws-top-eco,lzhc_top,sign-off DRC alone with seeds 1 and 2 on the ECO top of the clean run of 99970e2 (PASS each; 558 of 1512 windows with the sign-off draw; seeds 3 and 4 stopped unfinished),,,,,,0,,,,release_1.0.1.rst
+metal-eco-plan-1,lzhc_top,route plan of the metal-only ECO for STATUS bit 6 on global-route estimates of the kit-ECO top of a420f51 (8 spares; 20 changed nets; 783 ps of setup on the run to the register bridge),37.1,,0.0,10.8,0,not run,7267.2,62.3,540.00 x 270.00,metal_eco_plan.rst
+metal-eco-1,lzhc_top,metal-only ECO stage on the kit-ECO top of a420f51 (20 nets routed alone; 49062 other nets byte-equal to the start; sign-off frozen check 6 of 6 with nets_rerouted 20),55.0,,0.0,12.0,0,0 (router check),7267.2,62.3,540.00 x 270.00,metal_eco.rst

@@ -76,7 +76,7 @@ Open:
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%. The kit ECO did not raise the demand.
 - DRC coverage. The sign-off DRC draws a fifth of each level's windows, and further draws with other seeds (`--only drc --seed N`) found no marker. They brought the partition to 128 of its 192 windows (67%) and the ECO top to 558 of its 1,512 (37%), short of 90%. Further partition draws add only 2 to 6 windows each, since they seldom fall on the windows over its SRAMs and register files, and a top draw takes close to two hours ([runs/release_1.0.1.rst](runs/release_1.0.1.rst), section "DRC coverage").
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
-- Release 1.1 (spare cells at the top and a metal-only ECO that adds `STATUS` bit 6, output stalled) is under way and not released. The RTL change and its testbench change are patches in `eco/` that `make eco-sources` applies to a copy of the frozen sources; on that copy the top testbench passes all 11 runs, and it fails 5 of them on the frozen RTL, as it must ([runs/status_stalled.rst](runs/status_stalled.rst), [runs/status_stalled_bench.rst](runs/status_stalled_bench.rst)). A spare-cell stage is written and tried at global route with `make SPARES=1` (off by default; with it off, the top's databases through global route were checked byte for byte against the frozen flow's): 490 spares, no overflow, RAM 2 at 81.1% across the middle, but the bottom 8 um at RAM 2's edges lost their last free M6 tracks, so the stage is not yet in the flow ([runs/spares_trial.rst](runs/spares_trial.rst)). The metal-only ECO's sign-off configuration (`lzhc_top_metal_eco`) and its checks (`make checks-metal-eco`) are written, and the bench, coverage and mutant checks pass on the patched copy. The rest waits for the ECO's layout stage, which is open, as are the design review findings M1 to M4 ([doc/design_review.rst](doc/design_review.rst), [runs/metal_eco_checks.rst](runs/metal_eco_checks.rst)).
+- Release 1.1 (spare cells at the top and a metal-only ECO that adds `STATUS` bit 6, output stalled) is under way and not released. The RTL change and its testbench change are patches in `eco/` that `make eco-sources` applies to a copy of the frozen sources; on that copy the top testbench passes all 11 runs, and it fails 5 of them on the frozen RTL, as it must ([runs/status_stalled.rst](runs/status_stalled.rst), [runs/status_stalled_bench.rst](runs/status_stalled_bench.rst)). The spare-cell stage is in the top's flow from `a420f51`: 490 spares in 35 clusters, no global-route overflow, but the bottom 8 um at RAM 2's edges use 113 and 117 of 120 M6 tracks against 104 and 105 in release 1.0.1, an aim missed after four attempts ([runs/spares_trial.rst](runs/spares_trial.rst)). The metal-only ECO stage builds the bit from 8 spares on the kit-ECO top of a build of `a420f51`: it changes 20 nets, routes them alone and leaves every other net's wiring, every cell and every pin byte for byte as they were, and setup at SS went from +55.1 to +55.0 ps on our extraction ([runs/metal_eco_plan.rst](runs/metal_eco_plan.rst), [runs/metal_eco.rst](runs/metal_eco.rst)). Its sign-off configuration (`lzhc_top_metal_eco`) and checks (`make checks-metal-eco`) are written, and the bench, coverage and mutant checks pass on the patched copy ([runs/metal_eco_checks.rst](runs/metal_eco_checks.rst)). The design review findings M1 to M4 ([doc/design_review.rst](doc/design_review.rst)) are open.
 
 ## Build and test
 
@@ -86,7 +86,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
 
-`make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO and the metal-only ECO included, runs the sign-off command on the five configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`, `make checks-metal-eco`), and prints every verdict. It then prints the M6 aim over the staging RAMs (`make m6-demand`) on a line of its own, which does not count in its exit status. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views of the frozen design and both ECOs (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit. `make eco-sources` copies the frozen sources to `build/metal_eco/src` and applies the patches of `eco/` there (release 1.1, `STATUS` bit 6), with `build/metal_eco/design.json` naming the copy's files for the sign-off command, and `make eco-synth` synthesizes the patched top.
+`make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO and the metal-only ECO included, runs the sign-off command on the five configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`, `make checks-metal-eco`), and prints every verdict. It then prints the M6 aim over the staging RAMs (`make m6-demand`) on a line of its own, which does not count in its exit status. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views of the frozen design and both ECOs (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit. `make eco-sources` copies the frozen sources to `build/metal_eco/src` and applies the patches of `eco/` there (release 1.1, `STATUS` bit 6), with `build/metal_eco/design.json` naming the copy's files for the sign-off command, and `make eco-synth` synthesizes the patched top. `make eco-metal-plan` shows the spares, taps and repeaters of the metal-only ECO with each changed net's global route, slew and slack, `make eco-metal` builds it on the kit-ECO top into `build/lzhc_top_metal_eco`, `make eco-metal-timing` times the start and the result in both modes, and `make eco-metal-fault` checks that the stage refuses a moved wire.
 
 The project needs the `signoff` command, the tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route, simulation, equivalence), OpenROAD and KLayout for pictures and the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts, SymbiYosys with yices for the mutant proof, and Python 3 with the packages in `model/requirements.txt`.
 
