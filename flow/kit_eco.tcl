@@ -412,6 +412,51 @@ if {[llength $slew_nets] > 0} {
   puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
 }
 
+# DETOURS
+# Where M6 over a staging RAM is full, the router takes a long net round the
+# RAM through the band above it (270 um of wire for 52 um between driver and
+# load on one build), and its load can miss the cells' own limit even behind
+# a strong driver. Each net still over the limit whose wire runs more than
+# twice its pins' span gets a second strong buffer at the top of its
+# detour, where the band has rows.
+proc detour_nets {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach pin [slew_violators] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[$wire getLength] > 2 * max($span, 1)} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+set detour_nets [detour_nets]
+puts "kit ECO: [llength $detour_nets] nets over the slew limit on a detour"
+if {[llength $detour_nets] > 0} {
+  kit_round detours {
+    foreach name $::detour_nets {
+      set box [[[[ord::get_db_block] findNet $name] getWire] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [$box yMax]]
+      insert_buffer -buffer_cell $::SLEW_DRIVER -net [get_nets $name] -location [list $x $y] \
+        -buffer_name detour_drive -net_name detour_drive
+    }
+  }
+  puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
+}
+
 # ROUTER MARKERS
 # A marker names its nets, and the nets with a pin within 1 um of it are
 # routed again too, as in the frozen ECO. Neighbouring clock nets are taken
