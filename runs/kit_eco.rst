@@ -271,6 +271,39 @@ On this machine, with 4 threads:
 
 The ECO script itself took 12 s at the partition and 35 s at the top on the frozen levels, where it ran no round. The GDS streams, pictures and views take the rest of ``make eco-kit``. Each of the four rounds of the partition trial took about 40 s.
 
+Detours round staging RAM 2 (release 1.1)
+-----------------------------------------
+
+With the spare cells in the top (``a420f51``), the kit ECO added only 4 cells, and sign-off's ``electrical`` check of the ECO top failed::
+
+    fail slew/shift/SS: 2 pins over; worst load_slew14280/A 0.352 ns (at most 0.32), load_slew17210/A 0.3493 ns (at most 0.32)
+
+Both nets run between the formatter's gap and the gap between RAMs 2 and 3, close to the south edge, 52 and 57 um apart. The bottom rows of M6 over RAM 2 are full (113 and 117 of 120 tracks at RAM 2's edges, record "Spare cells at the top: trial at global route"), so the router took them up beside the RAM, across the band above it and down again: 270 and 235 um of wire. The frozen top already routed them so, and the strong driver that the kit ECO puts beside each driver could not bring 270 um under 320 ps on the updated kit.
+
+The kit ECO now takes each net that is still over the limit after that round, and whose wire is more than twice as long as the span of its pins, and puts a second ``BUFx12f`` at the top of its detour, where the band above the RAM has rows (``d3664dc``). On the same frozen databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - buffer at
+     - wire before
+     - wires after, to / from the buffer
+   * - ``net16584`` (``load_slew14280``)
+     - x 358.2, y 86.4 um
+     - 269.8 um
+     - 113.0 / 94.8 um
+   * - ``net16797``
+     - x 392.7, y 65.6 um
+     - (305 ps, the third miss of the 290 ps limit)
+     - 125.0 / 67.8 um
+   * - ``net16922`` (``load_slew17210``)
+     - x 372.8, y 86.1 um
+     - 235.3 um
+     - 112.1 / 110.1 um
+
+The ECO then changed 7 cells, left no load pin over the 290 ps limit and no router marker, and ``signoff run signoff/lzhc_top_eco.toml --only electrical`` passed 13 of 13 items. The other checks of that configuration were run in the clean build of ``d3664dc``.
+
 Open
 ----
 
