@@ -61,8 +61,28 @@ if {$corner eq "slow"} {
 # The block's own wire that lies on a pin or runs on from it, on the pin's
 # layer and at its width, joins the pin's port. Left in the obstructions, it
 # stands in the end-of-line keep-out of the top's wire that ends on the pin,
-# and sign-off marks it there.
+# and sign-off marks it there. An obstruction on the pin's track can also be
+# the keep-out of another net's wire further in, so only the part within the
+# extent of the pin's own net joins the port and the rest stays an
+# obstruction: one such strip had let the top's router end a wire 0.2 um
+# inside the block, short of the pin's metal, and LVS found it open.
+proc net_extents {} {
+  set extents [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [[$net getWire] getBBox]
+    dict set extents [$bterm getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+  return $extents
+}
+
 proc pin_wires {lef} {
+  set extents [net_extents]
+  set clipped 0
+  set joined_count 0
   set file [open $lef]
   set lines [split [read $file] "\n"]
   close $file
@@ -92,7 +112,24 @@ proc pin_wires {lef} {
       foreach shape $pins {
         lassign $shape name pin_layer px0 py0 px1 py1
         if {$pin_layer eq $layer && $x0 == $px0 && $x1 == $px1 && $y0 <= $py1 && $y1 >= $py0} {
-          dict lappend moved $name "        RECT  $x0 $y0 $x1 $y1 ;"
+          if {![dict exists $extents $name]} {
+            break
+          }
+          lassign [dict get $extents $name] ex0 ey0 ex1 ey1
+          set low [expr {max($y0, $ey0)}]
+          set high [expr {min($y1, $ey1)}]
+          if {$x0 < $ex0 || $x1 > $ex1 || $low >= $high} {
+            incr clipped
+            break
+          }
+          dict lappend moved $name "        RECT  $x0 $low $x1 $high ;"
+          incr joined_count
+          foreach {part_low part_high} [list $y0 $low $high $y1] {
+            if {$part_high > $part_low} {
+              lappend kept "        RECT  $x0 $part_low $x1 $part_high ;"
+              incr clipped
+            }
+          }
           set joined 1
           break
         }
@@ -116,6 +153,7 @@ proc pin_wires {lef} {
   set file [open $lef w]
   puts -nonewline $file [join $result "\n"]
   close $file
+  puts "pin wires: $joined_count obstruction pieces joined to pins, $clipped left or cut back as obstructions"
 }
 if {$corner eq "slow"} {
   pin_wires $out/abstract/$DESIGN.lef
