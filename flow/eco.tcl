@@ -178,9 +178,12 @@ if {[llength $BLOCKS]} {
 }
 
 # ELECTRICAL AND HOLD
-# Hold is mended only below the level's own ECO margin. The round is repeated
-# while it leaves slew, load or fanout misses, up to three times, because the
-# wires that it routes again can bring new ones.
+# Hold is mended only below the level's own ECO margin. The first round also
+# repairs slew, load and fanout, and later rounds run only for hold or an
+# unbuffered port. On a clean build of the spared top a second round of
+# repair_design for 13 slew misses routed 1,330 nets in the strip again and
+# left 355 shorts, which two rounds on the markers raised to 666, so the
+# nets that still miss are mended one by one after the rounds.
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
@@ -192,7 +195,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set electrical [electrical_misses]
   set ports [unbuffered_ports]
   puts "ECO: $hold_misses ends missing hold, $electrical slew, load or fanout misses, [llength $ports] ports without a buffer"
-  if {$hold_misses + [llength $ports] == 0 && $electrical <= $ECO_ELECTRICAL_LEFT} {
+  if {$hold_misses + [llength $ports] == 0 && ($electrical <= $ECO_ELECTRICAL_LEFT || $round > 1)} {
     break
   }
   eco_round hold_$round {
@@ -203,6 +206,25 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_design
     repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
   }
+}
+
+# SLEW NETS
+source flow/slew_nets.tcl
+set slew_nets [slew_nets]
+puts "ECO: [llength $slew_nets] nets over the slew limit"
+if {[llength $slew_nets] > 0} {
+  eco_round slew_nets {
+    strong_drivers $::slew_nets
+  }
+  puts "ECO: [llength [slew_violators]] load pins over the slew limit left"
+}
+set detour_nets [detour_nets]
+puts "ECO: [llength $detour_nets] nets over the slew limit on a detour"
+if {[llength $detour_nets] > 0} {
+  eco_round detours {
+    detour_drivers $::detour_nets
+  }
+  puts "ECO: [llength [slew_violators]] load pins over the slew limit left"
 }
 
 # SETUP

@@ -374,85 +374,22 @@ puts "kit ECO: [electrical_misses] slew, load or fanout misses left"
 # SLEW PINS
 # The rounds may leave a few misses of the tighter slew limit. On the closure
 # top one read 343 ps, over the cells' own 320 ps, at the end of a 53 um wire
-# that a BUFx2 drove across a staging RAM, where no repeater can stand. Each
-# net that still misses gets a strong buffer beside its driver, a few cells in
-# all, where a further slew round would buffer hundreds of nets into blocks.
-proc slew_violators {} {
-  sta::with_output_to_variable text {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-if {![info exists SLEW_DRIVER]} {
-  set SLEW_DRIVER BUFx12f_ASAP7_75t_L
-}
-set slew_nets {}
-foreach pin [slew_violators] {
-  lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
-}
-set slew_nets [lsort -unique $slew_nets]
+# that a BUFx2 drove across a staging RAM, where no repeater can stand.
+source flow/slew_nets.tcl
+set slew_nets [slew_nets]
 puts "kit ECO: [llength $slew_nets] nets over the slew limit"
 if {[llength $slew_nets] > 0} {
   kit_round slew_nets {
-    foreach name $::slew_nets {
-      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $::SLEW_DRIVER -net [get_nets $name] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_drive -net_name slew_drive
-    }
+    strong_drivers $::slew_nets
   }
   puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
 }
 
-# DETOURS
-# Where M6 over a staging RAM is full, the router takes a long net round the
-# RAM through the band above it (270 um of wire for 52 um between driver and
-# load on one build), and its load can miss the cells' own limit even behind
-# a strong driver. Each net still over the limit whose wire runs more than
-# twice its pins' span gets a second strong buffer at the top of its
-# detour, where the band has rows.
-proc detour_nets {} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach pin [slew_violators] {
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[$wire getLength] > 2 * max($span, 1)} {
-      lappend names [$net getName]
-    }
-  }
-  return [lsort -unique $names]
-}
 set detour_nets [detour_nets]
 puts "kit ECO: [llength $detour_nets] nets over the slew limit on a detour"
 if {[llength $detour_nets] > 0} {
   kit_round detours {
-    foreach name $::detour_nets {
-      set box [[[[ord::get_db_block] findNet $name] getWire] getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [$box yMax]]
-      insert_buffer -buffer_cell $::SLEW_DRIVER -net [get_nets $name] -location [list $x $y] \
-        -buffer_name detour_drive -net_name detour_drive
-    }
+    detour_drivers $::detour_nets
   }
   puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
 }

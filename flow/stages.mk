@@ -5,7 +5,7 @@
 LAYOUT_TIMEOUT ?= 5400
 VIEWER ?= openroad -no_splash -exit
 LAYOUT_COMMON := flow/kit.tcl
-STAGE_COMMON := flow/kit.tcl flow/summary.tcl flow/partition_clock.tcl flow/pin_band.tcl
+STAGE_COMMON := flow/kit.tcl flow/summary.tcl flow/partition_clock.tcl flow/pin_band.tcl flow/slew_nets.tcl
 KLAYOUT ?= klayout
 SCAN_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl
 
