@@ -330,17 +330,18 @@ proc hold_misses {} {
 proc setup_misses {} {
   return [llength [find_timing_paths -path_delay max -slack_max $::KIT_SETUP_MARGIN -group_path_count 100000 -endpoint_path_count 1]]
 }
-# A level may leave a few misses of its own tighter slew limit, as in the
-# frozen ECO, because each slew round also buffers the nets into blocks
-# against noise and a third round overflowed M6 over the staging RAMs.
-if {![info exists ECO_ELECTRICAL_LEFT]} {
-  set ECO_ELECTRICAL_LEFT 0
+# Hold is mended below the level's ECO margin, with slew, load and fanout
+# repaired over the whole design in the same round. Slew misses alone take no
+# such round: on the spared top one for 28 misses routed 795 nets of the
+# staging strip again and left 310 shorts, so they are mended net by net
+# below (SLEW PINS).
+proc load_misses {} {
+  return [expr {[sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 for {set round 1} {$round <= 3} {incr round} {
   set hold [hold_misses]
-  set electrical [electrical_misses]
-  puts "kit ECO: $hold ends under the hold margin, $electrical slew, load or fanout misses"
-  if {$hold == 0 && $electrical <= $ECO_ELECTRICAL_LEFT} {
+  puts "kit ECO: $hold ends under the hold margin, [electrical_misses] slew, load or fanout misses"
+  if {$hold == 0} {
     break
   }
   kit_round hold_$round {
@@ -364,17 +365,10 @@ if {$misses > 0} {
     }
   }
 }
-if {[electrical_misses] > $ECO_ELECTRICAL_LEFT} {
-  kit_round electrical {
-    repair_design
-  }
-}
-puts "kit ECO: [electrical_misses] slew, load or fanout misses left"
-
 # SLEW PINS
-# The rounds may leave a few misses of the tighter slew limit. On the closure
-# top one read 343 ps, over the cells' own 320 ps, at the end of a 53 um wire
-# that a BUFx2 drove across a staging RAM, where no repeater can stand.
+# On the closure top one read 343 ps, over the cells' own 320 ps, at the end
+# of a 53 um wire that a BUFx2 drove across a staging RAM, where no repeater
+# can stand.
 source flow/slew_nets.tcl
 set slew_nets [slew_nets]
 puts "kit ECO: [llength $slew_nets] nets over the slew limit"
@@ -393,6 +387,14 @@ if {[llength $detour_nets] > 0} {
   }
   puts "kit ECO: [llength [slew_violators]] load pins over the slew limit left"
 }
+
+# Load and fanout misses, which no strong buffer mends, take a round of their own.
+if {[load_misses] > 0} {
+  kit_round electrical {
+    repair_design
+  }
+}
+puts "kit ECO: [electrical_misses] slew, load or fanout misses left"
 
 # ROUTER MARKERS
 # A marker names its nets, and the nets with a pin within 1 um of it are
