@@ -16,6 +16,35 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - the kit-update ECO of that run, on the updated kit; the same databases as in release 1.0
      - SIGNOFF PASS at both levels, in the clean run and in a release run (README, section "What is closed and what is open")
 
+Release 1.1
+-----------
+
+Release 1.1 is built by the same flow as 1.0.1 with three changes that integration sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0.1
+     - 1.1
+   * - ports and pins
+     - 
+     - the same ports, layers, pin sizes, edges and outline, but 340 of the 398 pins stand up to 6.1 um from their 1.0.1 places along their edges (the pin placer ran again on the corrected partition abstract). The order file of 1.1 gives the new places. Holding the 1.0.1 places is open (README)
+   * - registers
+     - ``STATUS`` bits 6 to 31 read 0
+     - ``STATUS`` bit 6 reads the output stall (``out_valid`` high and ``out_ready`` low, registered each ``clk_core`` cycle, reset 0) in the metal-ECO design; bits 7 to 31 read 0 (interface note, section "Registers"). The frozen and kit-ECO designs of 1.1 still read 0 in bit 6
+   * - designs handed over
+     - frozen and kit-ECO
+     - frozen, kit-ECO and metal-ECO (``build/views/metal_eco``, ``make views-metal_eco``); the metal-ECO design is the one to tape out
+   * - spare cells
+     - none
+     - 490 in the top, in 35 clusters: ``SDFHx1`` flops on the core clock tree and scan chains with D tied low, NAND2, NOR2, inverters, AOI22, OAI22, ``BUFx2``, ``BUFx12f`` and tie cells (plan, section "Top"). The metal ECO uses 8 of them
+   * - netlists, SPEF, LEF obstructions, Liberty
+     - 
+     - regenerated: the top was placed and routed again with the spares, so every view but the pins differs from 1.0.1. The timing arcs keep their names, and ``STATUS`` reads through the same register port
+
+The spare flops sit on the core chains, so each chain that holds one is longer than in 1.0.1. The chains keep their ports, and a chip-level test program must take the lengths from the 1.1 netlist (section "Scan").
+
 Kit update
 ----------
 
