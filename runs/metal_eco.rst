@@ -1,7 +1,20 @@
 Metal-only ECO of STATUS bit 6
 ==============================
 
-``make eco-metal`` builds ``STATUS`` bit 6 from spare cells on the routed top of the kit-update ECO, by metal alone, into ``build/lzhc_top_metal_eco``. The spares, taps and repeaters are those of the route plan (record "Route plan of the metal-only ECO"). This record covers the stage's first runs, on the kit-ECO top of a build of ``a420f51`` with the 490 spares, on the updated kit.
+``make eco-metal`` builds ``STATUS`` bit 6 from spare cells on the routed top of the kit-update ECO, by metal alone, into ``build/lzhc_top_metal_eco``. The spares, taps and repeaters are those of the route plan (record "Route plan of the metal-only ECO"). This record covers the stage's run on the kit-ECO top of a build of ``d870cd4`` with the 490 spares, on the updated kit. The stage's first runs were on a build of ``a420f51``, and their figures are kept where they compare.
+
+The start
+---------
+
+The kit ECO of this build mends slew misses net by net, with a strong driver and, on a detour round a RAM, a second buffer at the detour's top (``d3664dc``, ``d870cd4``). It left no slew, load or fanout miss, so the two load pins over 320 ps that the first build's start carried (``load_slew14280/A`` 347.1 ps and ``load_slew17210/A`` 345.2 ps) are gone. From ``build/lzhc_top_eco/logs/6_final.log``::
+
+    kit ECO: 0 ends under the hold margin, 28 slew, load or fanout misses
+    kit ECO: 26 nets over the slew limit
+    kit ECO: 3 load pins over the slew limit left
+    kit ECO: 3 nets over the slew limit on a detour
+    kit ECO: 0 load pins over the slew limit left
+    kit ECO: 0 slew, load or fanout misses left
+    kit ECO changes: 31 of 47049 standard cells (0.07%, limit 4%): 29 added, 0 removed, 2 resized, 0 moved; 0 macros or blocks moved
 
 The stage
 ---------
@@ -19,56 +32,45 @@ Results
 
 From the logs of ``make eco-metal``::
 
-    metal ECO: stall register in cluster out_edge, nand form, 42.1 um of taps and gates
-    metal ECO: 4 strong buffers from spare_out_edge_SDFHx1_0 to spare_regs_OAI22x1_0, 281.2 um along x and y
-    metal ECO: 8 spare cells used, 20 nets changed, 7 of them new
-    metal ECO route: 49062 nets held with 1045250 shapes, 20 nets to route
+    metal ECO: stall register in cluster outbuf1_east, nor form, 37.0 um of taps and gates
+    metal ECO: 3 strong buffers from spare_outbuf1_east_SDFHx1_0 to spare_regs_OAI22x1_0, 257.1 um along x and y
+    metal ECO: 8 spare cells used, 19 nets changed, 7 of them new
+    metal ECO route: 49253 nets held with 1043014 shapes, 19 nets to route
     metal ECO route: 0 router markers
-    metal ECO route: 20 nets spliced into the patched DEF
-    metal ECO wiring: 49062 unchanged nets compared, 0 differ; 20 changed nets, 20 of them with new wiring or pins
+    metal ECO route: 19 nets spliced into the patched DEF
+    metal ECO wiring: 49253 unchanged nets compared, 0 differ; 19 changed nets, 19 of them with new wiring or pins
     router violations: 0
 
-The global route took 19 of the 20 nets (the old inverter's output keeps only its driver), 713 um in all, and the detailed router ended with no marker. The antenna check found no violation.
+The global route took 18 of the 19 nets (the old inverter's output keeps only its driver), 542 um in all. Its first pass lacked tracks on 38 gcell edges and it ended with none over capacity. The detailed router found 3 spacing faults on M6 in its first pass and 1 in its second, and ended with none, with 493 um of wire. The antenna check found no violation.
+
+The build's logs do not time the steps, so the times below are the gaps between the last outputs of successive steps, which assumes that they ran one after another. The fix step's start was not recorded.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - time (s)
+     - ``a420f51`` (s)
+     - ``d870cd4`` (s)
    * - fix and patched DEF
      - 5.6
+     - not recorded
    * - scratch route and splice
      - 21.0
+     - 16.5
    * - wiring check, outputs, router check and extraction
      - 34.4
+     - 28.8
    * - GDS
      - 63.6
+     - 41.7
    * - picture
      - 27.7
-
-Each layout step ran on four threads. The stage was run twice on the same start, and both runs gave the same bytes of every output (6_final.def, .v, .spef and .gds).
-
-We ran the sign-off command's frozen check alone (``--only frozen``) on the stage's DEF, with the ``[frozen]`` table of the metal ECO's configuration (start ``build/lzhc_top_eco/6_final.def``; keep ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``) in a configuration of our own under ``build/``. It passed 6 of 6 items in 385 s, each with 0 changes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - stage
-     - sign-off
-   * - changed nets
-     - 20 (13 of the start, 7 new)
-     - ``nets_rerouted`` 20
-   * - cells added, removed, resized, moved
-     - 0
-     - 0, 0, 0, 0
-
-The two counts agree. Sign-off counts the seven new nets and ``_29664_``, which lost its wire with its load, as rerouted, like the stage.
+     - 22.6
 
 Layers
 ------
 
-The changed nets hold wire on M2 to M7 and vias on V1 to V6, and no other net's wiring changed on any layer. Their wire by layer, before and after (``reports/layers_start.txt`` and ``layers_final.txt``; before counts the 13 nets of the start):
+The changed nets hold wire on M2 to M7 and vias on V1 to V6, and no other net's wiring changed on any layer. Their wire by layer, before and after (``reports/layers_start.txt`` and ``layers_final.txt``, where before counts the 12 nets of the start):
 
 .. list-table::
    :header-rows: 1
@@ -77,25 +79,25 @@ The changed nets hold wire on M2 to M7 and vias on V1 to V6, and no other net's 
      - before (um)
      - after (um)
    * - M2
-     - 21.1
-     - 8.6
+     - 21.2
+     - 6.3
    * - M3
-     - 38.8
-     - 10.4
+     - 34.2
+     - 5.9
    * - M4
-     - 8.0
-     - 150.7
+     - 33.9
+     - 144.3
    * - M5
-     - 14.9
-     - 146.7
+     - 14.8
+     - 99.6
    * - M6
-     - 182.4
-     - 342.0
+     - 73.6
+     - 240.9
    * - M7
-     - 62.4
-     - 18.2
+     - 0
+     - 4.9
 
-Most of the new wire crosses the output buffer and RAMs 2 and 3 on M6, the only horizontal layer over them.
+The vias went from 76, 68, 13, 4, 4 and 0 on V1 to V6 to 82, 73, 61, 73, 31 and 16. Most of the new wire crosses the output buffer and RAMs 3 and 2 on M6, the only horizontal layer over them (106.1 um of ``stalled_n_1``). The hop across RAM 2 (``stalled_n_2``) took 58.6 um of M4 in the rows on either side of the RAM and changed tracks over it, which gives it 48.2 um of M6, 21.0 um of M5 and 4.5 um of M7.
 
 Timing
 ------
@@ -111,27 +113,29 @@ Timing
      - hold before (ps)
      - hold after (ps)
    * - ``func`` SS
-     - 55.1
-     - 55.0
-     - 31.8
-     - 31.8
+     - 39.8
+     - 39.8
+     - 32.1
+     - 32.1
    * - ``func`` FF
-     - 285.8
-     - 285.4
-     - 12.0
-     - 12.0
+     - 255.9
+     - 256.0
+     - 11.9
+     - 11.9
    * - ``shift`` SS
-     - 1040.3
-     - 1040.3
-     - 31.8
-     - 31.8
+     - 986.8
+     - 986.8
+     - 32.1
+     - 32.1
    * - ``shift`` FF
-     - 1110.7
-     - 1110.7
-     - 12.0
-     - 12.0
+     - 1085.8
+     - 1085.8
+     - 11.9
+     - 11.9
 
-No total negative slack in any of them. The changed nets after the fix (``reports/changed_nets_final.rpt``, setup at SS and hold at FF through each net):
+No total negative slack in any of them. The worst setup path at SS is ``u_drain.out_bytes[0]`` to its output port, before and after. On the first build the fixed top had 55.0 ps at SS and 12.0 ps at FF in ``func``, so the fix moves the design's figures by at most 0.1 ps on either build, and the difference between the builds lies in their starts.
+
+The changed nets after the fix (``reports/changed_nets_final.rpt``, setup at SS and hold at FF through each net, before from ``changed_nets_start.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -141,81 +145,101 @@ No total negative slack in any of them. The changed nets after the fix (``report
      - slew at SS (ps)
      - setup (ps)
      - hold (ps)
-     - before: setup, hold (ps)
-   * - ``stalled_terms_n``, ``stalled_next``
-     - 1.6, 0.5
-     - 53.9, 36.7
-     - 144.6
-     - 49.8
+     - before: routed (um), setup, hold (ps)
+   * - ``stalled_terms``, ``stalled_terms_n``
+     - 1.6, 1.2
+     - 27.8, 22.7
+     - 499.8
+     - 64.6
      - new
-   * - ``spare_out_edge_SDFHx1_0_QN_scan``
-     - 1.1
-     - 50.0
-     - 803.5
-     - 21.1
-     - 1060.5, 13.3 (scan path only)
-   * - ``stalled_n_1`` to ``stalled_n_4``
-     - 69.7, 87.9, 104.4, 33.9
-     - 26.0, 39.1, 76.7, 15.1
-     - 803.5
-     - 110.1
+   * - ``stalled_next``
+     - 0.8
+     - 19.9
+     - 260.7
+     - 15.6
+     - new
+   * - ``spare_outbuf1_east_SDFHx1_0_QN_scan``
+     - 1.4
+     - 50.8
+     - 820.0
+     - 21.4
+     - 1.2, 1059.4, 13.7 (scan path only)
+   * - ``stalled_n_1`` to ``stalled_n_3``
+     - 113.9, 132.5, 33.9
+     - 45.4, 102.0, 17.1
+     - 820.0
+     - 97.9
      - new
    * - ``status_stalled_read``
-     - 18.9
-     - 83.4
-     - 447.4
-     - 57.9
+     - 13.2
+     - 84.6
+     - 384.5
+     - 62.4
      - new
-   * - ``_23003_`` (``!out_ready``)
-     - 9.3
-     - 52.9
-     - 142.7
-     - 45.9
-     - 164.8, 39.4
-   * - ``net1257`` (``out_valid``)
-     - 110.7
-     - 175.1
-     - 149.2
-     - 69.2
-     - 174.7, 56.4
-   * - ``net6512`` (reset)
-     - 166.5
-     - 123.5
-     - 282.2
-     - 252.5
-     - 305.0, 263.4
+   * - ``net7233`` (reset)
+     - 63.5
+     - 29.7
+     - 301.1
+     - 234.3
+     - 58.0, 304.4, 364.6
+   * - ``net180`` (``out_valid``)
+     - 62.5
+     - 51.8
+     - 122.4
+     - 59.1
+     - 60.2, 125.9, 58.4
+   * - ``net8769`` (``out_ready``)
+     - 13.8
+     - 28.1
+     - 172.4
+     - 15.6
+     - 1.3, 184.2, 35.6
    * - ``_29663_`` (``others_n``)
-     - 15.2
-     - 79.5
-     - 447.4
-     - 57.9
-     - 512.9, 47.7
+     - 12.4
+     - 84.8
+     - 384.5
+     - 62.4
+     - 6.8, 454.3, 51.2
    * - ``_29632_`` (``not_status``)
-     - 27.7
-     - 146.0
-     - 502.6
-     - 86.2
-     - 520.2, 96.7
+     - 27.3
+     - 149.2
+     - 501.8
+     - 86.3
+     - 26.1, 519.1, 95.1
 
-The extracted figures are close to the plan's estimates (783 ps on the run to the bridge, 186 ps on the next state, every slew under 90 ps on the new nets). The taps lost 22 to 26 ps on their existing paths, and the worst of them keeps 142.7 ps.
+The run to the bridge and the slews are close to the plan's estimates (820.0 against 823.8 ps, and 102.0 against 99.1 ps on ``stalled_n_2``). The next state came out 54 ps under its estimate (260.7 against 314.4 ps), and its hold at FF 15 ps over it (15.6 against 0.9 ps). Every slew of a changed net is under 150 ps, against the top's own 290 ps limit.
+
+The taps lost 3.3 to 11.8 ps of setup on their existing paths, the most on ``out_ready``'s copy, which gained a 12 um branch to the NOR2. The worst of them keeps 122.4 ps. Hold through ``net7233`` and ``net8769`` is now set by the new path into the spare flop (234.3 and 15.6 ps). The read word's bit 6 now passes the OAI22 instead of the inverter, which costs 69.8 ps on ``others_n`` and leaves 384.5 ps.
+
+Logic
+-----
+
+We traced each input of the spare cells back through buffers and inverters in ``6_final.v``. The second NOR2 takes ``out_ready`` from the port through its input buffer and three buffers (two of them hold buffers). The first NOR2 takes the QN of ``u_drain.out_valid`` through one buffer, and the QN of ``u_reset.core_rst_n`` through nine buffers and two inverters. So the spare flop's data is ``core_rst_n & out_valid & !out_ready``. The OAI22 takes ``others_n`` (``AND3x1 _50008_``) on A1 and A2, ``not_status`` (``OR5x1 _49977_``) on B1 and the flop's QN through the three ``BUFx12f`` on B2, and drives the D of ``u_reg_bridge.reply_data[6]``. The flop keeps its clock, scan enable and scan input. This was a reading of the connections. On the first build the cones were also evaluated for every value of the nets at their edges, and that was not repeated here.
+
+.. image:: metal_eco_route.png
+
+The picture covers the same area as the plan's. It shows the changed nets as routed and the eight spares. From the east, ``stalled_n_1`` leaves the flop's cluster and runs straight on one M6 track across output buffer RAMs 1 and 0 and staging RAM 3 to the buffer west of RAM 3. ``stalled_n_2`` goes on west and steps up and down over RAM 2 where it changes tracks, then runs through the formatter's gap to the third buffer, and ``stalled_n_3`` drops to the read gate by the register bridge. The taps of the reset and ``out_valid`` still cross output buffer RAM 1 as in the start, the reset's on another track, since the stage routes every changed net again from end to end.
 
 Seen to fail
 ------------
 
-``make eco-metal-fault`` moves one straight wire of ``clknet_0_clk_core``, a net the fix does not touch, by one M7 track in a copy of the spliced DEF (``tests/faults/eco_def.py --move-wire``) and runs the last session on it. The session failed with exit status 1, named the net and wrote no output (``metal_eco_fault.txt``)::
+``make eco-metal-fault`` was run on the first build (``a420f51``). The stage's scripts have not changed since, and it was not run again on this build. It moves one straight wire of ``clknet_0_clk_core``, a net the fix does not touch, by one M7 track in a copy of the spliced DEF (``tests/faults/eco_def.py --move-wire``) and runs the last session on it. The session failed with exit status 1, named the net and wrote no output (``metal_eco_fault.txt``)::
 
     metal ECO wiring: 49062 unchanged nets compared, 1 differ; 20 changed nets, 20 of them with new wiring or pins
     metal ECO wiring: net clknet_0_clk_core differs from the start
     metal ECO wiring: 1 unchanged nets have other wiring than at the start
 
-The logic was also read back from ``6_final.v``: the spare flop's data is 1 only for ``out_ready`` low, the ``out_valid`` flop set and the core reset released, and bit 6 of the read word is the old bit ORed with the select of ``STATUS`` and the stored bit, for every value of the nets at the edges of both cones.
+Sign-off
+--------
 
-.. image:: metal_eco_route.png
+The full sign-off of the metal-only ECO configuration on this build is reported in the record "Closing the spared top". This record claims no sign-off result of its own.
+
+On the first build the sign-off command's frozen check alone (``--only frozen``), with the ``[frozen]`` table of the metal ECO's configuration in a configuration of our own under ``build/``, passed 6 of 6 items with ``nets_rerouted`` 20 and no cell added, removed, resized or moved. It was not run on its own on this build.
 
 Open
 ----
 
-- The start holds three load pins over the top's own slew limit of 290 ps that the kit ECO left, two of them over the cells' 320 ps (``load_slew14280/A`` 347.1 ps and ``load_slew17210/A`` 345.2 ps, both at the end of a run across RAM 2 from a ``BUFx12f`` that the kit ECO put beside the driver). The fix holds those nets, so they read the same after it (347.1 and 345.2 ps), and the sign-off ``electrical`` check of this database will fail on them, as it will on the kit ECO's. They are the kit ECO's to mend.
-- The sign-off configuration of the metal ECO was not run here beyond its frozen check, so equivalence with the patched netlist, DRC, LVS and the electrical and slack checks are still to be read from it. The scan shift and four-state runs were not run on the new netlist.
-- The stage has not yet been run on a clean build of the same commit.
+- The fixed top's slew, capacitance and fanout were read here only on the changed nets. Every other net keeps the start's cells and wiring, and the start has no miss, but the whole check is sign-off's.
+- The scan shift and four-state runs were not run on the new netlist for this record.
+- The stage ran once on this build. On the first build it was run twice, and both runs gave the same bytes of every output (6_final.def, .v, .spef and .gds).
 - Timing rests on the typical-only SRAM views and on our own extraction, so it is an estimate until sign-off.

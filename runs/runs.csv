@@ -78,3 +78,5 @@ drc-draws-part-2,lzhc_part,sign-off DRC alone with seeds 5 to 12 on the partitio
 drc-draws-top-eco,lzhc_top,sign-off DRC alone with seeds 1 and 2 on the ECO top of the clean run of 99970e2 (PASS each; 558 of 1512 windows with the sign-off draw; seeds 3 and 4 stopped unfinished),,,,,,0,,,,release_1.0.1.rst
 metal-eco-plan-1,lzhc_top,route plan of the metal-only ECO for STATUS bit 6 on global-route estimates of the kit-ECO top of a420f51 (8 spares; 20 changed nets; 783 ps of setup on the run to the register bridge),37.1,,0.0,10.8,0,not run,7267.2,62.3,540.00 x 270.00,metal_eco_plan.rst
 metal-eco-1,lzhc_top,metal-only ECO stage on the kit-ECO top of a420f51 (20 nets routed alone; 49062 other nets byte-equal to the start; sign-off frozen check 6 of 6 with nets_rerouted 20),55.0,,0.0,12.0,0,0 (router check),7267.2,62.3,540.00 x 270.00,metal_eco.rst
+metal-eco-plan-2,lzhc_top,route plan of the metal-only ECO for STATUS bit 6 on global-route estimates of the kit-ECO top of d870cd4 (8 spares; 3 strong buffers; 19 changed nets; 823.8 ps of setup on the run to the register bridge; the setup misses are the start's own and untouched by the fix),-34.6,,-107.5,0.9,not reported,not run,7251.1,62.3,540.00 x 270.00,metal_eco_plan.rst
+metal-eco-2,lzhc_top,metal-only ECO stage on the kit-ECO top of d870cd4 (19 nets routed alone; 49253 other nets byte-equal to the start; setup and hold as at the start; sign-off reported in the record Closing the spared top),39.8,,0.0,11.9,0,0 (router check),7251.1,62.3,540.00 x 270.00,metal_eco.rst
