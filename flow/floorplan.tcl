@@ -256,7 +256,33 @@ if {$DESIGN eq "lzhc_top"} {
     set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
   }
 }
-place_pins {*}$pin_args
+# A re-release keeps the pins of the release before it, so a level with a pin
+# table places every signal pin where the table has it.
+if {[info exists PIN_TABLE]} {
+  set file [open $PIN_TABLE]
+  set placed 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $file
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pin table $PIN_TABLE places $placed pins of $signals"
+  }
+  puts "pins: $placed placed from $PIN_TABLE"
+} else {
+  place_pins {*}$pin_args
+}
 
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def

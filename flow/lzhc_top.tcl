@@ -16,6 +16,10 @@ set OUTPUT_BAND 20.0       ;# output port registers east of the output buffer
 set PIN_LAYER_VER M5
 set PIN_LAYER_HOR M4
 set PIN_SPACING 2          ;# tracks
+# Release 1.1 keeps the pins of release 1.0.1, written by flow/pin_table.py
+# from that release's floorplan. Without the table the pin placer moved 340
+# of the 398 pins by up to 6.1 um once the partition's abstract changed.
+set PIN_TABLE flow/lzhc_top_pins.txt
 set PIN_GROUPS {
   {in_*  left}
   {out_* right}

@@ -169,7 +169,7 @@ $(METAL_ECO_PART_FILES): $(METAL_ECO_PART)/%: build/lzhc_part_eco/% | $(METAL_EC
 	@test -e $@ || (echo "$@ is missing: $(METAL_ECO_PART) must link to lzhc_part_eco"; false)
 
 $(eval $(call layout_level,lzhc_part))
-$(eval $(call layout_level,lzhc_top,$(PART_VIEWS),build/lzhc_part/6_final.gds))
+$(eval $(call layout_level,lzhc_top,$(PART_VIEWS) flow/lzhc_top_pins.txt,build/lzhc_part/6_final.gds))
 
 # HAND-OFF VIEWS
 # The frozen design, the kit-update ECO and the metal-only ECO are handed over
