@@ -29,7 +29,7 @@ Release 1.1 is built by the same flow as 1.0.1 with three changes that integrati
      - 1.1
    * - ports and pins
      - 
-     - the same ports, layers, pin sizes, edges and outline, but 340 of the 398 pins stand up to 6.1 um from their 1.0.1 places along their edges (the pin placer ran again on the corrected partition abstract). The order file of 1.1 gives the new places. Holding the 1.0.1 places is open (README)
+     - unchanged: the floorplan places every signal pin at its 1.0.1 place from a table (``flow/lzhc_top_pins.txt``), so the ports, layers, pin shapes, pin order, outline and supply pins are those of 1.0.1. Left to its pin placer, the flow had moved 340 of the 398 pins by up to 6.1 um once the partition's abstract was corrected
    * - registers
      - ``STATUS`` bits 6 to 31 read 0
      - ``STATUS`` bit 6 reads the output stall (``out_valid`` high and ``out_ready`` low, registered each ``clk_core`` cycle, reset 0) in the metal-ECO design; bits 7 to 31 read 0 (interface note, section "Registers"). The frozen and kit-ECO designs of 1.1 still read 0 in bit 6

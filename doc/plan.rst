@@ -387,7 +387,7 @@ From release 1.1 the top carries spare cells for metal-only fixes. A stage withi
 
 The partition keeps no spares. Its outline is set by its 53% utilization, so spare area would come out of its logic.
 
-At global route the stage leaves no overflow. On the trial build the bottom 8 um at RAM 2's west and east edges used 113 and 117 of 120 M6 tracks, and on the build of the released flow 105 and 107, against 104 and 105 in the frozen top of release 1.0.1. The aim of no more than the frozen top's is missed by one and two tracks after four attempts (record "Spare cells at the top: trial at global route", section "The edge rows"). The router closed those rows without a marker, but two to three long nets there go round RAM 2 through the band, and the ECO stages put a strong buffer at the top of each such detour (record "Closing the spared top").
+At global route the stage leaves no overflow. On the trial build the bottom 8 um at RAM 2's west and east edges used 113 and 117 of 120 M6 tracks, and on a build of the flow of ``e6b1032``, which holds the pins of release 1.0.1, 109 and 112, against 104 and 105 in the frozen top of release 1.0.1. The aim of no more than the frozen top's is missed after four attempts (record "Spare cells at the top: trial at global route", section "The edge rows"). The router closed those rows without a marker, but a few long nets there go round RAM 2 through the band, and the ECO stages put a strong buffer at the top of each such detour that misses the slew limit (record "Closing the spared top").
 
 Size and ``CONTEXTS``
 ---------------------

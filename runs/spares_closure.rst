@@ -33,9 +33,13 @@ Runs
      - ``2da5693``
      - frozen ECO clean; in the kit ECO a round for 28 slew misses left 310 shorts
      - the kit ECO mends slew misses net by net (``d870cd4``)
-   * - the same build, kit ECO and metal ECO again, sign-off of the three top configurations and the partition ECO
+   * - the same build, kit ECO and metal ECO again
      - ``d870cd4``
-     - see "Sign-off"
+     - both clean; the partition ECO's sign-off on this build gave SIGNOFF PASS; the top's pins had moved (below)
+     - the pins of release 1.0.1 held (``e6b1032``)
+   * - our build of ``e6b1032``: the top from its floorplan, then both ECOs and the metal ECO; sign-off of the three top configurations
+     - ``e6b1032``
+     - see "The build of e6b1032" and "Sign-off"
      -
 
 Slew at the end of a detour
@@ -53,6 +57,11 @@ The partition's abstract moves the partition's own wire that runs on from a pin,
 The frozen top and both ECOs held that wire, so all three would have failed. Now only the part of such an obstruction that lies within the extent of the pin's own net joins the port, and the rest stays an obstruction. Two pins of the partition changed (``start_block[1]`` and the pin at x 57.22 um), the other joins did not, and the partition's layout, netlist and timing views are unchanged. The top's router then ended ``_12305_`` on the pin's metal.
 
 The changed abstract also changed the top's pin and cell placement, because both placers read the block's pins: 340 of the top's 398 pins moved by up to 6.1 um along their edges against release 1.0.1 (with the old abstract and the spares they had not moved), and every later figure of the top differs from the trial's.
+
+Pins of release 1.0.1
+---------------------
+
+A re-release of a hardened block keeps its pins, or the chip's own routes to it must change. The top's floorplan now places every signal pin from a table, ``flow/lzhc_top_pins.txt``, which ``flow/pin_table.py`` wrote from the floorplan DEF of release 1.0.1 (``e6b1032``). The floorplan DEF of the new flow equals that of release 1.0.1 line for line, except that the pins are FIXED where the pin placer had left them PLACED.
 
 Slew repair in the ECO rounds
 -----------------------------
@@ -73,3 +82,32 @@ The misses that such a round is run for are a few long nets in the strip, while 
    * - kit ECO of the top
      - 310 shorts after its first round
      - 26 strong buffers and 3 detour buffers; 31 cells changed (29 added, 2 resized), 0 markers, no load pin over 290 ps
+
+The build of e6b1032
+--------------------
+
+The top of this build was laid out from its floorplan with the flow of ``e6b1032``, on the partition and partition ECO of the clean start of ``5cf965a``, whose layouts, netlists and views are byte-equal to this commit's (the partition's flow did not change after it). From the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global route
+     - no overflow; setup +113.5 ps at SS and hold +8.0 ps at FF (the flow's own estimate, ``scan_en`` free); RAM 2's bottom 8 um at its edges 109 and 112 of 120 M6 tracks
+   * - detailed route
+     - 0 markers
+   * - frozen top's ECO
+     - 78 hold ends and 107 slew, load or fanout misses, one round (1,820 nets routed again), then 4 nets mended by a strong driver each; 0 markers; setup +74.3 ps at SS, hold +9.5 ps at FF, insertion 448.0 ps and skew 55.4 ps at SS; 46,921 cells, 7,201.2 um2, 62.3%
+   * - kit ECO
+     - 14 slew, load or fanout misses, 13 strong drivers and 1 detour buffer, 14 of 46,921 cells changed, 0 markers, no load pin over 290 ps
+   * - metal ECO
+     - 8 spares (4 strong buffers between the output edge and the register bridge), 20 changed nets routed alone, 49,119 other nets byte-equal to the start, 0 markers
+
+Against the frozen top of release 1.0.1 (46,645 cells, 7,041.4 um2, 62.2% at the flow's last stage), the spares and the flow changes cost 276 cells, 159.8 um2 and 0.1 point of utilization. The spares themselves are 490 cells and 65.8 um2.
+
+Sign-off
+--------
+
+The sign-off runs on this build had not finished when this record was written.
+

@@ -271,4 +271,4 @@ The router reserve was the direct way to hold the count down. It failed in every
 
 A probe of the router's resource report on ``top-spares-6``'s clock-tree database, with no other region set, showed that 0.02 and 0.05 over the last region both took the same 1,048 M6 tracks, about two for each router cell, against the one that 0.05 of nine tracks would give, and 0.10 over a region one column wider took 1,065. We found no setting of the adjustment that keeps one track in each cell.
 
-The aim of no more than the frozen top's tracks at RAM 2's edges is missed: the best form, ``top-spares-5``, leaves 7 and 3 tracks of 120 free in the bottom 8 um, against 16 and 15 in the frozen top. Whether the detailed router closes there is settled by the routed top of the clean build and its sign-off.
+The aim of no more than the frozen top's tracks at RAM 2's edges is missed: the best form, ``top-spares-5``, leaves 7 and 3 tracks of 120 free in the bottom 8 um, against 16 and 15 in the frozen top. The flow of ``e6b1032`` (the corrected partition abstract and the pins of release 1.0.1, record "Closing the spared top") gives 109 and 112 tracks there at global route, with no overflow, and its detailed router closed those rows without a marker.
