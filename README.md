@@ -76,13 +76,13 @@ Open:
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%. The kit ECO did not raise the demand.
 - DRC coverage. The sign-off DRC draws a fifth of each level's windows, and further draws with other seeds (`--only drc --seed N`) found no marker. They brought the partition to 128 of its 192 windows (67%) and the ECO top to 558 of its 1,512 (37%), short of 90%. Further partition draws add only 2 to 6 windows each, since they seldom fall on the windows over its SRAMs and register files, and a top draw takes close to two hours ([runs/release_1.0.1.rst](runs/release_1.0.1.rst), section "DRC coverage").
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
-- **Release 1.1** (spare cells at the top and a metal-only ECO that adds `STATUS` bit 6, output stalled) is under way and **not released**; no clean `make signoff` of its flow has passed yet. What has landed, in the flow as of `d870cd4`:
+- **Release 1.1** (spare cells at the top and a metal-only ECO that adds `STATUS` bit 6, output stalled) is under way and **not released**; no clean `make signoff` of its flow has passed yet. What has landed, in the flow as of `e6b1032`:
   - the RTL and testbench change as patches in `eco/`, applied to a copy of the frozen sources by `make eco-sources`; on that copy the top testbench passes all 11 runs and fails 5 of them on the frozen RTL, and the sign-off bench, coverage and mutant checks pass ([runs/status_stalled.rst](runs/status_stalled.rst), [runs/status_stalled_bench.rst](runs/status_stalled_bench.rst), [runs/metal_eco_checks.rst](runs/metal_eco_checks.rst));
-  - 490 spare cells in the top, placed by a stage within placement (`SPARES=0` builds the layout of release 1.0.1); the M6 aim at RAM 2's edges (no more tracks in their bottom 8 um than release 1.0.1) is **missed** by one and two tracks of 120 after four attempts ([runs/spares_trial.rst](runs/spares_trial.rst));
-  - three faults that the spares brought out, each fixed in the flow: slew at the end of long detours round RAM 2, a partition pin strip that was not metal (LVS open), and ECO rounds of repair_design that left hundreds of shorts ([runs/spares_closure.rst](runs/spares_closure.rst), [runs/kit_eco.rst](runs/kit_eco.rst));
-  - the metal-only ECO stage (`make eco-metal`): 8 spares, 20 changed nets routed alone, every other net's wiring byte-equal to the start, its wiring check seen to refuse a moved wire ([runs/metal_eco_plan.rst](runs/metal_eco_plan.rst), [runs/metal_eco.rst](runs/metal_eco.rst)); its sign-off configuration `signoff/lzhc_top_metal_eco.toml`, `make checks-metal-eco` with four faults, and its hand-off views (`make views-metal_eco`);
+  - 490 spare cells in the top, placed by a stage within placement (`SPARES=0` leaves them out); the aim of no more M6 tracks in the bottom 8 um at RAM 2's edges than release 1.0.1 (104 and 105 of 120) is **missed** after four attempts, with 109 and 112 on the current flow ([runs/spares_trial.rst](runs/spares_trial.rst));
+  - three faults that the spares brought out, each fixed in the flow: slew at the end of long detours round RAM 2, a partition pin strip that was not metal (an LVS open), and ECO rounds of repair_design that left hundreds of shorts; and the top's pins held at their places of release 1.0.1 ([runs/spares_closure.rst](runs/spares_closure.rst), [runs/kit_eco.rst](runs/kit_eco.rst));
+  - the metal-only ECO stage (`make eco-metal`): 8 spares, about 20 changed nets routed alone, every other net's wiring byte-equal to the start, its wiring check seen to refuse a moved wire ([runs/metal_eco_plan.rst](runs/metal_eco_plan.rst), [runs/metal_eco.rst](runs/metal_eco.rst)); its sign-off configuration `signoff/lzhc_top_metal_eco.toml`, `make checks-metal-eco` with four faults, and its hand-off views (`make views-metal_eco`);
   - the integration notes of 1.1 ([doc/integration.rst](doc/integration.rst), section "Release 1.1").
-- Open for release 1.1: the clean `make signoff` of all five configurations with the project's checks, the second whole run with `--release`, and the records of both. The corrected partition abstract moved 340 of the top's 398 pins by up to 6.1 um against 1.0.1; holding the 1.0.1 pin places, as a re-release of a hardened block should, is not done. The sign-off runs on the build of `d870cd4` that stand in the meantime are in [runs/spares_closure.rst](runs/spares_closure.rst).
+- Open for release 1.1: the clean `make signoff` of all five configurations with the project's checks, the second whole run with `--release`, and the records of both. The sign-off runs made meanwhile on our own builds are in [runs/spares_closure.rst](runs/spares_closure.rst).
 
 ## Build and test
 
