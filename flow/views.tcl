@@ -65,7 +65,9 @@ if {$corner eq "slow"} {
 # the keep-out of another net's wire further in, so only the part within the
 # extent of the pin's own net joins the port and the rest stays an
 # obstruction: one such strip had let the top's router end a wire 0.2 um
-# inside the block, short of the pin's metal, and LVS found it open.
+# inside the block, short of the pin's metal, and LVS found it open. Cut
+# back so, the strip stood against the port's end, inside the keep-out of
+# the top's wire, and sign-off's routing check marked both ends.
 proc net_extents {} {
   set extents [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -78,6 +80,10 @@ proc net_extents {} {
   }
   return $extents
 }
+
+# ASAP7's M4 to M7 keep a wire's end 0.048 um clear ahead of it
+# (LEF58_EOLKEEPOUT); one grid step more keeps the edges from touching.
+set ::eol_reach 0.049
 
 proc pin_wires {lef} {
   set extents [net_extents]
@@ -124,7 +130,12 @@ proc pin_wires {lef} {
           }
           dict lappend moved $name "        RECT  $x0 $low $x1 $high ;"
           incr joined_count
-          foreach {part_low part_high} [list $y0 $low $high $y1] {
+          # The rest stays an obstruction, but not within the end-of-line
+          # keep-out beyond the pin net's end: the block's own routing check
+          # held that reach free of other metal, and the top's wire that ends
+          # on the pin ends there too.
+          set part_ends [list $y0 [format %.3f [expr {$low - $::eol_reach}]] [format %.3f [expr {$high + $::eol_reach}]] $y1]
+          foreach {part_low part_high} $part_ends {
             if {$part_high > $part_low} {
               lappend kept "        RECT  $x0 $part_low $x1 $part_high ;"
               incr clipped
