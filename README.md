@@ -82,7 +82,7 @@ Open:
   - three faults that the spares brought out, each fixed in the flow: slew at the end of long detours round RAM 2, a partition pin strip that was not metal (an LVS open), and ECO rounds of repair_design that left hundreds of shorts; and the top's pins held at their places of release 1.0.1 ([runs/spares_closure.rst](runs/spares_closure.rst), [runs/kit_eco.rst](runs/kit_eco.rst));
   - the metal-only ECO stage (`make eco-metal`): 8 spares, about 20 changed nets routed alone, every other net's wiring byte-equal to the start, its wiring check seen to refuse a moved wire ([runs/metal_eco_plan.rst](runs/metal_eco_plan.rst), [runs/metal_eco.rst](runs/metal_eco.rst)); its sign-off configuration `signoff/lzhc_top_metal_eco.toml`, `make checks-metal-eco` with four faults, and its hand-off views (`make views-metal_eco`);
   - the integration notes of 1.1 ([doc/integration.rst](doc/integration.rst), section "Release 1.1").
-- **The gate of release 1.1 is not passed.** One clean `make signoff` of `492f7ad` (flow of `e6b1032`) gave SIGNOFF PASS for `lzhc_part` and `lzhc_part_eco` and SIGNOFF FAIL for `lzhc_top`, `lzhc_top_eco` and `lzhc_top_metal_eco`, each on the `routing` check alone: 16 end-of-line keep-out markers on M5 where the top's wires end on two pins of each partition (the clock pin and `start_block[1]`), beside the part of the pin strip that the corrected partition abstract now leaves as an obstruction. Every other check of the three passed, the metal ECO's `frozen` check (6 of 6, `nets_rerouted = 20`) and the project's checks included; frozen top setup +84.5 ps and hold +9.3 ps at sign-off, flat `func` setup +64.0 ps at SS and hold +9.3 ps at FF, insertion 461.4 ps, skew 73.2 ps ([runs/release_1.1_gate.rst](runs/release_1.1_gate.rst)). Open for release 1.1: `ec60371` starts the obstruction on those pins' tracks outside M5's end-of-line keep-out; the top rebuilt on it with the same timing, cells and area and no router marker, but its sign-off routing check has not been run to the end, so the fix is not yet shown. Then the clean `make signoff` of all five configurations, the second whole run with `--release`, and their records.
+- **The gate of release 1.1 is not passed.** One clean `make signoff` of `492f7ad` (flow of `e6b1032`) gave SIGNOFF PASS for `lzhc_part` and `lzhc_part_eco` and SIGNOFF FAIL for `lzhc_top`, `lzhc_top_eco` and `lzhc_top_metal_eco`, each on the `routing` check alone: 16 end-of-line keep-out markers on M5 where the top's wires end on two pins of each partition (the clock pin and `start_block[1]`), beside the part of the pin strip that the corrected partition abstract now leaves as an obstruction. Every other check of the three passed, the metal ECO's `frozen` check (6 of 6, `nets_rerouted = 20`) and the project's checks included; frozen top setup +84.5 ps and hold +9.3 ps at sign-off, flat `func` setup +64.0 ps at SS and hold +9.3 ps at FF, insertion 461.4 ps, skew 73.2 ps ([runs/release_1.1_gate.rst](runs/release_1.1_gate.rst)). Open for release 1.1: `ec60371` starts the obstruction on those pins' tracks outside M5's end-of-line keep-out; the top rebuilt on it with the same timing, cells and area and no router marker, and the sign-off command's routing check alone (`--only routing`) on that frozen top passed 6 of 6 (no marker); the kit-ECO and metal-ECO tops and the whole sign-off on it have not been run. Then the clean `make signoff` of all five configurations, the second whole run with `--release`, and their records.
 
 ## Build and test
 
