@@ -80,3 +80,8 @@ metal-eco-plan-1,lzhc_top,route plan of the metal-only ECO for STATUS bit 6 on g
 metal-eco-1,lzhc_top,metal-only ECO stage on the kit-ECO top of a420f51 (20 nets routed alone; 49062 other nets byte-equal to the start; sign-off frozen check 6 of 6 with nets_rerouted 20),55.0,,0.0,12.0,0,0 (router check),7267.2,62.3,540.00 x 270.00,metal_eco.rst
 metal-eco-plan-2,lzhc_top,route plan of the metal-only ECO for STATUS bit 6 on global-route estimates of the kit-ECO top of d870cd4 (8 spares; 3 strong buffers; 19 changed nets; 823.8 ps of setup on the run to the register bridge; the setup misses are the start's own and untouched by the fix),-34.6,,-107.5,0.9,not reported,not run,7251.1,62.3,540.00 x 270.00,metal_eco_plan.rst
 metal-eco-2,lzhc_top,metal-only ECO stage on the kit-ECO top of d870cd4 (19 nets routed alone; 49253 other nets byte-equal to the start; setup and hold as at the start; sign-off reported in the record Closing the spared top),39.8,,0.0,11.9,0,0 (router check),7251.1,62.3,540.00 x 270.00,metal_eco.rst
+signoff-e7c94dc-part,lzhc_part,whole sign-off in one clean make signoff of e7c94dc (release 1.1 gate; SIGNOFF PASS; partition unchanged from 1.0.1),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.1.rst
+signoff-e7c94dc-top,lzhc_top,whole sign-off of the spared top in the clean make signoff of e7c94dc (SIGNOFF PASS; routing 6 of 6 after the abstract fix of ec60371),84.5,,0.0,9.3,0,0 (303 of 1512 windows),7201.2,62.3,540.00 x 270.00,release_1.1.rst
+signoff-e7c94dc-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 3 of 3),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.1.rst
+signoff-e7c94dc-top-eco,lzhc_top,whole sign-off of the spared top's kit ECO in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 6 of 6; 14 cells changed),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
+signoff-e7c94dc-top-metal-eco,lzhc_top,whole sign-off of the metal-only ECO (STATUS bit 6) in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 6 of 6 with nets_rerouted 20 for 20 changed nets; faults 4 of 4; 8 spares),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
