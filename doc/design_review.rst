@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Spare cells and metal-only ECO
 ------------------------------
 
-The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. The runs of the last column were made on builds of ``a420f51`` to ``d870cd4`` (records "Spare cells at the top: trial at global route", "Route plan of the metal-only ECO", "Metal-only ECO of STATUS bit 6" and "Closing the spared top"). The clean ``make signoff`` of the release, which is each step's gate, has not been run yet, so M1 stays open, and M4 is missed.
+The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. The runs of the last column were made on builds of ``a420f51`` to ``d870cd4`` (records "Spare cells at the top: trial at global route", "Route plan of the metal-only ECO", "Metal-only ECO of STATUS bit 6" and "Closing the spared top"). The clean ``make signoff`` of ``e7c94dc``, which is each step's gate, gave SIGNOFF PASS for all five configurations (record "Release 1.1"), so M1 is closed; M4 is missed.
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +106,17 @@ The plan for spare cells at the top and a metal-only functional change (``STATUS
      - The partition gets no spares, so its kit ECO again changes nothing. If the frozen check refused that unchanged layout, ``levels`` of every top ECO configuration would follow the partition's OPEN, and no gate of the job could pass.
      - serious
      - each gate is SIGNOFF PASS, or OPEN only on a row that release 1.0.1 left standing and the ``levels`` items that follow from it, with no new row, and the README says which configurations are not signed off
-     - release 1.0.1's clean run, where the partition ECO's frozen check compares the frozen netlist and both ECO configurations pass (record "Release 1.0.1"); the clean run of each step of release 1.1
+     - release 1.0.1's clean run, where the partition ECO's frozen check compares the frozen netlist and both ECO configurations pass (record "Release 1.0.1"); the clean run of ``e7c94dc``, where the partition ECO's frozen check passed 3 of 3 and ``levels`` passed in each top configuration, all five SIGNOFF PASS with no new row (record "Release 1.1")
    * - M2
      - ``out_valid`` and ``out_ready`` are at the drain (x 473 to 501 um), and the register read ends near the register pins (x 263 to 351 um). Every route crosses staging RAM 3 and the output buffer (about 66 um without rows) and RAM 2 (about 45 um), where no repeater can stand, and a metal-only fix can neither resize nor add a cell. The kit ECO already saw 336 ps against 320 ps at the end of a 53 um run from a BUFx2 across RAM 2.
      - serious
      - strong spare buffers at both ends of every run across a macro and along the band above the RAMs, and a route plan for each new net, with its length, slew and slack at SS on the updated kit, before the ECO stage
-     - that plan, and the metal ECO's sign-off ``electrical`` and ``slack`` checks
+     - that plan, and the metal ECO's sign-off ``electrical`` and ``slack`` checks, which passed in the clean run of ``e7c94dc`` (largest slew on a changed net 155.2 ps; record "Release 1.1")
    * - M3
      - The router also moves neighbouring wires and clock trunks, and FIXED wiring or dont_touch does not stop it. Over the staging strip M6 is full in places, so a new wire there moves neighbours, which can push a load past the slew limit with no cell left to repair it, and a moved clock trunk passes the ``clock_tree`` kind while changing insertion.
      - serious
      - every unchanged net is held, the changed nets are routed alone and spliced in, and the stage fails if any other net's wiring differs
-     - the stage's own wiring comparison, seen to fail once, and sign-off's ``nets_rerouted`` against the count of changed nets
+     - the stage's own wiring comparison, seen to fail once, and sign-off's ``nets_rerouted`` against the count of changed nets: 20 and 20 in the clean run of ``e7c94dc``, with 49,119 other nets byte-equal (record "Release 1.1")
    * - M4
      - About 470 spare cells with their tie, scan and clock nets go into the strip, and placement runs again. The frozen strip closed on a local margin at RAM 2's east edge, and a trial strip overflowed there by one track when only placement changed.
      - serious

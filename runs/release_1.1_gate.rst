@@ -79,4 +79,4 @@ The frozen top's flat checks: ``func`` setup +64.0 ps at SS and +342.2 ps at FF,
 
 The excerpts are ``signoff_492f7ad_lzhc_part.txt``, ``signoff_492f7ad_lzhc_part_eco.txt``, ``signoff_492f7ad_lzhc_top.txt``, ``signoff_492f7ad_lzhc_top_eco.txt``, ``signoff_492f7ad_lzhc_top_metal_eco.txt`` and ``checks_492f7ad.txt``. ``--record`` wrote the figures of all five configurations to the run's own copy of ``runs/signoff.csv``; the committed file keeps those of release 1.0.1, since the three top configurations are not signed off.
 
-Not run: the second whole run with ``--release``, which waits for a passing gate.
+Not run: the second whole run with ``--release``, which waits for a passing gate. The fix, ``ec60371``, and the clean run that then passed the gate at every level, are in the record "Release 1.1".

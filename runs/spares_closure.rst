@@ -41,6 +41,14 @@ Runs
      - ``e6b1032``
      - see "The build of e6b1032" and "Sign-off"
      -
+   * - clean ``make signoff``
+     - ``492f7ad``
+     - both partition configurations SIGNOFF PASS; the three tops fail routing alone, 16 M5 end-of-line keep-out markers at two pins of each partition
+     - the abstract's obstruction beyond a pin net's end starts outside the keep-out (``ec60371``)
+   * - clean ``make signoff``
+     - ``e7c94dc``
+     - all five configurations SIGNOFF PASS, the project's checks pass
+     -
 
 Slew at the end of a detour
 ---------------------------
@@ -109,5 +117,5 @@ Against the frozen top of release 1.0.1 (46,645 cells, 7,041.4 um2, 62.2% at the
 Sign-off
 --------
 
-The sign-off runs on this build had not finished when this record was written.
+The sign-off runs on our build of ``e6b1032`` had not finished when this section was first written. The clean ``make signoff`` of ``492f7ad`` (flow of ``e6b1032``) then gave SIGNOFF PASS for both partition configurations and failed the three tops on the routing check alone, with 16 M5 end-of-line keep-out markers where the top's wires end on two pins of each partition, beside the obstruction that the corrected abstract leaves on the rest of the pin's track (record "Release 1.1: the first clean sign-off run"). ``ec60371`` starts that obstruction outside the rule's keep-out. The clean ``make signoff`` of ``e7c94dc`` (flow of ``ec60371``) gave SIGNOFF PASS for all five configurations, with the layout figures of the table above to the last digit, and the project's checks passed (record "Release 1.1").
 
