@@ -3,7 +3,7 @@ Release 1.1: spare cells at the top and STATUS bit 6 by metal only
 
 Release 1.1 adds 490 spare cells to the top of release 1.0.1 (plan, section "Top"), rebuilds the frozen top and the kit-update ECO on them, and makes one functional change, ``STATUS`` bit 6 (output stalled), by a metal-only ECO on the routed kit-ECO top, from spare cells alone. The frozen RTL and the partition are those of release 1.0.1.
 
-The figures of this record come from one clean ``make signoff`` of ``e7c94dc``, whose flow is that of ``ec60371``. The commits after ``ec60371`` up to ``e7c94dc`` changed only the README. The release runs followed on the same build (section "Release runs").
+The figures of this record come from one clean ``make signoff`` of ``e7c94dc``, whose flow is that of ``ec60371``. The commits after ``ec60371`` up to ``e7c94dc`` changed only the README. The release runs were a second whole run from a clean clone, with ``--release`` (section "Release runs").
 
 What the gate run of 492f7ad left open
 ---------------------------------------
@@ -238,7 +238,42 @@ The pictures ``release_1.1_top_route.png`` (the routed frozen top) and ``release
 Release runs
 ------------
 
-Not yet run when this record was first written.
+The release runs began on the gate run's build, one configuration at a time with an output folder of its own: ``lzhc_part`` and ``lzhc_part_eco`` gave SIGNOFF PASS with ``--release``, and then the machine was replaced during the run of ``lzhc_top``, and the build was lost with it. The release runs were therefore made as a second whole run instead: a fresh clone of ``c387a2e``, whose design, flow, constraints and configurations are those of ``e7c94dc`` (the commits between them add only this record, its excerpts, ``runs/signoff.csv`` and documents), with an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` (log times 19:52 to 21:42, 1 h 49 min, exit status 0). It rebuilt every level from the RTL, and each sign-off compared its figures with those that the gate run recorded in ``runs/signoff.csv``::
+
+    === verdicts
+    lzhc_part: SIGNOFF PASS
+    lzhc_top: SIGNOFF PASS
+    checks: PASS
+    lzhc_part_eco: SIGNOFF PASS
+    lzhc_top_eco: SIGNOFF PASS
+    checks-eco: PASS
+    lzhc_top_metal_eco: SIGNOFF PASS
+    checks-metal-eco: PASS
+    === routability aim
+    m6-demand (routability aim, not a sign-off target): MISSED
+
+The lines of each configuration that a release run adds or that bear on the release (excerpts ``release_1.1_lzhc_part.txt``, ``release_1.1_lzhc_top.txt``, ``release_1.1_lzhc_part_eco.txt``, ``release_1.1_lzhc_top_eco.txt`` and ``release_1.1_lzhc_top_metal_eco.txt``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lzhc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  routing      6 of 6 items passed, 1609 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lzhc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       3 of 3 items passed, 42 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lzhc_part_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 428 s
+    PASS  routing      6 of 6 items passed, 1697 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lzhc_top_eco: 32 passed; not applicable: antenna, rebuilt
+    PASS  frozen       6 of 6 items passed, 304 s
+    PASS  routing      6 of 6 items passed, 1608 s
+            note: nets_rerouted = 20, with no bound
+    PASS  faults       4 of 4 items passed, 29 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lzhc_top_metal_eco: 32 passed; not applicable: antenna, rebuilt
+
+Every configuration that passed the gate gave SIGNOFF PASS with ``--release``, so release 1.1 is signed off. ``make fingerprint`` on the second build printed the same checksums as on the first (section "The clean run"), for both levels' final DEF, netlist and GDS: the second whole run rebuilt the same frozen layouts. The sign-off DRC ran on 303 of each top's 1,512 windows and 39 of the partition's 192, as many as in the gate run, with no judged marker.
 
 Open
 ----

@@ -85,3 +85,8 @@ signoff-e7c94dc-top,lzhc_top,whole sign-off of the spared top in the clean make 
 signoff-e7c94dc-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 3 of 3),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.1.rst
 signoff-e7c94dc-top-eco,lzhc_top,whole sign-off of the spared top's kit ECO in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 6 of 6; 14 cells changed),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
 signoff-e7c94dc-top-metal-eco,lzhc_top,whole sign-off of the metal-only ECO (STATUS bit 6) in the clean make signoff of e7c94dc (SIGNOFF PASS; frozen 6 of 6 with nets_rerouted 20 for 20 changed nets; faults 4 of 4; 8 spares),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
+release-c387a2e-part,lzhc_part,release run: whole sign-off with --release in a second clean make signoff of c387a2e (design files of e7c94dc; SIGNOFF PASS; record 17 of 17),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.1.rst
+release-c387a2e-top,lzhc_top,release run: whole sign-off of the spared top with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; record 18 of 18; routing 6 of 6),84.5,,0.0,9.3,0,0 (303 of 1512 windows),7201.2,62.3,540.00 x 270.00,release_1.1.rst
+release-c387a2e-part-eco,lzhc_part,release run: whole sign-off of the kit ECO with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; frozen 3 of 3; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.1.rst
+release-c387a2e-top-eco,lzhc_top,release run: whole sign-off of the spared top's kit ECO with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; frozen 6 of 6; record 18 of 18),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
+release-c387a2e-top-metal-eco,lzhc_top,release run: whole sign-off of the metal-only ECO with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; frozen 6 of 6 with nets_rerouted 20; faults 4 of 4; record 18 of 18),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst

@@ -6,7 +6,7 @@ The LZHC match selector is the LZ4 high-compression stage of a storage array con
 
 ## Targets and results
 
-The figures come from one `make signoff` from a clean checkout of `e7c94dc`, which is **release 1.1** (record [runs/release_1.1.rst](runs/release_1.1.rst)). All five configurations gave SIGNOFF PASS in that run, and the project's checks passed. Release 1.1 adds 490 spare cells to the top and `STATUS` bit 6 (output stalled), made by a metal-only ECO from those spares on the routed kit-ECO top; the partition is byte for byte that of release 1.0.1. The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
+The figures come from one `make signoff` from a clean checkout of `e7c94dc`, which is **release 1.1** (record [runs/release_1.1.rst](runs/release_1.1.rst)). All five configurations gave SIGNOFF PASS in that run, and the project's checks passed; a second whole run with `--release`, from a clean clone of `c387a2e` (the same design files), passed all five again with the same figures and checksums, so release 1.1 is signed off. Release 1.1 adds 490 spare cells to the top and `STATUS` bit 6 (output stalled), made by a metal-only ECO from those spares on the routed kit-ECO top; the partition is byte for byte that of release 1.0.1. The project's own checks are in [runs/checks.rst](runs/checks.rst). Timing, power and IR figures rest on the typical-only SRAM views and the specification's SRAM power, so they are estimates.
 
 | target | limit | `lzhc_part` | `lzhc_top` |
 |---|---|---|---|
@@ -48,7 +48,7 @@ M6 over the staging RAMs is a routability aim of the closure review (at most 85%
 
 The figures of this README come from the clean `make signoff` of `e7c94dc` (flow of `ec60371`; record [runs/release_1.1.rst](runs/release_1.1.rst)). The RTL was frozen at `bf19e3a`, with two changes to the top that followed, each with its reason, in `2823316` (plan, section "RTL freeze"). `STATUS` bit 6 is a patch on that RTL in `eco/`, built only by the metal-only ECO. The partition's RTL is unchanged.
 
-**Release 1.1** is `e7c94dc`, and its gate is **passed**: `lzhc_part`, `lzhc_top`, `lzhc_part_eco`, `lzhc_top_eco` and `lzhc_top_metal_eco` give SIGNOFF PASS in one clean `make signoff`, and `make checks`, `make checks-eco` and `make checks-metal-eco` pass. The second whole run with `--release` on the same build is under way (record [runs/release_1.1.rst](runs/release_1.1.rst), section "Release runs").
+**Release 1.1** is `e7c94dc`, and it is **signed off**: `lzhc_part`, `lzhc_top`, `lzhc_part_eco`, `lzhc_top_eco` and `lzhc_top_metal_eco` give SIGNOFF PASS in one clean `make signoff`, and `make checks`, `make checks-eco` and `make checks-metal-eco` pass. A second whole `make signoff` with `--release`, from a clean clone of `c387a2e` (the design files of `e7c94dc`), gave SIGNOFF PASS for all five again, each compared with the recorded figures, with the same checksums of both levels' final DEF, netlist and GDS (record [runs/release_1.1.rst](runs/release_1.1.rst), section "Release runs").
 
 **Release 1.0.1** is `35d378b`, and it is **signed off**: its four configurations gave SIGNOFF PASS in one clean `make signoff` and again in the release runs ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). It stays buildable from its own commit: check out `35d378b` and run `make signoff`.
 
@@ -62,7 +62,7 @@ Closed:
 - Spare cells: 490 in 35 clusters in the top's standard-cell area, spare flops on the core tree and the scan chains, none in the keep-outs beside RAMs 2 and 3, no global-route overflow (plan, section "Floorplan"; [runs/spares_trial.rst](runs/spares_trial.rst), [runs/spares_closure.rst](runs/spares_closure.rst)).
 - `STATUS` bit 6: the RTL and testbench patches in `eco/`; on the patched copy the top testbench passes all 11 runs and fails 5 of them on the frozen RTL, and the sign-off bench, coverage and mutant checks pass ([runs/status_stalled.rst](runs/status_stalled.rst), [runs/status_stalled_bench.rst](runs/status_stalled_bench.rst), [runs/metal_eco_checks.rst](runs/metal_eco_checks.rst)).
 - The metal-only ECO (`make eco-metal`): 8 spares, 20 changed nets routed alone and spliced in, every other net's wiring byte-equal to the start, the stage's wiring check seen to refuse a moved wire, and the sign-off `frozen` check 6 of 6 with `nets_rerouted = 20` ([runs/metal_eco_plan.rst](runs/metal_eco_plan.rst), [runs/metal_eco.rst](runs/metal_eco.rst)); its own project checks, each seen to fail on a fault of its own (`make checks-metal-eco`, four faults).
-- All five configurations give SIGNOFF PASS in one `make signoff` from a clean checkout, with the margins of release 1.0.1: flat setup +64.0 ps at SS (aim 25), hold met at FF, insertion 461.4 ps (aim 565) and skew 73.2 ps (aim 85) at SS.
+- All five configurations give SIGNOFF PASS in one `make signoff` from a clean checkout, and again in a second whole run with `--release`, with the margins of release 1.0.1: flat setup +64.0 ps at SS (aim 25), hold met at FF, insertion 461.4 ps (aim 565) and skew 73.2 ps (aim 85) at SS.
 - The partition's final DEF, netlist and GDS are those of releases 1.0 and 1.0.1, checksum for checksum ([runs/release_1.1.rst](runs/release_1.1.rst), [runs/reproducibility.rst](runs/reproducibility.rst)).
 - The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the kit-ECO and metal-ECO designs meet every target of the frozen design.
 - `make views` writes the hand-off views of the frozen, kit-ECO and metal-ECO designs, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
@@ -70,7 +70,6 @@ Closed:
 
 Open:
 
-- The second whole run of release 1.1 with `--release` (under way; record [runs/release_1.1.rst](runs/release_1.1.rst), section "Release runs").
 - M6 at RAM 2's edges after the spares: 109 and 112 of 120 tracks in the bottom 8 um against 104 and 105 in release 1.0.1, an aim of the spare plan **missed** after four attempts ([runs/spares_trial.rst](runs/spares_trial.rst)). The router closed those rows, and no sign-off check failed for it.
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
 - DRC coverage. The sign-off DRC draws a fifth of each level's windows. For release 1.0.1, further draws with other seeds (`--only drc --seed N`) found no marker and brought the partition to 128 of its 192 windows (67%) and the ECO top to 558 of its 1,512 (37%), short of 90% ([runs/release_1.0.1.rst](runs/release_1.0.1.rst), section "DRC coverage"). The partition of 1.1 is that of 1.0.1; no further draw ran on the spared top.
