@@ -275,8 +275,28 @@ The lines of each configuration that a release run adds or that bear on the rele
 
 Every configuration that passed the gate gave SIGNOFF PASS with ``--release``, so release 1.1 is signed off. ``make fingerprint`` on the second build printed the same checksums as on the first (section "The clean run"), for both levels' final DEF, netlist and GDS: the second whole run rebuilt the same frozen layouts. The sign-off DRC ran on 303 of each top's 1,512 windows and 39 of the partition's 192, as many as in the gate run, with no judged marker.
 
+DRC coverage
+------------
+
+The sign-off DRC checks a fifth of a level's windows of 10 um, and ``--seed N`` draws others. After the release runs, ``signoff run signoff/lzhc_top_metal_eco.toml --only drc --seed N -j 4 --out FOLDER`` ran seeds 1 to 9 on the metal-ECO top of that build, the design that tapes out, three at a time (21:42 to 23:29, 1,973 to 2,103 s a draw). ``runs/drc_windows.py`` counted the distinct windows over the release run's draw and the nine others (excerpt ``drc_1.1_metal_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows not seen before
+     - judged markers
+   * - release run of ``lzhc_top_metal_eco``
+     - 303
+     - 0
+   * - seeds 1 to 9
+     - 139, 107, 78, 77, 51, 52, 47, 48 and 44
+     - 0 in each
+
+So 946 of the metal-ECO top's 1,512 windows (62.6%) were checked, with no judged marker; each draw found 175,843 to 184,571 markers in the 14 rules that stock blocks break too, which the deck does not judge. Every draw added fewer new windows than the one before it, as in release 1.0.1, and 90% was not reached: at the last draws' rate of about 45 new windows a draw, it would take some ten more. The kit-ECO top differs from the metal-ECO top only in the 20 changed nets, and from the frozen top in the kit ECO's 14 cells and their wiring; those two tops had only the sign-off's draw. The partition is byte for byte that of release 1.0.1, whose draws checked 128 of its 192 windows (record "Release 1.0.1", section "DRC coverage"); no further partition draw ran.
+
 Open
 ----
 
 - The M6 aim over the staging RAMs (``signoff/pending``), missed as in release 1.0.1, and the aim of no more M6 tracks at RAM 2's edges than 1.0.1 (109 and 112 against 104 and 105), missed after four attempts (record "Spare cells at the top: trial at global route").
-- DRC coverage: the sign-off DRC draws a fifth of each level's windows; no further draws ran on this build.
+- DRC coverage below 90%: 946 of the metal-ECO top's 1,512 windows (62.6%) in ten draws, and 128 of the partition's 192 (67%, release 1.0.1's draws of the same layout), with no judged marker (section "DRC coverage").

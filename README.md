@@ -72,7 +72,7 @@ Open:
 
 - M6 at RAM 2's edges after the spares: 109 and 112 of 120 tracks in the bottom 8 um against 104 and 105 in release 1.0.1, an aim of the spare plan **missed** after four attempts ([runs/spares_trial.rst](runs/spares_trial.rst)). The router closed those rows, and no sign-off check failed for it.
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the frozen design keeps the strip that routed, with cells at 100%.
-- DRC coverage. The sign-off DRC draws a fifth of each level's windows. For release 1.0.1, further draws with other seeds (`--only drc --seed N`) found no marker and brought the partition to 128 of its 192 windows (67%) and the ECO top to 558 of its 1,512 (37%), short of 90% ([runs/release_1.0.1.rst](runs/release_1.0.1.rst), section "DRC coverage"). The partition of 1.1 is that of 1.0.1; no further draw ran on the spared top.
+- DRC coverage. The sign-off DRC draws a fifth of each level's windows. On the metal-ECO top of release 1.1, the design that tapes out, nine further draws (`--only drc --seed N`, seeds 1 to 9) found no marker beyond the rules that stock blocks break too and brought it to 946 of its 1,512 windows (62.6%), each draw adding fewer than the one before, short of 90% ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage"). The partition is that of release 1.0.1, whose draws reached 128 of its 192 windows (67%) ([runs/release_1.0.1.rst](runs/release_1.0.1.rst), section "DRC coverage"). The frozen and kit-ECO tops of 1.1 had only the sign-off's draw of 303 windows.
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
 ## Build and test
