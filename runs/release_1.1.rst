@@ -293,7 +293,7 @@ The sign-off DRC checks a fifth of a level's windows of 10 um, and ``--seed N`` 
      - 139, 107, 78, 77, 51, 52, 47, 48 and 44
      - 0 in each
 
-So 946 of the metal-ECO top's 1,512 windows (62.6%) were checked, with no judged marker; each draw found 175,843 to 184,571 markers in the 14 rules that stock blocks break too, which the deck does not judge. Every draw added fewer new windows than the one before it, as in release 1.0.1, and 90% was not reached: at the last draws' rate of about 45 new windows a draw, it would take some ten more. The kit-ECO top differs from the metal-ECO top only in the 20 changed nets, and from the frozen top in the kit ECO's 14 cells and their wiring; those two tops had only the sign-off's draw. The partition is byte for byte that of release 1.0.1, whose draws checked 128 of its 192 windows (record "Release 1.0.1", section "DRC coverage"); no further partition draw ran.
+So 946 of the metal-ECO top's 1,512 windows (62.6%) were checked, with no judged marker; each draw found 175,843 to 184,571 markers in the 14 rules that stock blocks break too, which the deck does not judge. Every draw added fewer new windows than the one before it, as in release 1.0.1, and 90% was not reached: at the last draws' rate of about 45 new windows a draw, it would take at least ten more. The kit-ECO top differs from the metal-ECO top only in the 20 changed nets, and from the frozen top in the kit ECO's 14 cells and their wiring; those two tops had only the sign-off's draw. The partition is byte for byte that of release 1.0.1, whose draws checked 128 of its 192 windows (record "Release 1.0.1", section "DRC coverage"); no further partition draw ran.
 
 Open
 ----

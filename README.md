@@ -66,7 +66,7 @@ Closed:
 - The partition's final DEF, netlist and GDS are those of releases 1.0 and 1.0.1, checksum for checksum ([runs/release_1.1.rst](runs/release_1.1.rst), [runs/reproducibility.rst](runs/reproducibility.rst)).
 - The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the kit-ECO and metal-ECO designs meet every target of the frozen design.
 - `make views` writes the hand-off views of the frozen, kit-ECO and metal-ECO designs, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
-- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 11 min 46 s on `d980d14`, and again in 428 s on `e7c94dc`.
+- CI (`make test`) passes from a clean checkout with an empty HOME: 9 steps passed, 0 failed, in 11 min 46 s on `d980d14`, again in 428 s on `e7c94dc`, and in 7 min 15 s on `bbd3003` (`.ci/run` with HOME set to an empty folder).
 
 Open:
 
