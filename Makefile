@@ -10,8 +10,6 @@ include flow/stages.mk
 include flow/kit_eco.mk
 include checks/checks.mk
 include flow/kit_update.mk
-include eco/eco.mk
-include flow/metal_eco.mk
 
 # SOURCES
 # The synthesis file list of a level is the RTL part of its design file, or all of rtl/ until that file exists.
@@ -102,8 +100,6 @@ SIGNOFF_INPUTS_lzhc_part := $(BUILD)/lzhc_part/synth/lzhc_part.v $(BUILD)/lzhc_p
 SIGNOFF_INPUTS_lzhc_top := $(BUILD)/lzhc_top/synth/lzhc_top.v $(BUILD)/lzhc_top/6_final.gds $(PART_VIEWS)
 SIGNOFF_INPUTS_lzhc_part_eco := $(SIGNOFF_INPUTS_lzhc_part) $(BUILD)/lzhc_part_eco/6_final.gds $(KIT_DONE)
 SIGNOFF_INPUTS_lzhc_top_eco := $(SIGNOFF_INPUTS_lzhc_top) $(BUILD)/lzhc_top_eco/6_final.gds $(call views_of,lzhc_part,_eco)
-SIGNOFF_INPUTS_lzhc_top_metal_eco := $(METAL_ECO)/sources.done $(METAL_ECO)/synth/done $(BUILD)/lzhc_top_eco/6_final.def \
-  $(BUILD)/lzhc_top_metal_eco/6_final.gds $(BUILD)/lzhc_part_eco/6_final.gds $(call views_of,lzhc_part,_eco)
 
 # $(call signoff_level,CONFIGURATION,INPUTS,EARLIER)
 define signoff_level
@@ -118,13 +114,11 @@ signoff-$(1): $(2) | $(3)
 endef
 
 # The ECO of each level is signed off after the frozen levels, the partition
-# first, since the ECO top's levels check reads the partition's report. The
-# metal-only ECO of the top follows, on the same partition.
+# first, since the ECO top's levels check reads the partition's report.
 $(eval $(call signoff_level,lzhc_part,$(SIGNOFF_INPUTS_lzhc_part)))
 $(eval $(call signoff_level,lzhc_top,$(SIGNOFF_INPUTS_lzhc_top),signoff-lzhc_part))
 $(eval $(call signoff_level,lzhc_part_eco,$(SIGNOFF_INPUTS_lzhc_part_eco),signoff-lzhc_top))
 $(eval $(call signoff_level,lzhc_top_eco,$(SIGNOFF_INPUTS_lzhc_top_eco),signoff-lzhc_part_eco))
-$(eval $(call signoff_level,lzhc_top_metal_eco,$(SIGNOFF_INPUTS_lzhc_top_metal_eco),signoff-lzhc_top_eco))
 
 # $(call signoff_checks,TARGET,AFTER)
 define signoff_checks
@@ -138,7 +132,6 @@ signoff-$(1): | $(2)
 endef
 $(eval $(call signoff_checks,checks,signoff-lzhc_top))
 $(eval $(call signoff_checks,checks-eco,signoff-lzhc_top_eco))
-$(eval $(call signoff_checks,checks-metal-eco,signoff-lzhc_top_metal_eco))
 
 # M6 over the staging RAMs is a routability aim of the closure review, not a
 # target of the specification: it runs on the frozen and the ECO top once
@@ -152,8 +145,7 @@ signoff-m6-demand: | signoff-lzhc_top_eco
 	@grep -E '^(PASS|FAIL)' $(VERDICTS)/m6-demand.log || true
 .PHONY: signoff-m6-demand
 
-SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks signoff-lzhc_part_eco signoff-lzhc_top_eco signoff-checks-eco \
-  signoff-lzhc_top_metal_eco signoff-checks-metal-eco
+SIGNOFF_STEPS := signoff-lzhc_part signoff-lzhc_top signoff-checks signoff-lzhc_part_eco signoff-lzhc_top_eco signoff-checks-eco
 SIGNOFF_PARALLEL ?= 2
 signoff:
 	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS) signoff-m6-demand

@@ -142,7 +142,6 @@ endef
 # the stand-alone files.
 VIEWS_SDC_frozen ?= build/views/frozen
 VIEWS_SDC_eco ?= build/views/eco
-VIEWS_SDC_metal_eco ?= build/views/metal_eco
 
 # Times one SDC: $(call endpoint_slack,VARIANT,MODE,CORNER,SDC,RUN)
 define endpoint_slack
@@ -231,8 +230,7 @@ check-clock-tree: check-clock-tree-slow check-clock-tree-fast
 check-banned: $(foreach level,$(LEVELS),check-banned-$(level))
 check-views-sdc-frozen: $(foreach mode,$(MODES),$(foreach corner,slow fast,check-views-sdc-frozen-$(mode)-$(corner)))
 check-views-sdc-eco: $(foreach mode,$(MODES),$(foreach corner,slow fast,check-views-sdc-eco-$(mode)-$(corner)))
-check-views-sdc-metal_eco: $(foreach mode,$(MODES),$(foreach corner,slow fast,check-views-sdc-metal_eco-$(mode)-$(corner)))
-check-views-sdc: check-views-sdc-frozen check-views-sdc-eco check-views-sdc-metal_eco
+check-views-sdc: check-views-sdc-frozen check-views-sdc-eco
 
 # Those that need only the synthesized netlists
 checks-synth: $(foreach level,$(LEVELS),check-vt-share-$(level)-synth check-xprop-$(level)-synth)
@@ -273,32 +271,4 @@ check-eco-frozen:
 
 checks-eco: check-banned $(foreach level,$(LEVELS),check-eco-changes-$(level)) check-eco-frozen check-views-sdc-eco
 .PHONY: check-eco-frozen checks-eco
-.PHONY: check-views-sdc check-views-sdc-frozen check-views-sdc-eco check-views-sdc-metal_eco
-
-# METAL-ONLY ECO
-# The checks of the kit-update ECO run again on the sign-off netlist and
-# parasitics of the metal-only ECO, with the kit-update ECO's partition, on
-# the updated kit and into a folder of their own: banned cells, flat timing,
-# the clock tree, the SLVT share, scan shift through every chain and the
-# four-state reset, then the stand-alone SDC of its hand-off views. A fault
-# runs one of them on other files by setting METAL_ECO_CHECKS and the inputs.
-METAL_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/lzhc_top_metal_eco
-METAL_ECO_NETLIST ?= $(METAL_ECO_SIGNOFF)/layout/final.v
-METAL_ECO_SPEF_slow ?= $(METAL_ECO_SIGNOFF)/parasitics/SS.spef
-METAL_ECO_SPEF_fast ?= $(METAL_ECO_SIGNOFF)/parasitics/FF.spef
-METAL_ECO_PART_NETLIST ?= $(ECO_NETLIST_lzhc_part)
-METAL_ECO_PART_SPEF_slow ?= $(ECO_SIGNOFF_lzhc_part)/parasitics/SS.spef
-METAL_ECO_PART_SPEF_fast ?= $(ECO_SIGNOFF_lzhc_part)/parasitics/FF.spef
-METAL_ECO_CHECKS ?= check-banned check-flat-timing check-clock-tree check-vt-share-lzhc_top-final check-scan-lzhc_top \
-  check-xprop-lzhc_top-final
-
-METAL_ECO_OVERRIDES = CHECKS=$(CHECKS)/metal_eco CLOCK_LATENCY_AIM= CLOCK_SKEW_AIM= FLAT_SETUP_AIM= \
-  FINAL_NETLIST_lzhc_part=$(METAL_ECO_PART_NETLIST) ECO_NETLIST_lzhc_part=$(METAL_ECO_PART_NETLIST) \
-  FINAL_NETLIST_lzhc_top=$(METAL_ECO_NETLIST) ECO_NETLIST_lzhc_top=$(METAL_ECO_NETLIST) \
-  $(foreach corner,slow fast,SPEF_lzhc_part_$(corner)=$(METAL_ECO_PART_SPEF_$(corner)) SPEF_lzhc_top_$(corner)=$(METAL_ECO_SPEF_$(corner)))
-
-check-metal-eco-rerun:
-	env KIT=update $(MAKE) --no-print-directory -k $(METAL_ECO_OVERRIDES) $(METAL_ECO_CHECKS)
-
-checks-metal-eco: check-metal-eco-rerun check-views-sdc-metal_eco
-.PHONY: check-metal-eco-rerun checks-metal-eco
+.PHONY: check-views-sdc check-views-sdc-frozen check-views-sdc-eco

@@ -150,41 +150,24 @@ $(eval $(call level_views,lzhc_part))
 $(eval $(call level_views,lzhc_top,,,$(call views_of,lzhc_part)))
 $(eval $(call level_views,lzhc_part,_eco,KIT=update FLOW_VARIANT=eco))
 $(eval $(call level_views,lzhc_top,_eco,KIT=update FLOW_VARIANT=eco,$(call views_of,lzhc_part,_eco)))
-$(eval $(call level_views,lzhc_top,_metal_eco,KIT=update FLOW_VARIANT=metal_eco,$(call views_of,lzhc_part,_metal_eco)))
 PART_VIEWS := $(call views_of,lzhc_part)
-.SECONDARY: $(foreach level,lzhc_part lzhc_top,$(call views_of,$(level)) $(call views_of,$(level),_eco)) \
-  $(call views_of,lzhc_top,_metal_eco)
-
-# PARTITION OF THE METAL-ONLY ECO
-# The metal-only ECO (FLOW_VARIANT=metal_eco) changes the top alone, so its
-# partition is that of the kit-update ECO. It is linked in as
-# build/lzhc_part_metal_eco, where the scripts look for a variant's blocks.
-METAL_ECO_PART := build/lzhc_part_metal_eco
-METAL_ECO_PART_FILES := $(call views_of,lzhc_part,_metal_eco) $(addprefix $(METAL_ECO_PART)/6_final.,odb def v spef gds)
-
-$(METAL_ECO_PART):
-	ln -sfn lzhc_part_eco $@
-
-$(METAL_ECO_PART_FILES): $(METAL_ECO_PART)/%: build/lzhc_part_eco/% | $(METAL_ECO_PART)
-	@test -e $@ || (echo "$@ is missing: $(METAL_ECO_PART) must link to lzhc_part_eco"; false)
+.SECONDARY: $(foreach level,lzhc_part lzhc_top,$(call views_of,$(level)) $(call views_of,$(level),_eco))
 
 $(eval $(call layout_level,lzhc_part))
 $(eval $(call layout_level,lzhc_top,$(PART_VIEWS) flow/lzhc_top_pins.txt,build/lzhc_part/6_final.gds))
 
 # HAND-OFF VIEWS
-# The frozen design, the kit-update ECO and the metal-only ECO are handed over
+# The frozen design and the kit-update ECO are handed over
 # side by side, each in build/views/VARIANT: the top's merged GDS, LEF, pin
 # order and Liberty at three corners, both levels' netlists and SPEF, and the
 # SDC of each mode for each corner. ASAP7 has one set of extraction rules, so
 # one SPEF serves every corner. Logs stay in build/views/logs.
 # $(call handoff,VARIANT,SUFFIX)
-VARIANTS := frozen eco metal_eco
+VARIANTS := frozen eco
 SUFFIX_frozen :=
 SUFFIX_eco := _eco
-SUFFIX_metal_eco := _metal_eco
 VARIANT_ENV_frozen :=
 VARIANT_ENV_eco := KIT=update FLOW_VARIANT=eco
-VARIANT_ENV_metal_eco := KIT=update FLOW_VARIANT=metal_eco
 MODES := func shift
 
 # The stand-alone SDC is resolved in the timer that sign-off runs. The

@@ -10,6 +10,8 @@ module lzhc_regs (
   input  logic [3:0]  part_busy,
   input  logic        input_open,
   input  logic        output_open,
+  input  logic        out_valid,
+  input  logic        out_ready,
   input  logic        block_in,
   input  logic        block_short,
   input  logic        block_cut,
@@ -30,7 +32,7 @@ module lzhc_regs (
   localparam int RawBlocks = 4;
   localparam int BytesOut = 5;
 
-  logic [5:0]  status;
+  logic [6:0]  status;
   logic        depth_write;
 
   // DEPTH
@@ -54,7 +56,7 @@ module lzhc_regs (
     if (!rst_n)
       status <= '0;
     else
-      status <= {output_open, input_open, part_busy};
+      status <= {out_valid && !out_ready, output_open, input_open, part_busy};
   end
 
   // COUNTERS
@@ -99,7 +101,7 @@ module lzhc_regs (
     case (access_addr[15:2])
       14'h0000: access_rdata = IdValue;
       14'h0001: access_rdata = {28'd0, depth};
-      14'h0002: access_rdata = {26'd0, status};
+      14'h0002: access_rdata = {25'd0, status};
       14'h0003: access_rdata = {count_high[BlocksIn], count_low[BlocksIn]};
       14'h0004: access_rdata = {count_high[BlocksOut], count_low[BlocksOut]};
       14'h0005: access_rdata = {count_high[RawBlocks], count_low[RawBlocks]};

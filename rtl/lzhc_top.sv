@@ -94,6 +94,8 @@ module lzhc_top (
     .part_busy     (part_busy),
     .input_open    (input_open),
     .output_open   (output_open),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
     .block_in      (block_in),
     .block_short   (block_short),
     .block_cut     (block_cut),
