@@ -49,21 +49,9 @@ module lzhc_outbuf (
   logic [15:0][4:0]  head_page;
   logic [15:0][4:0]  held;          // pages a block holds now
   logic [15:0]       not_begun;     // in flight, not short, not yet begun by the formatter
+  logic [31:0]       free_after;    // free map with this cycle's frees
   logic [4:0]        lowest_free;
   logic [4:0]        next_free;
-
-  always_comb begin
-    lowest_free = '0;
-    for (int i = 31; i >= 0; i--)
-      if (free_map[i])
-        lowest_free = 5'(i);
-  end
-
-  // Grants are at least six cycles apart and frees only add pages, so the page found a cycle
-  // earlier is still free when it is granted.
-  always_ff @(posedge clk) begin
-    next_free <= lowest_free;
-  end
 
   assign lookup_next = next_page[lookup_page];
   assign lookup_head = head_page[lookup_block];
@@ -89,6 +77,29 @@ module lzhc_outbuf (
 
   assign raw_ready = !releasing && !raw_valid;
   assign release_free = releasing && release_left != 5'd0;
+
+  // NEXT FREE PAGE
+  // The search takes in this cycle's frees, so whenever the free count is not zero the page found
+  // is free in the next cycle, an empty map included. Grants are at least six cycles apart, so no
+  // grant of the cycle before has taken it.
+  always_comb begin
+    free_after = free_map;
+    if (free_valid)
+      free_after[free_page] = 1'b1;
+    if (release_free)
+      free_after[release_page] = 1'b1;
+  end
+
+  always_comb begin
+    lowest_free = '0;
+    for (int i = 31; i >= 0; i--)
+      if (free_after[i])
+        lowest_free = 5'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    next_free <= lowest_free;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -237,13 +248,15 @@ module lzhc_outbuf (
   logic [5:0]       free_base;
   logic [15:0][4:0] held_base;
 
-  // The grant comes late in the cycle, so the counts are worked out without it first.
+  // The grant comes late in the cycle, so the counts are worked out without it first. A page that
+  // the drain or a raw block's release frees leaves its block's count in the cycle in which it joins
+  // the free count, so the grant rule never counts a page twice.
   assign frees = 6'(free_valid) + 6'(release_free);
   assign free_base = free_count + frees;
 
   always_comb begin
     for (int m = 0; m < 16; m++)
-      held_base[m] = held[m] - 5'(free_valid && free_block == 4'(m));
+      held_base[m] = held[m] - 5'(free_valid && free_block == 4'(m)) - 5'(release_free && release_block == 4'(m));
   end
 
   always_ff @(posedge clk) begin
@@ -280,9 +293,7 @@ module lzhc_outbuf (
         free_map[release_page] <= 1'b1;
 
       for (int m = 0; m < 16; m++) begin
-        if (releasing && release_left == 5'd0 && release_block == 4'(m))
-          held[m] <= '0;
-        else if (page_grant && grant_block == 4'(m))
+        if (page_grant && grant_block == 4'(m))
           held[m] <= held_base[m] + 5'd1;
         else
           held[m] <= held_base[m];
