@@ -53,6 +53,18 @@ read_sdc [dict get $inputs sdc]
 set_propagated_clock [all_clocks]
 read_parasitics
 
+# PARTITION SRAM DERATE
+# The top's constraints derate only the top's own SRAMs, because its sign-off
+# times the partitions by their views. Here the partitions' SRAMs are cells of
+# the design, so they take the derate of the partition's constraints.
+set typical_macros {fakeram_256x64 fakeregfile_128x64}
+foreach macro $typical_macros {
+  if {[llength [get_cells -quiet -hierarchical -filter "ref_name == $macro"]] == 0} {
+    error "no instances of $macro to derate"
+  }
+}
+source constraints/lzhc_derate.sdc
+
 proc is_sram {cell} {
   global SRAM_MASTERS
   return [expr {[get_property $cell ref_name] in $SRAM_MASTERS}]
