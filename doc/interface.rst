@@ -56,7 +56,9 @@ Malformed blocks are handled as follows:
 - A block whose ``in_last`` comes on beat *k* < 256 is a short block. It is sent raw, 16 *k* bytes long, and counted in ``SHORT_BLOCKS``.
 - A block with no ``in_last`` on beat 256 is cut there. Beat 256 ends the block, which is then treated as a full block. The following beats, up to and including the next one with ``in_last``, are taken and dropped. The block is counted in ``CUT_BLOCKS``.
 
-Block *n* (counted from the last core reset) goes to partition *n* mod 4, and its two staging slots are used in turn. ``in_ready`` is low while the slot of the next block is still in use, while 16 blocks are in flight, and during a core reset.
+Block *n* (counted from the last core reset) is staged for partition *n* mod 4, whose two staging slots are used in turn, and is parsed there unless it is short. Every block takes the next number, short and cut blocks included.
+
+The port holds up to three beats in a queue ahead of the dispatcher. ``in_ready`` is low while that queue is full, which happens once the slot of the next block is still in use or 16 blocks are in flight (plan, section "Dispatch and staging"), and during a core reset. Otherwise it is high.
 
 Output stream (east edge)
 -------------------------
@@ -123,14 +125,14 @@ Register port (south edge)
      - out
      - read data, valid while ``reg_ack`` is high
 
-The port uses a four-phase handshake on ``clk_reg``. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. The block raises ``reg_ack`` after the access, then the requester drops ``reg_req``, and the block drops ``reg_ack``. The next request may start in the cycle after ``reg_ack`` is seen low. An access takes about 10 ``clk_reg`` cycles, because the registers live in the core domain.
+The port uses a four-phase handshake on ``clk_reg``. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. The block raises ``reg_ack`` after the access, then the requester drops ``reg_req``, and the block drops ``reg_ack``. The next request may start in the cycle after ``reg_ack`` is seen low. An access takes at most 5 ``clk_reg`` cycles from ``reg_req`` rising to ``reg_ack`` rising, outside resets, because the registers live in the core domain.
 
-``reg_ack`` is never raised while either domain is in reset, nor once the register side has learned that a core reset is pending, which takes at most three ``clk_reg`` cycles from the cycle in which ``rst_core_n`` is sampled low. An acknowledge raised before that carries data from before the reset, which the register held. A request that meets a core reset is held and carried out after the core leaves reset: a write then lands on the register's reset value, and a read returns a value that the register held after the reset.
+``reg_ack`` is never raised while the core domain is in reset, nor once the register side has learned that a core reset is pending, which takes at most three ``clk_reg`` cycles from the cycle in which ``rst_core_n`` is sampled low. An acknowledge raised before that carries data from before the reset, which the register held. A request that meets a core reset is held and carried out after the core leaves reset: a write then lands on the register's reset value, and a read returns a value that the register held after the reset.
 
 Registers
 ---------
 
-Unmapped addresses read as zero and ignore writes. Writes to read-only registers are ignored. Counters are 32 bits, count from the last core reset and wrap.
+Unmapped addresses read as zero and ignore writes. Writes to read-only registers are ignored. Counters are 32 bits, count from the last core reset and wrap. ``BLOCKS_IN``, ``SHORT_BLOCKS`` and ``CUT_BLOCKS`` count a block when the dispatcher takes the block's last beat from the input queue (beat 256 for a cut block).
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +151,17 @@ Unmapped addresses read as zero and ignore writes. Writes to read-only registers
      - ``DEPTH``
      - RW
      - 8
-     - bits 3:0, search depth, 1 to 8. The whole 32-bit write value counts: 0 stores 1, and any value above 8 stores 8. Bits 31:4 read 0. A new value applies to blocks that a partition starts afterwards. The blocks that the partitions hold at the time of the write may use either value.
+     - bits 3:0, search depth, 1 to 8. The whole 32-bit write value counts: 0 stores 1, and any value above 8 stores 8. Bits 31:4 read 0. Blocks that a partition starts after the write use the new value. Blocks already started may use either. A block waiting in staging has not been started.
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
-     - bits 3:0, partition *k* busy with a block; bit 4, an input block is open (its first beat taken, its last not yet); bit 5, an output block is open (its first beat taken, its last not yet); bit 6, the output stream is stalled (``out_valid`` high and ``out_ready`` low), from release 1.1. Releases 1.0 and 1.0.1 read 0 in bit 6. Bits 31:7 read 0.
+     - bits 3:0, partition *k* busy with a block; bit 4, the dispatcher has taken a block's first beat from the input queue and not yet its last; bit 5, an output block is open (its first beat taken, its last not yet); bit 6, the output stream is stalled (``out_valid`` high and ``out_ready`` low), from release 1.1. Releases 1.0 and 1.0.1 read 0 in bit 6. Bits 31:7 read 0.
    * - 0x000C
      - ``BLOCKS_IN``
      - RO
      - 0
-     - blocks received, counted when their last beat is taken
+     - blocks received
    * - 0x0010
      - ``BLOCKS_OUT``
      - RO
@@ -214,9 +216,9 @@ Chains 0 to 15 run through the partitions (four each, partition *k* holding chai
 Resets
 ------
 
-**Core reset.** The pin register samples ``rst_core_n``. From the cycle after it is sampled low, the core reset is pending: ``in_ready`` and ``out_valid`` are low from the second clock edge after the sampling edge, and the register port stops acknowledging. The internal core reset starts 48 ``clk_core`` cycles later (over four ``clk_reg`` periods), so that the register domain has learned of it first. It lasts while the pin is low, and at least 48 cycles. When it ends, the pending state ends on the same edge. Every core register then leaves reset on the same edge at both levels. Every block in flight is lost: the staging, the partitions, the output buffer and the counters are cleared, and the depth returns to 8. The first input beat after the reset starts a new block. The output block that was being sent is cut without ``out_last``.
+**Core reset.** The pin register samples ``rst_core_n``. From the cycle after it is sampled low, the core reset is pending, and the register port stops acknowledging. A beat can still be transferred at the first ``clk_core`` edge after the sampling edge, and none from the second on, where ``in_ready`` and ``out_valid`` are low. The internal core reset starts 48 ``clk_core`` cycles later (over four ``clk_reg`` periods), so that the register domain has learned of it first. It lasts while the pin is low, and at least 48 cycles. When it ends, the pending state ends on the same edge. Every core register then leaves reset on the same edge at both levels. Every block in flight is lost: the staging, the partitions, the output buffer and the counters are cleared, and the depth returns to 8. The first input beat after the reset starts a new block. The output block that was being sent is cut without ``out_last``.
 
-**Register reset.** The pin register samples ``rst_reg_n``. ``reg_ack`` is low from the second ``clk_reg`` edge after the sampling edge until the reset ends, and a request in progress is dropped. The core is not affected. A write that was in flight may or may not have been applied. The first request after the reset ends is served normally, even if it starts in the first cycle.
+**Register reset.** The pin register samples ``rst_reg_n``, and the register reset ends at the fifth ``clk_reg`` edge after the last edge that samples it low. A request in progress is dropped. For a request that a register reset drops, ``reg_ack`` can still rise at the sampling edge or at the first ``clk_reg`` edge after it. It is low from the second edge after the sampling edge until the reset ends. A requester must not raise ``reg_req`` before the register reset has ended and it has seen ``reg_ack`` low. A request that is held through the reset, and not answered by such an acknowledge, is carried out after it. The core is not affected. A write that was in flight may or may not have been applied. The first request after the reset ends is served normally, even if it starts in the first cycle.
 
 The minimum internal reset length is 48 cycles of the core clock and 4 cycles of the register clock. A shorter pulse at a pin is stretched to it.
 
@@ -282,10 +284,10 @@ Every partition (``lzhc_part``) has its ports on its south edge. Each port is re
      - in, in, out
      - scan
 
-Every started block ends with exactly one end marker. After the end marker the partition is idle and raises ``start_ready``. The sequence stream is an ordinary valid/ready stream: a sequence and its fields hold while ``seq_valid`` is high and ``seq_ready`` low. The fields have no defined value while ``seq_valid`` is low.
+Every started block ends with exactly one end marker. The partition is then idle, and ``start_ready`` rises at the edge at which the end marker is taken. The sequence stream is an ordinary valid/ready stream: a sequence and its fields hold while ``seq_valid`` is high and ``seq_ready`` low. The fields have no defined value while ``seq_valid`` is low.
 
 - ``cfg_depth`` above 8 acts as 8, and 0 acts as 1.
-- The partition registers ``rst_core_n`` once at its port, so its reset acts one cycle after the pin. While it acts, ``start_ready``, ``seq_valid`` and ``busy`` are low. ``start_ready`` rises within four cycles after the reset ends.
-- An abandon for the block in progress stops its searches. The partition emits an end marker of zero literals once they have stopped, within 1,000 cycles with ``seq_ready`` high, and after the block's last load beat if the load is still running, because the load beats of a started block always follow in full. A sequence already offered when the abandon arrives is completed first, and an end marker already offered stands as the block's end marker.
+- The partition registers ``rst_core_n`` once at its port, so its reset acts one cycle after the pin. While it acts, ``start_ready``, ``seq_valid`` and ``busy`` are low. ``start_ready`` rises within four cycles after the reset ends. One cycle of ``rst_core_n`` low is enough, in operation and at power-on, because the partition clears no table during its reset. The insert clears the head table at each block start, and the window and the chain links are written before they are read.
+- An abandon for the block in progress stops its searches. The partition acts on an abandon one cycle after ``abandon_valid`` is sampled, at the next edge. Sequences and an end marker that it decided up to and including that edge are still offered, and such an end marker stands as the block's end marker with its literals. Otherwise the end marker has zero literals and is offered once the searches have stopped, within 1,000 cycles with ``seq_ready`` high, and after the block's last load beat if the load is still running, because the load beats of a started block always follow in full.
 - An abandon that arrives in the same cycle as a start is ignored, because it cannot name the block in progress.
 - ``scan_out`` has no defined value in functional mode. Once the chains are stitched it carries the last flop of each chain.

@@ -185,7 +185,14 @@ The resolver keeps four result slots for positions *p* to *p* + 3. A free contex
 
 An abandon for the block in progress stops every search. The resolver emits the end marker with zero literals, and the partition goes idle.
 
-The throughput figure is ``block_cycles_max``: the most core cycles that the partition spends on one block of the workload, from the start to the end marker, with the sequence output always ready.
+The throughput figure is ``block_cycles_max``: the most core cycles that the partition spends on one block of the workload, from the start to the end marker, with the sequence output always ready. The workload is the testbench case of that name, which ``tests/cases/gen_workload.py`` writes from a fixed seed. It holds 32 full blocks of 4,096 bytes in shuffled order, all parsed at search depth 8:
+
+- 11 of English-like text from a list of common words and phrases
+- 8 of time-stamped log lines of the array's services
+- 8 of fixed-width records of names, cities and numbers
+- 5 sparse blocks, zeros with three to eight runs of 4 to 95 random or repeating bytes
+
+None of them is sent raw. The specification's figures of at most 12,288 partition cycles per block and at least 1,100 MB/s are for this set.
 
 Top
 ---
@@ -226,9 +233,11 @@ Data flows from west to east along a strip at the south of the top, below the fo
 Dispatch and staging
 ~~~~~~~~~~~~~~~~~~~~
 
-Block *n* goes to partition *n* mod 4, and its slot in that partition's staging alternates. This fixed rotation keeps the output in order by construction. Slot *s* holds addresses 128 *s* to 128 *s* + 127, and word *j* holds input beats 2 *j* (bits 127:0) and 2 *j* + 1 (bits 255:128). At most 16 blocks are in flight from their first beat in to their last beat out. ``in_ready`` is low while the target slot is in use or 16 blocks are in flight.
+Block *n* goes to partition *n* mod 4, and its slot in that partition's staging alternates. This fixed rotation keeps the output in order by construction. Slot *s* holds addresses 128 *s* to 128 *s* + 127, and word *j* holds input beats 2 *j* (bits 127:0) and 2 *j* + 1 (bits 255:128).
 
-A slot is freed once its block is formatted, or once it has been sent raw. ``in_ready`` is low while the slot of the next block is in use or 16 blocks are in flight, and during a core reset. A block leaves the count of blocks in flight once its last beat has been read for the drain. The partition starts a block once it is idle and the block is complete in staging, and it is then sent the block's 256 beats.
+The input port registers feed a queue of three beats ahead of the dispatcher, and ``in_ready`` depends only on the room in that queue and on the core reset. The dispatcher takes a block's first beat from the queue only while the block's slot is free and fewer than 16 blocks are in flight. At most 16 blocks are in flight, counted from the dispatcher's taking their first beat until the drain has read their last. At the ports, up to 26 blocks can be between the first beat in and the last beat out. The input queue (three beats) and the drain's output stage (a FIFO of five beats, the skid entry and the port register) lie outside that count, and each of their ten beats can be a whole short block of one beat.
+
+A slot is freed once its block is formatted, or once it has been sent raw. The partition starts a block once it is idle and the block is complete in staging, and it is then sent the block's 256 beats.
 
 Formatter
 ~~~~~~~~~
