@@ -183,7 +183,7 @@ Search schedule
 
 The resolver keeps four result slots for positions *p* to *p* + 3. A free context takes the lowest position in that range that has no search yet. A search is done when its chain has ended and all its candidates are compared. The decision at *p* waits for *M*\ (*p*), and if that is a match, for *M*\ (*p* + 1) and *M*\ (*p* + 2). Positions beyond *N* - 12 need no search. When *p* moves forward, results and searches below the new *p* are dropped, and their contexts are freed. So during a literal run each context works on the next position, and after a match the contexts restart together at its end.
 
-An abandon for the block in progress stops every search. The resolver emits the end marker with zero literals, and the partition goes idle.
+An abandon for the block in progress stops every search, and the partition goes idle after the block's end marker (interface note, section "Partition ports").
 
 The throughput figure is ``block_cycles_max``: the most core cycles that the partition spends on one block of the workload, from the start to the end marker, with the sequence output always ready. The workload is the testbench case of that name, which ``tests/cases/gen_workload.py`` writes from a fixed seed. It holds 32 full blocks of 4,096 bytes in shuffled order, all parsed at search depth 8:
 
@@ -254,7 +254,7 @@ The output buffer (512 beats) is kept as 32 pages of 16 beats, with a list of pa
 - its bound is *B* = min(*r* + ⌈*r* / 255⌉ + 16, 4,095 - *w*), the most that it can still write
 - it still needs *need* = ⌈(*w* + *B*) / 256⌉ - *taken* pages, where *taken* counts every page that it has been granted
 
-Every block in flight that is not raw and not fully formatted counts as unfinished, including a block that is still arriving or whose first sequence has not come yet (it needs 16 pages and holds none). Leaving those out can deadlock: younger blocks take every page, and an older block then begins with more need than is free. A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A request is refused only when the rule fails. The grant logic works on figures up to a few cycles old, which can only have been less favourable than the present ones, and a refused block asks again once a page is freed or a block finishes. So while the output is stalled, blocks go on being written as long as the rule lets them in. A testbench assertion checks the rule at every grant.
+Every block in flight that is not raw and not fully formatted counts as unfinished, including a block that is still arriving or whose first sequence has not come yet (it needs 16 pages and holds none). Leaving those out can deadlock: younger blocks take every page, and an older block then begins with more need than is free. A page is granted only if, after the grant, every unfinished block *k* taken in block order has *need*\ :sub:`k` ≤ *F* + the pages held by all blocks older than *k*, where *F* is the count of free pages. This is the banker's rule: the oldest block can always finish from the free pages, and the drain then returns its pages to the next. So the buffer cannot deadlock under any backpressure. A request is refused only when the rule fails, and a refused block asks again once a page is freed or a block finishes. The grant logic works on figures up to five cycles old. A page that the drain or a raw block's release frees leaves its block's count of held pages in the cycle in which it joins the free count, so a free can only make the figures more favourable. Every other change that can make them less favourable (a grant, or a block that opens, begins, finishes, turns raw or leaves) is followed by five cycles without grants. The page that a grant takes is the lowest page of the free map as it stood a cycle earlier with that cycle's frees added, so it is free even when the map was empty a cycle before. So while the output is stalled, blocks go on being written as long as the rule lets them in. A testbench assertion checks the rule at every grant.
 
 Drain
 ~~~~~
@@ -285,14 +285,14 @@ Status register
      - ``out_valid`` and not ``out_ready``, at the top's ports
      - 1.1 (releases 1.0 and 1.0.1 read 0)
 
-Bit 6 came after the freeze, so it is not in the frozen RTL. It is kept as a patch on that RTL in ``eco/``, which ``make eco-sources`` applies to a copy, and a metal-only ECO builds it from spare cells: a flop, a NAND2 and a NOR2 for its next state, four strong buffers across the output buffer and RAMs 3 and 2, and an OAI22 that takes the place of the inverter on the read word's bit 6 (record "Route plan of the metal-only ECO").
+Bit 6 came after the freeze. Release 1.1 built it by a metal-only ECO from spare cells on its routed top (record "Route plan of the metal-only ECO"). From release 1.2, whose top is laid out again, it is in the RTL.
 
 Resets
 ------
 
 Each reset pin is taken into a register at the pin by ``lzhc_reset``. The internal resets are synchronous everywhere, and they are stretched to a minimum of 48 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
 
-- The core reset first becomes pending. The streams stop at once (``in_ready`` and ``out_valid`` low), and a notice crosses to ``clk_reg`` through a two-flop synchronizer, where it stops ``reg_ack``. The internal core reset starts 48 cycles later, which is more than four ``clk_reg`` periods (56 ns against 40 ns), so the register side always knows of the reset before any core register is cleared. This closes case S3 of the design review.
+- The core reset first becomes pending. The streams stop (interface note, section "Resets"), and a notice crosses to ``clk_reg`` through a two-flop synchronizer, where it stops ``reg_ack``. The internal core reset starts 48 cycles later, which is more than four ``clk_reg`` periods (56 ns against 40 ns), so the register side always knows of the reset before any core register is cleared. This closes case S3 of the design review.
 - The internal core reset reaches every core flop at both levels through the same number of register stages. The top registers it once near each partition pin, and the partition registers it once at its port, so the top feeds its own flops through two matching stages. The top and the partitions therefore leave reset on the same edge, and no partition can write a sequence into a FIFO that the top has just cleared.
 - The register reset clears the bridge's register side only. The core side sees the request fall and drops its acknowledge in the normal way.
 
