@@ -56,6 +56,7 @@
       "+test=incompressible",
       "+test=backpressure +seed=1",
       "+test=pages",
+      "+test=full_buffer",
       "+test=text_zero",
       "+test=partitions",
       "+test=core_reset",

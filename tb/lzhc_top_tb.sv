@@ -345,12 +345,13 @@ module lzhc_top_tb;
   endtask
 
   // OUTPUT SINK
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS, READY_COUNTED} ready_mode_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int burst_left = 0;
   int stall_beat = -1;   // out_ready is held low before this beat of a block
+  int ready_beats = 0;   // beats still to let out in READY_COUNTED
 
   // SCOREBOARD STATE
   // Each input block is framed here as the design must frame it, and waits for its output.
@@ -663,8 +664,11 @@ module lzhc_top_tb;
         take_input(send_q[send_pos]);
       send_pos++;
     end
-    if (out_valid === 1'b1 && out_ready && !core_quiet && !startup)
+    if (out_valid === 1'b1 && out_ready && !core_quiet && !startup) begin
       take_output();
+      if (ready_beats > 0)
+        ready_beats--;
+    end
 
     // stalled output
     stalled = !core_quiet && !startup && out_valid === 1'b1 && out_ready === 1'b0;
@@ -714,6 +718,7 @@ module lzhc_top_tb;
     case (ready_mode)
       READY_ALWAYS: out_ready <= 1'b1;
       READY_LOW: out_ready <= 1'b0;
+      READY_COUNTED: out_ready <= ready_beats > 0;
       READY_RANDOM: out_ready <= random_below(100) < ready_percent;
       READY_BURSTS: begin
         if (burst_left == 0) begin
@@ -973,6 +978,13 @@ module lzhc_top_tb;
     @(posedge clk_reg);
   endtask
 
+  // Lets exactly the given number of beats out, then holds out_ready low.
+  task automatic let_out(input int beats);
+    ready_beats = beats;
+    ready_mode = READY_COUNTED;
+    do @(negedge clk_core); while (ready_beats > 0);
+  endtask
+
   // Bits 5 and 4 against the blocks open at the ports, which must be still.
   task automatic expect_open_status(input string where);
     logic [31:0] status;
@@ -1223,6 +1235,54 @@ module lzhc_top_tb;
     expect_stall_bit(1'b1, "with the output held back behind six blocks");
     ready_mode = READY_ALWAYS;
     wait_done();
+  endtask
+
+  // FULL OUTPUT BUFFER
+  // Twelve blocks of two pages, a block whose one sequence of 4,011 bytes needs 16 pages and a log block
+  // of 7 pages hold all 32 pages with out_ready low, so the long sequence takes each page that the drain
+  // frees. The two-page blocks are let out a beat at a time, the first at one beat every 4 cycles and
+  // each later one a cycle slower, so that the free of a block's second page comes at each distance from
+  // the grant that followed the free of its first. A grant after a free from an empty free map must take
+  // the freed page, and not page 0.
+  task automatic run_page_reuse();
+    int beats;
+
+    load_set("workload", workload_set);
+    beats = (zeros_block_bytes(260) + 15) / 16;
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 12; i++)
+      queue_literals_then_zeros(260);
+    queue_literals_then_zeros(3990);
+    queue_block(workload_set + 0);
+    wait_partitions_idle("with all 32 pages held", 40000);
+
+    // two-page blocks, slowing pace
+    for (int i = 0; i < 8; i++) begin
+      for (int beat = 0; beat < beats; beat++) begin
+        let_out(1);
+        wait_core_cycles(i + 2);
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+  endtask
+
+  // A block that turns raw on its end marker holds 16 pages and releases them one a cycle, while the
+  // youngest block waits for its last page. The block between them begins only after the release,
+  // since it arrives 2,500 cycles late and opens with 4,060 literals, and it still needs all 16 pages,
+  // so no page may go to the youngest block before it.
+  task automatic run_raw_release();
+    load_set("limits", limits_set);
+    ready_mode = READY_LOW;
+    queue_block(limits_set + 1);   // 4,096 bytes, raw on its end marker
+    do @(negedge clk_core); while (send_pos < send_q.size());
+    wait_core_cycles(2500);
+    queue_literals_then_zeros(4060);
+    queue_literals_then_zeros(2000);
+    queue_literals_then_zeros(2200);
+    wait_partitions_idle("with the raw block's pages released", 40000);
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
   endtask
 
   // A zero block follows a text block on partition 0 with the input port kept busy.
@@ -1617,6 +1677,25 @@ module lzhc_top_tb;
         stall_reads_wanted = 1'b1;
         cycle_limit = 400000;
         run_pages();
+      end
+      "full_buffer": begin
+        stall_reads_wanted = 1'b1;
+        cycle_limit = 100000;
+        power_on();
+        run_page_reuse();
+        run_raw_release();
+      end
+      "page_reuse": begin
+        stall_reads_wanted = 1'b1;
+        cycle_limit = 60000;
+        power_on();
+        run_page_reuse();
+      end
+      "raw_release": begin
+        stall_reads_wanted = 1'b1;
+        cycle_limit = 40000;
+        power_on();
+        run_raw_release();
       end
       "text_zero": begin
         cycle_limit = 150000;
