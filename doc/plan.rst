@@ -446,3 +446,9 @@ Changes after the freeze, all in the top (the partition is unchanged):
    * - ``2823316``
      - The staging read words reach the drain and formatter registers through a chain with one kept step beside each staging RAM, in place of one selection at the east end.
      - The router left three or four markers over staging RAM 2, where M6 is the only horizontal layer and the staging read words crossed it (run record "Top of the frozen design: pin markers, setup margin and bumps", section "Rebuild on the new partition"). The function is unchanged, the highest RAM index still winning.
+   * - ``e91d554``
+     - ``STATUS`` bit 6 (output stalled) is added to the register block.
+     - A requirement of release 1.1, which built it by a metal-only ECO. The top is laid out again in release 1.2, so the bit is now in the RTL (section "Status register").
+   * - ``8e3c574``
+     - The output buffer searches the next free page in the free map with the cycle's frees, and a page freed by a raw block's release leaves that block's held count in the cycle in which it joins the free count.
+     - The top bench's ``full_buffer`` run fails on the earlier output buffer: a page freed from a full buffer was granted as page 0, which another block still held, and grants during a raw block's release broke the assertion of the grant rule and, without it, stopped the output (run record "Output buffer: pages granted twice and grants during a raw release"). The run passes after the change.
