@@ -1,3 +1,4 @@
+# Release 1.1 only, outside the build: runs at e7c94dc (eco/README.rst).
 # METAL ECO SOURCES
 # A functional change after the freeze is kept as a patch in eco/. Make copies
 # the frozen sources to build/metal_eco/src and applies every patch there in

@@ -1,3 +1,4 @@
+# Release 1.1 only, outside the build: runs at e7c94dc (eco/README.rst).
 # METAL-ONLY ECO
 # STATUS bit 6 of release 1.1 is made from spare cells on the routed top of
 # the kit-update ECO, by metal alone, in build/lzhc_top_metal_eco. Every step

@@ -1,3 +1,4 @@
+# Release 1.1 only, outside the build: runs at e7c94dc (eco/README.rst).
 include = ["signoff/lzhc_top.limits.toml", "signoff/kit_update.toml"]
 design = "build/metal_eco/design.json"
 
