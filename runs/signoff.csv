@@ -32,35 +32,35 @@ lzhc_part_eco,wire_length_um,208260
 lzhc_top,bench_cycles,84785
 lzhc_top,bench_incompressible_mbps,1221
 lzhc_top,bench_throughput_mbps,1314
-lzhc_top,cell_area_um2,7201.22
+lzhc_top,cell_area_um2,7197.24
 lzhc_top,core_area_um2,145800
 lzhc_top,die_area_um2,145800
 lzhc_top,excepted_endpoints,328
 lzhc_top,exceptions,10
-lzhc_top,hold_slack_ns,0.009298
+lzhc_top,hold_slack_ns,0.010374
 lzhc_top,max_delays_ns,1.176
 lzhc_top,period_ns,1.176
-lzhc_top,power_mw,202.532
-lzhc_top,setup_slack_ns,0.084489
-lzhc_top,synth_cells,30227
-lzhc_top,timed_endpoints,43236
-lzhc_top,wire_length_um,763652
+lzhc_top,power_mw,202.602
+lzhc_top,setup_slack_ns,0.124075
+lzhc_top,synth_cells,30126
+lzhc_top,timed_endpoints,43240
+lzhc_top,wire_length_um,765893
 lzhc_top_eco,bench_cycles,84785
 lzhc_top_eco,bench_incompressible_mbps,1221
 lzhc_top_eco,bench_throughput_mbps,1314
-lzhc_top_eco,cell_area_um2,7204.9
+lzhc_top_eco,cell_area_um2,7201.44
 lzhc_top_eco,core_area_um2,145800
 lzhc_top_eco,die_area_um2,145800
 lzhc_top_eco,excepted_endpoints,328
 lzhc_top_eco,exceptions,10
-lzhc_top_eco,hold_slack_ns,0.009353
+lzhc_top_eco,hold_slack_ns,0.01049
 lzhc_top_eco,max_delays_ns,1.176
 lzhc_top_eco,period_ns,1.176
-lzhc_top_eco,power_mw,202.903
-lzhc_top_eco,setup_slack_ns,0.047788
-lzhc_top_eco,synth_cells,30227
-lzhc_top_eco,timed_endpoints,43236
-lzhc_top_eco,wire_length_um,763828
+lzhc_top_eco,power_mw,202.968
+lzhc_top_eco,setup_slack_ns,0.090717
+lzhc_top_eco,synth_cells,30126
+lzhc_top_eco,timed_endpoints,43240
+lzhc_top_eco,wire_length_um,765474
 lzhc_top_metal_eco,bench_cycles,84785
 lzhc_top_metal_eco,bench_incompressible_mbps,1221
 lzhc_top_metal_eco,bench_throughput_mbps,1314
