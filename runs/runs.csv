@@ -91,3 +91,7 @@ release-c387a2e-part-eco,lzhc_part,release run: whole sign-off of the kit ECO wi
 release-c387a2e-top-eco,lzhc_top,release run: whole sign-off of the spared top's kit ECO with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; frozen 6 of 6; record 18 of 18),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
 release-c387a2e-top-metal-eco,lzhc_top,release run: whole sign-off of the metal-only ECO with --release in the second clean make signoff of c387a2e (SIGNOFF PASS; frozen 6 of 6 with nets_rerouted 20; faults 4 of 4; record 18 of 18),47.8,,0.0,9.4,0,0 (303 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
 drc-seeds-1.1,lzhc_top,sign-off DRC draws with seeds 1 to 9 on the metal-ECO top of the release-run build of c387a2e (946 of 1512 windows with the release run's draw; no judged marker),,,,,,0 (946 of 1512 windows),7204.9,62.3,540.00 x 270.00,release_1.1.rst
+signoff-179ce18-part,lzhc_part,whole sign-off in one clean make signoff of 179ce18 (release 1.2 gate; SIGNOFF PASS; partition unchanged from 1.0),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
+signoff-179ce18-top,lzhc_top,whole sign-off of the top laid out again with the mended output buffer and STATUS bit 6 in the RTL in the clean make signoff of 179ce18 (SIGNOFF PASS; routing 6 of 6; flat setup +80.6 ps with the partition SRAM derate),124.1,,0.0,10.4,0,0 (303 of 1512 windows),7197.2,62.3,540.00 x 270.00,release_1.2.rst
+signoff-179ce18-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 179ce18 (SIGNOFF PASS; frozen 3 of 3),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
+signoff-179ce18-top-eco,lzhc_top,whole sign-off of the top's kit ECO in the clean make signoff of 179ce18 (SIGNOFF PASS; frozen 6 of 6; 16 cells added),90.7,,0.0,10.5,0,0 (303 of 1512 windows),7201.4,62.3,540.00 x 270.00,release_1.2.rst
