@@ -10,11 +10,38 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - layout
      - state
    * - frozen
-     - both levels built by one ``make signoff`` from a clean checkout of ``35d378b``, release 1.0.1 (RTL ``2823316`` at the top, ``bf19e3a`` in the partitions); the same databases, byte for byte, as release 1.0 and the earlier clean run of ``71847a2``
+     - both levels built by one ``make signoff`` from a clean checkout of ``179ce18``, release 1.2 (the partition that of releases 1.0 to 1.1, byte for byte)
      - SIGNOFF PASS at both levels
    * - ECO
-     - the kit-update ECO of that run, on the updated kit; the same databases as in release 1.0
-     - SIGNOFF PASS at both levels, in the clean run and in a release run (README, section "What is closed and what is open")
+     - the kit-update ECO of that run, on the updated kit; the design to tape out
+     - SIGNOFF PASS at both levels in the clean run (README, section "What is closed and what is open", says whether the release runs have passed)
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of the output buffer and lays the top out again. The flow, the floorplan, the pin table and the spare cells are those of release 1.1. Integration sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1
+     - 1.2
+   * - output stream
+     - under long output stalls, a block can come out with pages of another block, and the output can stop with blocks in flight (record "Output buffer: pages granted twice and grants during a raw release")
+     - every block is complete and correct under any backpressure (interface note, section "Output stream")
+   * - registers
+     - ``STATUS`` bit 6 reads the output stall in the metal-ECO design only
+     - ``STATUS`` bit 6 reads the output stall in the frozen and the kit-ECO design (interface note, section "Registers")
+   * - designs handed over
+     - frozen, kit-ECO and metal-ECO; the metal-ECO design is the one to tape out
+     - frozen and kit-ECO; the kit-ECO design is the one to tape out. The metal-only ECO of 1.1 is not needed, because bit 6 is in the RTL
+   * - ports, pins, outline, LEF pins
+     -
+     - unchanged, from the same pin table
+   * - netlists, SPEF, LEF obstructions, Liberty, scan chains
+     -
+     - regenerated, because the top was placed and routed again. The partition is unchanged. The chain lengths are in section "Scan"
 
 Release 1.1
 -----------
@@ -35,7 +62,7 @@ Release 1.1 is built by the same flow as 1.0.1 with three changes that integrati
      - ``STATUS`` bit 6 reads the output stall (``out_valid`` high and ``out_ready`` low, registered each ``clk_core`` cycle, reset 0) in the metal-ECO design; bits 7 to 31 read 0 (interface note, section "Registers"). The frozen and kit-ECO designs of 1.1 still read 0 in bit 6
    * - designs handed over
      - frozen and kit-ECO
-     - frozen, kit-ECO and metal-ECO (``build/views/metal_eco``, ``make views-metal_eco``); the metal-ECO design is the one to tape out
+     - frozen, kit-ECO and metal-ECO (``make views-metal_eco`` at ``e7c94dc``); the metal-ECO design is the one to tape out
    * - spare cells
      - none
      - 490 in the top, in 35 clusters: ``SDFHx1`` flops on the core clock tree and scan chains with D tied low, NAND2, NOR2, inverters, AOI22, OAI22, ``BUFx2``, ``BUFx12f`` and tie cells (plan, section "Top"). The metal ECO uses 8 of them
@@ -53,7 +80,7 @@ The kit update arrived after the RTL freeze and is taken as an ECO. It changes t
 - These cells are taken out of use: the drive-1 SLVT flops and latches, the SLVT clock gates, and the three-by-three-input AOI and OAI gates (``AOI333``, ``OAI333``) in every Vt.
 - Wire capacitance per unit length rises by 10% on M1 to M7, both in the placement estimates and in extraction.
 
-The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance. The ECO therefore had no cell to replace for the ban, and what it closed is the added capacitance. The partition needed no change. At the top, one round of slew repair on the updated kit added 760 buffers and swapped 474 cells for cells of the same or a smaller size (1,234 of 46,645 standard cells, 2.65%), with a strong buffer beside the driver of each net still over the slew limit. No partition, macro, pin or standing cell moved, so the outline, the pins and the LEF are the same for both designs. In release 1.1 the top's kit ECO, on the spared top, changed 14 of its 46,921 standard cells (13 strong drivers and 1 detour buffer for the nets over the slew limit, added one by one), again with no cell, macro or pin moved (clean sign-off run of ``e7c94dc``).
+The frozen flow already kept those cells out of use. Its list of cells not to use bars every flop, latch and clock gate outside LVT, and the ``AOI333`` and ``OAI333`` gates in every Vt. Both final netlists of the frozen design hold no banned instance. The ECO therefore had no cell to replace for the ban, and what it closed is the added capacitance. The partition needed no change. At the top, one round of slew repair on the updated kit added 760 buffers and swapped 474 cells for cells of the same or a smaller size (1,234 of 46,645 standard cells, 2.65%), with a strong buffer beside the driver of each net still over the slew limit. No partition, macro, pin or standing cell moved, so the outline, the pins and the LEF are the same for both designs. In release 1.1 the top's kit ECO, on the spared top, changed 14 of its 46,921 standard cells (13 strong drivers and 1 detour buffer for the nets over the slew limit, added one by one), again with no cell, macro or pin moved (clean sign-off run of ``e7c94dc``). In release 1.2 the top's kit ECO added 16 buffers, one for each net over the slew limit, to the 46,103 standard cells of the new top, with no cell removed, resized or moved (clean sign-off run of ``179ce18``).
 
 Hand-off views
 --------------
@@ -176,12 +203,12 @@ The insertion delay of the block, from its Liberty views (``min_clock_tree_path`
      - 107.3 ps
      - 51.5 / 57.3 ps
 
-The figures are those of the clean sign-off run of ``99970e2`` (``make views`` on its databases): the insertion from its views at a 20 ps input transition, the mean arrival and the shift from the headers of its stand-alone SDC. In the ECO design the clock reaches the block's registers 7 to 13 ps later (the ECO's buffers and the 10% of added wire capacitance), and its SDC's neighbour shift is smaller by the same amount, so any delay that the chip adds ahead of the pin has that much less room. Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 492.7 ps after ``clk_core`` at SS and 299.1 ps at FF, with a skew of 77.8 ps and 47.9 ps, and that of the ECO design 504.2 ps and 307.7 ps, with a skew of 76.2 ps and 48.3 ps (project checks on the same run). In release 1.1 (project checks on the clean run of ``e7c94dc``) the spared frozen top is clocked 461.4 ps at SS and 288.6 ps at FF, with a skew of 73.2 ps and 51.5 ps, and its kit-ECO and metal-ECO designs 473.5 ps and 296.9 ps, with a skew of 74.9 ps and 53.8 ps; the partition and its views are those of 1.0.1. The limits are 595 ps and 100 ps. Each partition's clock pin carries balance buffers that put the centre of its sinks on the centre of the top's own (record "Closure of the frozen design").
+The figures are those of the clean sign-off run of ``99970e2`` (``make views`` on its databases): the insertion from its views at a 20 ps input transition, the mean arrival and the shift from the headers of its stand-alone SDC. In the ECO design the clock reaches the block's registers 7 to 13 ps later (the ECO's buffers and the 10% of added wire capacitance), and its SDC's neighbour shift is smaller by the same amount, so any delay that the chip adds ahead of the pin has that much less room. Timed flat through the partitions, the latest flop or macro of the frozen design is clocked 492.7 ps after ``clk_core`` at SS and 299.1 ps at FF, with a skew of 77.8 ps and 47.9 ps, and that of the ECO design 504.2 ps and 307.7 ps, with a skew of 76.2 ps and 48.3 ps (project checks on the same run). In release 1.1 (project checks on the clean run of ``e7c94dc``) the spared frozen top is clocked 461.4 ps at SS and 288.6 ps at FF, with a skew of 73.2 ps and 51.5 ps, and its kit-ECO and metal-ECO designs 473.5 ps and 296.9 ps, with a skew of 74.9 ps and 53.8 ps; the partition and its views are those of 1.0.1. In release 1.2 (project checks on the clean run of ``179ce18``) the frozen top is clocked 475.7 ps at SS and 296.2 ps at FF, with a skew of 70.7 ps and 49.9 ps, and its kit-ECO design 486.9 ps and 303.7 ps, with a skew of 70.4 ps and 50.4 ps. The limits are 595 ps and 100 ps. Each partition's clock pin carries balance buffers that put the centre of its sinks on the centre of the top's own (record "Closure of the frozen design").
 
 Scan
 ----
 
-The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below, for the release that it tests. The figures come from the project's scan shift check, which shifted a pattern through every chain of each design: on the final netlists of the clean sign-off run of ``99970e2`` for release 1.0.1, and of ``e7c94dc`` for release 1.1. In release 1.1 the 70 spare flops sit on the top's core chains 16 to 19, so those chains are longer; the kit-ECO and metal-ECO designs of 1.1 have the chains of its frozen design (the metal ECO's stall register is a spare flop that was already on its chain).
+The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_en``. Shift runs both clocks at 10 ns with ``scan_en`` high. ASAP7's scan flop has only an inverted output, so each flop inverts the bit that it passes on. A chain inverts the pattern end to end where it holds an odd number of such stages, and the test program must take each chain's length and inversion from the table below, for the release that it tests. The figures come from the project's scan shift check, which shifted a pattern through every chain of each design: on the final netlists of the clean sign-off run of ``99970e2`` for release 1.0.1, of ``e7c94dc`` for release 1.1, and of ``179ce18`` for release 1.2. In release 1.1 the 70 spare flops sit on the top's core chains 16 to 19, so those chains are longer; the kit-ECO and metal-ECO designs of 1.1 have the chains of its frozen design (the metal ECO's stall register is a spare flop that was already on its chain). Release 1.2 has one scan flop more at the top, the ``STATUS`` bit 6 register (31,153 in all), and its placement stitched the top's core chains anew, so chains 17 and 18 differ from 1.1 in length and inversion.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +219,12 @@ The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_e
      - inverts, 1.0.1
      - flops, 1.1
      - inverts, 1.1
+     - flops, 1.2
+     - inverts, 1.2
    * - 0, 2, 4, 6, 8, 10, 12, 14 (partitions)
      - ``clk_core``
+     - 1,354
+     - no
      - 1,354
      - no
      - 1,354
@@ -204,16 +235,30 @@ The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_e
      - yes
      - 1,355
      - yes
+     - 1,355
+     - yes
    * - 16 (top)
      - ``clk_core``
      - 2,317
      - yes
      - 2,335
      - yes
-   * - 17, 18 (top)
+     - 2,335
+     - yes
+   * - 17 (top)
      - ``clk_core``
      - 2,318
      - no
+     - 2,335
+     - yes
+     - 2,336
+     - no
+   * - 18 (top)
+     - ``clk_core``
+     - 2,318
+     - no
+     - 2,335
+     - yes
      - 2,335
      - yes
    * - 19 (top)
@@ -222,8 +267,12 @@ The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_e
      - no
      - 2,336
      - no
+     - 2,336
+     - no
    * - 20 (top)
      - ``clk_reg``
+     - 139
+     - yes
      - 139
      - yes
      - 139
@@ -234,13 +283,15 @@ The block has 21 chains (``scan_in[20:0]``, ``scan_out[20:0]``) and one ``scan_e
      - as the frozen design
      - as the frozen design
      - as the frozen design
+     - as the frozen design
+     - as the frozen design
 
 Partition *k* holds chains 4 *k* to 4 *k* + 3. No chain mixes the clocks or ends on a synchronizer's first stage.
 
 Power
 -----
 
-The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57% (1.16% at the top on VSS and 0.41% in a partition), the ECO design the same to the second decimal, and so do the three designs of release 1.1 (sign-off of ``e7c94dc``), and any share of the unused 0.93% that the chip takes must be agreed with us.
+The specification's 2.5% of static IR drop is shared inside the block, from the bumps to every cell. The top takes 1.5% from the bumps to the partition pins and to its own cells, and each partition takes 1.0% from its M6 pins inward. By budget nothing is left for the chip between its supply and the bumps, so the bumps must be held at the nominal supply. The frozen design uses at most 1.57% (1.16% at the top on VSS and 0.41% in a partition), the ECO design the same to the second decimal, and so do the three designs of release 1.1 (sign-off of ``e7c94dc``) and the two of release 1.2 (sign-off of ``179ce18``), and any share of the unused 0.93% that the chip takes must be agreed with us.
 
 .. list-table::
    :header-rows: 1
