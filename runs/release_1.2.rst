@@ -165,7 +165,7 @@ The flat check now derates the partitions' ``fakeram_256x64`` and ``fakeregfile_
      - +181.6 / +184.9
      - +170.7 / +174.0
 
-The worst flat path lies inside the partitions' resolver (``slot_end`` to ``search_position``) and holds no SRAM, so the worst figures do not move; the paths at the SRAMs lose 20 ps of setup into them and 76 ps out of them, and meet the rule with room. On the kit-ECO top the committed check gives +73.6 ps, and the copy without the derate +74.9 ps. The query script was not committed, and only func mode was queried.
+The worst flat path lies inside the partitions' resolver (``slot_end`` to ``search_position``) and holds no SRAM, so the worst figures do not move; the paths at the SRAMs lose 20 ps of setup into them and 76 ps out of them, and meet the rule with room. On the kit-ECO top the committed check gives +73.6 ps, and the copy without the derate +74.9 ps. The query script was not committed, and only func mode was queried. The check refuses to run when a master that it is to derate has no instance: a scratch copy that named one more master, ``fakeram_absent``, stopped with ``no instances of fakeram_absent to derate`` and exit status 1 on the same build.
 
 M6 over the staging RAMs
 ------------------------
