@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Spare cells and metal-only ECO
 ------------------------------
 
-The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. The runs of the last column were made on builds of ``a420f51`` to ``d870cd4`` (records "Spare cells at the top: trial at global route", "Route plan of the metal-only ECO", "Metal-only ECO of STATUS bit 6" and "Closing the spared top"). The clean ``make signoff`` of ``e7c94dc``, which is each step's gate, gave SIGNOFF PASS for all five configurations (record "Release 1.1"), so M1 is closed; M4 is missed.
+The plan for spare cells at the top and a metal-only functional change (``STATUS`` bit 6, output stalled, release 1.1) was reviewed against the requirements, the plan and the released design, by reading. Four faults were shown, and each fix is part of that job. The runs of the last column were made on builds of ``a420f51`` to ``d870cd4`` (records "Spare cells at the top: trial at global route", "Route plan of the metal-only ECO", "Metal-only ECO of STATUS bit 6" and "Closing the spared top"). The clean ``make signoff`` of ``e7c94dc``, which is each step's gate, gave SIGNOFF PASS for all five configurations (record "Release 1.1"), so M1 is closed; M4 was missed in release 1.1 and is met on the top of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -121,4 +121,4 @@ The plan for spare cells at the top and a metal-only functional change (``STATUS
      - About 470 spare cells with their tie, scan and clock nets go into the strip, and placement runs again. The frozen strip closed on a local margin at RAM 2's east edge, and a trial strip overflowed there by one track when only placement changed.
      - serious
      - no spare cluster in the bottom 8 um beside RAMs 2 and 3 or in the formatter's gap by RAM 2, no global-route overflow after the spare stage, and M6 counts at RAM 2's edges no higher than the frozen top's
-     - the global route's overflow and the M6 count at RAM 2's edges on the rebuilt top: no overflow, but 109 and 112 of 120 tracks in the bottom 8 um against 104 and 105 (build of ``e6b1032``), missed after four attempts; the router closed those rows, and the ECOs put a strong buffer at the top of each long net's detour round RAM 2 (record "Closing the spared top")
+     - the global route's overflow and the M6 count at RAM 2's edges on the rebuilt top: no overflow, but 109 and 112 of 120 tracks in the bottom 8 um against 104 and 105 (build of ``e6b1032``), missed after four attempts; the router closed those rows, and the ECOs put a strong buffer at the top of each long net's detour round RAM 2 (record "Closing the spared top"). On the top of release 1.2, laid out again with the same spares, no overflow and 100 and 103 of 120 tracks (clean run of ``179ce18``, record "Release 1.2"), which meets the aim; that came with the new placement, not from a change made for it
