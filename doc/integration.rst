@@ -14,7 +14,7 @@ The controller carries two LZHC match selectors. Each is delivered as the harden
      - SIGNOFF PASS at both levels
    * - ECO
      - the kit-update ECO of that run, on the updated kit; the design to tape out
-     - SIGNOFF PASS at both levels in the clean run (README, section "What is closed and what is open", says whether the release runs have passed)
+     - SIGNOFF PASS at both levels, in the clean run and in a release run (README, section "What is closed and what is open")
 
 Release 1.2
 -----------

@@ -175,7 +175,34 @@ M6 over the staging RAMs
 Release runs
 ------------
 
-(see below)
+A fresh clone of ``5298b5a``, whose design, flow, constraints and configurations are those of ``179ce18`` (the commits between them add the kept release 1.1 notes of ``eco/`` and ``runs/signoff.csv``), with an empty build folder and beside the locked limits, ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` (11:43 to 13:57, 2 h 13 min, exit status 0). It rebuilt every level from the RTL, and each sign-off compared its figures with those that the gate run recorded::
+
+    === verdicts
+    lzhc_part: SIGNOFF PASS
+    lzhc_top: SIGNOFF PASS
+    checks: PASS
+    lzhc_part_eco: SIGNOFF PASS
+    lzhc_top_eco: SIGNOFF PASS
+    checks-eco: PASS
+    === routability aim
+    m6-demand (routability aim, not a sign-off target): MISSED
+
+The lines of each configuration that bear on the release (excerpts ``release_1.2_lzhc_part.txt``, ``release_1.2_lzhc_top.txt``, ``release_1.2_lzhc_part_eco.txt`` and ``release_1.2_lzhc_top_eco.txt``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lzhc_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  routing      6 of 6 items passed, 2713 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lzhc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       3 of 3 items passed, 76 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lzhc_part_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 520 s
+    PASS  routing      6 of 6 items passed, 2747 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lzhc_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+Every configuration gave SIGNOFF PASS with ``--release``, so release 1.2 is signed off. ``make fingerprint`` on the second build printed the checksums of section "The clean run" for both levels' final DEF, netlist and GDS: the second whole run rebuilt the same layouts. Its sign-off DRC ran on the same 303 and 39 windows, with no judged marker.
 
 What was not run
 ----------------

@@ -95,3 +95,7 @@ signoff-179ce18-part,lzhc_part,whole sign-off in one clean make signoff of 179ce
 signoff-179ce18-top,lzhc_top,whole sign-off of the top laid out again with the mended output buffer and STATUS bit 6 in the RTL in the clean make signoff of 179ce18 (SIGNOFF PASS; routing 6 of 6; flat setup +80.6 ps with the partition SRAM derate),124.1,,0.0,10.4,0,0 (303 of 1512 windows),7197.2,62.3,540.00 x 270.00,release_1.2.rst
 signoff-179ce18-part-eco,lzhc_part,whole sign-off of the kit ECO in the clean make signoff of 179ce18 (SIGNOFF PASS; frozen 3 of 3),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
 signoff-179ce18-top-eco,lzhc_top,whole sign-off of the top's kit ECO in the clean make signoff of 179ce18 (SIGNOFF PASS; frozen 6 of 6; 16 cells added),90.7,,0.0,10.5,0,0 (303 of 1512 windows),7201.4,62.3,540.00 x 270.00,release_1.2.rst
+release-5298b5a-part,lzhc_part,release run: whole sign-off with --release in a second clean make signoff of 5298b5a (design files of 179ce18; SIGNOFF PASS; record 17 of 17),90.2,,0.0,9.5,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
+release-5298b5a-top,lzhc_top,release run: whole sign-off of the top with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; record 18 of 18; routing 6 of 6),124.1,,0.0,10.4,0,0 (303 of 1512 windows),7197.2,62.3,540.00 x 270.00,release_1.2.rst
+release-5298b5a-part-eco,lzhc_part,release run: whole sign-off of the kit ECO with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; frozen 3 of 3; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
+release-5298b5a-top-eco,lzhc_top,release run: whole sign-off of the top's kit ECO with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; frozen 6 of 6; record 18 of 18),90.7,,0.0,10.5,0,0 (303 of 1512 windows),7201.4,62.3,540.00 x 270.00,release_1.2.rst
