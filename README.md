@@ -47,7 +47,7 @@ M6 over the staging RAMs is a routability aim of the closure review (at most 85%
 
 The figures of this README come from the clean `make signoff` of `179ce18` (record [runs/release_1.2.rst](runs/release_1.2.rst)). The RTL was frozen at `bf19e3a`; the changes to the top that followed, each with its reason, are in `2823316`, `e91d554` and `8e3c574` (plan, section "RTL freeze"). The partition's RTL is unchanged.
 
-**Release 1.2** is `179ce18`, and it is **signed off**: `lzhc_part`, `lzhc_top`, `lzhc_part_eco` and `lzhc_top_eco` give SIGNOFF PASS in one clean `make signoff`, and `make checks` and `make checks-eco` pass. A second whole `make signoff` with `--release`, from a clean clone of `5298b5a` (the design files of `179ce18` with the recorded figures), gave SIGNOFF PASS for all four again, each compared with the recorded figures, with the same checksums of both levels' final DEF, netlist and GDS, so release 1.2 is **signed off** (record [runs/release_1.2.rst](runs/release_1.2.rst), section "Release runs").
+**Release 1.2** is `179ce18`, and it is **signed off**: `lzhc_part`, `lzhc_top`, `lzhc_part_eco` and `lzhc_top_eco` give SIGNOFF PASS in one clean `make signoff`, and `make checks` and `make checks-eco` pass. A second whole `make signoff` with `--release`, from a clean clone of `5298b5a` (the design files of `179ce18` with the recorded figures), gave SIGNOFF PASS for all four again, each compared with the recorded figures, with the same checksums of both levels' final DEF, netlist and GDS (record [runs/release_1.2.rst](runs/release_1.2.rst), section "Release runs").
 
 **Release 1.1** is `e7c94dc`, and it is **signed off** (record [runs/release_1.1.rst](runs/release_1.1.rst)). Its `STATUS` bit 6 was made by a metal-only ECO from spare cells on the routed kit-ECO top; the scripts, patches and configuration of that ECO stay in the tree for it, outside the build and CI, and run at `e7c94dc` ([eco/README.rst](eco/README.rst)). Under long output stalls its output buffer can send a block with another block's pages, or stop ([runs/outbuf_grants.rst](runs/outbuf_grants.rst)).
 
@@ -57,7 +57,7 @@ Closed:
 
 - The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes of every release ([doc/integration.rst](doc/integration.rst)).
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
-- Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. The top bench's `full_buffer` run fails on the output buffer of release 1.1 and on each half-mended one, and passes on the mended one ([runs/outbuf_grants.rst](runs/outbuf_grants.rst)). Top mutant 28 is caught by the stalled-output round of the pages run, and mutant 20 is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. The top bench's `full_buffer` run fails on the output buffer of release 1.1 and on each half-mended one, and passes on the mended one ([runs/outbuf_grants.rst](runs/outbuf_grants.rst)). The top's mutant check kills 29 of 30 mutants and 20 of 20 in control logic in the clean run of `179ce18`; the survivor, mutant 20, is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
 - Spare cells: 490 in 35 clusters in the top's standard-cell area, spare flops on the core tree and the scan chains, none in the keep-outs beside RAMs 2 and 3, no global-route overflow (plan, section "Floorplan"; [runs/spares_trial.rst](runs/spares_trial.rst), [runs/spares_closure.rst](runs/spares_closure.rst)).
 - All four configurations give SIGNOFF PASS in one `make signoff` from a clean checkout, and again in a second whole run with `--release`, with the frozen design's margins for the kit update: flat setup +80.6 ps at SS (aim 25), hold met at FF, insertion 475.7 ps (aim 565) and skew 70.7 ps (aim 85) at SS.
 - The partition's final DEF, netlist and GDS are those of releases 1.0 to 1.1, checksum for checksum ([runs/release_1.2.rst](runs/release_1.2.rst), [runs/reproducibility.rst](runs/reproducibility.rst)).
