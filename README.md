@@ -69,7 +69,7 @@ Closed:
 Open:
 
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the top keeps the strip that routed, with cells at 100%.
-- DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. No further draw ran on the 1.2 tops; release 1.1's metal-ECO top reached 946 of 1,512 (62.6%) in ten draws, and the partition, unchanged, 128 of 192 (67%) in release 1.0.1 ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage").
+- DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. Three further draws on the 1.2 kit-ECO top (seeds 1 to 3) were stopped by their 45-minute time limit before they reported, so they add nothing; release 1.1's metal-ECO top reached 946 of 1,512 (62.6%) in ten draws, and the partition, unchanged, 128 of 192 (67%) in release 1.0.1 ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage").
 - The long random cases that showed the output buffer's faults were not run again on the mended RTL, and the grant rule has no formal proof; the `grant_rule` assertion holds in every bench run.
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
