@@ -176,20 +176,25 @@ fingerprint:
 # Each step runs on its own, and every failure is counted before the run fails.
 CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-part early-top targets-part
 
+# The sign-off command's runs in CI use a fixed number of cores, so that they
+# repeat from one machine to another and start at most that many bench runs at
+# once.
+CI_JOBS ?= 8
+
 ci-model: model
 
 ci-bench-part:
-	signoff run signoff/lzhc_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_part
+	signoff run -j $(CI_JOBS) signoff/lzhc_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_part
 
 ci-bench-top:
-	signoff run signoff/lzhc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_top
+	signoff run -j $(CI_JOBS) signoff/lzhc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_top
 
 ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
 	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt
 
 # Macro placement and supplies of the placed partition, by the sign-off checks on its placed DEF
 ci-layout-part: $(BUILD)/lzhc_part/4_place.odb
-	signoff run signoff/lzhc_part.toml --only macros,grid -D layout=$(BUILD)/lzhc_part/4_place --out $(BUILD)/ci/layout_part
+	signoff run -j $(CI_JOBS) signoff/lzhc_part.toml --only macros,grid -D layout=$(BUILD)/lzhc_part/4_place --out $(BUILD)/ci/layout_part
 
 $(BUILD)/lzhc_part/4_place.v: $(BUILD)/lzhc_part/4_place.odb
 	$(call placed_netlist,lzhc_part,4_place)
@@ -198,10 +203,10 @@ ci-equiv-part: $(BUILD)/lzhc_part/4_place.v
 	$(call equivalence,lzhc_part,$(BUILD)/lzhc_part/4_place.v,$(RTL_lzhc_part),$(MACROS_lzhc_part))
 
 ci-early-part: $(BUILD)/lzhc_part/4_place.odb
-	signoff run signoff/lzhc_part.toml --early $(BUILD)/lzhc_part/4_place.def --out $(BUILD)/ci/early_part
+	signoff run -j $(CI_JOBS) signoff/lzhc_part.toml --early $(BUILD)/lzhc_part/4_place.def --out $(BUILD)/ci/early_part
 
 ci-early-top: $(BUILD)/lzhc_top/synth/lzhc_top.v
-	signoff run signoff/lzhc_top.toml --early $(BUILD)/lzhc_top/synth/lzhc_top.v --out $(BUILD)/ci/early_top
+	signoff run -j $(CI_JOBS) signoff/lzhc_top.toml --early $(BUILD)/lzhc_top/synth/lzhc_top.v --out $(BUILD)/ci/early_top
 
 ci-targets-part: $(BUILD)/lzhc_part/reports/targets.rpt
 
