@@ -43,8 +43,9 @@ comma := ,
 # SIMULATION
 SIM := poppy sim
 
-# Bench runs outside sign-off take one thread each to simulate and to build, so that several share the machine
-SIM_BENCH := --threads 1 --build-threads 1
+# Bench runs outside sign-off take one thread each to simulate and to build, so that several share the machine.
+# The RTL files carry no time unit, so they get the sign-off bench's.
+SIM_BENCH := --threads 1 --build-threads 1 --timescale 1ns/1ps
 
 # Four-state runs of a netlist on the kit's cell models, with specify blocks off
 SIM_NETLIST := poppy sim -nospecify --threads 3
