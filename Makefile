@@ -172,6 +172,62 @@ fingerprint:
 	done
 .PHONY: fingerprint
 
+# LONG BENCH CASES
+# Long output stalls on the top bench, outside the sign-off bench, whose count
+# of runs and time limit they would pass. A run passes only if the simulator
+# exits with 0 and the bench's last verdict is BENCH PASS; a run that left no
+# verdict, or ran past LONG_TIMEOUT seconds, fails. LONG_OUTBUF puts another
+# output buffer in place of the RTL's, and LONG names the folder of the runs.
+LONG ?= $(BUILD)/long
+LONG_OUTBUF ?= rtl/lzhc_outbuf.sv
+LONG_CASES := stalled_four stalled_eighty
+LONG_SEEDS ?= 1 2 3 4
+LONG_JOBS ?= 4
+LONG_TIMEOUT ?= 1800
+LONG_RUNS := $(foreach case,$(LONG_CASES),$(foreach seed,$(LONG_SEEDS),$(case).$(seed)))
+
+$(LONG)/files.f: design.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  assert "rtl/lzhc_outbuf.sv" in d["files"]; \
+	  print("\n".join([sys.argv[2] if f == "rtl/lzhc_outbuf.sv" else f for f in d["files"]] + d["bench"]["files"]))' \
+	  $< $(LONG_OUTBUF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+long-run-%: $(LONG)/files.f
+	@start=$$(date +%s); \
+	timeout $(LONG_TIMEOUT) $(SIM) $(SIM_BENCH) -f $(LONG)/files.f tb/lzhc_outbuf_events.sv \
+	  --top lzhc_top_tb --top lzhc_outbuf_events +test=$(basename $*) +seed=$(subst .,,$(suffix $*)) \
+	  > $(LONG)/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(LONG)/$*.status
+
+long-cases:
+	@rm -f $(foreach run,$(LONG_RUNS),$(LONG)/$(run).status $(LONG)/$(run).log)
+	-@$(MAKE) --no-print-directory -k -j $(LONG_JOBS) $(addprefix long-run-,$(LONG_RUNS))
+	@echo "long cases with $(LONG_OUTBUF)"
+	@failed=0; for run in $(LONG_RUNS); do \
+	  log=$(LONG)/$$run.log; status=none; seconds=-; \
+	  if [ -f $(LONG)/$$run.status ]; then read status seconds < $(LONG)/$$run.status; fi; \
+	  verdict=$$(grep -E '^BENCH (PASS$$|FAIL)' $$log 2>/dev/null | tail -1); \
+	  counts=$$(grep -E '^run [a-z_]+: ' $$log 2>/dev/null | tail -1 | awk '{printf "%9s cycles %3s blocks out", $$8, $$6}'); \
+	  if [ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    result=PASS; reason=; \
+	  else \
+	    result=FAIL; failed=1; \
+	    case "$$status" in \
+	      124) reason="ran past $(LONG_TIMEOUT) s";; \
+	      none) reason="did not run";; \
+	      *) reason=$$(grep -i -m1 'assert' $$log); \
+	         [ -n "$$reason" ] || reason=$$(grep -m1 '^BENCH FAIL' $$log); \
+	         [ -n "$$reason" ] || reason="no verdict in the log";; \
+	    esac; \
+	    reason="exit $$status: $$reason"; \
+	  fi; \
+	  printf '%-15s seed %-3s %s %-34s %5s s  %s\n' $${run%.*} $${run##*.} $$result "$${counts:-no counts}" $$seconds "$${reason:0:140}"; \
+	done; \
+	exit $$failed
+.PHONY: long-cases
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, and every failure is counted before the run fails.
 CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-part early-top targets-part

@@ -91,6 +91,8 @@ module lzhc_top_tb;
   string test_name = "workload";
   longint cycle = 0;
   longint cycle_limit = 400000;
+  longint progress_limit = 0;   // cycles without an output beat while blocks are in flight, 0 for none
+  longint progress_cycle = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -345,13 +347,17 @@ module lzhc_top_tb;
   endtask
 
   // OUTPUT SINK
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS, READY_COUNTED} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_BURSTS, READY_COUNTED, READY_WINDOW,
+                    READY_LONG_BURSTS} ready_mode_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int burst_left = 0;
   int stall_beat = -1;   // out_ready is held low before this beat of a block
   int ready_beats = 0;   // beats still to let out in READY_COUNTED
+  bit ready_on = 1'b0;
+  int ready_high = 50;   // cycles high in READY_WINDOW, the most in READY_LONG_BURSTS
+  int ready_low = 20000; // cycles low in READY_WINDOW, the most in READY_LONG_BURSTS
 
   // SCOREBOARD STATE
   // Each input block is framed here as the design must frame it, and waits for its output.
@@ -558,6 +564,7 @@ module lzhc_top_tb;
 
     got = {out_first, out_last, out_raw, out_bytes, out_data};
     last_out_cycle = cycle;
+    progress_cycle = cycle;
     bytes_out += longint'(out_bytes);
 
     if (out_first) begin
@@ -625,6 +632,13 @@ module lzhc_top_tb;
     cycle++;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+    if (expected_q.size() == 0 && !(col_open && !col_cut))
+      progress_cycle = cycle;
+    if (progress_limit > 0 && cycle - progress_cycle > progress_limit) begin
+      fail($sformatf("watchdog: no output beat for %0d cycles with %0d blocks in flight", progress_limit,
+                     expected_q.size() + (col_open && !col_cut)));
       $finish;
     end
 
@@ -727,6 +741,17 @@ module lzhc_top_tb;
         end
         burst_left--;
         out_ready <= random_below(100) < ready_percent;
+      end
+      READY_WINDOW, READY_LONG_BURSTS: begin
+        if (burst_left == 0) begin
+          ready_on = !ready_on;
+          if (ready_mode == READY_WINDOW)
+            burst_left = ready_on ? ready_high : ready_low;
+          else
+            burst_left = 1 + random_below(ready_on ? ready_high : ready_low);
+        end
+        burst_left--;
+        out_ready <= ready_on;
       end
     endcase
     if (stall_beat >= 0 && next_out_beat() == stall_beat)
@@ -1285,6 +1310,169 @@ module lzhc_top_tb;
     wait_quiet_end();
   endtask
 
+  // LONG STALLS
+  int text_blocks[11] = '{4, 5, 6, 11, 13, 14, 17, 19, 20, 25, 31};   // text blocks of the workload set
+
+  task automatic queue_text_block();
+    queue_block(workload_set + text_blocks[random_below(11)]);
+  endtask
+
+  // Text of two workload blocks joined at a random byte, checked by decoding.
+  task automatic queue_fresh_text();
+    int first;
+    int second;
+    int start;
+    int at;
+
+    first = case_blocks[workload_set + text_blocks[random_below(11)]].in_first;
+    second = case_blocks[workload_set + text_blocks[random_below(11)]].in_first;
+    start = random_below(BLOCK_BEATS * 16);
+    for (int i = 0; i < BLOCK_BEATS * 16; i++) begin
+      at = start + i;
+      if (at < BLOCK_BEATS * 16)
+        crafted[i] = case_in[first + at / 16][8 * (at % 16) +: 8];
+      else
+        crafted[i] = case_in[second + at / 16 - BLOCK_BEATS][8 * (at % 16) +: 8];
+    end
+    queue_crafted(-1, -1);
+  endtask
+
+  // Random bytes in which every four-byte key differs, so that no match turns up by chance and the
+  // LZ4 size of a crafted block is exact.
+  task automatic fill_random_distinct();
+    bit seen[int unsigned];
+    int unsigned key;
+
+    fill_random();
+    for (int i = 0; i + 3 < BLOCK_BEATS * 16; i++) begin
+      key = {crafted[i], crafted[i + 1], crafted[i + 2], crafted[i + 3]};
+      while (seen.exists(key)) begin
+        crafted[i + 3] = 8'(1 + next_random() % 255);
+        key = {crafted[i], crafted[i + 1], crafted[i + 2], crafted[i + 3]};
+      end
+      seen[key] = 1'b1;
+    end
+  endtask
+
+  task automatic queue_distinct_then_zeros(input int literals);
+    fill_random_distinct();
+    for (int i = literals; i < BLOCK_BEATS * 16; i++)
+      crafted[i] = 8'h00;
+    queue_crafted(0, zeros_block_bytes(literals));
+  endtask
+
+  // Copies a run and makes the bytes on either side differ, so the match is exactly that long.
+  task automatic copy_run(input int from, input int to, input int length);
+    for (int i = 0; i < length; i++)
+      crafted[to + i] = crafted[from + i];
+    if (crafted[to + length] == crafted[from + length])
+      crafted[to + length] = crafted[from + length] ^ 8'h5a;
+    if (crafted[to - 1] == crafted[from - 1])
+      crafted[to - 1] = crafted[from - 1] ^ 8'h3c;
+  endtask
+
+  // Literals, a match, literals, a second match and the last literals.
+  function automatic int two_match_bytes(input int first, input int middle, input int second, input int last);
+    int head;
+
+    head = BLOCK_BEATS * 16 - first - middle - second - last;
+    return 1 + literal_extra(head) + head + 2 + match_extra(first)
+           + 1 + literal_extra(middle) + middle + 2 + match_extra(second)
+           + 1 + literal_extra(last) + last;
+  endfunction
+
+  typedef struct {
+    int first;    // match lengths
+    int second;
+    int last;     // last literals
+  } raw_plan_t;
+
+  // An LZ4 form of 4,096 to 4,109 bytes, of which the last sequence alone takes the block past
+  // 4,095. The block therefore turns raw on its last sequence with all 16 of its pages held.
+  task automatic queue_raw_at_last();
+    raw_plan_t plans[$];
+    raw_plan_t plan;
+    int target;
+    int middle;
+    int head;
+    int second_at;
+
+    // No match starts within the last 12 bytes, which holds the second match to second + last >= 12.
+    target = 4096 + random_below(14);
+    middle = 40 + random_below(160);
+    for (int last = 5; last <= 14; last++)
+      for (int first = 4; first <= 18; first++)
+        for (int second = 4; second <= 18; second++)
+          if (last >= target - 4096 && last + second >= 12 && two_match_bytes(first, middle, second, last) == target)
+            plans.push_back('{first, second, last});
+    if (plans.size() == 0) begin
+      fail($sformatf("bench: no plan gives an LZ4 form of %0d bytes", target));
+      return;
+    end
+    plan = plans[random_below(plans.size())];
+
+    fill_random_distinct();
+    head = BLOCK_BEATS * 16 - plan.first - middle - plan.second - plan.last;
+    second_at = head + plan.first + middle;
+    copy_run(head - 32 - random_below(400), head, plan.first);
+    copy_run(head - 32 - random_below(400), second_at, plan.second);
+    queue_crafted(1, -1);
+  endtask
+
+  // Four blocks back to back, among them one of about 4,017 LZ4 bytes, against an output that takes
+  // beats for 50 cycles in every 20,050. Each round waits for all four to come out.
+  task automatic run_stalled_four();
+    int rounds = 16;
+
+    void'($value$plusargs("rounds=%d", rounds));
+    cycle_limit = 400000 * longint'(rounds + 2);
+    load_set("workload", workload_set);
+    power_on();
+    progress_limit = 400000;
+    ready_high = 50;
+    ready_low = 20000;
+    ready_mode = READY_WINDOW;
+    start_reader();
+    for (int round = 0; round < rounds; round++) begin
+      queue_fresh_text();
+      queue_distinct_then_zeros(3986 + random_below(9));
+      queue_fresh_text();
+      queue_fresh_text();
+      wait_done();
+      $display("stalled_four: round %0d out at cycle %0d", round, cycle);
+    end
+    stop_reader();
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+  endtask
+
+  // Eighty blocks, each raw on its last sequence with 16 pages held, text, or 4,000 to 4,089 LZ4 bytes.
+  // The output takes beats in bursts of up to 50 cycles between up to 5,000 cycles with out_ready low.
+  // The kind of each block is drawn rather than taken in rotation, because only a random order stopped
+  // a buffer that counted released pages twice.
+  task automatic run_stalled_eighty();
+    load_set("workload", workload_set);
+    power_on();
+    progress_limit = 400000;
+    ready_high = 50;
+    ready_low = 5000;
+    ready_mode = READY_LONG_BURSTS;
+    start_reader();
+    for (int i = 0; i < 80; i++) begin
+      case (random_below(3))
+        0: queue_raw_at_last();
+        1: queue_text_block();
+        default: queue_distinct_then_zeros(3973 + random_below(90));
+      endcase
+    end
+    wait_done();
+    stop_reader();
+    ready_mode = READY_ALWAYS;
+    wait_quiet_end();
+    if (blocks_out != 80)
+      fail($sformatf("%0d of 80 blocks came out", blocks_out));
+  endtask
+
   // A zero block follows a text block on partition 0 with the input port kept busy.
   task automatic run_text_zero();
     int order[9] = '{0, 4, 5, 2, 1, 5, 4, 0, 1};
@@ -1697,6 +1885,15 @@ module lzhc_top_tb;
         power_on();
         run_raw_release();
       end
+      "stalled_four": begin
+        stall_reads_wanted = 1'b1;
+        run_stalled_four();
+      end
+      "stalled_eighty": begin
+        stall_reads_wanted = 1'b1;
+        cycle_limit = 6000000;
+        run_stalled_eighty();
+      end
       "text_zero": begin
         cycle_limit = 150000;
         run_text_zero();
@@ -1744,5 +1941,11 @@ module lzhc_top_tb;
     end
     $finish;
   end
+
+  // The counts of a failed run, also where a watchdog or the error limit ends it. A passing run prints
+  // them ahead of its verdict, which must be its last line.
+  final
+    if (errors != 0)
+      $display("run %s: %0d blocks in, %0d out, %0d cycles", test_name, blocks_in, blocks_out, cycle);
 
 endmodule
