@@ -230,7 +230,7 @@ long-cases:
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, and every failure is counted before the run fails.
-CI_STEPS := model bench-part bench-top place-part layout-part equiv-part early-part early-top targets-part
+CI_STEPS := model bench-part bench-top long-top place-part layout-part equiv-part early-part early-top targets-part
 
 # The sign-off command's runs in CI use a fixed number of cores, so that they
 # repeat from one machine to another and start at most that many bench runs at
@@ -244,6 +244,9 @@ ci-bench-part:
 
 ci-bench-top:
 	signoff run -j $(CI_JOBS) signoff/lzhc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench_top
+
+ci-long-top:
+	$(MAKE) --no-print-directory long-cases
 
 ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
 	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt

@@ -58,6 +58,7 @@ Closed:
 - The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review table ([doc/design_review.rst](doc/design_review.rst)) and the integration notes of every release ([doc/integration.rst](doc/integration.rst)).
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
 - Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. The top bench's `full_buffer` run fails on the output buffer of release 1.1 and on each half-mended one, and passes on the mended one ([runs/outbuf_grants.rst](runs/outbuf_grants.rst)). The top's mutant check kills 29 of 30 mutants and 20 of 20 in control logic in the clean run of `179ce18`; the survivor, mutant 20, is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
+- The two long output-stall cases that first showed the output buffer's faults are top bench runs of their own (`make long-cases`, outside the sign-off bench). They pass on the mended RTL in seeds 1 to 32 and fail on release 1.1's output buffer in seeds 1 to 4, each with wrong data in a block ([runs/outbuf_long.rst](runs/outbuf_long.rst)).
 - Spare cells: 490 in 35 clusters in the top's standard-cell area, spare flops on the core tree and the scan chains, none in the keep-outs beside RAMs 2 and 3, no global-route overflow (plan, section "Floorplan"; [runs/spares_trial.rst](runs/spares_trial.rst), [runs/spares_closure.rst](runs/spares_closure.rst)).
 - All four configurations give SIGNOFF PASS in one `make signoff` from a clean checkout, and again in a second whole run with `--release`, with the frozen design's margins for the kit update: flat setup +80.6 ps at SS (aim 25), hold met at FF, insertion 475.7 ps (aim 565) and skew 70.7 ps (aim 85) at SS.
 - The partition's final DEF, netlist and GDS are those of releases 1.0 to 1.1, checksum for checksum ([runs/release_1.2.rst](runs/release_1.2.rst), [runs/reproducibility.rst](runs/reproducibility.rst)).
@@ -70,7 +71,7 @@ Open:
 
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the top keeps the strip that routed, with cells at 100%.
 - DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. Three further draws on the 1.2 kit-ECO top (seeds 1 to 3) were stopped by their 45-minute time limit before they reported, so they add nothing; release 1.1's metal-ECO top reached 946 of 1,512 (62.6%) in ten draws, and the partition, unchanged, 128 of 192 (67%) in release 1.0.1 ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage").
-- The long random cases that showed the output buffer's faults were not run again on the mended RTL, and the grant rule has no formal proof; the `grant_rule` assertion holds in every bench run.
+- The grant rule has no formal proof. The `grant_rule` assertion holds in every bench run and in the long output-stall runs.
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
 ## Build and test
@@ -79,7 +80,7 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
+It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, the top bench's long output-stall runs (`make long-cases`, seeds 1 to 4), synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
 
 `make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO included, runs the sign-off command on the four configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`), and prints every verdict. It then prints the M6 aim over the staging RAMs (`make m6-demand`) on a line of its own, which does not count in its exit status. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views of the frozen and kit-ECO designs (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit. The metal-only ECO of release 1.1 is not part of the build ([eco/README.rst](eco/README.rst)).
 
