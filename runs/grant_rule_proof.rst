@@ -1,0 +1,170 @@
+Grant rule check of the output buffer
+=====================================
+
+The output buffer grants a page only if every unfinished block can still finish from the free pages and the pages of all older blocks (plan, section "Output buffer and page grants"). The RTL checks this at every grant with its own assertion ``grant_rule``. We checked that assertion, unchanged, with SymbiYosys and yices on ``lzhc_outbuf`` alone, together with the page bookkeeping behind it. The check is **bounded**. The RTL passes every run of it, and release 1.1 and both half-mended buffers fail it. An unbounded proof was tried and not reached (see "Induction").
+
+``make grant-proof`` runs ``tb/formal/outbuf_grant.sh``. The script copies the RTL into the build folder and takes release 1.1's buffer from its commit with ``git show e7c94dc:rtl/lzhc_outbuf.sv``. It makes each half-mended buffer by taking back one of the two mends of ``8e3c574`` with ``sed``, and checks that only the expected lines changed. No copy of the RTL is committed. It then runs the tasks of ``tb/formal/outbuf_grant.sby`` with ``sby -j 4``. It fails unless every task gives its expected result, and unless each task that must fail does so on its own property.
+
+Environment
+-----------
+
+A checker (``tb/formal/outbuf_grant_env.sv``) is bound into the buffer. It keeps a record of each block (state, grants since its begin, pages released, whether the drain has freed any of its pages) and of each page (used, owner, place in its block's list). The inputs are free apart from the rules below, each of which a driving module keeps. The macros hold only data, so they are taken out with the logic that feeds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - rule
+     - source
+   * - ``reset_first``, ``reset_count``
+     - one core reset in the first cycle, with ``out_number`` 0. Registers without a reset start free.
+     - plan, section "Resets": the reset lasts at least 48 cycles, so the drain's count is 0 by its end
+   * - ``open_next_block``
+     - a block opens only between blocks, as number ``in_number``, with fewer than 16 in flight
+     - ``lzhc_dispatch``; plan, section "Dispatch and staging"
+   * - ``close_open_block``
+     - a close is for the open block, or for a one-beat block in the cycle it opens
+     - ``lzhc_dispatch``
+   * - ``one_block_event``
+     - at most one of begin, raw and finish in a cycle
+     - ``lzhc_formatter``, whose one engine raises them from its phases
+   * - ``begin_waiting_block``
+     - a begin names the active block of its partition, closed and not yet begun
+     - ``lzhc_formatter``; staging launches a block only once it is complete
+   * - ``finish_begun_block``
+     - a finish is for the begun block of its partition, which has not turned raw
+     - ``lzhc_formatter``
+   * - ``raw_undrained_block``
+     - a begun block turns raw only after ``raw_ready``, and never once the drain has freed one of its pages
+     - ``lzhc_formatter``; plan, section "Drain"
+   * - ``request_begun_block``
+     - a request comes from a begun, active block, not in its begin or raw cycle, with fewer than 16 pages granted
+     - ``lzhc_formatter``: the raw check comes first, so a block writes at most 4,095 bytes
+   * - ``no_request_while_ending``
+     - once a begun block's limit has grown, no partition asks until that block finishes or turns raw
+     - ``lzhc_formatter``: see "Limits" below
+   * - ``active_closed_block``
+     - an active block belongs to its partition (block *n* on *n* mod 4) and is waiting or begun
+     - plan, section "Dispatch and staging"
+   * - ``begun_block_active``
+     - a begun block stays its partition's active block until it finishes or turns raw
+     - ``lzhc_formatter``
+   * - ``out_number_steps``
+     - ``out_number`` steps by at most one
+     - ``lzhc_drain``
+   * - ``retire_sent_block``
+     - the oldest block leaves only when it is short, finished or raw and owns no page
+     - ``lzhc_drain``: a raw block is sent in 256 beats, long after its release of at most 16 pages
+   * - ``free_held_page``
+     - the drain frees a page of the oldest block once it is finished, or of a begun block other than the page written last
+     - ``lzhc_drain``, which frees a page only after reading past it
+
+The limits are free except for begun blocks. While a block stays begun and active, its limit must not grow. The formatter's bound does grow by up to one byte once, when the end sequence is committed, because the 16 bytes of margin stay in the bound after nothing is left to write. The engine then stays with that block until its finish, so no page can be asked for in between. The environment therefore lets a limit grow, and then allows no request until that block finishes or turns raw. Such a block counts no need in the safe state.
+
+Properties
+----------
+
+- ``grant_rule``, the RTL's own assertion.
+- Bookkeeping: no page is both free and held, and every page is one or the other (``free_not_held``, ``free_or_held``). ``free_count`` equals the number of bits set in ``free_map`` (``free_count_agrees``), and ``held`` of every block equals the pages that it owns (``held_agrees``). The free count and all held counts add up to 32 (``pages_add_up``). A granted page is free (``granted_page_free``), and ``next_free`` is free whenever pages are free and no grant was made a cycle earlier (``next_free_ready``).
+- Lists: each block's pages hold the places from its first unreleased one to its last grant, each linked to the next. The head, the writer's tail, ``taken``, ``has_page`` and the raw release's page and count agree with the record. ``not_begun`` agrees with the block states.
+- The safe state: every unfinished block's need is at most the free pages plus the pages of older blocks (``state_is_safe``). A block not yet begun counts 16 pages.
+- The grant pipeline: the waiting blocks, the oldest block not begun, each candidate's age, mask and need, the ``fits`` flags and the permits agree with the present state once ``settle`` shows that no tightening change has come since they were sampled.
+
+Results
+-------
+
+Run from a clean clone of ``0aac4e6`` with ``make grant-proof BUILD=/tmp/x/clone_build``, four tasks at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - buffer
+     - mode
+     - expected
+     - result
+     - time
+   * - ``cover``
+     - RTL
+     - cover, depth 16
+     - every cover reached
+     - pass: a retire of a finished and of a raw block at step 4, a grant at 8, a drain free at 9, a raw release at 10
+     - 26 s
+   * - ``bmc``
+     - RTL
+     - bounded, depth 14, all properties
+     - pass
+     - pass: every property holds at steps 0 to 13
+     - 699 s
+   * - ``full_buffer``
+     - RTL
+     - steered, steps 200 to 209 checked
+     - fails on ``full_buffer_unreached``
+     - fails at step 206 on ``full_buffer_unreached`` alone, so a grant in the cycle after a free from the full buffer is reached with every other property holding
+     - 239 s
+   * - ``release_1_1``
+     - release 1.1
+     - bounded, depth 20
+     - fails on ``held_agrees``
+     - fails at step 11 on ``held_agrees`` and ``pages_add_up``
+     - 242 s
+   * - ``held_unmended``
+     - only the free map mended
+     - bounded, depth 20
+     - fails on ``held_agrees``
+     - fails at step 11 on ``held_agrees`` and ``pages_add_up``
+     - 232 s
+   * - ``release_1_1_full``
+     - release 1.1
+     - steered, steps 200 to 209 checked
+     - fails on ``granted_page_free``
+     - fails at step 206 on ``granted_page_free``, ``next_free_ready`` and ``full_buffer_unreached``
+     - 431 s
+   * - ``free_unmended``
+     - only the held counts mended
+     - steered, steps 200 to 209 checked
+     - fails on ``granted_page_free``
+     - fails at step 206 on ``granted_page_free`` and ``next_free_ready``
+     - 429 s
+
+The whole target took 701 s and exited 0. The bounded run of the RTL sets the run time, and its 699 s lay close to its time limit of 900 s, so we raised that limit to 1,200 s after this run. Lines from the log::
+
+    [outbuf_grant_bmc] summary: Elapsed clock time [H:MM:SS (secs)]: 0:11:39 (699)
+    [outbuf_grant_bmc] DONE (PASS, rc=0)
+    [outbuf_grant_full_buffer] summary:   failed assertion ...u_grant_check.full_buffer_unreached ... step 206
+    [outbuf_grant_release_1_1] summary:   failed assertion ...u_grant_check.g_block[0].held_agrees ... step 11
+    [outbuf_grant_release_1_1] summary:   failed assertion ...u_grant_check.pages_add_up ... step 11
+    [outbuf_grant_free_unmended] summary:   failed assertion ...u_grant_check.granted_page_free ... step 206
+    [outbuf_grant_free_unmended] summary:   failed assertion ...u_grant_check.next_free_ready ... step 206
+
+Counterexamples on the faulty buffers
+-------------------------------------
+
+**Released pages counted twice** (``release_1_1``, ``held_unmended``). Block 0 opens and closes in steps 1 and 2 and begins in step 2. It is granted one page in step 8 and turns raw in step 9. The release frees that page in step 10. In step 11 ``free_count`` is 32 again while ``held[0]`` is still 1, so ``held_agrees`` and ``pages_add_up`` fail. The bench run ``raw_release`` needed a later grant that broke the rule before ``grant_rule`` fired. Here the count is caught at the first released page.
+
+**A page granted twice** (``release_1_1_full``, ``free_unmended``). Under the steered inputs block 1 takes page 0, block 0 takes the next 16 pages and finishes, and block 1 takes the rest, so all 32 pages are held from step 201. In step 205 the drain frees block 0's first page (page 1), and in step 206 block 2's request is granted. ``next_free`` still reads page 0 from the empty map, which block 1 holds, so ``granted_page_free`` and ``next_free_ready`` fail. ``grant_rule`` does not fire, because the counts still add up. The fault shows in the page lists, as in the bench run ``page_reuse``.
+
+Steered runs
+------------
+
+A grant needs five quiet cycles after the last one, so filling the buffer takes 32 grants over about 200 cycles. No free run reaches that depth in the time we have. A free bounded run took about 20 s a step by step 10, and an ABC ``bmc3`` run with most properties left out took 16 s a step by step 15. The steered tasks therefore add rules (``scene_*``, under ``FULL_BUFFER``) that fix the inputs to one sequence, which every rule of the environment also holds to. Steps 0 to 199 are skipped (``skip 200``) and only steps 200 to 209 are checked. If the steered inputs broke a rule of the environment, no trace would remain and the task would not fail, so the task would count as a miss.
+
+Induction
+---------
+
+No unbounded proof was reached. We tried the following:
+
+- k-induction with smtbmc and yices on the first version of the environment failed at depth 8 on ``blocks_agree``, in a window that began with a block state outside the encoding. With that state ruled out and a wrong distance in ``in_flight`` mended (a size cast that kept the fifth bit), depth 10 was stopped undecided after 14 minutes at a window of six steps.
+- The first version also had three rules that were wrong, which we changed before the runs above. It let no begun block's limit grow, which the formatter does at the end sequence. It let the drain free the page that a begun block writes last, after which a grant would link a page that another block may hold. Its property on ``next_free`` asked for the lowest free page, which release 1.1 misses harmlessly after every free, so a failure there would not have shown the fault.
+- We then wrote the invariants of the grant pipeline above, so that a window of one step should be enough, and added the invariants that the counterexamples to induction showed missing: ``owned_bound`` (a drained block owned 31 pages, and a grant wrapped ``held``), ``new_need_agrees`` (the register ``candidate_need[4]`` is free in an induction window), and the environment rule that a block the drain frees in a cycle does not turn raw in that cycle. With these, 1-induction with yices found no further counterexample, but it was stopped undecided after 15 minutes and again after 20 minutes.
+- ABC ``pdr`` on all properties as separate outputs timed out on most of them in every frame. With the outputs ORed into one (``orpos; pdr`` on the model's AIGER file), it reached frame 6 in 8 minutes without converging, and was stopped.
+
+The invariant set may now be inductive, but neither solver decided it. The ``prove`` task stays in the sby file and is left out of the target, and ``tb/formal/outbuf_grant.sh DIR prove`` runs it alone.
+
+What is not covered
+-------------------
+
+- The check is bounded. The RTL holds every property from reset through step 13 with free inputs, and along one steered trace at steps 200 to 209.
+- The modules around the buffer are not in the check. Their behaviour enters only through the assumptions above, each read from their RTL or the plan. No check shows that the formatter, the dispatcher and the drain keep them.
+- The SRAM data, the writers' ``write_page`` and ``write_index``, the reads and the lookups are not checked. The macros are taken out of the model.
+- The steered runs check one order of grants and one free. Other orders around a full buffer are covered only by the bench run ``full_buffer``.
