@@ -89,12 +89,12 @@ mutant-proof:
 	tb/formal/head_read.sh $(BUILD)/formal/head_read
 .PHONY: mutant-proof
 
-# GRANT RULE PROOF
+# GRANT RULE CHECK
 # The output buffer's grant rule and page bookkeeping, checked on the RTL to a bounded depth and seen to
 # fail on release 1.1 and on both half-mended buffers
-grant-proof:
+grant-check:
 	tb/formal/outbuf_grant.sh $(BUILD)/formal/outbuf_grant
-.PHONY: grant-proof
+.PHONY: grant-check
 
 # SIGN-OFF
 # Every level is built from the RTL and signed off, one level at a time while

@@ -3,7 +3,7 @@ Grant rule check of the output buffer
 
 The output buffer grants a page only if every unfinished block can still finish from the free pages and the pages of all older blocks (plan, section "Output buffer and page grants"). The RTL checks this at every grant with its own assertion ``grant_rule``. We checked that assertion, unchanged, with SymbiYosys and yices on ``lzhc_outbuf`` alone, together with the page bookkeeping behind it. The check is **bounded**. The RTL passes every run of it, and release 1.1 and both half-mended buffers fail it. An unbounded proof was tried and not reached (see "Induction").
 
-``make grant-proof`` runs ``tb/formal/outbuf_grant.sh``. The script copies the RTL into the build folder and takes release 1.1's buffer from its commit with ``git show e7c94dc:rtl/lzhc_outbuf.sv``. It makes each half-mended buffer by taking back one of the two mends of ``8e3c574`` with ``sed``, and checks that only the expected lines changed. No copy of the RTL is committed. It then runs the tasks of ``tb/formal/outbuf_grant.sby`` with ``sby -j 4``. It fails unless every task gives its expected result, and unless each task that must fail does so on its own property.
+``make grant-check`` runs ``tb/formal/outbuf_grant.sh``. The script copies the RTL into the build folder and takes release 1.1's buffer from its commit with ``git show e7c94dc:rtl/lzhc_outbuf.sv``. It makes each half-mended buffer by taking back one of the two mends of ``8e3c574`` with ``sed``, and checks that only the expected lines changed. No copy of the RTL is committed. It then runs the tasks of ``tb/formal/outbuf_grant.sby`` with ``sby -j 4``. It fails unless every task gives its expected result, and unless each task that must fail does so on its own property.
 
 Environment
 -----------
@@ -73,7 +73,7 @@ Properties
 Results
 -------
 
-Run from a clean clone of ``0aac4e6`` with ``make grant-proof BUILD=/tmp/x/clone_build``, four tasks at a time.
+Run from a clean clone of ``0aac4e6`` with ``make grant-check BUILD=/tmp/x/clone_build``, four tasks at a time.
 
 .. list-table::
    :header-rows: 1
