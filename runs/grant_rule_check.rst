@@ -73,7 +73,7 @@ Properties
 Results
 -------
 
-Run from a clean clone of ``0aac4e6`` with ``make grant-check BUILD=/tmp/x/clone_build``, four tasks at a time.
+Run from a clean clone of ``20e0e8e`` with ``make grant-check``, four tasks at a time, beside three sign-off DRC runs of four threads each. The first run, on the same files before the target's rename and the bounded run's longer time limit, gave the same result and step in every task in 701 s.
 
 .. list-table::
    :header-rows: 1
@@ -89,47 +89,47 @@ Run from a clean clone of ``0aac4e6`` with ``make grant-check BUILD=/tmp/x/clone
      - cover, depth 16
      - every cover reached
      - pass: a retire of a finished and of a raw block at step 4, a grant at 8, a drain free at 9, a raw release at 10
-     - 26 s
+     - 33 s
    * - ``bmc``
      - RTL
      - bounded, depth 14, all properties
      - pass
      - pass: every property holds at steps 0 to 13
-     - 699 s
+     - 873 s
    * - ``full_buffer``
      - RTL
      - steered, steps 200 to 209 checked
      - fails on ``full_buffer_unreached``
      - fails at step 206 on ``full_buffer_unreached`` alone, so a grant in the cycle after a free from the full buffer is reached with every other property holding
-     - 239 s
+     - 275 s
    * - ``release_1_1``
      - release 1.1
      - bounded, depth 20
      - fails on ``held_agrees``
      - fails at step 11 on ``held_agrees`` and ``pages_add_up``
-     - 242 s
+     - 299 s
    * - ``held_unmended``
      - only the free map mended
      - bounded, depth 20
      - fails on ``held_agrees``
      - fails at step 11 on ``held_agrees`` and ``pages_add_up``
-     - 232 s
+     - 556 s
    * - ``release_1_1_full``
      - release 1.1
      - steered, steps 200 to 209 checked
      - fails on ``granted_page_free``
      - fails at step 206 on ``granted_page_free``, ``next_free_ready`` and ``full_buffer_unreached``
-     - 431 s
+     - 272 s
    * - ``free_unmended``
      - only the held counts mended
      - steered, steps 200 to 209 checked
      - fails on ``granted_page_free``
      - fails at step 206 on ``granted_page_free`` and ``next_free_ready``
-     - 429 s
+     - 524 s
 
-The whole target took 701 s and exited 0. The bounded run of the RTL sets the run time, and its 699 s lay close to its time limit of 900 s, so we raised that limit to 1,200 s after this run. Lines from the log::
+The whole target took 875 s and exited 0. The bounded run of the RTL sets the run time. It took 699 s of a 900 s limit in the first run, so that limit is now 1,200 s, and 873 s here on a loaded machine. Lines from the log::
 
-    [outbuf_grant_bmc] summary: Elapsed clock time [H:MM:SS (secs)]: 0:11:39 (699)
+    [outbuf_grant_bmc] summary: Elapsed clock time [H:MM:SS (secs)]: 0:14:33 (873)
     [outbuf_grant_bmc] DONE (PASS, rc=0)
     [outbuf_grant_full_buffer] summary:   failed assertion ...u_grant_check.full_buffer_unreached ... step 206
     [outbuf_grant_release_1_1] summary:   failed assertion ...u_grant_check.g_block[0].held_agrees ... step 11

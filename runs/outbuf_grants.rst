@@ -58,5 +58,5 @@ What was not checked
 --------------------
 
 - The crafted blocks of both tests are judged by decoding and by their LZ4 size, and only the log block and the raw block are compared with the case files beat for beat.
-- The grant rule holds by the assertion in the bench runs only. No proof covers every order of frees, grants and releases.
+- The grant rule holds by the assertion in the bench runs only. No proof covers every order of frees, grants and releases. A later formal check of the buffer is bounded and reaches no unbounded proof (record "Grant rule check of the output buffer").
 - The reported cases (four full blocks with ``out_ready`` high for 50 cycles in every 20,050, and eighty blocks near 4,096 LZ4 bytes with bursts of up to 5,000 low cycles) were not run again here. The two tests make the same two events happen directly. The two cases later became top bench runs of their own, which pass on the mended RTL and fail on release 1.1's buffer (record "Output buffer: long output-stall cases").

@@ -209,4 +209,4 @@ What was not run
 
 - The sign-off DRC checked 303 of each top's 1,512 windows and 39 of the partition's 192, with no judged marker. Three further draws on the kit-ECO top of the release-run build (``--only drc --seed N -j 4``, seeds 1 to 3, side by side) were stopped by their 45-minute time limit before they reported, so they give no figure and the coverage of the 1.2 tops stays at the sign-off's draw.
 - The long random cases that showed the output buffer's faults (80 blocks with random output bursts, four seeds) were not run again on the mended RTL for this release; the bench's ``full_buffer`` run stood for them (record "Output buffer: pages granted twice and grants during a raw release"). They were run after it, on the same RTL, and pass (record "Output buffer: long output-stall cases").
-- The grant rule has no formal proof; the assertion ``grant_rule`` holds in every bench run.
+- The grant rule had no formal check in this release; the assertion ``grant_rule`` holds in every bench run. A bounded check on the same RTL came after it (record "Grant rule check of the output buffer").
