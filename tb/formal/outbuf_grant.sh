@@ -4,9 +4,10 @@ out=${1:-build/formal/outbuf_grant}
 shift || true
 tasks=("$@")
 
-# The induction task is not run by default, because the solver did not decide it in 20 minutes.
+# The induction task over every property is not run by default, because the solver did not decide it in
+# 20 minutes. Its part without the page counts is proved by prove_blocks.
 if [ ${#tasks[@]} = 0 ]; then
-  tasks=(cover bmc full_buffer release_1_1 held_unmended release_1_1_full free_unmended)
+  tasks=(cover bmc prove_blocks full_buffer release_1_1 held_unmended release_1_1_full free_unmended)
 fi
 rm -rf "$out"
 mkdir -p "$out"
