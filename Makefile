@@ -90,8 +90,8 @@ mutant-proof:
 .PHONY: mutant-proof
 
 # GRANT RULE CHECK
-# The output buffer's grant rule and page bookkeeping, checked on the RTL to a bounded depth and seen to
-# fail on release 1.1 and on both half-mended buffers
+# The output buffer's grant rule and page bookkeeping, checked on the RTL to a bounded depth, with the block
+# and grant pipeline invariants proved by induction, and seen to fail on release 1.1 and on both half-mended buffers
 grant-check:
 	tb/formal/outbuf_grant.sh $(BUILD)/formal/outbuf_grant
 .PHONY: grant-check
