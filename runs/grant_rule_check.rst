@@ -1,9 +1,9 @@
 Grant rule check of the output buffer
 =====================================
 
-The output buffer grants a page only if every unfinished block can still finish from the free pages and the pages of all older blocks (plan, section "Output buffer and page grants"). The RTL checks this at every grant with its own assertion ``grant_rule``. We checked that assertion, unchanged, with SymbiYosys and yices on ``lzhc_outbuf`` alone, together with the page bookkeeping behind it. The check is **bounded**. The RTL passes every run of it, and release 1.1 and both half-mended buffers fail it. An unbounded proof was tried and not reached (see "Induction").
+The output buffer grants a page only if every unfinished block can still finish from the free pages and the pages of all older blocks (plan, section "Output buffer and page grants"). The RTL checks this at every grant with its own assertion ``grant_rule``. We checked that assertion, unchanged, with SymbiYosys and yices on ``lzhc_outbuf`` alone, together with the page bookkeeping behind it. The check of ``grant_rule`` and of the page counts is **bounded**. The RTL passes every run of it, and release 1.1 and both half-mended buffers fail it. An unbounded proof of them was tried and not reached. The block, writer and grant pipeline invariants, 124 of the checker's 323 assertions, are proved by induction (see "Induction").
 
-``make grant-check`` runs ``tb/formal/outbuf_grant.sh``. The script copies the RTL into the build folder and takes release 1.1's buffer from its commit with ``git show e7c94dc:rtl/lzhc_outbuf.sv``. It makes each half-mended buffer by taking back one of the two mends of ``8e3c574`` with ``sed``, and checks that only the expected lines changed. No copy of the RTL is committed. It then runs the tasks of ``tb/formal/outbuf_grant.sby`` with ``sby -j 4``. It fails unless every task gives its expected result, and unless each task that must fail does so on its own property.
+``make grant-check`` runs ``tb/formal/outbuf_grant.sh``. The script copies the RTL into the build folder and takes release 1.1's buffer from its commit with ``git show e7c94dc:rtl/lzhc_outbuf.sv``. It makes each half-mended buffer by taking back one of the two mends of ``8e3c574`` with ``sed``, and checks that only the expected lines changed. No copy of the RTL is committed. It then runs the tasks of ``tb/formal/outbuf_grant.sby`` with ``sby -j 4``, the induction task ``prove_blocks`` among them. It fails unless every task gives its expected result, and unless each task that must fail does so on its own property.
 
 Environment
 -----------
@@ -152,19 +152,68 @@ A grant needs five quiet cycles after the last one, so filling the buffer takes 
 Induction
 ---------
 
-No unbounded proof was reached. We tried the following:
+No unbounded proof of ``grant_rule`` or of the page counts was reached. The part of the invariants that does not rest on the counts is proved.
+
+Earlier attempts
+~~~~~~~~~~~~~~~~
 
 - k-induction with smtbmc and yices on the first version of the environment failed at depth 8 on ``blocks_agree``, in a window that began with a block state outside the encoding. With that state ruled out and a wrong distance in ``in_flight`` mended (a size cast that kept the fifth bit), depth 10 was stopped undecided after 14 minutes at a window of six steps.
 - The first version also had three rules that were wrong, which we changed before the runs above. It let no begun block's limit grow, which the formatter does at the end sequence. It let the drain free the page that a begun block writes last, after which a grant would link a page that another block may hold. Its property on ``next_free`` asked for the lowest free page, which release 1.1 misses harmlessly after every free, so a failure there would not have shown the fault.
-- We then wrote the invariants of the grant pipeline above, so that a window of one step should be enough, and added the invariants that the counterexamples to induction showed missing: ``owned_bound`` (a drained block owned 31 pages, and a grant wrapped ``held``), ``new_need_agrees`` (the register ``candidate_need[4]`` is free in an induction window), and the environment rule that a block the drain frees in a cycle does not turn raw in that cycle. With these, 1-induction with yices found no further counterexample, but it was stopped undecided after 15 minutes and again after 20 minutes.
+- We then wrote the invariants of the grant pipeline, so that a window of one step should be enough, and added the invariants that the counterexamples to induction showed missing: ``owned_bound`` (a drained block owned 31 pages, and a grant wrapped ``held``), ``new_need_agrees`` (the register ``candidate_need[4]`` is free in an induction window), and the environment rule that a block the drain frees in a cycle does not turn raw in that cycle. With these, 1-induction with yices found no further counterexample, but it was stopped undecided after 15 minutes and again after 20 minutes.
 - ABC ``pdr`` on all properties as separate outputs timed out on most of them in every frame. With the outputs ORed into one (``orpos; pdr`` on the model's AIGER file), it reached frame 6 in 8 minutes without converging, and was stopped.
 
-The invariant set may now be inductive, but neither solver decided it. The ``prove`` task stays in the sby file and is left out of the target, and ``tb/formal/outbuf_grant.sh DIR prove`` runs it alone.
+The ``prove`` task at ``cac6e86`` still stops undecided: its induction step was cut by a 180 s limit (``sby -f outbuf_grant.sby prove`` with the limit lowered, in the build folder).
+
+One assertion at a time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To find where the solver spends its time, we split the one-step induction of the ``prove`` task into one query for each assertion. A query holds the SMT2 model of the ``prove`` task at ``cac6e86``, two states joined by the transition, the environment's assumptions in both, every assertion in the first state, and the negation of one assertion in the second. The step holds for the whole set exactly when every such query is unsatisfiable. The queries were written by a short script in the build folder, which is not kept, and run as ``timeout 45 yices-smt2 QUERY``, three or four at a time. We took one instance of each assertion (instance 0 of each generate loop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertions
+     - result with every assertion assumed
+   * - block states, writer records, grant pipeline (19 kinds), ``head_first``, ``tail_last``, ``free_not_held``, ``free_or_held``, ``granted_page_free``, ``next_free_ready``, ``begun_unreleased``, ``raw_released``, ``pages_only_begun``, ``new_candidate_agrees``
+     - unsat, each in 1.2 to 5.3 s
+   * - ``free_count_agrees``, ``held_agrees``, ``owned_bound``, ``list_count``, ``pages_add_up``, ``release_raw``, ``release_next``, ``page_place``, ``page_link``, ``state_is_safe``, ``fits_agree``, ``new_fits_agree``, ``permit_sound``
+     - undecided at 45 s
+   * - ``grant_rule``
+     - undecided at 300 s
+
+Most of the undecided ones count pages (``owned``, ``free_bits``) or sum the held pages of the older blocks (``room``). ``free_count_agrees`` stayed undecided with only the 22 assertions assumed that we expected its step to need (itself, ``free_not_held``, ``free_or_held``, ``granted_page_free``, ``release_next``, ``release_raw`` and the 16 ``state_known``): 120 s with yices and 150 s with z3. The solver has to show that the count of a 32-bit map moves by exactly the pages freed and granted, at page numbers that are free inputs, and it does not get there.
+
+``grant_rule`` sits in a clocked block, so in the second state it checks ``rule_holds`` of the first. Its query therefore asks about one state only: whether the invariants and a grant imply ``rule_holds``. No missing invariant across steps is involved. For each of the 16 blocks, the solver has to match the RTL's room (the free count less one, plus the held pages of the older blocks with the granted page added) against the checker's ``room``, which sums the same pages in another order.
+
+Block, writer and pipeline invariants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the counts, 19 kinds of assertion (124 in all) are inductive among themselves: ``state_known``, ``in_flight_agrees``, ``arriving_agrees``, ``not_begun_agrees``, ``flight_bound``, ``one_begun``, ``drained_state``, ``granted_bound``, ``taken_idle``, ``taken_agrees``, ``ending_begun``, ``settle_bound``, ``out_low_seen``, ``waiting_base_agrees``, ``ready_seen_idle``, ``waiting_agrees``, ``oldest_held_agrees``, ``new_need_agrees`` and ``candidate_agrees``. With only these assumed, each query was unsat in 1.1 to 2.2 s. The task ``prove_blocks`` keeps only these assertions (``chformal -remove`` on the rest, with a count of 124 checked) and proves them by 1-induction with smtbmc and yices, under the environment unchanged. It needs no other task, so the proof stands on its own. It passed in 147 s when run alone (``tb/formal/outbuf_grant.sh DIR prove_blocks`` at ``b8bd657``), and in the target's time below.
+
+To see it fail, we ran it on a copy of the buffer in which a begin no longer restarts ``settle`` (``begin_valid`` taken out of the condition). The induction step then fails on ``waiting_agrees``, and sby ends with UNKNOWN (rc 4), which fails the target::
+
+    [outbuf_grant_prove_blocks] summary:   failed assertion outbuf_grant_env.\u_outbuf.u_grant_check.waiting_agrees at outbuf_grant_env.sv:505.7-505.73
+    [outbuf_grant_prove_blocks] DONE (UNKNOWN, rc=4)
+
+The page lists (``head_first``, ``tail_last``, ``page_place``, ``page_link``, ``release_next``), ``next_free_ready``, ``begun_unreleased`` and ``new_candidate_agrees`` are not inductive without the counts. With every assertion assumed except the 13 undecided ones and ``grant_rule``, their queries were satisfiable in 1.4 to 4.7 s. A grant takes ``next_free``, which is free only while ``free_count`` agrees with the map, and ``release_raw`` ties a release to the count of the raw block's pages.
+
+ABC on the model's AIGER file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the constraints folded and the outputs ORed (``read_aiger; fold; strash; orpos``), ``ind -F 1`` ended undecided in 0.7 s, and so did it after ``scorr``, which merged 6 of the 1,263 registers. We did not read its counterexample. ``fold`` turns the assumptions into a register, so its induction step is weaker than smtbmc's, and we take this as no verdict. ``dprove`` ran its bounded phase to 6 frames in 17 s and then gave nothing more in 9 minutes, and we stopped it.
+
+What it points to
+~~~~~~~~~~~~~~~~~
+
+- The counts need a form that the solver can follow one page at a time. A record of prefix counts would do it: for each page, the free pages below it, and for each block, the pages below it that the block owns, updated at every grant, free and release. Each invariant that ties one prefix to the next is local to one page. A second task would then derive ``free_count_agrees`` and ``held_agrees`` within one state from those invariants, assumed there because the first task proves them. The sums of held pages by age in ``state_is_safe``, ``fits_agree``, ``permit_sound`` and ``grant_rule`` need the same treatment over the 16 blocks. We did not write this record (16 blocks by 32 pages of 6-bit counts).
+- The counts and the lists depend on each other: the lists need a free ``next_free``, and the counts need the lists' distinct pages. Tasks that assume each other's assertions are sound only if one side takes the other's from the cycle before. sby's preparation moves the activation registers of assumptions forward (``chformal -early``), so that delay would have to be written in the checker.
+
+The ``prove`` task stays in the sby file and is left out of the target, and ``tb/formal/outbuf_grant.sh DIR prove`` runs it alone.
 
 What is not covered
 -------------------
 
-- The check is bounded. The RTL holds every property from reset through step 13 with free inputs, and along one steered trace at steps 200 to 209.
+- The check of ``grant_rule``, the page counts, the page lists and the safe state is bounded. The RTL holds every property from reset through step 13 with free inputs, and along one steered trace at steps 200 to 209. Only the 124 block, writer and pipeline assertions of ``prove_blocks`` are proved for every step.
 - The modules around the buffer are not in the check. Their behaviour enters only through the assumptions above, each read from their RTL or the plan. No check shows that the formatter, the dispatcher and the drain keep them.
 - The SRAM data, the writers' ``write_page`` and ``write_index``, the reads and the lookups are not checked. The macros are taken out of the model.
 - The steered runs check one order of grants and one free. Other orders around a full buffer are covered only by the bench run ``full_buffer``.
