@@ -73,7 +73,7 @@ Properties
 Results
 -------
 
-Run from a clean clone of ``20e0e8e`` with ``make grant-check``, four tasks at a time, beside three sign-off DRC runs of four threads each. The first run, on the same files before the target's rename and the bounded run's longer time limit, gave the same result and step in every task in 701 s.
+Run from a clean clone of ``e7ca9bf`` with ``make grant-check``, four tasks at a time, beside other jobs on the machine. The earlier figures come from a clean clone of ``20e0e8e``, which had no ``prove_blocks``. A task's time is sby's elapsed time, which includes its wait for a job slot.
 
 .. list-table::
    :header-rows: 1
@@ -83,59 +83,79 @@ Run from a clean clone of ``20e0e8e`` with ``make grant-check``, four tasks at a
      - mode
      - expected
      - result
-     - time
+     - time at ``20e0e8e``
+     - time at ``e7ca9bf``
    * - ``cover``
      - RTL
      - cover, depth 16
      - every cover reached
      - pass: a retire of a finished and of a raw block at step 4, a grant at 8, a drain free at 9, a raw release at 10
      - 33 s
+     - 39 s
    * - ``bmc``
      - RTL
      - bounded, depth 14, all properties
      - pass
      - pass: every property holds at steps 0 to 13
      - 873 s
+     - 854 s
+   * - ``prove_blocks``
+     - RTL
+     - 1-induction, the 124 block, writer and pipeline assertions
+     - pass
+     - pass: successful proof by k-induction
+     - (new)
+     - 164 s
    * - ``full_buffer``
      - RTL
      - steered, steps 200 to 209 checked
      - fails on ``full_buffer_unreached``
      - fails at step 206 on ``full_buffer_unreached`` alone, so a grant in the cycle after a free from the full buffer is reached with every other property holding
      - 275 s
+     - 284 s
    * - ``release_1_1``
      - release 1.1
      - bounded, depth 20
      - fails on ``held_agrees``
      - fails at step 11 on ``held_agrees`` and ``pages_add_up``
      - 299 s
+     - 294 s
    * - ``held_unmended``
      - only the free map mended
      - bounded, depth 20
      - fails on ``held_agrees``
      - fails at step 11 on ``held_agrees`` and ``pages_add_up``
      - 556 s
+     - 417 s
    * - ``release_1_1_full``
      - release 1.1
      - steered, steps 200 to 209 checked
      - fails on ``granted_page_free``
      - fails at step 206 on ``granted_page_free``, ``next_free_ready`` and ``full_buffer_unreached``
      - 272 s
+     - 507 s
    * - ``free_unmended``
      - only the held counts mended
      - steered, steps 200 to 209 checked
      - fails on ``granted_page_free``
-     - fails at step 206 on ``granted_page_free`` and ``next_free_ready``
+     - fails at step 206 on ``granted_page_free`` and ``next_free_ready`` (and ``full_buffer_unreached`` at ``e7ca9bf``)
      - 524 s
+     - 523 s
 
-The whole target took 875 s and exited 0. The bounded run of the RTL sets the run time. It took 699 s of a 900 s limit in the first run, so that limit is now 1,200 s, and 873 s here on a loaded machine. Lines from the log::
+The whole target took 857 s and exited 0 (``wall 856.57 s``). The bounded run of the RTL still sets the run time. Lines from the log::
 
-    [outbuf_grant_bmc] summary: Elapsed clock time [H:MM:SS (secs)]: 0:14:33 (873)
+    [outbuf_grant_prove_blocks] summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:44 (164)
+    [outbuf_grant_prove_blocks] summary: successful proof by k-induction.
+    [outbuf_grant_prove_blocks] DONE (PASS, rc=0)
+    [outbuf_grant_bmc] summary: Elapsed clock time [H:MM:SS (secs)]: 0:14:14 (854)
     [outbuf_grant_bmc] DONE (PASS, rc=0)
     [outbuf_grant_full_buffer] summary:   failed assertion ...u_grant_check.full_buffer_unreached ... step 206
     [outbuf_grant_release_1_1] summary:   failed assertion ...u_grant_check.g_block[0].held_agrees ... step 11
-    [outbuf_grant_release_1_1] summary:   failed assertion ...u_grant_check.pages_add_up ... step 11
+    [outbuf_grant_held_unmended] summary:   failed assertion ...u_grant_check.g_block[0].held_agrees ... step 11
+    [outbuf_grant_release_1_1_full] summary:   failed assertion ...u_grant_check.granted_page_free ... step 206
     [outbuf_grant_free_unmended] summary:   failed assertion ...u_grant_check.granted_page_free ... step 206
-    [outbuf_grant_free_unmended] summary:   failed assertion ...u_grant_check.next_free_ready ... step 206
+
+The first clean run with ``prove_blocks``, of ``83f5fd5``, failed. ``held_unmended`` and ``free_unmended`` waited 5.5 minutes for a job slot and then hit their 600 s limit, ``held_unmended`` undecided and ``free_unmended`` while it wrote its trace, so the script reported that ``held_unmended`` did not fail on ``held_agrees``. Every other task gave its expected result (``bmc`` in 966 s, ``prove_blocks`` in 116 s). The faulty-buffer tasks now have 1,200 s, as the bounded run has (``fe71b63``).
 
 Counterexamples on the faulty buffers
 -------------------------------------
@@ -188,7 +208,7 @@ Most of the undecided ones count pages (``owned``, ``free_bits``) or sum the hel
 Block, writer and pipeline invariants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Without the counts, 19 kinds of assertion (124 in all) are inductive among themselves: ``state_known``, ``in_flight_agrees``, ``arriving_agrees``, ``not_begun_agrees``, ``flight_bound``, ``one_begun``, ``drained_state``, ``granted_bound``, ``taken_idle``, ``taken_agrees``, ``ending_begun``, ``settle_bound``, ``out_low_seen``, ``waiting_base_agrees``, ``ready_seen_idle``, ``waiting_agrees``, ``oldest_held_agrees``, ``new_need_agrees`` and ``candidate_agrees``. With only these assumed, each query was unsat in 1.1 to 2.2 s. The task ``prove_blocks`` keeps only these assertions (``chformal -remove`` on the rest, with a count of 124 checked) and proves them by 1-induction with smtbmc and yices, under the environment unchanged. It needs no other task, so the proof stands on its own. It passed in 147 s when run alone (``tb/formal/outbuf_grant.sh DIR prove_blocks`` at ``b8bd657``), and in the target's time below.
+Without the counts, 19 kinds of assertion (124 in all) are inductive among themselves: ``state_known``, ``in_flight_agrees``, ``arriving_agrees``, ``not_begun_agrees``, ``flight_bound``, ``one_begun``, ``drained_state``, ``granted_bound``, ``taken_idle``, ``taken_agrees``, ``ending_begun``, ``settle_bound``, ``out_low_seen``, ``waiting_base_agrees``, ``ready_seen_idle``, ``waiting_agrees``, ``oldest_held_agrees``, ``new_need_agrees`` and ``candidate_agrees``. With only these assumed, each query was unsat in 1.1 to 2.2 s. The task ``prove_blocks`` keeps only these assertions (``chformal -remove`` on the rest, with a count of 124 checked) and proves them by 1-induction with smtbmc and yices, under the environment unchanged. It needs no other task, so the proof stands on its own. It passed in 147 s when run alone (``tb/formal/outbuf_grant.sh DIR prove_blocks`` at ``b8bd657``), and in 164 s in the target's run above.
 
 To see it fail, we ran it on a copy of the buffer in which a begin no longer restarts ``settle`` (``begin_valid`` taken out of the condition). The induction step then fails on ``waiting_agrees``, and sby ends with UNKNOWN (rc 4), which fails the target::
 
@@ -205,7 +225,7 @@ With the constraints folded and the outputs ORed (``read_aiger; fold; strash; or
 What it points to
 ~~~~~~~~~~~~~~~~~
 
-- The counts need a form that the solver can follow one page at a time. A record of prefix counts would do it: for each page, the free pages below it, and for each block, the pages below it that the block owns, updated at every grant, free and release. Each invariant that ties one prefix to the next is local to one page. A second task would then derive ``free_count_agrees`` and ``held_agrees`` within one state from those invariants, assumed there because the first task proves them. The sums of held pages by age in ``state_is_safe``, ``fits_agree``, ``permit_sound`` and ``grant_rule`` need the same treatment over the 16 blocks. We did not write this record (16 blocks by 32 pages of 6-bit counts).
+- The counts need a form that the solver can follow one page at a time. A record of prefix counts does that: for each page, the free pages below it, and for each block, the pages below it that the block owns, updated at every grant, free and release. Each invariant that ties one prefix to the next is local to one page. We tried the free map's half in the build folder, on a copy of the checker of ``e7ca9bf`` (not committed): ``free_below`` of 32 six-bit counts, with ``free_below[0]`` 0, ``free_below[p+1]`` equal to ``free_below[p]`` plus bit *p* of the map, and ``free_count`` equal to the last one plus bit 31. With the same queries as above, the step of ``free_below_step`` (page 5) was unsat in 1.5 s and that of ``free_below_last`` in 1.2 s, with every assertion assumed in the first state. Within one state, those invariants alone gave ``free_count_agrees`` (unsat in 5.3 s), where its own induction step stayed undecided. So a first task would prove the prefix invariants, and a second would derive ``free_count_agrees`` from them in the same state, assumed there because the first task proves them. ``held_agrees`` needs the same for each block (16 by 32 counts), and the sums of held pages by age in ``state_is_safe``, ``fits_agree``, ``permit_sound`` and ``grant_rule`` need a similar record over the 16 blocks. None of this is in the check yet, and the step queries above assumed assertions that are not yet proved.
 - The counts and the lists depend on each other: the lists need a free ``next_free``, and the counts need the lists' distinct pages. Tasks that assume each other's assertions are sound only if one side takes the other's from the cycle before. sby's preparation moves the activation registers of assumptions forward (``chformal -early``), so that delay would have to be written in the checker.
 
 The ``prove`` task stays in the sby file and is left out of the target, and ``tb/formal/outbuf_grant.sh DIR prove`` runs it alone.
