@@ -71,7 +71,7 @@ Open:
 
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the top keeps the strip that routed, with cells at 100%.
 - DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. Three further draws on the 1.2 kit-ECO top (seeds 1 to 3) were stopped by their 45-minute time limit before they reported, so they add nothing; release 1.1's metal-ECO top reached 946 of 1,512 (62.6%) in ten draws, and the partition, unchanged, 128 of 192 (67%) in release 1.0.1 ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage").
-- The grant rule has a formal check only to a bounded depth (`make grant-check`): the output buffer keeps `grant_rule` and its page bookkeeping for 14 steps from reset on free inputs under the driving modules' rules, and along a steered trace through a full buffer, while release 1.1's buffer and both half-mended ones fail it. An unbounded proof by induction or PDR was tried and stayed undecided ([runs/grant_rule_check.rst](runs/grant_rule_check.rst)). The `grant_rule` assertion holds in every bench run and in the long output-stall runs.
+- The grant rule has a formal check only to a bounded depth (`make grant-check`): the output buffer keeps `grant_rule` and its page bookkeeping for 14 steps from reset on free inputs under the driving modules' rules, and along a steered trace through a full buffer, while release 1.1's buffer and both half-mended ones fail it. Induction proves 124 of the checker's 323 assertions for every step (block states, writer records and the grant pipeline), but not `grant_rule`, the page counts or the page lists, which stay bounded ([runs/grant_rule_check.rst](runs/grant_rule_check.rst)). The `grant_rule` assertion holds in every bench run and in the long output-stall runs.
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
 ## Build and test
