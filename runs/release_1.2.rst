@@ -204,9 +204,31 @@ The lines of each configuration that bear on the release (excerpts ``release_1.2
 
 Every configuration gave SIGNOFF PASS with ``--release``, so release 1.2 is signed off. ``make fingerprint`` on the second build printed the checksums of section "The clean run" for both levels' final DEF, netlist and GDS: the second whole run rebuilt the same layouts. Its sign-off DRC ran on the same 303 and 39 windows, with no judged marker.
 
+DRC coverage
+------------
+
+The sign-off DRC checks a fifth of a level's windows of 10 um, and ``--seed N`` draws others. After the release runs, we rebuilt the kit-ECO design, the one that tapes out, with ``make eco-kit`` in a clean clone of ``5298b5a`` on a replaced machine. Its final DEF, netlist and GDS of both frozen levels have the checksums of section "The clean run". On that build ``signoff run signoff/lzhc_top_eco.toml --only drc [--seed N] -j 4 --out FOLDER`` ran without a seed (the sign-off's draw, with the same 187,592 unjudged markers as the clean run) and with seeds 1 to 8, three at a time beside bench and formal runs (4,669 to 5,430 s a draw). ``runs/drc_windows.py`` counted the distinct windows (excerpt ``drc_1.2_top_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows not seen before
+     - judged markers
+   * - sign-off's draw
+     - 303
+     - 0
+   * - seeds 1 to 8
+     - 151, 112, 84, 82, 59, 64, 51 and 51
+     - 0 in each
+
+So 957 of the kit-ECO top's 1,512 windows (63.3%) were checked, with no judged marker. Each draw found 179,267 to 187,620 markers in the 14 rules that stock blocks break too, which the deck does not judge. As in releases 1.0.1 and 1.1, each draw adds fewer new windows, and 90% was not reached: at the last draws' rate of about 50 new windows a draw, it would take at least eleven more. The frozen top differs from the kit-ECO top only in the kit ECO's 16 cells and their wiring, and it had only the sign-off's draw. The partition is byte for byte that of release 1.0.1, whose draws checked 128 of its 192 windows (record "Release 1.0.1", section "DRC coverage").
+
+An earlier attempt at three of these draws, on the release-run build, gave no figure. Each was started under a ``timeout 2700`` of our own command line, which stopped it after 45 minutes, before the draw had reported. The sign-off command set no such limit.
+
 What was not run
 ----------------
 
-- The sign-off DRC checked 303 of each top's 1,512 windows and 39 of the partition's 192, with no judged marker. Three further draws on the kit-ECO top of the release-run build (``--only drc --seed N -j 4``, seeds 1 to 3, side by side) were stopped by their 45-minute time limit before they reported, so they give no figure and the coverage of the 1.2 tops stays at the sign-off's draw.
+- The sign-off DRC checked 303 of each top's 1,512 windows and 39 of the partition's 192, with no judged marker. Eight further draws bring the kit-ECO top to 957 windows (63.3%) and leave 90% unreached (section "DRC coverage"). The frozen top had the sign-off's draw only.
 - The long random cases that showed the output buffer's faults (80 blocks with random output bursts, four seeds) were not run again on the mended RTL for this release; the bench's ``full_buffer`` run stood for them (record "Output buffer: pages granted twice and grants during a raw release"). They were run after it, on the same RTL, and pass (record "Output buffer: long output-stall cases").
 - The grant rule had no formal check in this release; the assertion ``grant_rule`` holds in every bench run. A bounded check on the same RTL came after it (record "Grant rule check of the output buffer").

@@ -99,3 +99,4 @@ release-5298b5a-part,lzhc_part,release run: whole sign-off with --release in a s
 release-5298b5a-top,lzhc_top,release run: whole sign-off of the top with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; record 18 of 18; routing 6 of 6),124.1,,0.0,10.4,0,0 (303 of 1512 windows),7197.2,62.3,540.00 x 270.00,release_1.2.rst
 release-5298b5a-part-eco,lzhc_part,release run: whole sign-off of the kit ECO with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; frozen 3 of 3; record 17 of 17),85.1,,0.0,9.6,0,0 (39 of 192 windows),4414.8,53.4,114.48 x 151.47,release_1.2.rst
 release-5298b5a-top-eco,lzhc_top,release run: whole sign-off of the top's kit ECO with --release in the second clean make signoff of 5298b5a (SIGNOFF PASS; frozen 6 of 6; record 18 of 18),90.7,,0.0,10.5,0,0 (303 of 1512 windows),7201.4,62.3,540.00 x 270.00,release_1.2.rst
+drc-seeds-1.2,lzhc_top,sign-off DRC without a seed and with seeds 1 to 8 on the kit-ECO top of make eco-kit in a clean clone of 5298b5a (checksums of 179ce18; 957 of 1512 windows over the nine draws; no judged marker),,,,,,0 (957 of 1512 windows),7201.4,62.3,540.00 x 270.00,release_1.2.rst

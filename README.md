@@ -38,6 +38,7 @@ The kit-update ECO runs on those frozen databases with the updated kit ([runs/ki
 | flat insertion, skew (SS / FF) | at most 595 ps, within 100 ps | in the top's figure | 486.9 / 303.7 ps, 70.4 / 50.4 ps (project check); flat setup +73.6 ps, hold +28.4 / +9.6 ps |
 | slew at SS | at most 320 ps | met | met |
 | static IR drop | 1.0% / 1.5% | 0.41% | 1.13% VDD, 1.16% VSS |
+| DRC, LVS | no error beyond a stock block's | 0 (39 of 192 windows in the run), pass | 0 (303 of 1,512 windows in the run, 957 with eight further draws), pass |
 | power, workload at TT | | 40.8 mW | 203.0 mW |
 | sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
@@ -65,12 +66,12 @@ Closed:
 - The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the kit-ECO design meets every target of the frozen design.
 - `make views` writes the hand-off views of the frozen and kit-ECO designs, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - M6 at RAM 2's edges: on the release 1.2 top the bottom 8 um use 100 and 103 of 120 tracks, within release 1.0.1's 104 and 105 (the spare plan's aim, missed in release 1.1 with 109 and 112). It came with the new placement, not from a change made for it.
-- CI (`make test`) passes from a clean checkout with an empty HOME: 10 steps passed, 0 failed, in 1,488 s on `cac6e86` (`.ci/run` with HOME set to an empty folder, beside three sign-off DRC draws and a formal run). The sign-off command's runs in CI use a fixed 8 cores (`CI_JOBS`), since `836d550`. A CI run of `f07ea68` on another machine failed one step: the top's mutant check could not start one of its bench scripts (`Text file busy`), so it gave an error and no verdict. The error comes from inside the sign-off command, which writes each run's script and starts it while other runs are starting, and it was not seen on this machine in any run of releases 1.0 to 1.2. Fewer runs at once should make it rarer, but cannot rule it out, and a repeat of it fails CI.
+- CI (`make test`) passes from a clean checkout with an empty HOME: 10 steps passed, 0 failed, in 1,127 s on `db9fe6a` (`.ci/run` with HOME set to an empty folder, beside three sign-off DRC draws). The sign-off command's runs in CI use a fixed 8 cores (`CI_JOBS`), since `836d550`. A CI run of `f07ea68` on another machine failed one step: the top's mutant check could not start one of its bench scripts (`Text file busy`), so it gave an error and no verdict. The error comes from inside the sign-off command, which writes each run's script and starts it while other runs are starting, and it was not seen on this machine in any run of releases 1.0 to 1.2. Fewer runs at once should make it rarer, but cannot rule it out, and a repeat of it fails CI.
 
 Open:
 
 - M6 over the staging RAMs (`signoff/pending`, `lzhc_top_m6_demand`), an aim of the closure review. A strip with RAM 1 mirrored and RAMs 1 to 3 on channels met 85% in a trial build, but overflowed the global route by one or two tracks on the closure flow in two further attempts, so the top keeps the strip that routed, with cells at 100%.
-- DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. Three further draws on the 1.2 kit-ECO top (seeds 1 to 3) were stopped by their 45-minute time limit before they reported, so they add nothing; release 1.1's metal-ECO top reached 946 of 1,512 (62.6%) in ten draws, and the partition, unchanged, 128 of 192 (67%) in release 1.0.1 ([runs/release_1.1.rst](runs/release_1.1.rst), section "DRC coverage").
+- DRC coverage. The sign-off DRC draws a fifth of each level's windows: 303 of the 1,512 windows of each 1.2 top and 39 of the partition's 192, with no judged marker. Eight further draws (seeds 1 to 8) on a rebuild of the kit-ECO top, the design that tapes out, bring it to 957 of 1,512 windows (63.3%), with no judged marker. The frozen top had the sign-off's draw only, and the partition, unchanged, reached 128 of 192 (67%) in release 1.0.1 ([runs/release_1.2.rst](runs/release_1.2.rst), section "DRC coverage").
 - The grant rule has a formal check only to a bounded depth (`make grant-check`): the output buffer keeps `grant_rule` and its page bookkeeping for 14 steps from reset on free inputs under the driving modules' rules, and along a steered trace through a full buffer, while release 1.1's buffer and both half-mended ones fail it. Induction proves 124 of the checker's 323 assertions for every step (block states, writer records and the grant pipeline), but not `grant_rule`, the page counts or the page lists, which stay bounded ([runs/grant_rule_check.rst](runs/grant_rule_check.rst)). The `grant_rule` assertion holds in every bench run and in the long output-stall runs.
 - Timing, power and IR drop rest on the SRAMs' typical-only views and the specification's SRAM power, so they are estimates.
 
