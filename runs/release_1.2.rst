@@ -224,6 +224,8 @@ The sign-off DRC checks a fifth of a level's windows of 10 um, and ``--seed N`` 
 
 So 957 of the kit-ECO top's 1,512 windows (63.3%) were checked, with no judged marker. Each draw found 179,267 to 187,620 markers in the 14 rules that stock blocks break too, which the deck does not judge. As in releases 1.0.1 and 1.1, each draw adds fewer new windows, and 90% was not reached: at the last draws' rate of about 50 new windows a draw, the 404 windows still needed would take at least eight more, and more as the rate falls. The frozen top differs from the kit-ECO top only in the kit ECO's 16 cells and their wiring, and it had only the sign-off's draw. The partition is byte for byte that of release 1.0.1, whose draws checked 128 of its 192 windows (record "Release 1.0.1", section "DRC coverage").
 
+Three more draws (seeds 9 to 11) were started on the same build and stopped unfinished, at about 67 of 303 windows each, because they would not have ended in the time we had, so they give no figure.
+
 An earlier attempt at three of these draws, on the release-run build, gave no figure. Each was started under a ``timeout 2700`` of our own command line, which stopped it after 45 minutes, before the draw had reported. The sign-off command set no such limit.
 
 What was not run
