@@ -1829,8 +1829,18 @@ module lzhc_top_tb;
     queue_block(workload_set + 2, 0, BLOCK_BEATS, 1'b0);
     queue_block(workload_set + 3);
     queue_block(workload_set + 9);
+    wait_done();
+
+    // Short blocks that end in back-to-back cycles while the block ahead of them is still being
+    // compressed: a block of 24 beats, then two of one beat each. Their staging slots last held a
+    // cut block and a full one, of 256 beats each, so each must be sent with the beat count of its
+    // own end marker.
+    queue_block(workload_set + 8);
+    queue_block(workload_set + 10, 0, 24);
+    queue_block(workload_set + 11, 0, 1);
+    queue_block(workload_set + 0, 0, 1);
     wait_quiet_end();
-    if (short_in != 3 || cut_in != 2 || dropped_beats != 20 + BLOCK_BEATS || blocks_in != 8)
+    if (short_in != 6 || cut_in != 2 || dropped_beats != 20 + BLOCK_BEATS || blocks_in != 12)
       fail($sformatf("bench framing: %0d short, %0d cut, %0d dropped, %0d blocks",
                      short_in, cut_in, dropped_beats, blocks_in));
   endtask
