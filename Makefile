@@ -235,9 +235,43 @@ long-cases:
 	exit $$failed
 .PHONY: long-cases
 
+# RTL FAULT CASES
+# One-line RTL faults, listed in tests/faults/rtl_faults.txt, each with the top bench run that must
+# catch it. A fault is caught when that run, with the faulty file in place of the RTL's, ends with
+# BENCH FAIL within FAULT_TIMEOUT seconds, and the same run on the RTL ends with BENCH PASS. A run
+# that leaves no verdict, passes on the fault or runs out of time fails the target.
+FAULTS ?= $(BUILD)/faults
+FAULT_TIMEOUT ?= 600
+
+fault-cases:
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	@python3 tests/faults/rtl_fault.py tests/faults/rtl_faults.txt design.json $(FAULTS)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  design.json > $(FAULTS)/rtl.f
+	@failed=0; for dir in $(FAULTS)/*/; do \
+	  name=$$(basename $$dir); plusargs=$$(cat $$dir/plusargs); result=; \
+	  for side in rtl fault; do \
+	    list=$$dir/files.f; [ $$side = fault ] || list=$(FAULTS)/rtl.f; \
+	    timeout $(FAULT_TIMEOUT) $(SIM) $(SIM_BENCH) -f $$list --top lzhc_top_tb $$plusargs > $$dir/$$side.log 2>&1; \
+	    status=$$?; verdict=$$(grep -E '^BENCH (PASS$$|FAIL)' $$dir/$$side.log | tail -1); \
+	    first=$$(grep -m1 '^BENCH FAIL' $$dir/$$side.log); \
+	    if [ $$status = 124 ]; then verdict="ran past $(FAULT_TIMEOUT) s"; fi; \
+	    result="$$result $$side: $${first:-$${verdict:-no verdict, exit $$status}};"; \
+	    case "$$side:$$status:$$verdict" in \
+	      rtl:0:"BENCH PASS") ;; \
+	      fault:[01]:"BENCH FAIL"*) ;; \
+	      *) failed=1; result="$$result (not as required)";; \
+	    esac; \
+	  done; \
+	  printf '%-20s %s%s\n' $$name "$$plusargs" "$${result:0:300}"; \
+	 done; \
+	 if [ $$failed = 0 ]; then echo "every listed fault caught"; else echo "some listed fault not caught"; fi; \
+	 exit $$failed
+.PHONY: fault-cases
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, and every failure is counted before the run fails.
-CI_STEPS := model bench-part bench-top long-top place-part layout-part equiv-part early-part early-top targets-part
+CI_STEPS := model bench-part bench-top long-top faults-top place-part layout-part equiv-part early-part early-top targets-part
 
 # The sign-off command's runs in CI use a fixed number of cores, so that they
 # repeat from one machine to another and start at most that many bench runs at
@@ -254,6 +288,9 @@ ci-bench-top:
 
 ci-long-top:
 	$(MAKE) --no-print-directory long-cases
+
+ci-faults-top:
+	$(MAKE) --no-print-directory fault-cases
 
 ci-place-part: $(BUILD)/lzhc_part/4_place.odb $(BUILD)/lzhc_part/reports/4_place.rpt
 	grep SUMMARY $(BUILD)/lzhc_part/reports/4_place.rpt
