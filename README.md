@@ -60,6 +60,7 @@ Closed:
 - The reference model, checked by an independent LZ4 decoder, and its cycle estimate, which set `CONTEXTS` to 3.
 - Both testbenches pass every run, the partition meets its cycle goal and the top its throughput goal. The top bench's `full_buffer` run fails on the output buffer of release 1.1 and on each half-mended one, and passes on the mended one ([runs/outbuf_grants.rst](runs/outbuf_grants.rst)). The top's mutant check kills 29 of 30 mutants and 20 of 20 in control logic in the clean run of `179ce18`; the survivor, mutant 20, is proved equal to the RTL by `make mutant-proof` ([runs/mutants_top.rst](runs/mutants_top.rst)).
 - The two long output-stall cases that first showed the output buffer's faults are top bench runs of their own (`make long-cases`, outside the sign-off bench). They pass on the mended RTL in seeds 1 to 32 and fail on release 1.1's output buffer in seeds 1 to 4, each with wrong data in a block ([runs/outbuf_long.rst](runs/outbuf_long.rst)).
+- One-line RTL faults that once passed every test stand in `tests/faults/rtl_faults.txt`, each with the top bench run that must catch it; `make fault-cases` (a CI step) requires that run to fail on the fault and pass on the RTL. The drain fault that writes the short-block beat counts only in cycles without a block end is caught by the malformed run, since `12e92e2`, which sends three short blocks that end in adjacent cycles behind a block still being compressed ([runs/rtl_faults.rst](runs/rtl_faults.rst)). No run aims at the one cycle in which such a count would be read before its write, so a fault that only delayed the write could still pass (same record, section "Weakness").
 - Spare cells: 490 in 35 clusters in the top's standard-cell area, spare flops on the core tree and the scan chains, none in the keep-outs beside RAMs 2 and 3, no global-route overflow (plan, section "Floorplan"; [runs/spares_trial.rst](runs/spares_trial.rst), [runs/spares_closure.rst](runs/spares_closure.rst)).
 - All four configurations give SIGNOFF PASS in one `make signoff` from a clean checkout, and again in a second whole run with `--release`, with the frozen design's margins for the kit update: flat setup +80.6 ps at SS (aim 25), hold met at FF, insertion 475.7 ps (aim 565) and skew 70.7 ps (aim 85) at SS.
 - The partition's final DEF, netlist and GDS are those of releases 1.0 to 1.1, checksum for checksum ([runs/release_1.2.rst](runs/release_1.2.rst), [runs/reproducibility.rst](runs/reproducibility.rst)).
@@ -81,7 +82,7 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, the top bench's long output-stall runs (`make long-cases`, seeds 1 to 4), synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
+It runs the model's tests, the sign-off command's `lock`, `design`, `bench` and `mutants` checks on both levels, the top bench's long output-stall runs (`make long-cases`, seeds 1 to 4), the listed RTL faults against the top bench (`make fault-cases`), synthesis and the layout flow of the partition through placement with its equivalence check, the early sign-off runs of both levels and the floorplan and scan target check.
 
 `make signoff` rebuilds every level from the RTL to GDS, the kit-update ECO included, runs the sign-off command on the four configurations one at a time while the layouts go on beside them, then the project's own checks (`make checks`, `make checks-eco`), and prints every verdict. It then prints the M6 aim over the staging RAMs (`make m6-demand`) on a line of its own, which does not count in its exit status. `make fingerprint` prints the checksums of both levels' final DEF, netlist and GDS. `make views` writes the hand-off views of the frozen and kit-ECO designs (GDS, LEF, pin order, Liberty, netlists, SPEF and stand-alone SDC), and `make kit-cost` times the frozen databases on the updated kit. The metal-only ECO of release 1.1 is not part of the build ([eco/README.rst](eco/README.rst)).
 
@@ -94,7 +95,7 @@ The project needs the `signoff` command, the tools named in [tools/README.rst](t
 | `doc/` | the plan (specification, floorplan and clocking), the interface, integration notes and the design review |
 | `rtl/`, `sim/` | the RTL, one module per file, and simulation models of the SRAM macros |
 | `model/` | the reference model and its cycle estimate |
-| `tests/cases/`, `tests/faults/` | the workload generator and the case files it writes; the faults that the ECO's own checks must catch |
+| `tests/cases/`, `tests/faults/` | the workload generator and the case files it writes; the faults that the ECO's own checks must catch, and the one-line RTL faults that the top bench must catch |
 | `tb/` | the testbenches of both levels and the mutant proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, kit update and view scripts, one per stage |
