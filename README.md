@@ -67,7 +67,7 @@ Closed:
 - The updated kit is written by `make kit-update` from the installed one, and the kit-update ECO of both levels by `make eco-kit`. On the updated kit the kit-ECO design meets every target of the frozen design.
 - `make views` writes the hand-off views of the frozen and kit-ECO designs, with stand-alone SDC that times every endpoint exactly as the committed constraints do ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - M6 at RAM 2's edges: on the release 1.2 top the bottom 8 um use 100 and 103 of 120 tracks, within release 1.0.1's 104 and 105 (the spare plan's aim, missed in release 1.1 with 109 and 112). It came with the new placement, not from a change made for it.
-- CI (`make test`) passes from a clean checkout with an empty HOME: 10 steps passed, 0 failed, in 1,127 s on `db9fe6a` (`.ci/run` with HOME set to an empty folder, beside three sign-off DRC draws). The sign-off command's runs in CI use a fixed 8 cores (`CI_JOBS`), since `836d550`. A CI run of `f07ea68` on another machine failed one step: the top's mutant check could not start one of its bench scripts (`Text file busy`), so it gave an error and no verdict. The error comes from inside the sign-off command, which writes each run's script and starts it while other runs are starting, and it was not seen on this machine in any run of releases 1.0 to 1.2. Fewer runs at once should make it rarer, but cannot rule it out, and a repeat of it fails CI.
+- CI (`make test`) passes from a clean checkout with an empty HOME: 11 steps passed, 0 failed, in 678 s on `af122ed` (`.ci/run` with HOME set to an empty folder, alone on the machine). The sign-off command's runs in CI use a fixed 8 cores (`CI_JOBS`), since `836d550`. A CI run of `f07ea68` on another machine failed one step: the top's mutant check could not start one of its bench scripts (`Text file busy`), so it gave an error and no verdict. The error comes from inside the sign-off command, which writes each run's script and starts it while other runs are starting, and it was not seen on this machine in any run of releases 1.0 to 1.2. Fewer runs at once should make it rarer, but cannot rule it out, and a repeat of it fails CI.
 
 Open:
 
