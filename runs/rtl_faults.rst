@@ -24,15 +24,15 @@ The drain keeps the beat count of each short block (a block that ends on its end
 
 With the fault, the table is written in every cycle *without* an end report. The dispatcher's end registers (``close_block``, ``close_beats``) hold their values until the next block ends, so the count of a block is written one cycle late, and written again in every idle cycle after it. This is harmless unless the table is read in that one cycle, or another block ends in the very next cycle: the count of the first block is then never written, and its slot keeps the count of the block that last used it.
 
-Why the earlier runs passed
+What a run needs to show it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher ends a block on the cycle it takes the block's last beat, one beat a cycle, so two blocks end in adjacent cycles only if the second is a single beat that follows the first with no gap in the input. The malformed run's one-beat block came after twenty dropped beats, and its other short blocks (40 and 255 beats) ended apart from any other block end. The fault passed all twelve runs, so in none of them was a count of a short block lost or read in the cycle before its write.
+The dispatcher ends a block on the cycle it takes the block's last beat, one beat a cycle, so two blocks end in adjacent cycles only if the second is a single beat that follows the first with no gap in the input, and the lost count shows only if the first is a short block that the drain has not yet reached. In the malformed run's first eight blocks the one-beat block follows twenty dropped beats, and the other short blocks (40 and 255 beats) end apart from any other block end; the bench of ``92b12a5``, which had only those, passed the fault in all twelve runs.
 
 The test
 ~~~~~~~~
 
-The malformed run (``tb/lzhc_top_tb.sv``, task ``run_malformed``, since ``12e92e2``) now waits for its first eight blocks to leave, then sends, with no gap in the input:
+The malformed run (``tb/lzhc_top_tb.sv``, task ``run_malformed``, since ``12e92e2``) waits for its first eight blocks to leave, then sends, with no gap in the input:
 
 - a full, compressible block (block 8), which the drain is still sending while the next three arrive;
 - a short block of 24 beats (block 9, staging slot 1, which last held a cut block of 256 beats);
@@ -40,7 +40,7 @@ The malformed run (``tb/lzhc_top_tb.sv``, task ``run_malformed``, since ``12e92e
 
 The three short blocks end in three adjacent cycles. Each must leave raw with exactly its own beats, checked beat by beat against the input as every raw block is; the run's framing counts become 6 short, 2 cut and 12 blocks.
 
-On the RTL the run passes with 12 blocks in and 12 out in 35,849 cycles (24,395 before). With the faulty drain, block 9 goes out as a raw block of 256 beats: its beat 23 lacks ``out_last`` and the beats after it run past the block's end. This was seen in the four-state simulator (``make fault-cases``) and in a two-state Verilator build of the bench, as the sign-off command runs it (same failure, at cycle 35,092).
+On the RTL the run passes with 12 blocks in and 12 out in 35,849 cycles. With the faulty drain, block 9 goes out as a raw block of 256 beats: its beat 23 lacks ``out_last`` and the beats after it run past the block's end. This was seen in the four-state simulator (``make fault-cases``) and in a two-state Verilator build of the bench, as the sign-off command runs it (same failure, at cycle 35,092).
 
 Sign-off's bench, coverage and mutant checks of ``lzhc_top`` on the tree of ``12e92e2`` (``signoff run -j 8 signoff/lzhc_top.toml --only lock,design,bench,coverage,mutants``)::
 
